@@ -1,0 +1,82 @@
+# Functional mode constraints (ps, fF)
+
+# Clocks
+create_clock -name clk_core -period 1041.7 [get_ports clk_core]
+set_clock_uncertainty -setup 31.25 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+create_clock -name clk_fab -period 1250 [get_ports clk_fab]
+set_clock_uncertainty -setup 37.5 [get_clocks clk_fab]
+set_clock_uncertainty -hold 8 [get_clocks clk_fab]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test pins
+# Hold scan_mode and scan_en low: the functional mode has no shift, and the resets pass through their synchronizers
+set_case_analysis 0 [get_ports scan_mode]
+# Hold scan_en low so that every scan flop takes its functional input
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set macro_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $macro_cells
+set_timing_derate -late -cell_delay 1.10 $macro_cells
+
+source /opt/signoff/sdc.tcl
+
+# Ingress stream, half the fabric period outside
+set fabric [at_mean_arrival clk_fab]
+set ingress_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$fabric -max 625 $ingress_inputs
+set_input_delay {*}$fabric -min 0 $ingress_inputs
+set_output_delay {*}$fabric -max 625 [get_ports s_axis_tready]
+set_output_delay {*}$fabric -min 0 [get_ports s_axis_tready]
+
+# Egress stream and status, 40% of the core period outside
+set core [at_mean_arrival clk_core]
+set egress_budget [expr {0.4 * 1041.7}]
+set_input_delay {*}$core -max $egress_budget [get_ports m_lat_ready]
+set_input_delay {*}$core -min 0 [get_ports m_lat_ready]
+set egress_outputs [get_ports {m_lat_data[*] m_lat_valid m_lat_last stat_busy stat_err}]
+set_output_delay {*}$core -max $egress_budget $egress_outputs
+set_output_delay {*}$core -min 0 $egress_outputs
+
+# Resets
+set reset_ports [get_ports {rst_core_n rst_fab_n}]
+# Bound the asynchronous resets to one core period: they reach only the synchronizers' asynchronous pins
+set_max_delay -ignore_clock_latency 1041.7 -from $reset_ports
+# Drop removal on the resets: the synchronizers release them two edges later in each domain
+set_false_path -hold -from $reset_ports
+
+# Ingress FIFO crossings
+set write_pointer_sync [get_pins u_ingress/u_write_sync/meta*/D]
+# Bound the write pointer's Gray bits to one core period, so that their spread stays below one sample of the synchronizer
+set_max_delay -ignore_clock_latency 1041.7 -from [get_clocks clk_fab] -to $write_pointer_sync
+# Drop hold on the write pointer: the synchronizer samples it asynchronously
+set_false_path -hold -from [get_clocks clk_fab] -to $write_pointer_sync
+
+set read_pointer_sync [get_pins u_ingress/u_read_sync/meta*/D]
+# Bound the read pointer's Gray bits to one core period, the shorter of the two
+set_max_delay -ignore_clock_latency 1041.7 -from [get_clocks clk_core] -to $read_pointer_sync
+# Drop hold on the read pointer: the synchronizer samples it asynchronously
+set_false_path -hold -from [get_clocks clk_core] -to $read_pointer_sync
+
+set core_up_sync [get_pins u_ingress/u_core_up_sync/meta*/D]
+# Bound the core-side reset flag to one core period on its way to the fabric synchronizer
+set_max_delay -ignore_clock_latency 1041.7 -from [get_clocks clk_core] -to $core_up_sync
+# Drop hold on the reset flag: it is sampled asynchronously
+set_false_path -hold -from [get_clocks clk_core] -to $core_up_sync
+
+set side_bits [get_pins {u_ingress/fetch_last*/D u_ingress/fetch_cut*/D}]
+# Bound the side bits (tlast and cut) to one core period: each is written with the write pointer's step and read at least two core edges after the pointer is synchronized
+set_max_delay -ignore_clock_latency 1041.7 -from [get_clocks clk_fab] -to $side_bits
+# Drop hold on the side bits: they stand still for as long as the core side may read them
+set_false_path -hold -from [get_clocks clk_fab] -to $side_bits

@@ -1,0 +1,918 @@
+Moissanite-HPD specification
+============================
+
+Moissanite-HPD decodes the hyperprior side of a learned-image bitstream for the
+synthesis-transform engine that abuts it on the south. Configuration and tile
+payload arrive as packets on a 64-bit AXI4-Stream port clocked by ``clk_fab``.
+For each tile the block decodes the 32-channel hyper-latent, runs two stride-2
+transposed convolutions to get a mean and a scale for each of the 128 latent
+channels, and decodes the latents with four interleaved rANS states. It sustains
+one latent per ``clk_core`` cycle and sends eight INT8 latents a beat on a 64-bit
+valid/ready port. Its ports, packets, arithmetic and port rules are defined in
+the interface.
+
+The block is built in ASAP7 as one flat level. The top module and sign-off level
+are both ``moissanite_hpd``. It ships in two revisions from one frozen netlist.
+A0 runs at 960 MHz, and B0 runs at 1.0 GHz and is made by timing ECO rounds on
+A0's routed database, signed off with its own configuration
+``moissanite_hpd_b0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Kind
+     - Names
+   * - Clocks
+     - ``clk_core`` (960 MHz in A0, 1.0 GHz in B0), ``clk_fab`` (800 MHz), both
+       200 MHz in shift
+   * - Modes
+     - ``func``, ``shift``
+   * - Resets
+     - ``rst_core_n``, ``rst_fab_n``, active low, asserted asynchronously
+   * - Port prefixes
+     - ``s_axis_`` ingress, ``m_lat_`` egress, ``stat_`` status, ``scan_`` test,
+       ``clk_``, ``rst_``
+   * - Parameter
+     - ``MAC_COUNT``, 32 planned, 24 to 40 accepted
+
+Data flow
+---------
+
+A tile covers up to 4 x 8 hyper-latent positions (``Hz x Wz``). The first
+transposed convolution turns it into 8 x 16 positions of 48 channels, and the
+second into 16 x 32 latent positions of 256 outputs, which are 128 means and
+128 scales. A full tile therefore holds 65,536 latents and leaves as 8,192
+beats. The smallest tile (1 x 1) holds 2,048 latents. Tiles are independent and
+zero padded at their edges.
+
+Latents are decoded in block order. Each hyper-latent position is one parameter
+bank of 16 latent positions by 128 channels, which is 2,048 latents. The latent
+decoder spends 2,048 cycles on a bank, and every rate budget below is counted
+against that figure.
+
+The units form a pipeline from west to east:
+
+#. The ingress takes beats into a two-clock FIFO of 64 entries.
+#. The parser reads packet headers, drives the configuration bus, sends
+   hyper-latent words to the factorized decoder and latent words and initial
+   states to the latent decoder.
+#. The factorized decoder keeps up to two payload packets, decodes one symbol
+   every four cycles with its single rANS state, and writes the tile's
+   hyper-latent into one half of its tile memory. It works one tile ahead.
+#. The hyper-synthesis engine reads that tile, keeps the layer-1 result in the
+   row memories, and writes means and scales one bank at a time into the
+   parameter maps. It runs at most one bank ahead of the latent decoder.
+#. The scale quantizer maps each scale code to one of 64 bins and fetches that
+   bin's CDF row in step with the latent decoder.
+#. The latent decoder runs the four states, adds the rounded mean and packs
+   eight latents a beat into the egress buffer.
+
+The host interleaves the hyper-latent packets of tile ``t+1`` with the latent
+packets of tile ``t``, so the factorized decoder finishes the next tile in the
+background and the latent decoder never waits at a tile boundary. Configuration
+other than geometry is applied only at a drain, when no tile is in flight, so
+each change of weights, tables or thresholds costs one pipeline refill and the
+sustained rate holds for a fixed configuration. The exact stream rules are in
+the interface, section Stream order.
+
+Units
+-----
+
+Cell counts are estimates for the synthesized netlist at ``MAC_COUNT`` = 32.
+You will find the counts of the first synthesis in section Measured results
+once they exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 11 12 45 15
+
+   * - Unit
+     - Instance
+     - Clock
+     - Work
+     - Cells (estimate)
+   * - Ingress
+     - ``u_ingress``
+     - ``clk_fab``, ``clk_core``
+     - AXI4-Stream slave, two-clock FIFO with Gray pointers, reset handshake,
+       in-packet flag
+     - 700
+   * - Parser
+     - ``u_parser``
+     - ``clk_core``
+     - Packet headers, configuration bus, payload routing, geometry register
+     - 2,000
+   * - Factorized decoder
+     - ``u_fdec``
+     - ``clk_core``
+     - Two-packet input buffer, one rANS state, 32-entry CDF per channel,
+       hyper-latent tiles
+     - 3,500
+   * - Hyper-synthesis
+     - ``u_hsyn``
+     - ``clk_core``
+     - ``MAC_COUNT`` INT8 MACs, both convolutions, ReLU, requantization, bias
+       and requantization registers of one pass
+     - 24,500
+   * - Parameter maps
+     - ``u_pmap``
+     - ``clk_core``
+     - Two banks between hyper-synthesis and scale quantizer
+     - 500
+   * - Scale quantizer
+     - ``u_sq``
+     - ``clk_core``
+     - 63 threshold comparators, thresholds, CDF row fetch
+     - 2,500
+   * - Latent decoder
+     - ``u_ldec``
+     - ``clk_core``
+     - Four interleaved rANS states, escape, mean add, packing, stream buffer,
+       initial-state register, egress buffer
+     - 9,500
+   * - Test and clocks
+     - top
+     - both
+     - Clock gates, reset synchronizers, scan multiplexers
+     - 300
+
+The estimates add up to 43,500 cells. A MAC with its operand and accumulator
+registers is about 450 cells, so each lane moves the total by that amount. The
+target of about 48,000 instances counts the standard cells of the final netlist
+without fill, tap and decap cells. Hold buffers, the clock tree and timing
+repair therefore count too. The macros have 3,568 data and control inputs, and
+the budget holds one hold buffer for each, which with the clock tree and repair
+brings the estimate to about 50,000. ``MAC_COUNT`` is set after the first
+synthesis and placement to the value in 24 to 40 that comes nearest 48,000.
+Every lane must do useful work at the chosen count, because idle lanes would be
+logic added only to reach a size.
+
+Memories
+--------
+
+Each macro sits behind a wrapper module of its own, named as in the table, with
+the macro inside it as ``u_mem`` (for example ``u_hsyn/u_wgt_ram_0/u_mem``). The
+simulation models are the project's own, written from the macros' pin lists and
+Liberty, because the kit ships only an empty stub for ``fakeram7_64x256`` and a
+model with the wrong ports for ``fakeregfile_64x64``. Every macro output is
+registered before it is used. A read of the address being written in the same
+cycle returns the old data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Instance
+     - Macro
+     - Holds
+     - Use of the macros
+   * - ``u_ingress/u_fifo_ram``
+     - ``fakeregfile_64x64``
+     - Ingress beats
+     - One beat a word. ``tlast`` and the cut marker sit in a 64-entry flop
+       array beside it
+   * - ``u_fdec/u_hcdf_ram``
+     - ``fakeram7_64x256``
+     - Hyper-latent CDFs
+     - Two words per channel
+   * - ``u_fdec/u_ztile_ram``
+     - ``fakeram7_64x256``
+     - Hyper-latent tiles
+     - Two halves of 32 positions, 32 channels a word
+   * - ``u_hsyn/u_wgt_ram_0`` to ``_5``
+     - ``fakeram_256x128``
+     - Weights, biases, requantization pairs
+     - Word ``a`` lies in macros ``2p`` (bits 127:0) and ``2p+1`` (bits
+       255:128) with ``p = a / 256``, at row ``a % 256``
+   * - ``u_hsyn/u_row_ram_0`` to ``_2``
+     - ``fakeram_256x64``
+     - Layer-1 rows, 8 rows of 16 positions by 48 channels
+     - Three side by side give 24 channels a word. The layout is the unit's own
+   * - ``u_pmap/u_pmap_ram_0`` to ``_3``
+     - ``fakeram7_64x256``
+     - Two parameter banks
+     - Bank ``b`` in macros ``2b`` and ``2b+1``
+   * - ``u_sq/u_cdf_ram_0`` to ``_2``
+     - ``fakeram7_64x256``
+     - Latent CDF table
+     - Row ``b`` at address ``b`` of all three, macro 0 holding bits 255:0
+
+The logical layouts are given in the interface, section Configuration map. Each
+memory is sized for its contents:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Memory
+     - Contents
+     - Capacity
+   * - Weights
+     - 20,736 weight bytes (13,824 and 6,912), 304 biases and 304 pairs of
+       4 bytes, in 724 words
+     - 24,576 bytes in 768 words
+   * - Latent CDF table
+     - 64 rows of 64 entries of 12 bits
+     - 3 x 64 x 256 bits
+   * - Hyper-latent CDFs
+     - 32 channels of 32 entries of 16 bits
+     - 64 x 256 bits
+   * - Parameter bank
+     - 16 positions x 128 channels x 16 bits, 128 words
+     - 2 x 64 x 256 bits
+   * - Layer-1 rows
+     - 8 x 16 positions x 48 channels x 8 bits, 49,152 bits
+     - 3 x 256 x 64 bits
+
+The weights leave 1,408 bytes free, so a layout that pads each word to a lane
+group would not fit. The macros have no write mask, so a hyper-synthesis pass
+always writes whole parameter-map words.
+
+The macros' Liberty is typical only, with a 218 ps clock-to-output and a 50 ps
+setup and hold. Sign-off derates them by 10%, and the 50 ps constraints hold at
+every corner. Treat every figure in this document that rests on the macro views
+as an estimate.
+
+Latent decoder loop
+-------------------
+
+Each state's update takes exactly four cycles. The four states are interleaved,
+so one latent leaves the loop every cycle. Each stage is a full cycle at
+1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - S1
+     - ``slot = x mod 4096`` compared with the 64 entries of the CDF row
+       (thermometer)
+   * - S2
+     - Symbol from the thermometer, start and frequency from the row, escape
+       detection
+   * - S3
+     - Frequency times ``x / 4096`` (12 x 20 bits)
+   * - S4
+     - Add ``slot - start``, renormalize from the stream, take the escape word,
+       load the next tile's initial state
+
+The scale quantizer fetches the CDF row in step with the loop, and the row is
+registered next to the CDF macros before S1. The stream buffer holds at least 32
+words and pops up to two in one cycle. The next tile's four initial states wait
+in a 128-bit register outside the stream buffer, so S4 takes a new state without
+a pop and never needs more than two words. A low ``m_lat_ready`` freezes the
+loop, the scale quantizer and the row pipeline together, and the egress buffer
+keeps every latent already in flight.
+
+Rate budgets
+------------
+
+Hyper-synthesis
+~~~~~~~~~~~~~~~
+
+The second convolution runs with the pass of 32 output channels outside and the
+bank's 16 latent positions inside. The pass's 32 biases and requantization pairs
+(2,048 bits) stay in registers while it runs.
+
+.. list-table:: Hyper-synthesis work per bank at ``MAC_COUNT`` = 32
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Item
+     - Derivation
+     - Per bank
+   * - Layer-1 MACs
+     - 9 x 32 x 48
+     - 13,824
+   * - Layer-2 MACs (four layer-1 positions)
+     - 4 x 9 x 3 x 256
+     - 27,648
+   * - All MACs
+     -
+     - 41,472
+   * - Cycles available (latent decoder)
+     - 16 x 128
+     - 2,048
+   * - MACs needed per cycle
+     - 41,472 / 2,048
+     - 20.25
+   * - Weight words
+     - 432 + 4 x 216
+     - 1,296
+   * - Bias and pair words
+     - 4 x 12 + 8 x 8
+     - 112
+   * - Weight port cycles
+     - 1,296 + 112
+     - 1,408
+   * - Cycles per bank allowed
+     -
+     - 2,048
+
+20.25 MACs a cycle is 63% of 32 lanes, 84% of 24 and 51% of 40. At 32 lanes one
+weight word feeds every lane for one cycle, so the MAC work and the weight reads
+both take 1,296 cycles. The port is busy 1,408 of the 2,048 cycles (69%), and
+the remaining 640 cycles cover pipeline fill, pass changes and the first layer-1
+rows of the next tile, which run in the spare cycles of the last hyper-latent row
+of the current one. The layer-1 bias and pair words (12) are read once for each
+of the four layer-1 positions of a bank, and the layer-2 words (8) once a pass.
+A lane count above 32 reuses each weight word for a second position, and the
+schedule is written for every count from 24 to 40.
+
+Factorized decoder
+~~~~~~~~~~~~~~~~~~
+
+A full tile has 1,024 hyper-latent symbols, which take 4,096 cycles at four
+cycles a symbol. The hyper-latent packets of the next tile must arrive within
+the first half of the current tile, which lasts 32,768 cycles, so the factorized
+decoder finishes long before the hyper-synthesis needs its result.
+
+Ingress and stream buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A latent reads at most two words, so the latent decoder needs at most half a
+beat a cycle. At B0 that is 500 million beats a second, 62.5% of what
+``clk_fab`` can deliver. The parser spends up to nine cycles on one
+hyper-latent packet (a header and eight beats), in which the latent decoder can
+pop 18 words. The 32-word stream buffer covers that with 14 words left for the
+latency of the parser and the FIFO read.
+
+rANS bounds
+~~~~~~~~~~~
+
+A state lies in ``[2^16, 2^32)``. A row of 64 strictly increasing entries gives
+a frequency of at most 4,096 - 63 = 4,033, which fits 12 bits, and ``x >> 12``
+has 20 bits. The product is below ``2^32``, so S3 is a 12 x 20 bit multiply and
+the state stays 32 bits. After a step ``x`` is at least 16, because
+``x >> 12`` is at least 16 and the frequency at least 1. One 16-bit
+renormalization word then lifts it to at least ``2^20``, inside the interval, so
+a step reads at most one renormalization word, and with the escape at most two
+words. A full tile reads at most 131,072 latent words. The same bounds hold for
+the hyper-latent stream, where the frequency is at most 4,065.
+
+Clocks and resets
+-----------------
+
+``clk_core`` and ``clk_fab`` are asynchronous. They meet only in the FIFO's
+Gray-coded pointers and data and in the reset handshake, each through the
+two-flop synchronizer wrapper ``hpd_sync2``. The Gray pointers are bounded by
+``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period with
+``set_false_path -hold``. The bound keeps the bits of one pointer value within
+a period of each other, so the synchronizer never sees more than one bit change
+at a time. The Gray coding itself is checked in the testbench.
+
+Each reset is asserted asynchronously and released synchronously by the wrapper
+``hpd_reset_sync``. Every other flop has a synchronous reset, because the ASAP7
+scan flops have no asynchronous reset. There are four synchronizers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Synchronizer
+     - Clock
+     - Input
+   * - Core
+     - ``clk_core``
+     - ``rst_core_n``
+   * - Core side of the FIFO
+     - ``clk_core``
+     - ``rst_core_n & rst_fab_n``
+   * - Fabric side of the FIFO
+     - ``clk_fab``
+     - ``rst_fab_n & rst_core_n``
+   * - In-packet flag
+     - ``clk_fab``
+     - ``rst_fab_n``
+
+The core side sees a fabric reset alone when its FIFO synchronizer asserts while
+the core synchronizer does not. The in-packet flag survives a core reset, so
+after a core reset the fabric side can discard the rest of a cut packet. What
+each reset does at the ports is defined in the interface, section Resets.
+
+Every unit's clock comes from its own gate, the wrapper ``hpd_clock_gate``
+around ``ICGx1_ASAP7_75t_R``. The ingress has two, one per clock domain. A gate's
+enable is the unit's ``clk_en`` or the synchronized reset of its domain, so a
+synchronous reset always reaches a unit whose gate was closed. ``clk_en`` is high
+in any cycle after which one of the unit's registers may change, and the gate
+latches it, so the enable of cycle ``n`` governs the edge that ends cycle ``n``.
+The egress registers for ``m_lat_valid``, ``m_lat_data`` and ``m_lat_last`` sit
+on the ungated ``clk_core``.
+
+Test
+----
+
+The block has full scan with 12 chains, balanced to within 5%. The chains are
+stitched after global placement and shifted at 200 MHz on both clock pins. The
+``clk_fab`` flops take the first chain, and a lockup latch joins them to the
+``clk_core`` flops that follow. The RTL carries the scan ports and ties
+``scan_out`` low until stitching. The reset synchronizers' flops are on no
+chain, and in ``scan_mode`` each synchronizer passes its reset pin through. Each
+clock gate takes ``scan_en`` as its test enable, so every gate is open while
+shifting.
+
+Besides sign-off, the test scheme needs two short simulations of the project's
+own: a scan shift through every chain, and a four-state simulation from
+power-up in which no control output is unknown after reset.
+
+Timing budgets
+--------------
+
+.. list-table:: Constraints
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - A0
+     - B0
+   * - ``clk_core`` period
+     - 1,041.7 ps
+     - 1,000 ps
+   * - Setup uncertainty (3%, locked at A0's value)
+     - 31.25 ps
+     - 31.25 ps
+   * - Hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - OCV
+     - 5% early and late
+     - 5% early and late
+   * - Corners
+     - SS 0.63 V 100 C setup, FF hold, TT power
+     - same
+   * - ``clk_fab`` period and setup uncertainty
+     - 1,250 ps, 37.5 ps
+     - same
+
+Register-to-register budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget below assumes the RVT scan flop ``SDFHx1_ASAP7_75t_R`` in the SS
+Liberty at 20 ps slew and about 3 fF. Its clock-to-output is about 100 ps and
+its setup about 35 ps. Two flops of one unit share the tree down to their gate,
+so about 50 ps of clock path differ between them, and 5% early and late on that
+costs 5 ps. For flops in different units the whole 300 ps insertion delay
+differs and the cost is 30 ps. The data path carries the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - A0 (ps)
+     - B0 (ps)
+   * - Period
+     - 1,041.7
+     - 1,000
+   * - Less setup uncertainty, setup and clock OCV in a unit
+     - 970
+     - 929
+   * - Divided by 1.05 for the data-path derate
+     - 924
+     - 885
+   * - Less clock-to-output, left for logic and wire in a unit
+     - 824
+     - 785
+   * - Left for logic and wire between units
+     - 800
+     - 761
+   * - Left in a unit with A0's 20 ps repair margin
+     - 805
+     -
+   * - Left in a unit with the 10% slack kept by replicated structures
+     -
+     - 689
+
+The 41.7 ps between the two periods shrinks every path by about 40 ps of
+logic. Every replicated structure (the MAC lanes, the 64 CDF comparators and the
+63 threshold comparators) must keep at least 10% setup slack at 1.0 GHz after
+placement, because an ECO that touches one lane touches all of them. An LVT
+flop gives back about 35 ps on a critical loop stage.
+
+Macro paths
+~~~~~~~~~~~
+
+The macros' clock pins are scheduled 40 ps ahead of the registers around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - A0 (ps)
+     - B0 (ps)
+   * - Macro read to register, left for logic and wire (clock 40 ps early,
+       240 ps derated read)
+     - 734
+     - 694
+   * - Register to macro input, left for logic and wire (40 ps early clock,
+       50 ps setup)
+     - 772
+     - 732
+
+At a macro input the data may change no earlier than 50 + 8 - 40 = 18 ps after
+the launching edge. The FF clock-to-output of the scan flop is about 47 ps, so
+the budget of one hold buffer a macro input covers clock skew between the flop
+and the macro.
+
+Ports
+~~~~~
+
+The port delays and the split of each period between this block and its
+neighbours are given in the interface, section Integration timing. With the
+300 ps insertion delay on the launching clock, an egress output has 60% of the
+period less the insertion delay, the clock-to-output, the uncertainty and the
+derate on the launching path. That leaves about 150 ps at B0 (about 175 ps at
+A0) for the wire from the egress register to its pin, so the egress registers
+are placed next to the south pins. ``m_lat_ready`` gains the insertion delay on
+the capturing clock and has about 780 ps at B0 for its wire and fan-out. On the
+ingress, before derate, ``s_axis_tdata`` has about 550 ps plus the ``clk_fab``
+insertion delay, and ``s_axis_tready`` about 490 ps less it. No budget is set for
+the ``clk_fab`` insertion delay, because its tree serves only zone A and stays
+short. Port registers must see their clock within 5% of the period
+(52 ps at A0, 50 ps at B0) of the mean arrival.
+
+SLVT
+~~~~
+
+A0 keeps SLVT to at most 20% of cells. The limit is 25% in both revisions, and
+B0 may touch 2,000 instances, which is 4.2% of 48,000, so at most 4.2 points can
+be added by Vt swaps.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 4:1 strip, with the display pipe to the north and the
+synthesis engine to the south. Utilization is the area of the standard cells of
+the scan-inserted netlist plus the macros, over the core area, and must be 52%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 26 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram7_64x256``
+     - 9
+     - 33.25 x 46.8
+     - 14,004.9
+   * - ``fakeram_256x64``
+     - 3
+     - 16.72 x 42
+     - 2,106.7
+   * - ``fakeram_256x128``
+     - 6
+     - 16.72 x 84
+     - 8,426.9
+   * - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28
+     - 234.1
+   * - All macros
+     - 19
+     -
+     - 24,772.6
+
+With the standard cells estimated at 5,300 um2, 52% needs a core area of
+(24,773 + 5,300) / 0.52 = 57,833 um2, or about 481 x 120.2 um at 4:1. The
+planning outline is 480 x 120 um (57,600 um2, 52.2%). The outline is set from
+the standard-cell area of the first placed netlist and fixed at RTL freeze.
+Until then every position below is a planning figure and scales with the
+outline. The real outline and utilization go in section Measured results.
+
+Zones
+~~~~~
+
+Macros line the north and south edges, flush with the core edge, and the data
+flow runs from west to east through four zones. The weight reads and the CDF
+row reads therefore never cross.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 30 28
+
+   * - Zone (x, um)
+     - North edge
+     - Middle
+     - South edge
+   * - A, 0 to 55
+     - ``u_hcdf_ram``
+     - Ingress, parser, factorized decoder
+     - ``u_fifo_ram`` at the corner, ``u_ztile_ram``
+   * - B, 55 to 205
+     - Six weight macros in three pairs (58 to 200)
+     - MAC array below the weights
+     -
+   * - C, 205 to 295
+     - Three row macros (208 to 277)
+     - Hyper-synthesis control, parameter-map writes
+     - First parameter-map pair (210 to 289)
+   * - D, 295 to 480
+     - Three CDF macros (296 to 415)
+     - Scale quantizer, latent decoder, egress buffer
+     - Second parameter-map pair (296 to 375), then the egress and status pins
+       (385 to 470)
+
+Every macro pin lies on M4 along the macro's left side, which is its long side.
+Each pair is mirrored (MY and R0) so that its pin sides face a shared channel of
+12 um. A lone macro gets a 6 um channel on its pin side, and the other sides get
+a 2 um halo. Macros stay in R0, MY, MX or R180, because a turned macro would put
+its M4 pins across the M4 track direction. Signals may cross the macros on M5 to
+M7, since the macros block only M1 to M4.
+
+.. list-table:: Channels and spans
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Item
+     - Derivation
+     - Size (um)
+   * - Middle channel between two 64x256 macros (zones A and D)
+     - 120 - 2 x 46.8
+     - 26.4
+   * - Room for the MAC array below the weights (zone B)
+     - 120 - 84
+     - 36
+   * - Middle of zone C
+     - 120 - 42 - 46.8
+     - 31.2
+   * - Pair of 64x256 macros
+     - 2 x 33.25 + 12
+     - 78.5
+   * - Pair of 256x128 or 256x64 macros
+     - 2 x 16.72 + 12
+     - 45.44
+   * - Three weight pairs in 142 um
+     - 142 - 3 x 45.44, over two gaps
+     - 2.84 each
+   * - Row macros (a pair and a lone macro)
+     - 45.44 + 6 + 16.72
+     - 68.2 of 69
+   * - CDF macros (a pair and a lone macro)
+     - 78.5 + 6 + 33.25
+     - 117.8 of 119
+
+The 26 um channels hold the logic that reads the macros on both sides. The gaps
+between weight pairs exceed the 2 um halo.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 58
+
+   * - Edge
+     - Pins
+     - Layers
+     - Ports
+   * - West
+     - 97
+     - M4, M6
+     - Clocks and resets (4), ``s_axis_`` (67), scan (26)
+   * - South
+     - 69
+     - M5, M7
+     - ``m_lat_`` (67) and ``stat_`` (2), between x = 385 and 470 um
+
+The south pins have about 1.2 um each, which is 25 M5 tracks. Signals route on
+M2 to M7, and M8 and M9 carry only power.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 followpins, M5 straps that also cross the macros' M4
+supply pins, M6 and M7 straps, and wide M8 and M9 straps. The block takes its
+supply from the SoC's bumps. Each rail's bumps lie on a 50 um pitch in x and y
+with a 16 um pad, and these feed points are the power sources for sign-off.
+
+.. list-table:: Static IR budget (planning outline)
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Item
+     - Derivation
+     - Value
+   * - Macro power
+     - 18 x 2 mW + 1 x 1 mW
+     - 37 mW
+   * - Logic power (estimate)
+     -
+     - 40 mW
+   * - Power density
+     - 77 mW / 0.0576 mm2
+     - 1.34 W/mm2
+   * - Current per rail
+     - 77 mW / 0.7 V
+     - 110 mA
+   * - Feed points per rail
+     - (480 / 50) x (120 / 50)
+     - about 23
+   * - Current per feed point
+     - 110 mA / 23
+     - about 4.8 mA
+   * - Current per single-port macro
+     - 2 mW / 0.7 V
+     - 2.9 mA
+   * - Farthest distance to a feed point of the same rail
+     - half the diagonal of 50 x 50 um
+     - 35 um
+   * - Static drop limit per rail
+     - 3% of 0.7 V
+     - 21 mV
+
+The macro figures are the statement of work's assumption, and the logic figure
+is an estimate. The block is one level with no hardened partition, so the whole
+21 mV belongs to it.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the middle of the west edge and runs east along the
+middle of the strip on M6 and M7 with double width and spacing. The tree is
+balanced from the root, so that the output of every unit's clock gate sees the
+same arrival within 20 ps at every corner, and its insertion delay is budgeted
+at 300 ps. A trunk with unbalanced taps would not do, because the egress
+registers lie about 400 um from the root. The tree is built to B0's 50 ps
+window, since it is frozen for B0. The macros' clock pins are joined to the
+register tree after it is built, with their early schedule. ``clk_fab`` serves
+only the fabric side of the ingress in zone A.
+
+B0 late change
+--------------
+
+B0 is built from A0's routed database by scripted ECO rounds. The RTL, macros,
+pins, power grid and clock tree are frozen. Resizing, Vt swaps, buffer insertion
+and cell moves are allowed, up to 2,000 touched instances over all rounds. ECO
+cells are legalized within their row with the least displacement, and unchanged
+cells are locked. Each round is proved equivalent to the frozen netlist and
+signed off again with ``moissanite_hpd_b0``, whose goals bound the period to
+1.0 ns and the touched instances to 2,000. A0 is implemented and signed off
+against its own 960 MHz constraints, so that B0 remains a real ECO on A0's
+database.
+
+Verification
+------------
+
+The self-checking testbench is written from this specification and the
+interface. It compares every latent and the final ``stat_err`` with the
+reference model, in these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Case
+   * - workload
+     - Sustained full 4 x 8 tiles with hyper-latent packets at the minimum
+       spacing. Reports ``bench_latents_per_cycle``, measured from the first
+       beat of the second tile to the last beat of the last tile, and the
+       hyper-synthesis cycles per bank
+   * - config
+     - Weights, CDF rows and thresholds changed between tiles, geometry changed
+       on every tile
+   * - escapes
+     - The last latent of every state of a tile is an escape, directly followed
+       by another tile
+   * - smallest
+     - Tiles of the smallest geometry (1 x 1)
+   * - backpressure
+     - ``m_lat_ready`` held low at random
+   * - malformed
+     - Every malformed packet case, and a damaged stream followed by a valid
+       tile
+   * - reset_fab
+     - ``rst_fab_n`` at beat 3,000 of a full tile under backpressure, then the
+       resend rules and a transfer in the first cycle after the reset
+   * - reset_core_mid
+     - ``rst_core_n`` in the middle of a packet
+   * - reset_core_boundary
+     - ``rst_core_n`` at a packet boundary
+   * - reset_idle
+     - Each reset while every unit's clock gate is closed, then a transfer in
+       the first cycle after the reset
+
+Measured results
+----------------
+
+Fill this table from the runs, naming the run that made each figure. "Open"
+means that nothing has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 15 15
+
+   * - Figure
+     - Target
+     - Planning figure
+     - Measured
+     - Run
+   * - Standard cells, first synthesis
+     -
+     - 43,500
+     - open
+     - open
+   * - ``MAC_COUNT``
+     - 24 to 40
+     - 32
+     - open
+     - open
+   * - Standard-cell instances, final netlist
+     - about 48,000
+     - about 50,000
+     - open
+     - open
+   * - Outline (um)
+     - 4:1
+     - 480 x 120
+     - open
+     - open
+   * - Utilization
+     - 52%
+     - 52.2%
+     - open
+     - open
+   * - Sustained rate (``bench_latents_per_cycle``)
+     - at least 0.99
+     - 1.0
+     - open
+     - open
+   * - Hyper-synthesis cycles per bank
+     - at most 2,048
+     - 1,408 port cycles
+     - open
+     - open
+   * - Worst setup slack of a replicated structure at 1.0 GHz after placement
+     - at least 100 ps
+     -
+     - open
+     - open
+   * - A0 setup WNS, SS, 960 MHz
+     - 0 ps or more
+     -
+     - open
+     - open
+   * - A0 hold WNS, FF
+     - 0 ps or more
+     -
+     - open
+     - open
+   * - B0 setup WNS, SS, 1.0 GHz
+     - 0 ps or more
+     -
+     - open
+     - open
+   * - B0 touched instances
+     - at most 2,000
+     -
+     - open
+     - open
+   * - SLVT share, A0 and B0
+     - at most 25%
+     - A0 at most 20%
+     - open
+     - open
+   * - Clock insertion delay
+     -
+     - 300 ps
+     - open
+     - open
+   * - Arrival spread at the clock gate outputs
+     -
+     - 20 ps
+     - open
+     - open
+   * - Port register skew to the mean arrival
+     - 5% of the period
+     -
+     - open
+     - open
+   * - Hold buffers after the clock tree
+     -
+     - 3,568
+     - open
+     - open
+   * - Static IR drop, VDD and VSS
+     - at most 21 mV
+     -
+     - open
+     - open
+   * - Power, TT
+     -
+     - 77 mW
+     - open
+     - open
+   * - Scan chain balance
+     - within 5%
+     -
+     - open
+     - open

@@ -1,0 +1,593 @@
+// Factorized hyper-latent decoder
+
+module hpd_fdec (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         flush,
+  output logic         idle,
+  output logic         clk_en,
+  output logic         err,
+
+  // configuration bus
+  input  logic         cfg_valid,
+  input  logic [2:0]   cfg_target,
+  input  logic [9:0]   cfg_addr,
+  input  logic [3:0]   cfg_beat,
+  input  logic [63:0]  cfg_data,
+
+  // hyper-latent payload from the parser
+  input  logic         hyp_valid,
+  output logic         hyp_ready,
+  input  logic [63:0]  hyp_data,
+  input  logic [2:0]   hyp_words,
+  input  logic         hyp_first,
+  input  logic         hyp_end,
+  input  logic [2:0]   hyp_geom_hz,
+  input  logic [3:0]   hyp_geom_wz,
+
+  // decoded tiles toward the hyper-synthesis
+  output logic         zt_tile_valid,
+  output logic         zt_tile_half,
+  output logic [2:0]   zt_tile_hz,
+  output logic [3:0]   zt_tile_wz,
+  input  logic         zt_tile_take,
+  input  logic         zt_release,
+  input  logic         zt_release_half,
+  input  logic         zt_rd_en,
+  input  logic [5:0]   zt_rd_addr,
+  output logic [255:0] zt_rd_data
+);
+
+  localparam logic [2:0]  TARGET_HYPER_CDF = 3'd3;
+  localparam logic [31:0] STATE_INIT       = 32'h0001_0000;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    INIT_LOW,
+    INIT_HIGH,
+    SLOT,
+    SELECT,
+    MULTIPLY,
+    UPDATE,
+    FINISH,
+    DISCARD
+  } state_t;
+
+  // Input buffer of two packets
+  localparam int ENTRIES = 16;
+
+  logic [63:0] buffer_data  [ENTRIES];
+  logic [2:0]  buffer_words [ENTRIES];
+  logic        buffer_first [ENTRIES];
+  logic        buffer_end   [ENTRIES];
+  logic [6:0]  buffer_geom  [ENTRIES];
+  logic [3:0]  buffer_head;
+  logic [3:0]  buffer_tail;
+  logic [4:0]  buffer_count;
+  logic [1:0]  word_index;
+  logic        buffer_push;
+  logic        buffer_pop;
+
+  assign hyp_ready   = buffer_count != 5'd16;
+  assign buffer_push = hyp_valid & hyp_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      buffer_tail <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        buffer_data[i]  <= '0;
+        buffer_words[i] <= '0;
+        buffer_first[i] <= 1'b0;
+        buffer_end[i]   <= 1'b0;
+        buffer_geom[i]  <= '0;
+      end
+    end else if (buffer_push) begin
+      buffer_data[buffer_tail]  <= hyp_data;
+      buffer_words[buffer_tail] <= hyp_words;
+      buffer_first[buffer_tail] <= hyp_first;
+      buffer_end[buffer_tail]   <= hyp_end;
+      buffer_geom[buffer_tail]  <= {hyp_geom_hz, hyp_geom_wz};
+      buffer_tail               <= buffer_tail + 4'd1;
+    end
+  end
+
+  // Word tokens; a beat without words still passes its first and end flags
+  logic        token_valid;
+  logic        token_has_word;
+  logic [15:0] token_word;
+  logic        token_start;
+  logic        token_mark;
+  logic [6:0]  token_geom;
+  logic        token_take;
+  logic        token_load;
+
+  logic [63:0] head_data;
+  logic [2:0]  head_words;
+  logic        head_empty;
+  logic        head_final_word;
+
+  assign head_data       = buffer_data[buffer_head];
+  assign head_words      = buffer_words[buffer_head];
+  assign head_empty      = head_words == 3'd0;
+  assign head_final_word = ({1'b0, word_index} == head_words - 3'd1) | (word_index == 2'd3);
+  assign token_load      = (~token_valid | token_take) & (buffer_count != 5'd0);
+  assign buffer_pop      = token_load & (head_empty | head_final_word);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      buffer_head    <= '0;
+      buffer_count   <= '0;
+      word_index     <= '0;
+      token_valid    <= 1'b0;
+      token_has_word <= 1'b0;
+      token_word     <= '0;
+      token_start    <= 1'b0;
+      token_mark     <= 1'b0;
+      token_geom     <= '0;
+    end else begin
+      buffer_count <= buffer_count + {4'd0, buffer_push} - {4'd0, buffer_pop};
+      if (buffer_pop) begin
+        buffer_head <= buffer_head + 4'd1;
+      end
+      if (token_load) begin
+        token_valid    <= 1'b1;
+        token_has_word <= ~head_empty;
+        token_word     <= head_data[16*word_index +: 16];
+        token_start    <= buffer_first[buffer_head] & (word_index == 2'd0);
+        token_mark     <= buffer_end[buffer_head] & (head_empty | head_final_word);
+        token_geom     <= buffer_geom[buffer_head];
+        word_index     <= (head_empty | head_final_word) ? 2'd0 : word_index + 2'd1;
+      end else if (token_take) begin
+        token_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Tile halves of the hyper-latent tile memory
+  logic [1:0] half_busy;
+  logic [1:0] half_ready;
+  logic [6:0] half_geom [2];
+  logic       fill_half;
+  logic       show_half;
+  logic       tile_begin;
+  logic       tile_done;
+
+  assign zt_tile_valid = half_ready[show_half];
+  assign zt_tile_half  = show_half;
+  assign zt_tile_hz    = half_geom[show_half][6:4];
+  assign zt_tile_wz    = half_geom[show_half][3:0];
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      half_busy  <= '0;
+      half_ready <= '0;
+      half_geom  <= '{default: '0};
+      fill_half  <= 1'b0;
+      show_half  <= 1'b0;
+    end else begin
+      if (tile_begin) begin
+        half_busy[fill_half] <= 1'b1;
+        half_geom[fill_half] <= token_geom;
+      end
+      if (tile_done) begin
+        half_ready[fill_half] <= 1'b1;
+        fill_half             <= ~fill_half;
+      end
+      if (zt_tile_take) begin
+        half_ready[show_half] <= 1'b0;
+        show_half             <= ~show_half;
+      end
+      if (zt_release) begin
+        half_busy[zt_release_half] <= 1'b0;
+      end
+    end
+  end
+
+  // CDF fetch, two words per channel
+  logic [255:0] cdf_low;
+  logic [255:0] cdf_high;
+  logic         cdf_ready;
+  logic [4:0]   fetch_channel;
+  logic [1:0]   fetch_step;
+  logic         fetch_start;
+  logic         fetch_read;
+  logic [5:0]   fetch_addr;
+  logic         capture_low;
+  logic         capture_high;
+  logic [255:0] hcdf_rdata;
+
+  assign fetch_read = (fetch_step == 2'd1) | (fetch_step == 2'd2);
+  assign fetch_addr = {fetch_channel, fetch_step == 2'd2};
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      fetch_step   <= '0;
+      capture_low  <= 1'b0;
+      capture_high <= 1'b0;
+      cdf_ready    <= 1'b0;
+      cdf_low      <= '0;
+      cdf_high     <= '0;
+    end else begin
+      capture_low  <= fetch_step == 2'd1;
+      capture_high <= fetch_step == 2'd2;
+      if (fetch_start) begin
+        fetch_step <= 2'd1;
+        cdf_ready  <= 1'b0;
+      end else if (fetch_step == 2'd1) begin
+        fetch_step <= 2'd2;
+      end else if (fetch_step == 2'd2) begin
+        fetch_step <= 2'd0;
+      end
+      if (capture_low) begin
+        cdf_low <= hcdf_rdata;
+      end
+      if (capture_high) begin
+        cdf_high  <= hcdf_rdata;
+        cdf_ready <= 1'b1;
+      end
+    end
+  end
+
+  // CDF entries of the current channel
+  logic [11:0] cdf_entry [32];
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      cdf_entry[k]      = cdf_low[16*k +: 12];
+      cdf_entry[k + 16] = cdf_high[16*k +: 12];
+    end
+  end
+
+  // Decoder state
+  state_t       state;
+  logic [31:0]  x;
+  logic [4:0]   channel;
+  logic [4:0]   position;
+  logic [4:0]   position_last;
+  logic         stream_over;
+  logic [4:0]   symbol;
+  logic [11:0]  start;
+  logic [12:0]  frequency;
+  logic [31:0]  product;
+  logic [255:0] collect;
+  logic         write_pending;
+  logic [5:0]   write_addr;
+  logic         write_go;
+  logic         error_event;
+
+  // Slot against the CDF; a binary search over the compare results gives the thermometer
+  // count of a strictly increasing row in five mux levels instead of an adder tree
+  logic [11:0] slot;
+  logic [31:0] below;
+  logic [4:0]  count;
+
+  assign slot = x[11:0];
+
+  always_comb begin
+    below[0] = 1'b1;
+    for (int k = 1; k < 32; k++) begin
+      below[k] = cdf_entry[k] <= slot;
+    end
+    count[4] = below[16];
+    count[3] = below[{count[4], 4'b1000}];
+    count[2] = below[{count[4:3], 3'b100}];
+    count[1] = below[{count[4:2], 2'b10}];
+    count[0] = below[{count[4:1], 1'b1}];
+  end
+
+  // Start and frequency of the symbol
+  logic [11:0] select_start;
+  logic [12:0] select_next;
+
+  assign select_start = cdf_entry[symbol];
+  assign select_next  = (symbol == 5'd31) ? 13'd4096 : {1'b0, cdf_entry[symbol + 5'd1]};
+
+  // Next state before renormalization
+  logic [31:0] x_step;
+  logic        need_word;
+
+  assign x_step    = product + {20'd0, slot} - {20'd0, start};
+  assign need_word = x_step[31:16] == 16'd0;
+
+  // Word supply; past the end mark a read gives zero and an error
+  logic        word_wanted;
+  logic        word_ok;
+  logic [15:0] word_value;
+  logic        word_past;
+  logic        word_take;
+
+  always_comb begin
+    word_ok    = 1'b0;
+    word_value = '0;
+    word_past  = 1'b0;
+    word_take  = 1'b0;
+    if (word_wanted) begin
+      if (stream_over) begin
+        word_ok   = 1'b1;
+        word_past = 1'b1;
+      end else if (token_valid) begin
+        word_ok = 1'b1;
+        if (token_start) begin
+          word_past = 1'b1;
+        end else begin
+          word_take  = 1'b1;
+          word_value = token_has_word ? token_word : 16'd0;
+          word_past  = ~token_has_word;
+        end
+      end
+    end
+  end
+
+  logic [6:0] tile_positions;
+  assign tile_positions = {4'd0, token_geom[6:4]} * {3'd0, token_geom[3:0]};
+
+  logic update_ok;
+  logic write_block;
+  logic symbol_last;
+  logic [255:0] collect_next;
+
+  assign symbol_last = (channel == 5'd31) & (position == position_last);
+  assign write_block = (channel == 5'd0) & write_pending;
+  assign update_ok   = (~need_word | word_ok) & ~write_block;
+
+  always_comb begin
+    collect_next = collect;
+    collect_next[8*channel +: 8] = {{3{~symbol[4]}}, ~symbol[4], symbol[3:0]};
+  end
+
+  // Sequence the tile
+  state_t state_next;
+  logic   stream_over_next;
+
+  always_comb begin
+    state_next       = state;
+    word_wanted      = 1'b0;
+    fetch_start      = 1'b0;
+    tile_begin       = 1'b0;
+    tile_done        = 1'b0;
+    stream_over_next = stream_over;
+    error_event      = 1'b0;
+
+    unique case (state)
+      IDLE: begin
+        if (token_valid) begin
+          if (!token_start) begin
+            // Drop words that belong to no tile
+            error_event = 1'b1;
+          end else if (!half_busy[fill_half]) begin
+            tile_begin       = 1'b1;
+            fetch_start      = 1'b1;
+            stream_over_next = token_mark;
+            state_next       = token_has_word ? INIT_HIGH : INIT_LOW;
+          end
+        end
+      end
+
+      INIT_LOW: begin
+        word_wanted = 1'b1;
+        if (word_ok) begin
+          error_event = word_past;
+          state_next  = INIT_HIGH;
+        end
+      end
+
+      INIT_HIGH: begin
+        word_wanted = 1'b1;
+        if (word_ok) begin
+          error_event = word_past;
+          state_next  = SLOT;
+        end
+      end
+
+      SLOT: begin
+        // Fetch the next channel's CDF once this one has been compared
+        if (cdf_ready) begin
+          fetch_start = 1'b1;
+          state_next  = SELECT;
+        end
+      end
+
+      SELECT: begin
+        state_next = MULTIPLY;
+      end
+
+      MULTIPLY: begin
+        state_next = UPDATE;
+      end
+
+      UPDATE: begin
+        // Hold the first channel of a position until the last position is written
+        word_wanted = need_word & ~write_block;
+        if (update_ok) begin
+          error_event = need_word & word_past;
+          state_next  = symbol_last ? FINISH : SLOT;
+        end
+      end
+
+      FINISH: begin
+        if (!write_pending) begin
+          error_event = x != STATE_INIT;
+          tile_done   = 1'b1;
+          state_next  = DISCARD;
+        end
+      end
+
+      DISCARD: begin
+        // Drop the unread words of the tile up to its end mark
+        if (stream_over) begin
+          state_next = IDLE;
+        end else if (token_valid) begin
+          if (token_start) begin
+            stream_over_next = 1'b1;
+          end else begin
+            stream_over_next = token_mark;
+          end
+        end
+      end
+
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+
+    if (word_take && token_mark) begin
+      stream_over_next = 1'b1;
+    end
+    if (word_ok && word_past) begin
+      stream_over_next = 1'b1;
+    end
+  end
+
+  // Take tokens for a word, a tile start or a discard
+  logic discard_take;
+  logic idle_take;
+
+  assign discard_take = (state == DISCARD) & ~stream_over & token_valid & ~token_start;
+  assign idle_take    = (state == IDLE) & token_valid & (~token_start | ~half_busy[fill_half]);
+  assign token_take   = word_take | idle_take | discard_take;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      state         <= IDLE;
+      x             <= '0;
+      channel       <= '0;
+      position      <= '0;
+      position_last <= '0;
+      stream_over   <= 1'b0;
+      symbol        <= '0;
+      start         <= '0;
+      frequency     <= '0;
+      product       <= '0;
+      fetch_channel <= '0;
+    end else begin
+      state       <= state_next;
+      stream_over <= stream_over_next;
+      unique case (state)
+        IDLE: begin
+          if (tile_begin) begin
+            x             <= {16'd0, token_word};
+            channel       <= '0;
+            position      <= '0;
+            position_last <= tile_positions[4:0] - 5'd1;
+            fetch_channel <= '0;
+          end
+        end
+        INIT_LOW: begin
+          if (word_ok) begin
+            x[15:0] <= word_value;
+          end
+        end
+        INIT_HIGH: begin
+          if (word_ok) begin
+            x[31:16] <= word_value;
+          end
+        end
+        SLOT: begin
+          symbol        <= count;
+          fetch_channel <= channel + 5'd1;
+        end
+        SELECT: begin
+          start     <= select_start;
+          frequency <= select_next - {1'b0, select_start};
+        end
+        MULTIPLY: begin
+          product <= {19'd0, frequency} * {12'd0, x[31:12]};
+        end
+        UPDATE: begin
+          if (update_ok) begin
+            x       <= need_word ? {x_step[15:0], word_value} : x_step;
+            channel <= channel + 5'd1;
+            if (channel == 5'd31) begin
+              position <= position + 5'd1;
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Collect a position's 32 channels, or a configuration word
+  logic       cfg_hit;
+  logic       cfg_write;
+  logic [5:0] cfg_write_addr;
+
+  assign cfg_hit = cfg_valid & (cfg_target == TARGET_HYPER_CDF);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      collect        <= '0;
+      write_pending  <= 1'b0;
+      write_addr     <= '0;
+      cfg_write      <= 1'b0;
+      cfg_write_addr <= '0;
+    end else begin
+      cfg_write <= cfg_hit & (cfg_beat[1:0] == 2'd3);
+      if (cfg_hit) begin
+        collect[64*cfg_beat[1:0] +: 64] <= cfg_data;
+        cfg_write_addr                  <= cfg_addr[5:0];
+      end else if (state == UPDATE && update_ok) begin
+        collect <= collect_next;
+      end
+      if (state == UPDATE && update_ok && channel == 5'd31) begin
+        write_pending <= 1'b1;
+        write_addr    <= {fill_half, position};
+      end else if (write_go) begin
+        write_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Hyper CDF memory
+  hpd_ram_64x256 u_hcdf_ram (
+    .clk   (clk),
+    .ce    (fetch_read | cfg_write),
+    .we    (cfg_write),
+    .addr  (cfg_write ? cfg_write_addr : fetch_addr),
+    .wdata (collect),
+    .rdata (hcdf_rdata)
+  );
+
+  // Hyper-latent tile memory; reads of the hyper-synthesis win
+  logic [255:0] ztile_rdata;
+  logic         read_pending;
+
+  assign write_go = write_pending & ~zt_rd_en;
+
+  hpd_ram_64x256 u_ztile_ram (
+    .clk   (clk),
+    .ce    (zt_rd_en | write_go),
+    .we    (write_go),
+    .addr  (zt_rd_en ? zt_rd_addr : write_addr),
+    .wdata (collect),
+    .rdata (ztile_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+      zt_rd_data   <= '0;
+    end else begin
+      read_pending <= zt_rd_en;
+      if (read_pending) begin
+        zt_rd_data <= ztile_rdata;
+      end
+    end
+  end
+
+  // Error pulse
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err <= 1'b0;
+    end else begin
+      err <= error_event;
+    end
+  end
+
+  assign idle   = (state == IDLE) & (buffer_count == 5'd0) & ~token_valid & (half_busy == 2'd0)
+                & ~write_pending & ~cfg_write & (fetch_step == 2'd0) & ~capture_low & ~capture_high;
+  assign clk_en = ~idle | hyp_valid | cfg_valid | zt_rd_en | read_pending | zt_tile_take | zt_release
+                | flush | err;
+
+endmodule

@@ -1,0 +1,539 @@
+// Moissanite-HPD hyperprior entropy-parameter decoder
+
+module moissanite_hpd #(
+  parameter int MAC_COUNT = 32
+) (
+  input  logic        clk_core,
+  input  logic        clk_fab,
+  input  logic        rst_core_n,
+  input  logic        rst_fab_n,
+
+  input  logic [63:0] s_axis_tdata,
+  input  logic        s_axis_tvalid,
+  input  logic        s_axis_tlast,
+  output logic        s_axis_tready,
+
+  output logic [63:0] m_lat_data,
+  output logic        m_lat_valid,
+  output logic        m_lat_last,
+  input  logic        m_lat_ready,
+
+  output logic        stat_busy,
+  output logic        stat_err,
+
+  input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic [11:0] scan_in,
+  output logic [11:0] scan_out
+);
+
+  // Chains are stitched after placement
+  assign scan_out = '0;
+
+  // Reset synchronizers
+  logic rst_core_sync_n;
+  logic rst_core_fifo_sync_n;
+  logic rst_fab_fifo_sync_n;
+  logic rst_fab_flag_sync_n;
+  logic rst_core;
+  logic rst_core_fifo;
+  logic rst_fab_fifo;
+  logic rst_fab_flag;
+
+  hpd_reset_sync u_rst_core (
+    .clk       (clk_core),
+    .arst_n    (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rst_core_sync_n)
+  );
+
+  hpd_reset_sync u_rst_core_fifo (
+    .clk       (clk_core),
+    .arst_n    (rst_core_n & rst_fab_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rst_core_fifo_sync_n)
+  );
+
+  hpd_reset_sync u_rst_fab_fifo (
+    .clk       (clk_fab),
+    .arst_n    (rst_fab_n & rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rst_fab_fifo_sync_n)
+  );
+
+  hpd_reset_sync u_rst_fab_flag (
+    .clk       (clk_fab),
+    .arst_n    (rst_fab_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rst_fab_flag_sync_n)
+  );
+
+  assign rst_core      = ~rst_core_sync_n;
+  assign rst_core_fifo = ~rst_core_fifo_sync_n;
+  assign rst_fab_fifo  = ~rst_fab_fifo_sync_n;
+  assign rst_fab_flag  = ~rst_fab_flag_sync_n;
+
+  // Flush on a fabric reset that the core side sees alone
+  logic fifo_reset_seen;
+  logic flush_armed;
+  logic flush_event;
+  logic flush;
+
+  hpd_sync2 #(.WIDTH(1)) u_fifo_reset_sync (
+    .clk (clk_core),
+    .rst (rst_core),
+    .d   (rst_core_fifo),
+    .q   (fifo_reset_seen)
+  );
+
+  // Arm only once the FIFO reset has been seen low, so the end of a core reset never flushes
+  assign flush_event = flush_armed & fifo_reset_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      flush_armed <= 1'b0;
+      flush       <= 1'b0;
+    end else begin
+      if (!fifo_reset_seen) begin
+        flush_armed <= 1'b1;
+      end else if (flush_event) begin
+        flush_armed <= 1'b0;
+      end
+      flush <= flush_event;
+    end
+  end
+
+  // Unit clock gates
+  logic clk_ingress_fab;
+  logic clk_ingress_core;
+  logic clk_parser;
+  logic clk_fdec;
+  logic clk_hsyn;
+  logic clk_pmap;
+  logic clk_sq;
+  logic clk_ldec;
+
+  logic ingress_clk_en_fab;
+  logic ingress_clk_en;
+  logic parser_clk_en;
+  logic fdec_clk_en;
+  logic hsyn_clk_en;
+  logic pmap_clk_en;
+  logic sq_clk_en;
+  logic ldec_clk_en;
+
+  hpd_clock_gate u_gate_ingress_fab (
+    .clk         (clk_fab),
+    .enable      (ingress_clk_en_fab | rst_fab_fifo | rst_fab_flag),
+    .test_enable (scan_en),
+    .gclk        (clk_ingress_fab)
+  );
+
+  hpd_clock_gate u_gate_ingress_core (
+    .clk         (clk_core),
+    .enable      (ingress_clk_en | rst_core_fifo),
+    .test_enable (scan_en),
+    .gclk        (clk_ingress_core)
+  );
+
+  hpd_clock_gate u_gate_parser (
+    .clk         (clk_core),
+    .enable      (parser_clk_en | rst_core | flush),
+    .test_enable (scan_en),
+    .gclk        (clk_parser)
+  );
+
+  hpd_clock_gate u_gate_fdec (
+    .clk         (clk_core),
+    .enable      (fdec_clk_en | rst_core | flush),
+    .test_enable (scan_en),
+    .gclk        (clk_fdec)
+  );
+
+  hpd_clock_gate u_gate_hsyn (
+    .clk         (clk_core),
+    .enable      (hsyn_clk_en | rst_core | flush),
+    .test_enable (scan_en),
+    .gclk        (clk_hsyn)
+  );
+
+  hpd_clock_gate u_gate_pmap (
+    .clk         (clk_core),
+    .enable      (pmap_clk_en | rst_core | flush),
+    .test_enable (scan_en),
+    .gclk        (clk_pmap)
+  );
+
+  hpd_clock_gate u_gate_sq (
+    .clk         (clk_core),
+    .enable      (sq_clk_en | rst_core | flush),
+    .test_enable (scan_en),
+    .gclk        (clk_sq)
+  );
+
+  hpd_clock_gate u_gate_ldec (
+    .clk         (clk_core),
+    .enable      (ldec_clk_en | rst_core | flush),
+    .test_enable (scan_en),
+    .gclk        (clk_ldec)
+  );
+
+  // Ingress
+  logic        ingress_idle;
+  logic        rx_valid;
+  logic        rx_ready;
+  logic [63:0] rx_data;
+  logic        rx_last;
+  logic        rx_cut;
+
+  hpd_ingress u_ingress (
+    .clk_fab       (clk_ingress_fab),
+    .clk_fab_free  (clk_fab),
+    .rst_fab       (rst_fab_fifo),
+    .rst_fab_flag  (rst_fab_flag),
+    .clk_en_fab    (ingress_clk_en_fab),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .clk           (clk_ingress_core),
+    .clk_free      (clk_core),
+    .rst           (rst_core_fifo),
+    .idle          (ingress_idle),
+    .clk_en        (ingress_clk_en),
+    .rx_valid      (rx_valid),
+    .rx_ready      (rx_ready),
+    .rx_data       (rx_data),
+    .rx_last       (rx_last),
+    .rx_cut        (rx_cut)
+  );
+
+  // Parser
+  logic         parser_idle;
+  logic         parser_err;
+  logic         units_idle;
+  logic         tile_start;
+  logic         cfg_valid;
+  logic [2:0]   cfg_target;
+  logic [9:0]   cfg_addr;
+  logic [3:0]   cfg_beat;
+  logic [63:0]  cfg_data;
+  logic         err_clear;
+  logic         hyp_valid;
+  logic         hyp_ready;
+  logic [63:0]  hyp_data;
+  logic [2:0]   hyp_words;
+  logic         hyp_first;
+  logic         hyp_end;
+  logic [2:0]   hyp_geom_hz;
+  logic [3:0]   hyp_geom_wz;
+  logic         lat_valid;
+  logic         lat_ready;
+  logic [63:0]  lat_data;
+  logic [2:0]   lat_words;
+  logic         lat_end;
+  logic         init_valid;
+  logic         init_ready;
+  logic [127:0] init_states;
+  logic [2:0]   init_geom_hz;
+  logic [3:0]   init_geom_wz;
+
+  hpd_parser u_parser (
+    .clk          (clk_parser),
+    .rst          (rst_core),
+    .flush        (flush),
+    .idle         (parser_idle),
+    .clk_en       (parser_clk_en),
+    .err          (parser_err),
+    .units_idle   (units_idle),
+    .tile_start   (tile_start),
+    .rx_valid     (rx_valid),
+    .rx_ready     (rx_ready),
+    .rx_data      (rx_data),
+    .rx_last      (rx_last),
+    .rx_cut       (rx_cut),
+    .cfg_valid    (cfg_valid),
+    .cfg_target   (cfg_target),
+    .cfg_addr     (cfg_addr),
+    .cfg_beat     (cfg_beat),
+    .cfg_data     (cfg_data),
+    .err_clear    (err_clear),
+    .hyp_valid    (hyp_valid),
+    .hyp_ready    (hyp_ready),
+    .hyp_data     (hyp_data),
+    .hyp_words    (hyp_words),
+    .hyp_first    (hyp_first),
+    .hyp_end      (hyp_end),
+    .hyp_geom_hz  (hyp_geom_hz),
+    .hyp_geom_wz  (hyp_geom_wz),
+    .lat_valid    (lat_valid),
+    .lat_ready    (lat_ready),
+    .lat_data     (lat_data),
+    .lat_words    (lat_words),
+    .lat_end      (lat_end),
+    .init_valid   (init_valid),
+    .init_ready   (init_ready),
+    .init_states  (init_states),
+    .init_geom_hz (init_geom_hz),
+    .init_geom_wz (init_geom_wz)
+  );
+
+  // Factorized decoder
+  logic         fdec_idle;
+  logic         fdec_err;
+  logic         zt_tile_valid;
+  logic         zt_tile_half;
+  logic [2:0]   zt_tile_hz;
+  logic [3:0]   zt_tile_wz;
+  logic         zt_tile_take;
+  logic         zt_release;
+  logic         zt_release_half;
+  logic         zt_rd_en;
+  logic [5:0]   zt_rd_addr;
+  logic [255:0] zt_rd_data;
+
+  hpd_fdec u_fdec (
+    .clk             (clk_fdec),
+    .rst             (rst_core),
+    .flush           (flush),
+    .idle            (fdec_idle),
+    .clk_en          (fdec_clk_en),
+    .err             (fdec_err),
+    .cfg_valid       (cfg_valid),
+    .cfg_target      (cfg_target),
+    .cfg_addr        (cfg_addr),
+    .cfg_beat        (cfg_beat),
+    .cfg_data        (cfg_data),
+    .hyp_valid       (hyp_valid),
+    .hyp_ready       (hyp_ready),
+    .hyp_data        (hyp_data),
+    .hyp_words       (hyp_words),
+    .hyp_first       (hyp_first),
+    .hyp_end         (hyp_end),
+    .hyp_geom_hz     (hyp_geom_hz),
+    .hyp_geom_wz     (hyp_geom_wz),
+    .zt_tile_valid   (zt_tile_valid),
+    .zt_tile_half    (zt_tile_half),
+    .zt_tile_hz      (zt_tile_hz),
+    .zt_tile_wz      (zt_tile_wz),
+    .zt_tile_take    (zt_tile_take),
+    .zt_release      (zt_release),
+    .zt_release_half (zt_release_half),
+    .zt_rd_en        (zt_rd_en),
+    .zt_rd_addr      (zt_rd_addr),
+    .zt_rd_data      (zt_rd_data)
+  );
+
+  // Hyper-synthesis
+  logic         hsyn_idle;
+  logic         hsyn_err;
+  logic         pm_wr_en;
+  logic [7:0]   pm_wr_addr;
+  logic [255:0] pm_wr_data;
+  logic [1:0]   pm_bank_free;
+  logic         pm_bank_done;
+  logic         pm_bank_done_id;
+  logic         pm_bank_last;
+
+  hpd_hsyn #(
+    .MAC_COUNT (MAC_COUNT)
+  ) u_hsyn (
+    .clk             (clk_hsyn),
+    .rst             (rst_core),
+    .flush           (flush),
+    .idle            (hsyn_idle),
+    .clk_en          (hsyn_clk_en),
+    .err             (hsyn_err),
+    .cfg_valid       (cfg_valid),
+    .cfg_target      (cfg_target),
+    .cfg_addr        (cfg_addr),
+    .cfg_beat        (cfg_beat),
+    .cfg_data        (cfg_data),
+    .zt_tile_valid   (zt_tile_valid),
+    .zt_tile_half    (zt_tile_half),
+    .zt_tile_hz      (zt_tile_hz),
+    .zt_tile_wz      (zt_tile_wz),
+    .zt_tile_take    (zt_tile_take),
+    .zt_release      (zt_release),
+    .zt_release_half (zt_release_half),
+    .zt_rd_en        (zt_rd_en),
+    .zt_rd_addr      (zt_rd_addr),
+    .zt_rd_data      (zt_rd_data),
+    .pm_wr_en        (pm_wr_en),
+    .pm_wr_addr      (pm_wr_addr),
+    .pm_wr_data      (pm_wr_data),
+    .pm_bank_free    (pm_bank_free),
+    .pm_bank_done    (pm_bank_done),
+    .pm_bank_done_id (pm_bank_done_id),
+    .pm_bank_last    (pm_bank_last)
+  );
+
+  // Parameter maps
+  logic         pmap_idle;
+  logic         pmap_err;
+  logic         pm_rd_en;
+  logic [7:0]   pm_rd_addr;
+  logic [255:0] pm_rd_data;
+  logic [1:0]   pm_bank_ready;
+  logic [1:0]   pm_bank_is_last;
+  logic         pm_bank_release;
+  logic         pm_bank_release_id;
+
+  hpd_pmap u_pmap (
+    .clk                (clk_pmap),
+    .rst                (rst_core),
+    .flush              (flush),
+    .idle               (pmap_idle),
+    .clk_en             (pmap_clk_en),
+    .err                (pmap_err),
+    .pm_wr_en           (pm_wr_en),
+    .pm_wr_addr         (pm_wr_addr),
+    .pm_wr_data         (pm_wr_data),
+    .pm_bank_free       (pm_bank_free),
+    .pm_bank_done       (pm_bank_done),
+    .pm_bank_done_id    (pm_bank_done_id),
+    .pm_bank_last       (pm_bank_last),
+    .pm_rd_en           (pm_rd_en),
+    .pm_rd_addr         (pm_rd_addr),
+    .pm_rd_data         (pm_rd_data),
+    .pm_bank_ready      (pm_bank_ready),
+    .pm_bank_is_last    (pm_bank_is_last),
+    .pm_bank_release    (pm_bank_release),
+    .pm_bank_release_id (pm_bank_release_id)
+  );
+
+  // Scale quantizer
+  logic         sq_idle;
+  logic         sq_err;
+  logic         row_valid;
+  logic [767:0] row_cdf;
+  logic [7:0]   row_mean;
+  logic [2:0]   row_lane;
+  logic         row_first;
+  logic         row_final;
+  logic         row_next_valid;
+  logic         row_next_first;
+  logic [1:0]   row_next_state;
+  logic         row_take;
+  logic         row_fill;
+
+  hpd_sq u_sq (
+    .clk                (clk_sq),
+    .rst                (rst_core),
+    .flush              (flush),
+    .idle               (sq_idle),
+    .clk_en             (sq_clk_en),
+    .err                (sq_err),
+    .cfg_valid          (cfg_valid),
+    .cfg_target         (cfg_target),
+    .cfg_addr           (cfg_addr),
+    .cfg_beat           (cfg_beat),
+    .cfg_data           (cfg_data),
+    .pm_rd_en           (pm_rd_en),
+    .pm_rd_addr         (pm_rd_addr),
+    .pm_rd_data         (pm_rd_data),
+    .pm_bank_ready      (pm_bank_ready),
+    .pm_bank_is_last    (pm_bank_is_last),
+    .pm_bank_release    (pm_bank_release),
+    .pm_bank_release_id (pm_bank_release_id),
+    .row_valid          (row_valid),
+    .row_cdf            (row_cdf),
+    .row_mean           (row_mean),
+    .row_lane           (row_lane),
+    .row_first          (row_first),
+    .row_final          (row_final),
+    .row_next_valid     (row_next_valid),
+    .row_next_first     (row_next_first),
+    .row_next_state     (row_next_state),
+    .row_take           (row_take),
+    .row_fill           (row_fill)
+  );
+
+  // Latent decoder
+  logic ldec_idle;
+  logic ldec_err;
+  logic lat_tile_done;
+
+  hpd_ldec u_ldec (
+    .clk            (clk_ldec),
+    .clk_free       (clk_core),
+    .rst            (rst_core),
+    .flush          (flush),
+    .idle           (ldec_idle),
+    .clk_en         (ldec_clk_en),
+    .err            (ldec_err),
+    .lat_valid      (lat_valid),
+    .lat_ready      (lat_ready),
+    .lat_data       (lat_data),
+    .lat_words      (lat_words),
+    .lat_end        (lat_end),
+    .init_valid     (init_valid),
+    .init_ready     (init_ready),
+    .init_states    (init_states),
+    .init_geom_hz   (init_geom_hz),
+    .init_geom_wz   (init_geom_wz),
+    .row_valid      (row_valid),
+    .row_cdf        (row_cdf),
+    .row_mean       (row_mean),
+    .row_lane       (row_lane),
+    .row_first      (row_first),
+    .row_final      (row_final),
+    .row_next_valid (row_next_valid),
+    .row_next_first (row_next_first),
+    .row_next_state (row_next_state),
+    .row_take       (row_take),
+    .row_fill       (row_fill),
+    .m_lat_valid    (m_lat_valid),
+    .m_lat_data     (m_lat_data),
+    .m_lat_last     (m_lat_last),
+    .m_lat_ready    (m_lat_ready),
+    .lat_tile_done  (lat_tile_done)
+  );
+
+  assign units_idle = fdec_idle & hsyn_idle & pmap_idle & sq_idle & ldec_idle;
+
+  // Sticky error flag; a new error wins over a clear in the same cycle
+  logic error_any;
+
+  assign error_any = parser_err | fdec_err | hsyn_err | pmap_err | sq_err | ldec_err | flush_event;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      stat_err <= 1'b0;
+    end else if (error_any) begin
+      stat_err <= 1'b1;
+    end else if (err_clear) begin
+      stat_err <= 1'b0;
+    end
+  end
+
+  // Count tiles in flight; a flush keeps only the tile already started at the egress
+  logic [2:0] tiles;
+  logic [2:0] tiles_next;
+  logic       egress_open;
+
+  always_comb begin
+    if (flush) begin
+      tiles_next = {2'd0, (egress_open | m_lat_valid) & ~lat_tile_done};
+    end else begin
+      tiles_next = tiles + {2'd0, tile_start} - {2'd0, lat_tile_done};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      tiles       <= '0;
+      egress_open <= 1'b0;
+      stat_busy   <= 1'b0;
+    end else begin
+      tiles     <= tiles_next;
+      stat_busy <= tiles_next != 3'd0;
+      if (lat_tile_done) begin
+        egress_open <= 1'b0;
+      end else if (m_lat_valid) begin
+        egress_open <= 1'b1;
+      end
+    end
+  end
+
+endmodule

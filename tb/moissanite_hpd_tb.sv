@@ -1,0 +1,960 @@
+// Moissanite-HPD top-level testbench
+
+`timescale 1ns / 1ps
+
+module moissanite_hpd_tb;
+
+  localparam int InputDepth = 1 << 18;
+  localparam int OutputDepth = 1 << 16;
+  localparam int MetaDepth = 8;
+  localparam int ErrorLimit = 8;
+  localparam int WatchdogCycles = 20000;
+  localparam int CycleLimit = 4000000;
+  localparam int SettleCycles = 400;
+  localparam int ResetCycles = 24;
+  localparam int ReadyRiseLimit = 64;
+  localparam int ErrorRiseLimit = 4;
+  localparam int BankWaitCycles = 6000;
+  localparam int CutDepth = 700;
+  localparam int FabricCutBeat = 3000;
+  localparam real FabricPeriod = 1.25;
+  localparam real FabricPhase = 0.3137;
+  localparam real SettleDelay = 0.02;
+  localparam real ResetDelay = 0.2;
+  localparam int ReadyHigh = 0;
+  localparam int ReadyRandom = 1;
+  localparam int ReadyLow = 2;
+
+  // Design ports
+  logic        clk_core = 1'b0;
+  logic        clk_fab = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_fab_n = 1'b1;
+  logic [63:0] s_axis_tdata = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tlast = 1'b0;
+  logic        s_axis_tready;
+  logic [63:0] m_lat_data;
+  logic        m_lat_valid;
+  logic        m_lat_last;
+  logic        m_lat_ready = 1'b0;
+  logic        stat_busy;
+  logic        stat_err;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  moissanite_hpd dut (
+    .clk_core      (clk_core),
+    .clk_fab       (clk_fab),
+    .rst_core_n    (rst_core_n),
+    .rst_fab_n     (rst_fab_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_lat_data    (m_lat_data),
+    .m_lat_valid   (m_lat_valid),
+    .m_lat_last    (m_lat_last),
+    .m_lat_ready   (m_lat_ready),
+    .stat_busy     (stat_busy),
+    .stat_err      (stat_err),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  string case_name = "";
+  int    seed = 1;
+  real   core_period = 1.0417;
+
+  // Case contents
+  logic [67:0] input_beats [InputDepth];
+  logic [67:0] output_beats [OutputDepth];
+  logic [31:0] meta [MetaDepth];
+  int input_count = 0;
+  int output_count = 0;
+  int tile_count = 0;
+  bit has_error_clear = 1'b0;
+
+  int packet_start [$];
+  int packet_length [$];
+  int packet_type [$];
+  int packet_tile [$];
+  int tile_first_beat [$];
+  int tile_beats [$];
+  int tile_first_hyper [$];
+  int tile_last_hyper [$];
+  int config_next = 0;
+  int queued_position [$];
+  int queued_length [$];
+  int queued_type [$];
+  int queued_packet [$];
+
+  // Stimulus and expectation
+  logic [64:0] send_queue [$];
+  int  sent_total = 0;
+  int  expected_tiles [$];
+  int  beat_in_tile = 0;
+  int  received_total = 0;
+  int  tiles_done = 0;
+
+  // Run state
+  int  error_count = 0;
+  int  error_limit = ErrorLimit;
+  int  core_cycle = 0;
+  int  fabric_cycle = 0;
+  int  last_progress = 0;
+  bit  watchdog_paused = 1'b0;
+  bit  checks_enabled = 1'b0;
+  bit  err_must_stay_low = 1'b0;
+  int  expected_err = 0;
+  int  ready_mode = ReadyHigh;
+  int  gap_mode = 0;
+  int unsigned ready_random = 32'h1;
+  int unsigned gap_random = 32'h1;
+  int  ready_burst = 0;
+  bit  ready_level = 1'b1;
+  int  gap_left = 0;
+
+  // Triggers between the sequence and the monitors
+  int  fabric_trigger = -1;
+  bit  fabric_trigger_hold = 1'b0;
+  bit  fabric_trigger_hit = 1'b0;
+  bit  send_hold = 1'b0;
+  bit  in_packet = 1'b0;
+  int  core_trigger = -1;
+  bit  core_trigger_hit = 1'b0;
+  bit  cut_active = 1'b0;
+  int  cut_data_beats = 0;
+  int  cut_zero_beats = 0;
+  int  cut_tile = -1;
+  bit  watch_first_access = 1'b0;
+  int  release_fabric_cycle = 0;
+  real core_reset_time = 0.0;
+  real last_core_edge = 0.0;
+  bit  err_seen = 1'b0;
+  bit  busy_must_fall = 1'b0;
+  int  first_valid_cycle = -1;
+
+  // Egress samples
+  bit  sample_valid = 1'b0;
+  logic [63:0] sample_data = '0;
+  bit  fabric_ready_sample = 1'b0;
+  bit  sample_err = 1'b0;
+  bit  sample_busy = 1'b0;
+  bit  previous_valid = 1'b0;
+  bit  previous_ready = 1'b0;
+  bit  previous_err = 1'b0;
+  bit  previous_last = 1'b0;
+  logic [63:0] previous_data = '0;
+  bit  beat_err_at_first = 1'b0;
+  bit  beat_err_before_first = 1'b0;
+
+  // Rate measurement
+  int  rate_first_cycle = -1;
+  int  rate_last_cycle = -1;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("BENCH FAIL test=%s case=%s core cycle %0d: %s", test_name, case_name, core_cycle, message);
+    if (error_count >= error_limit) begin
+      $display("BENCH FAIL: stopping after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic int unsigned next_random(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  // Load one case
+  task automatic load_case();
+    string base;
+    int    file;
+    base = {"tests/cases/", case_name};
+    foreach (meta[k]) meta[k] = '0;
+
+    file = $fopen({base, ".meta.hex"}, "r");
+    if (file == 0) begin
+      fail({"cannot read ", base, ".meta.hex"});
+      $finish;
+    end
+    $fclose(file);
+    $readmemh({base, ".meta.hex"}, meta);
+    input_count = int'(meta[0]);
+    output_count = int'(meta[1]);
+    expected_err = int'(meta[2]);
+    if (input_count < 1 || input_count > InputDepth || output_count < 1 || output_count > OutputDepth) begin
+      fail($sformatf("case sizes %0d in, %0d out do not fit the bench", input_count, output_count));
+      $finish;
+    end
+
+    file = $fopen({base, ".in.hex"}, "r");
+    if (file == 0) begin
+      fail({"cannot read ", base, ".in.hex"});
+      $finish;
+    end
+    $fclose(file);
+    $readmemh({base, ".in.hex"}, input_beats, 0, input_count - 1);
+
+    file = $fopen({base, ".out.hex"}, "r");
+    if (file == 0) begin
+      fail({"cannot read ", base, ".out.hex"});
+      $finish;
+    end
+    $fclose(file);
+    $readmemh({base, ".out.hex"}, output_beats, 0, output_count - 1);
+
+    split_packets();
+    split_tiles();
+    $display("case %s: %0d input beats, %0d packets, %0d tiles, %0d output beats, stat_err %0d expected",
+             case_name, input_count, packet_start.size(), tile_count, output_count, expected_err);
+  endtask
+
+  // Split the input stream into packets and number the tiles
+  function automatic void split_packets();
+    int index;
+    int hyper_tile;
+    int latent_tile;
+    index = 0;
+    hyper_tile = -1;
+    latent_tile = -1;
+    while (index < input_count) begin
+      int length;
+      int kind;
+      int tile;
+      logic [63:0] header;
+      length = 1;
+      while (!input_beats[index + length - 1][64] && index + length < input_count) length++;
+      header = input_beats[index][63:0];
+      kind = int'(header[7:0]);
+      tile = -1;
+      if (kind == 7) begin
+        if (header[8]) begin
+          hyper_tile++;
+          tile_first_hyper.push_back(packet_start.size());
+          tile_last_hyper.push_back(packet_start.size());
+        end
+        tile = hyper_tile;
+        if (hyper_tile >= 0) tile_last_hyper[hyper_tile] = packet_start.size();
+      end
+      if (kind == 8) begin
+        if (header[8]) latent_tile++;
+        tile = latent_tile;
+      end
+      if (kind == 6) has_error_clear = 1'b1;
+      packet_start.push_back(index);
+      packet_length.push_back(length);
+      packet_type.push_back(kind);
+      packet_tile.push_back(tile);
+      index += length;
+    end
+  endfunction
+
+  // Find each tile's beats in the expected output by m_lat_last
+  function automatic void split_tiles();
+    int first;
+    first = 0;
+    for (int i = 0; i < output_count; i++) begin
+      if (output_beats[i][64]) begin
+        tile_first_beat.push_back(first);
+        tile_beats.push_back(i - first + 1);
+        first = i + 1;
+      end
+    end
+    tile_count = tile_beats.size();
+    if (first != output_count) fail("expected output does not end with m_lat_last");
+    if (tile_count != int'(meta[3])) fail($sformatf("expected output holds %0d tiles, meta says %0d", tile_count, meta[3]));
+    if (tile_count > 1 && tile_first_beat[1] != int'(meta[4])) fail("meta [4] disagrees with the expected output");
+    if (tile_beats[0] != int'(meta[6])) fail("meta [6] disagrees with the expected output");
+  endfunction
+
+  // Queue the whole case as it stands
+  function automatic void queue_case();
+    for (int i = 0; i < input_count; i++) send_queue.push_back(input_beats[i][64:0]);
+    for (int t = 0; t < tile_count; t++) expected_tiles.push_back(t);
+  endfunction
+
+  // Queue one packet of the case
+  function automatic void queue_packet(input int p);
+    queued_position.push_back(sent_total + send_queue.size());
+    queued_length.push_back(packet_length[p]);
+    queued_type.push_back(packet_type[p]);
+    queued_packet.push_back(p);
+    for (int i = 0; i < packet_length[p]; i++) send_queue.push_back(input_beats[packet_start[p] + i][64:0]);
+  endfunction
+
+  // Check that a latent packet holds exactly the beats its word count implies
+  function automatic bit latent_packet_whole(input int p);
+    logic [63:0] header;
+    int words;
+    header = input_beats[packet_start[p]][63:0];
+    words = int'(header[31:16]);
+    return packet_length[p] == 1 + (header[8] ? 2 : 0) + (words + 3) / 4;
+  endfunction
+
+  // Queue latent packets as one, so that the stream holds a long packet to cut
+  function automatic void queue_merged(input int packets [$]);
+    logic [63:0] first_header;
+    logic [63:0] last_header;
+    logic [15:0] words [$];
+    logic [63:0] beat;
+    int base;
+    int count;
+    first_header = input_beats[packet_start[packets[0]]][63:0];
+    last_header = input_beats[packet_start[packets[packets.size() - 1]]][63:0];
+    foreach (packets[k]) begin
+      logic [63:0] header;
+      header = input_beats[packet_start[packets[k]]][63:0];
+      base = packet_start[packets[k]] + 1 + (header[8] ? 2 : 0);
+      count = int'(header[31:16]);
+      for (int w = 0; w < count; w++) words.push_back(input_beats[base + w / 4][16 * (w % 4) +: 16]);
+    end
+    queued_position.push_back(sent_total + send_queue.size());
+    queued_type.push_back(8);
+    queued_packet.push_back(packets[0]);
+    count = send_queue.size();
+    send_queue.push_back({1'b0, 32'h0, 16'(words.size()), 6'h0, last_header[9], first_header[8], 8'h08});
+    if (first_header[8]) begin
+      send_queue.push_back({1'b0, input_beats[packet_start[packets[0]] + 1][63:0]});
+      send_queue.push_back({1'b0, input_beats[packet_start[packets[0]] + 2][63:0]});
+    end
+    for (int w = 0; w < words.size(); w += 4) begin
+      beat = '0;
+      for (int k = 0; k < 4 && w + k < words.size(); k++) beat[16 * k +: 16] = words[w + k];
+      send_queue.push_back({1'b0, beat});
+    end
+    send_queue[send_queue.size() - 1][64] = 1'b1;
+    queued_length.push_back(send_queue.size() - count);
+  endfunction
+
+  // Queue tiles first..last with the configuration that applies to them
+  function automatic void queue_tiles(input int first, input int last, input int config_from, input bit clear,
+                                      input bit merge);
+    int config_to;
+    int kept [$];
+    int index;
+    if (first < 0 || last >= tile_count || last >= tile_first_hyper.size() || first > last) begin
+      fail($sformatf("case %s has no tiles %0d to %0d", case_name, first, last));
+      $finish;
+    end
+
+    // Keep the payload of these tiles and the configuration ahead of the last one
+    config_to = tile_first_hyper[last];
+    for (int p = 0; p < packet_start.size(); p++) begin
+      if (packet_type[p] == 7 || packet_type[p] == 8) begin
+        if (packet_tile[p] >= first && packet_tile[p] <= last) kept.push_back(p);
+      end else if (p >= config_from && p < config_to) begin
+        kept.push_back(p);
+      end
+    end
+
+    if (clear) begin
+      queued_position.push_back(sent_total + send_queue.size());
+      queued_length.push_back(1);
+      queued_type.push_back(6);
+      queued_packet.push_back(-1);
+      send_queue.push_back({1'b1, 64'h6});
+    end
+    index = 0;
+    while (index < kept.size()) begin
+      int run [$];
+      int words;
+      int p;
+      p = kept[index];
+      run.push_back(p);
+      index++;
+
+      // Join the following latent packets of the same tile up to the word limit
+      if (merge && packet_type[p] == 8 && latent_packet_whole(p)) begin
+        words = int'(input_beats[packet_start[p]][31:16]);
+        while (index < kept.size() && packet_type[kept[index]] == 8 && packet_tile[kept[index]] == packet_tile[p] &&
+               !input_beats[packet_start[kept[index]]][8] && latent_packet_whole(kept[index]) &&
+               words + int'(input_beats[packet_start[kept[index]]][31:16]) <= 65535) begin
+          words += int'(input_beats[packet_start[kept[index]]][31:16]);
+          run.push_back(kept[index]);
+          index++;
+        end
+      end
+      if (run.size() > 1) queue_merged(run);
+      else queue_packet(p);
+    end
+    for (int t = first; t <= last; t++) expected_tiles.push_back(t);
+    config_next = config_to;
+  endfunction
+
+  // Count the output beats of tiles before a given one
+  function automatic int beats_before(input int tile);
+    int total;
+    total = 0;
+    for (int t = 0; t < tile; t++) total += tile_beats[t];
+    return total;
+  endfunction
+
+  // Clock generators
+  initial begin
+    real next_edge;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0417;
+    next_edge = 0.0;
+    forever begin
+      next_edge += core_period / 2.0;
+      #(next_edge - $realtime);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #(FabricPhase);
+    forever begin
+      #(FabricPeriod / 2.0);
+      clk_fab = ~clk_fab;
+    end
+  end
+
+  // Compare one accepted output beat
+  function automatic void take_beat(input logic [63:0] data, input bit last);
+    int tile;
+    int index;
+    logic [63:0] want;
+    bit want_last;
+    bit data_ok;
+    if (expected_tiles.size() == 0) begin
+      fail($sformatf("unexpected beat %016h last %0d after all expected tiles", data, last));
+      return;
+    end
+    tile = expected_tiles[0];
+    index = tile_first_beat[tile] + beat_in_tile;
+    want = output_beats[index][63:0];
+    want_last = output_beats[index][64];
+    if (cut_active && tile == cut_tile) begin
+      if (!beat_err_at_first) data_ok = data == want;
+      else if (beat_err_before_first) data_ok = data == '0;
+      else data_ok = data == want || data == '0;
+    end else begin
+      data_ok = data == want;
+    end
+    if (!data_ok || last != want_last) begin
+      string note;
+      note = "";
+      if (cut_active && tile == cut_tile) begin
+        if (beat_err_before_first) begin
+          note = " (presented after stat_err rose in a tile cut by the fabric reset)";
+          want = '0;
+        end else if (beat_err_at_first) begin
+          note = " (zero also accepted, tile cut by the fabric reset)";
+        end else begin
+          note = " (presented before stat_err rose)";
+        end
+      end
+      fail($sformatf("tile %0d beat %0d (case output beat %0d): expected %016h last %0d, got %016h last %0d%s",
+                     tile, beat_in_tile, index, want, want_last, data, last, note));
+    end
+    if (index == int'(meta[4]) && tile > 0) rate_first_cycle = core_cycle;
+    if (index == output_count - 1) rate_last_cycle = core_cycle;
+    if (cut_active && tile == cut_tile) begin
+      if (beat_err_at_first && data == '0) cut_zero_beats++;
+      else cut_data_beats++;
+    end
+    received_total++;
+    beat_in_tile++;
+    if (beat_in_tile == tile_beats[tile]) begin
+      void'(expected_tiles.pop_front());
+      if (expected_tiles.size() == 0 && send_queue.size() == 0) busy_must_fall = 1'b1;
+      beat_in_tile = 0;
+      tiles_done++;
+      $display("tile %0d: %0d beats checked at core cycle %0d", tile, tile_beats[tile], core_cycle);
+      if (cut_active && tile == cut_tile) begin
+        cut_active = 1'b0;
+        $display("tile %0d was cut by the fabric reset: %0d beats of data, then %0d zero beats", tile, cut_data_beats,
+                 cut_zero_beats);
+      end
+    end
+    if (core_trigger >= 0 && received_total == core_trigger) core_trigger_hit = 1'b1;
+  endfunction
+
+  // Choose m_lat_ready for the coming edge
+  function automatic bit next_ready();
+    int unsigned draw;
+    if (ready_mode == ReadyHigh) return 1'b1;
+    if (ready_mode == ReadyLow) return 1'b0;
+    if (ready_burst == 0) begin
+      draw = next_random(ready_random);
+      ready_level = !ready_level;
+      if (ready_level) ready_burst = 1 + int'(draw % 48);
+      else if (draw[4:0] == 5'd0) ready_burst = 64 + int'((draw >> 8) % 256);
+      else ready_burst = 1 + int'((draw >> 8) % 6);
+    end
+    ready_burst--;
+    return ready_level;
+  endfunction
+
+  // Egress monitor, one step per clk_core cycle
+  // Inputs are driven and outputs sampled 30% into the cycle, so the transfer at the coming edge is known at
+  // the step. The outputs are compared again at the edge to catch any that change between edges.
+  initial begin
+    forever begin
+      bit ready;
+      bit in_reset;
+      @(posedge clk_core);
+      last_core_edge = $realtime;
+      if (checks_enabled && rst_core_n && (m_lat_valid != sample_valid || m_lat_data != sample_data))
+        fail("m_lat_valid or m_lat_data changed between its clk_core sample and the next clk_core edge");
+      #(core_period * 0.3);
+      core_cycle++;
+      ready = next_ready();
+      m_lat_ready = ready;
+      #(SettleDelay);
+
+      sample_valid = m_lat_valid;
+      sample_data = m_lat_data;
+      sample_err = stat_err;
+      sample_busy = stat_busy;
+      in_reset = !rst_core_n;
+
+      if (checks_enabled) begin
+        if ($isunknown({m_lat_valid, stat_err, stat_busy, s_axis_tready}))
+          fail("X on m_lat_valid, stat_err, stat_busy or s_axis_tready");
+
+        // Check the outputs held in reset
+        if (in_reset && last_core_edge > core_reset_time + SettleDelay) begin
+          if (m_lat_valid) fail("m_lat_valid high during the core reset");
+          if (stat_busy) fail("stat_busy high during the core reset");
+          if (stat_err) fail("stat_err high during the core reset");
+        end
+
+        // Check the AXI rules on the egress
+        if (!in_reset && previous_valid && !previous_ready) begin
+          if (!m_lat_valid) fail("m_lat_valid fell without a transfer");
+          else if (m_lat_data != previous_data || m_lat_last != previous_last)
+            fail($sformatf("m_lat_data or m_lat_last changed while stalled: %016h last %0d, then %016h last %0d",
+                           previous_data, previous_last, m_lat_data, m_lat_last));
+        end
+        if (m_lat_valid && !stat_busy && !in_reset) fail("stat_busy low while m_lat_valid is high");
+        if (busy_must_fall && stat_busy) fail("stat_busy still high in the cycle after the last beat was accepted");
+        if (err_must_stay_low && stat_err) begin
+          fail("stat_err rose on a stream without errors");
+          err_must_stay_low = 1'b0;
+        end
+      end
+
+      if (stat_err && checks_enabled) err_seen = 1'b1;
+      if (m_lat_valid && first_valid_cycle < 0) first_valid_cycle = core_cycle;
+
+      // Track when each beat was first presented
+      if (m_lat_valid && !(previous_valid && !previous_ready)) begin
+        beat_err_at_first = stat_err;
+        beat_err_before_first = previous_err;
+      end
+
+      busy_must_fall = 1'b0;
+      if (m_lat_valid && ready && !in_reset) begin
+        take_beat(m_lat_data, m_lat_last);
+        last_progress = core_cycle;
+      end
+
+      previous_valid = m_lat_valid && !in_reset;
+      previous_ready = ready;
+      previous_data = m_lat_data;
+      previous_last = m_lat_last;
+      previous_err = stat_err;
+
+      // Stop a run that makes no progress
+      if (watchdog_paused) last_progress = core_cycle;
+      if (core_cycle - last_progress > WatchdogCycles) begin
+        fail($sformatf("watchdog: no transfer for %0d cycles, %0d of %0d beats sent, %0d beats received, %0d tiles left",
+                       WatchdogCycles, sent_total, sent_total + send_queue.size(), received_total, expected_tiles.size()));
+        $finish;
+      end
+      if (core_cycle > CycleLimit) begin
+        fail("cycle limit reached");
+        $finish;
+      end
+    end
+  end
+
+  // Ingress driver, one step per clk_fab cycle
+  initial begin
+    bit presenting;
+    presenting = 1'b0;
+    forever begin
+      int unsigned draw;
+      @(posedge clk_fab);
+      if (checks_enabled && rst_fab_n && rst_core_n && s_axis_tready != fabric_ready_sample)
+        fail("s_axis_tready changed between its clk_fab sample and the next clk_fab edge");
+      #(0.4);
+      fabric_cycle++;
+
+      // Present the next beat or leave a gap
+      if (!rst_fab_n) begin
+        presenting = 1'b0;
+        in_packet = 1'b0;
+      end else if (!presenting) begin
+        if (gap_left > 0) gap_left--;
+        else if (send_queue.size() > 0 && !send_hold) presenting = 1'b1;
+      end
+      if (presenting && send_queue.size() == 0) presenting = 1'b0;
+      s_axis_tvalid = presenting;
+      s_axis_tdata = presenting ? send_queue[0][63:0] : 64'h0;
+      s_axis_tlast = presenting ? send_queue[0][64] : 1'b0;
+      #(SettleDelay);
+      fabric_ready_sample = s_axis_tready;
+
+      if (checks_enabled && (!rst_fab_n || !rst_core_n) && s_axis_tready)
+        fail($sformatf("s_axis_tready high during reset (rst_core_n %0d, rst_fab_n %0d)", rst_core_n, rst_fab_n));
+
+      // Check the first access after a reset
+      if (watch_first_access && s_axis_tready) begin
+        watch_first_access = 1'b0;
+        if (!presenting) fail("bench had no beat ready when s_axis_tready rose");
+        $display("s_axis_tready rose %0d clk_fab cycles after the reset, first beat taken in that cycle",
+                 fabric_cycle - release_fabric_cycle);
+      end
+      if (watch_first_access && fabric_cycle - release_fabric_cycle > ReadyRiseLimit) begin
+        watch_first_access = 1'b0;
+        fail($sformatf("s_axis_tready still low %0d clk_fab cycles after the reset", ReadyRiseLimit));
+      end
+
+      // Take the transfer of the coming edge
+      if (presenting && s_axis_tready) begin
+        in_packet = !send_queue[0][64];
+        void'(send_queue.pop_front());
+        sent_total++;
+        presenting = 1'b0;
+        last_progress = core_cycle;
+        if (fabric_trigger >= 0 && sent_total == fabric_trigger) begin
+          fabric_trigger_hit = 1'b1;
+          if (fabric_trigger_hold) send_hold = 1'b1;
+        end
+        if (gap_mode != 0) begin
+          draw = next_random(gap_random);
+          if (draw[2:0] == 3'd0) gap_left = 1 + int'((draw >> 8) % 12);
+          if (draw[9:3] == 7'd1) gap_left = 50 + int'((draw >> 12) % 300);
+        end
+      end
+    end
+  end
+
+  // Assert resets 0.2 ns after a clk_fab edge, ahead of the driver's step, so that the step already sees
+  // the reset and no transfer is counted that the design could not take.
+  task automatic assert_reset(input bit core, input bit fabric);
+    string which;
+    @(posedge clk_fab);
+    #(ResetDelay);
+    if (core) begin
+      rst_core_n = 1'b0;
+      core_reset_time = $realtime;
+    end
+    if (fabric) rst_fab_n = 1'b0;
+    which = core ? "core" : "fabric";
+    $display("%s reset asserted at core cycle %0d, %0d beats sent, %0d beats received",
+             which, core_cycle, sent_total, received_total);
+  endtask
+
+  task automatic release_reset();
+    repeat (ResetCycles) @(posedge clk_fab);
+    #(ResetDelay);
+    rst_core_n = 1'b1;
+    rst_fab_n = 1'b1;
+    gap_left = 0;
+    release_fabric_cycle = fabric_cycle;
+    watch_first_access = 1'b1;
+    $display("reset released at core cycle %0d", core_cycle);
+  endtask
+
+  // Wait for every queued beat to go in and every expected beat to come out
+  task automatic wait_done();
+    while (expected_tiles.size() > 0 || send_queue.size() > 0) @(posedge clk_core);
+  endtask
+
+  task automatic wait_idle();
+    wait_done();
+    repeat (SettleCycles) @(posedge clk_core);
+    if (sample_busy) fail("stat_busy high with no tile in flight");
+  endtask
+
+  // Check stat_err a few cycles after an event that must set it
+  task automatic expect_err_rise(input string event_name);
+    repeat (ErrorRiseLimit) @(posedge clk_core);
+    #(core_period * 0.5);
+    if (!sample_err) fail({"stat_err not set within 4 clk_core cycles of ", event_name});
+  endtask
+
+  // Pick the smallest tile with at least three hyper-latent positions
+  function automatic int bank_wait_tile();
+    int best;
+    best = -1;
+    for (int t = 0; t < tile_count && t < tile_first_hyper.size(); t++)
+      if (tile_beats[t] >= 3 * 256 && (best < 0 || tile_beats[t] < tile_beats[best])) best = t;
+    return best;
+  endfunction
+
+  // Runs
+  task automatic run_stream();
+    queue_case();
+    err_must_stay_low = expected_err == 0 && !has_error_clear;
+    release_reset();
+    wait_idle();
+    if (test_name == "workload") begin
+      real rate;
+      if (rate_first_cycle < 0 || rate_last_cycle <= rate_first_cycle) begin
+        fail("no second tile to measure the rate on");
+      end else begin
+        rate = 8.0 * real'(output_count - 1 - int'(meta[4])) / real'(rate_last_cycle - rate_first_cycle);
+        $display("FIGURE latents_per_cycle %0.4f", rate);
+        if (rate < 0.99) fail($sformatf("latents per cycle %0.4f below 0.99", rate));
+      end
+    end
+  endtask
+
+  // Reset the core side alone and queue the resend of tiles from the first unfinished one
+  task automatic core_reset_resend(input int last);
+    int head;
+    int tail;
+    bit cut;
+    assert_reset(1'b1, 1'b0);
+    head = expected_tiles.size() > 0 ? expected_tiles[0] : last;
+    expected_tiles.delete();
+    beat_in_tile = 0;
+    cut = in_packet;
+
+    // Let the rest of a cut packet follow, since the NoC keeps driving it
+    tail = 0;
+    if (cut) begin
+      while (tail < send_queue.size() && !send_queue[tail][64]) tail++;
+      tail++;
+    end
+    while (send_queue.size() > tail) void'(send_queue.pop_back());
+    if (cut) err_must_stay_low = 1'b0;
+    queue_tiles(head, last, 0, cut, 1'b0);
+    $display("%0d beats of the cut packet follow, then the resend of tiles %0d to %0d", cut ? tail : 0, head, last);
+    err_seen = 1'b0;
+    release_reset();
+    send_hold = 1'b0;
+    while (cut && send_queue.size() > 0 && !err_seen) @(posedge clk_core);
+    if (cut && !err_seen) fail("stat_err never rose for the packet cut by the core reset");
+  endtask
+
+  // Fabric reset in mid-tile under backpressure
+  task automatic run_fabric_reset();
+    int cut;
+    int last;
+    cut = tile_count > 1 ? 1 : 0;
+    last = tile_count > 2 ? 2 : tile_count - 1;
+    if (tile_beats[cut] <= FabricCutBeat) begin
+      fail($sformatf("tile %0d of case %s is too short for a cut at beat %0d", cut, case_name, FabricCutBeat));
+      return;
+    end
+    queue_tiles(0, last, 0, 1'b0, 1'b0);
+    err_must_stay_low = 1'b1;
+    core_trigger = beats_before(cut) + FabricCutBeat;
+    release_reset();
+    wait (core_trigger_hit);
+    cut_active = 1'b1;
+    cut_tile = cut;
+
+    // Reset the fabric side and queue the resend
+    assert_reset(1'b0, 1'b1);
+    err_must_stay_low = 1'b0;
+    while (expected_tiles.size() > 1) void'(expected_tiles.pop_back());
+    send_queue.delete();
+    queue_tiles(cut, last, 0, 1'b1, 1'b0);
+    expect_err_rise("rst_fab_n");
+    release_reset();
+    wait_idle();
+  endtask
+
+  // Core reset in mid-packet or at a packet boundary
+  task automatic run_core_reset(input bit boundary);
+    int last;
+    int target;
+    last = tile_count > 2 ? 2 : tile_count - 1;
+    queue_tiles(0, last, 0, 1'b0, !boundary);
+    err_must_stay_low = 1'b1;
+
+    // Find the cut point in the queued stream
+    target = -1;
+    for (int q = 0; q < queued_position.size() && target < 0; q++) begin
+      if (boundary) begin
+        if (last > 0 && queued_packet[q] == tile_last_hyper[last])
+          target = queued_position[q] + queued_length[q];
+      end else if (queued_type[q] == 8 && queued_length[q] > CutDepth + 1) begin
+        target = queued_position[q] + CutDepth;
+        $display("cutting a latent packet of %0d beats after %0d beats", queued_length[q], CutDepth);
+      end
+    end
+    if (target < 0) begin
+      fail(boundary ? "case has no second tile to place the boundary reset in"
+                    : $sformatf("case has no latent packet longer than %0d beats", CutDepth + 1));
+      return;
+    end
+    // Make the first beat after the cut read as the header of a whole hyper-latent tile, so that a block
+    // that takes it as a header starts a tile that never ends
+    if (!boundary) begin
+      send_queue[target - sent_total][63:0] = 64'h0000_0000_0020_0307;
+    end
+    fabric_trigger = target;
+    fabric_trigger_hold = boundary;
+    release_reset();
+    wait (fabric_trigger_hit);
+    core_reset_resend(last);
+    wait_idle();
+  endtask
+
+  // Each reset alone while idle, or while the hyper-synthesis waits for a bank
+  task automatic run_idle_reset(input bit bank_wait);
+    int tile;
+    int next;
+    int after;
+    tile = bank_wait ? bank_wait_tile() : 0;
+    if (tile < 0) begin
+      fail("case has no tile of three or more hyper-latent positions");
+      return;
+    end
+    next = bank_wait ? tile : (tile + 1 < tile_count ? tile + 1 : tile);
+    after = bank_wait ? tile : (next + 1 < tile_count ? next + 1 : next);
+    err_must_stay_low = 1'b1;
+
+    // Core reset
+    if (bank_wait) ready_mode = ReadyLow;
+    queue_tiles(tile, tile, 0, 1'b0, 1'b0);
+    release_reset();
+    if (bank_wait) hold_for_banks();
+    else wait_idle();
+    core_reset_resend(next);
+    ready_mode = ReadyRandom;
+    wait_idle();
+
+    // Fabric reset
+    if (bank_wait) begin
+      ready_mode = ReadyLow;
+      queue_tiles(next, next, config_next, 1'b0, 1'b0);
+      hold_for_banks();
+      cut_active = 1'b1;
+      cut_tile = next;
+    end
+    assert_reset(1'b0, 1'b1);
+    err_must_stay_low = 1'b0;
+    if (bank_wait) while (expected_tiles.size() > 1) void'(expected_tiles.pop_back());
+    send_queue.delete();
+    queue_tiles(after, after, bank_wait ? 0 : config_next, 1'b1, 1'b0);
+    expect_err_rise("rst_fab_n");
+    release_reset();
+    ready_mode = ReadyRandom;
+    wait_idle();
+  endtask
+
+  // Hold m_lat_ready low until both parameter banks have filled
+  task automatic hold_for_banks();
+    int start;
+    start = core_cycle;
+    first_valid_cycle = -1;
+    watchdog_paused = 1'b1;
+    while (first_valid_cycle < 0 && core_cycle - start < 10 * WatchdogCycles) @(posedge clk_core);
+    if (first_valid_cycle < 0) begin
+      fail("no beat presented while m_lat_ready was held low");
+      $finish;
+    end
+    repeat (BankWaitCycles) @(posedge clk_core);
+    watchdog_paused = 1'b0;
+    $display("m_lat_ready held low for %0d cycles after the first beat", core_cycle - first_valid_cycle);
+  endtask
+
+  // Sequence
+  initial begin
+    string default_case;
+
+    // Assert both resets before the first clock edge, so that their asynchronous paths act from any start
+    #(0.05);
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("errors=%d", error_limit));
+    case (test_name)
+      "workload": default_case = "workload";
+      "config": default_case = "config_geometry";
+      "escapes": default_case = "escapes";
+      "smallest": default_case = "smallest";
+      "stalls": default_case = "config_geometry";
+      "malformed": default_case = "malformed";
+      "fabric_reset": default_case = "reset_base";
+      "core_reset_packet": default_case = "reset_base";
+      "core_reset_boundary": default_case = "reset_base";
+      "idle_reset": default_case = "smallest";
+      "bank_reset": default_case = "config_geometry";
+      default: default_case = "";
+    endcase
+    if (!$value$plusargs("case=%s", case_name)) case_name = default_case;
+    ready_random = 32'h9E37_79B9 ^ (seed * 32'd7919);
+    gap_random = 32'h85EB_CA6B ^ (seed * 32'd104729);
+    if (ready_random == 0) ready_random = 1;
+    if (gap_random == 0) gap_random = 1;
+    $display("test %s, case %s, seed %0d, clk_core %0.4f ns, clk_fab %0.4f ns",
+             test_name, case_name, seed, core_period, FabricPeriod);
+    if (case_name == "") begin
+      fail({"unknown test ", test_name});
+      $finish;
+    end
+    load_case();
+
+    // Hold both resets; each run releases them once its stream is queued
+    core_reset_time = 0.0;
+    repeat (10) @(posedge clk_core);
+    checks_enabled = 1'b1;
+
+    case (test_name)
+      "workload", "config", "escapes", "smallest", "malformed": begin
+        ready_mode = ReadyHigh;
+        run_stream();
+      end
+      "stalls": begin
+        ready_mode = ReadyRandom;
+        gap_mode = 1;
+        run_stream();
+      end
+      "fabric_reset": begin
+        ready_mode = ReadyRandom;
+        gap_mode = 1;
+        expected_err = 0;
+        run_fabric_reset();
+      end
+      "core_reset_packet": begin
+        expected_err = 0;
+        run_core_reset(1'b0);
+      end
+      "core_reset_boundary": begin
+        expected_err = 0;
+        run_core_reset(1'b1);
+      end
+      "idle_reset": begin
+        expected_err = 0;
+        run_idle_reset(1'b0);
+      end
+      "bank_reset": begin
+        expected_err = 0;
+        run_idle_reset(1'b1);
+      end
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    // Final checks
+    if (sample_valid) fail("m_lat_valid high at the end of the run");
+    if (int'(sample_err) != expected_err) fail($sformatf("stat_err %0d at the end, expected %0d", sample_err, expected_err));
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("%0d beats sent, %0d beats checked in %0d tiles, %0d clk_core cycles", sent_total, received_total,
+             tiles_done, core_cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
