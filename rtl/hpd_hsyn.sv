@@ -41,10 +41,9 @@ module hpd_hsyn #(
 
   localparam int         LANES         = 32;
   localparam int         L1_OUTPUTS    = 48;
-  localparam int         REQUANTIZERS  = 8;
-  localparam logic [1:0] PARAM_L1_BIAS = 2'd0;
+  localparam int         REQUANTIZERS  = 4;
+  localparam int         SUM_WIDTH     = 23;
   localparam logic [1:0] PARAM_L1_PAIR = 2'd1;
-  localparam logic [1:0] PARAM_L2_BIAS = 2'd2;
   localparam logic [1:0] PARAM_L2_PAIR = 2'd3;
   localparam logic [1:0] MODE_RELU     = 2'd0;
   localparam logic [1:0] MODE_MEAN     = 2'd1;
@@ -83,7 +82,6 @@ module hpd_hsyn #(
   typedef struct packed {
     logic       valid;
     logic       layer1;
-    logic [2:0] group;
     logic       last;
     logic [2:0] row;
     logic [3:0] column;
@@ -94,23 +92,19 @@ module hpd_hsyn #(
     logic       bank_last;
   } requant_tag_t;
 
-  // configuration words
-  logic [255:0] cfg_word;
-  logic         cfg_write;
-  logic [9:0]   cfg_write_address;
+  // configuration words, written when the last beat arrives
   logic         cfg_hit;
+  logic         cfg_write;
+  logic [191:0] cfg_held;
+  logic [255:0] cfg_word;
 
-  assign cfg_hit = cfg_valid && (cfg_target == 3'd1);
+  assign cfg_hit   = cfg_valid && (cfg_target == 3'd1);
+  assign cfg_write = cfg_hit && (cfg_beat == 4'd3) && (cfg_addr[9:8] != 2'd3);
+  assign cfg_word  = {cfg_data, cfg_held};
 
   always_ff @(posedge clk) begin
-    if (cfg_hit) begin
-      cfg_word[64*cfg_beat[1:0] +: 64] <= cfg_data;
-      cfg_write_address                <= cfg_addr;
-    end
-    if (rst) begin
-      cfg_write <= 1'b0;
-    end else begin
-      cfg_write <= cfg_hit && (cfg_beat == 4'd3) && (cfg_addr[9:8] != 2'd3);
+    if (cfg_hit && cfg_beat[1:0] != 2'd3) begin
+      cfg_held[64*cfg_beat[1:0] +: 64] <= cfg_data;
     end
   end
 
@@ -174,9 +168,9 @@ module hpd_hsyn #(
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       weight_enable[p] = (weight_read && weight_address[9:8] == 2'(p))
-                         || (cfg_write && cfg_write_address[9:8] == 2'(p));
+                         || (cfg_write && cfg_addr[9:8] == 2'(p));
     end
-    weight_row = cfg_write ? cfg_write_address[7:0] : weight_address[7:0];
+    weight_row = cfg_write ? cfg_addr[7:0] : weight_address[7:0];
   end
 
   hpd_ram_256x128 u_wgt_ram_0 (.clk(clk), .ce(weight_enable[0]), .we(cfg_write), .addr(weight_row),
@@ -218,9 +212,7 @@ module hpd_hsyn #(
   stage_t stage2;
   stage_t stage3;
   stage_t stage4;
-  /* verilator lint_off UNUSEDSIGNAL */
   stage_t stage5;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     stage1 <= stage0;
@@ -242,48 +234,96 @@ module hpd_hsyn #(
     end
   end
 
-  // register the macro outputs
+  // Most data registers below load from one of two or three sources chosen by flops that are set a cycle
+  // ahead and are one-hot by construction, so that each bit maps to one and-or gate instead of a mux.
+
+  // register the macro outputs, then delay them for the lanes and the parameter halves
   logic [255:0] weight_q;
-  logic [191:0] row_q;
+  logic [255:0] weight_d1;
+  logic [127:0] weight_d2;
+  logic [2:0]   pair_select;
 
   always_ff @(posedge clk) begin
-    if (stage1.word || stage1.param) begin
-      weight_q <= weight_data[stage1.pair];
+    for (int p = 0; p < 3; p++) begin
+      pair_select[p] <= stage0.pair == 2'(p);
     end
-    if (stage1.word && !stage1.layer1 && stage1.tap_first) begin
-      row_q <= row_rdata;
-    end
+    weight_q  <= (weight_data[0] & {256{pair_select[0]}})
+               | (weight_data[1] & {256{pair_select[1]}})
+               | (weight_data[2] & {256{pair_select[2]}});
+    weight_d1 <= weight_q;
+    weight_d2 <= weight_d1[255:128];
   end
 
-  // activations for the two lane halves
+  // layer-2 inputs of the pass from the ring word
+  logic [47:0]  row_q;
+  logic [3:0]   row_load;
+  logic         row_keep;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      row_load[s] <= stage0.word && !stage0.layer1 && stage0.tap_first && stage0.slot == 2'(s);
+    end
+    row_keep <= !(stage0.word && !stage0.layer1 && stage0.tap_first);
+    row_q    <= (row_rdata[47:0]    & {48{row_load[0]}})
+              | (row_rdata[95:48]   & {48{row_load[1]}})
+              | (row_rdata[143:96]  & {48{row_load[2]}})
+              | (row_rdata[191:144] & {48{row_load[3]}})
+              | (row_q              & {48{row_keep}});
+  end
+
+  // hyper-latent word of the tap, two channels used per triplet
   logic [255:0] z_q;
-  logic [255:0] z_source;
-  logic [4:0]   z_low_index;
-  logic [4:0]   z_high_index;
-  logic [4:0]   row_low_index;
-  logic [4:0]   row_high_index;
-  logic [7:0]   activation_low;
-  logic [7:0]   activation_high;
+  logic         z_load;
+  logic         z_shift;
+  logic         z_keep;
+  logic [15:0]  z_pair;
+
+  always_ff @(posedge clk) begin
+    z_load  <= stage1.word && stage1.layer1 && stage1.tap_first;
+    z_shift <= stage1.word && stage1.layer1 && stage1.phase == 2'd2;
+    z_keep  <= !(stage1.word && stage1.layer1 && (stage1.tap_first || stage1.phase == 2'd2));
+    z_q     <= (zt_rd_data          & {256{z_load}})
+             | ({16'd0, z_q[255:16]} & {256{z_shift}})
+             | (z_q                  & {256{z_keep}});
+  end
+
+  assign z_pair = stage2.tap_first ? zt_rd_data[15:0] : z_q[15:0];
+
+  // activations of the two lane halves, recoded as radix-4 digits
+  logic [7:0]  activation_low;
+  logic [7:0]  activation_high;
+  logic [11:0] digits_low;
+  logic [11:0] digits_high;
+
+  function automatic logic [11:0] booth_digits(input logic [7:0] value);
+    logic [11:0] digits;
+    for (int d = 0; d < 4; d++) begin
+      logic upper;
+      logic middle;
+      logic lower;
+      upper           = value[2*d+1];
+      middle          = value[2*d];
+      lower           = (d == 0) ? 1'b0 : value[2*d-1];
+      digits[3*d]     = middle ^ lower;
+      digits[3*d+1]   = (upper && !middle && !lower) || (!upper && middle && lower);
+      digits[3*d+2]   = upper;
+    end
+    booth_digits = digits;
+  endfunction
 
   always_comb begin
-    z_source       = stage2.tap_first ? zt_rd_data : z_q;
-    z_low_index    = {stage2.triplet, 1'b0} + 5'(stage2.phase == 2'd2);
-    z_high_index   = {stage2.triplet, 1'b0} + 5'(stage2.phase != 2'd0);
-    row_low_index  = 5'(stage2.slot) * 5'd6 + 5'(stage2.input_index);
-    row_high_index = row_low_index + 5'd3;
     if (stage2.layer1) begin
-      activation_low  = z_source[8*z_low_index +: 8];
-      activation_high = z_source[8*z_high_index +: 8];
+      activation_low  = (stage2.phase == 2'd2) ? z_pair[15:8] : z_pair[7:0];
+      activation_high = (stage2.phase == 2'd0) ? z_pair[7:0] : z_pair[15:8];
     end else begin
-      activation_low  = row_q[8*row_low_index +: 8];
-      activation_high = row_q[8*row_high_index +: 8];
+      activation_low  = row_q[8*stage2.input_index +: 8];
+      activation_high = row_q[24 + 8*stage2.input_index +: 8];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage2.word && stage2.layer1 && stage2.tap_first) begin
-      z_q <= zt_rd_data;
-    end
+    digits_low  <= booth_digits(activation_low);
+    digits_high <= booth_digits(activation_high);
   end
 
   // MAC lanes
@@ -292,50 +332,56 @@ module hpd_hsyn #(
   generate
     for (genvar j = 0; j < LANES; j++) begin : g_lane
       hpd_hsyn_lane u_lane (
-        .clk        (clk),
-        .weight     (weight_q[8*j +: 8]),
-        .activation ((j < LANES / 2) ? activation_low : activation_high),
-        .product    (product[j])
+        .clk     (clk),
+        .weight  (weight_d1[8*j +: 8]),
+        .digits  ((j < LANES / 2) ? digits_low : digits_high),
+        .product (product[j])
       );
     end
   endgenerate
 
+  // accumulator controls of the three output groups, one cycle ahead
+  logic [2:0] add_a;
+  logic [2:0] add_b;
+  logic [2:0] keep;
+
+  always_ff @(posedge clk) begin
+    add_a[0] <= stage3.word && !(stage3.layer1 && stage3.phase != 2'd0);
+    add_b[0] <= stage3.word && stage3.layer1 && stage3.phase == 2'd1;
+    keep[0]  <= !(stage3.word && stage3.position_first && (!stage3.layer1 || stage3.phase == 2'd0));
+    add_a[1] <= stage3.word && !(stage3.layer1 && stage3.phase != 2'd0);
+    add_b[1] <= stage3.word && stage3.layer1 && stage3.phase == 2'd2;
+    keep[1]  <= !(stage3.word && stage3.position_first && (!stage3.layer1 || stage3.phase == 2'd0));
+    add_a[2] <= stage3.word && stage3.layer1 && stage3.phase == 2'd1;
+    add_b[2] <= stage3.word && stage3.layer1 && stage3.phase == 2'd2;
+    keep[2]  <= !(stage3.word && stage3.position_first && stage3.layer1 && stage3.phase == 2'd1);
+  end
+
   // accumulators: layer 2 uses the first 32, layer 1 all 48 in a three-word rotation
-  logic signed [31:0] accumulator [L1_OUTPUTS];
+  logic signed [SUM_WIDTH-1:0] accumulator [L1_OUTPUTS];
 
   generate
     for (genvar o = 0; o < L1_OUTPUTS; o++) begin : g_accumulator
-      logic               enable;
-      logic               fresh;
-      logic               select;
+      localparam int GROUP = o / 16;
       logic signed [15:0] product_a;
       logic signed [15:0] product_b;
 
       if (o < 16) begin : g_low
         assign product_a = product[o];
         assign product_b = product[o + 16];
-        assign enable    = stage4.word && (!stage4.layer1 || stage4.phase != 2'd2);
-        assign select    = stage4.layer1 && stage4.phase == 2'd1;
-        assign fresh     = stage4.position_first && (!stage4.layer1 || stage4.phase == 2'd0);
       end else if (o < 32) begin : g_middle
         assign product_a = product[o];
         assign product_b = product[o - 16];
-        assign enable    = stage4.word && (!stage4.layer1 || stage4.phase != 2'd1);
-        assign select    = stage4.layer1 && stage4.phase == 2'd2;
-        assign fresh     = stage4.position_first && (!stage4.layer1 || stage4.phase == 2'd0);
       end else begin : g_high
         assign product_a = product[o - 32];
         assign product_b = product[o - 16];
-        assign enable    = stage4.word && stage4.layer1 && stage4.phase != 2'd0;
-        assign select    = stage4.phase == 2'd2;
-        assign fresh     = stage4.position_first && stage4.phase == 2'd1;
       end
 
-      hpd_hsyn_accumulator u_accumulator (
+      hpd_hsyn_accumulator #(.WIDTH(SUM_WIDTH)) u_accumulator (
         .clk       (clk),
-        .enable    (enable),
-        .fresh     (fresh),
-        .select    (select),
+        .add_a     (add_a[GROUP]),
+        .add_b     (add_b[GROUP]),
+        .keep      (keep[GROUP]),
         .product_a (product_a),
         .product_b (product_b),
         .sum       (accumulator[o])
@@ -343,22 +389,63 @@ module hpd_hsyn #(
     end
   endgenerate
 
-  // finished sums wait here for the requantizers
-  logic [31:0]  hold [L1_OUTPUTS];
-  requant_tag_t hold_tag;
+  // requantizer issue: layer-1 halves follow the pair words, layer-2 sums drain in eight steps
   logic         hold_load;
+  logic         l1_first;
+  logic         l1_second;
+  logic         l1_last_first;
+  logic         l1_last_second;
+  logic         l2_insert_first;
+  logic         l2_insert_second;
   logic         l2_group_active;
-  logic [1:0]   l2_group;
+  logic [2:0]   l2_group;
+  logic         l2_active_next;
+  logic         l1_issue_next;
 
-  assign hold_load = stage5.word && stage5.position_last;
+  assign l2_active_next = (hold_load && !stage5.layer1) || (l2_group_active && l2_group != 3'd7);
+  assign l1_issue_next  = (stage1.param && stage1.param_kind == PARAM_L1_PAIR) || l1_first;
 
   always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      hold_load        <= 1'b0;
+      l1_first         <= 1'b0;
+      l1_second        <= 1'b0;
+      l2_insert_first  <= 1'b0;
+      l2_insert_second <= 1'b0;
+      l2_group_active  <= 1'b0;
+      l2_group         <= 3'd0;
+    end else begin
+      hold_load        <= stage4.word && stage4.position_last;
+      l1_first         <= stage1.param && stage1.param_kind == PARAM_L1_PAIR;
+      l1_second        <= l1_first;
+      l2_insert_first  <= stage1.param && stage1.param_kind == PARAM_L2_PAIR;
+      l2_insert_second <= l2_insert_first;
+      l2_group_active  <= l2_active_next;
+      l2_group         <= (hold_load && !stage5.layer1) ? 3'd0 : l2_group + 3'(l2_group_active);
+    end
+    l1_last_first  <= stage1.param_index == 3'd5;
+    l1_last_second <= l1_last_first;
+  end
+
+  // finished sums wait here and shift toward the requantizers
+  logic [SUM_WIDTH-1:0] hold [L1_OUTPUTS];
+  requant_tag_t         hold_tag;
+  logic                 hold_take;
+  logic                 hold_shift;
+  logic                 hold_keep;
+
+  always_ff @(posedge clk) begin
+    hold_take  <= stage4.word && stage4.position_last;
+    hold_shift <= !(stage4.word && stage4.position_last) && (l2_active_next || l1_issue_next);
+    hold_keep  <= !(stage4.word && stage4.position_last) && !(l2_active_next || l1_issue_next);
+    for (int o = 0; o < L1_OUTPUTS; o++) begin
+      hold[o] <= (accumulator[o] & {SUM_WIDTH{hold_take}})
+               | (((o + REQUANTIZERS < L1_OUTPUTS) ? hold[(o + REQUANTIZERS) % L1_OUTPUTS] : '0)
+                  & {SUM_WIDTH{hold_shift}})
+               | (hold[o] & {SUM_WIDTH{hold_keep}});
+    end
     if (hold_load) begin
-      for (int o = 0; o < L1_OUTPUTS; o++) begin
-        hold[o] <= accumulator[o];
-      end
       hold_tag.valid     <= 1'b0;
-      hold_tag.group     <= 3'd0;
       hold_tag.last      <= 1'b0;
       hold_tag.layer1    <= stage5.layer1;
       hold_tag.row       <= stage5.row;
@@ -369,60 +456,74 @@ module hpd_hsyn #(
       hold_tag.bank_end  <= stage5.bank_end;
       hold_tag.bank_last <= stage5.bank_last;
     end
-    if (rst || flush) begin
-      l2_group_active <= 1'b0;
-      l2_group        <= 2'd0;
-    end else if (hold_load && !stage5.layer1) begin
-      l2_group_active <= 1'b1;
-      l2_group        <= 2'd0;
-    end else if (l2_group_active) begin
-      l2_group        <= l2_group + 2'd1;
-      l2_group_active <= l2_group != 2'd3;
+  end
+
+  // parameter halves: the first half pairs the bias word before with the pair word, the second the halves after
+  logic [31:0] fresh_bias [REQUANTIZERS];
+  logic [20:0] fresh_pair [REQUANTIZERS];
+
+  always_comb begin
+    for (int i = 0; i < REQUANTIZERS; i++) begin
+      fresh_bias[i] = (weight_d1[32*i +: 32] & {32{l2_insert_first}})
+                    | (weight_d2[32*i +: 32] & {32{l2_insert_second}});
+      fresh_pair[i] = (weight_q[32*i +: 21] & {21{l2_insert_first}})
+                    | (weight_d1[128 + 32*i +: 21] & {21{l2_insert_second}});
     end
   end
 
-  // biases and pairs
-  logic [255:0] l1_bias_q;
-  logic [31:0]  pass_bias [LANES];
-  logic [20:0]  pass_pair [LANES];
+  // pass biases and pairs, rotated by one requantizer group per drain step
+  logic [31:0] pass_bias [LANES];
+  logic [20:0] pass_pair [LANES];
+  logic        pass_insert;
+  logic        pass_rotate;
+  logic        pass_keep;
+  logic        insert_next;
+
+  assign insert_next = (stage1.param && stage1.param_kind == PARAM_L2_PAIR) || l2_insert_first;
 
   always_ff @(posedge clk) begin
-    if (stage2.param && stage2.param_kind == PARAM_L1_BIAS) begin
-      l1_bias_q <= weight_q;
-    end
+    pass_insert <= insert_next;
+    pass_rotate <= !insert_next && l2_active_next;
+    pass_keep   <= !insert_next && !l2_active_next;
     for (int j = 0; j < LANES; j++) begin
-      if (stage2.param && stage2.param_kind == PARAM_L2_BIAS && stage2.param_index[1:0] == 2'(j / 8)) begin
-        pass_bias[j] <= weight_q[32*(j%8) +: 32];
-      end
-      if (stage2.param && stage2.param_kind == PARAM_L2_PAIR && stage2.param_index[1:0] == 2'(j / 8)) begin
-        pass_pair[j] <= weight_q[32*(j%8) +: 21];
+      if (j + REQUANTIZERS < LANES) begin
+        pass_bias[j] <= (pass_bias[j + REQUANTIZERS] & {32{pass_insert || pass_rotate}})
+                      | (pass_bias[j] & {32{pass_keep}});
+        pass_pair[j] <= (pass_pair[j + REQUANTIZERS] & {21{pass_insert || pass_rotate}})
+                      | (pass_pair[j] & {21{pass_keep}});
+      end else begin
+        pass_bias[j] <= (fresh_bias[j + REQUANTIZERS - LANES] & {32{pass_insert}})
+                      | (pass_bias[j + REQUANTIZERS - LANES] & {32{pass_rotate}})
+                      | (pass_bias[j] & {32{pass_keep}});
+        pass_pair[j] <= (fresh_pair[j + REQUANTIZERS - LANES] & {21{pass_insert}})
+                      | (pass_pair[j + REQUANTIZERS - LANES] & {21{pass_rotate}})
+                      | (pass_pair[j] & {21{pass_keep}});
       end
     end
   end
 
   // requantizer inputs
   logic         l1_requant;
-  logic [2:0]   requant_group;
-  logic [31:0]  requant_accumulator [REQUANTIZERS];
   logic [31:0]  requant_bias [REQUANTIZERS];
   logic [20:0]  requant_pair [REQUANTIZERS];
   logic [1:0]   requant_mode;
   requant_tag_t requant_tag [5];
 
   always_comb begin
-    l1_requant    = stage2.param && stage2.param_kind == PARAM_L1_PAIR;
-    requant_group = l1_requant ? stage2.param_index : {1'b0, l2_group};
-    requant_mode  = l1_requant ? MODE_RELU : (l2_group[1] ? MODE_SCALE : MODE_MEAN);
+    l1_requant   = l1_first || l1_second;
+    requant_mode = l1_requant ? MODE_RELU : (l2_group[2] ? MODE_SCALE : MODE_MEAN);
     for (int i = 0; i < REQUANTIZERS; i++) begin
-      requant_accumulator[i] = hold[8*requant_group + i];
-      requant_bias[i]        = l1_requant ? l1_bias_q[32*i +: 32] : pass_bias[8*l2_group + i];
-      requant_pair[i]        = l1_requant ? weight_q[32*i +: 21] : pass_pair[8*l2_group + i];
+      requant_bias[i] = (weight_d1[32*i +: 32] & {32{l1_first}})
+                      | (weight_d2[32*i +: 32] & {32{l1_second}})
+                      | (pass_bias[i] & {32{l2_group_active}});
+      requant_pair[i] = (weight_q[32*i +: 21] & {21{l1_first}})
+                      | (weight_d1[128 + 32*i +: 21] & {21{l1_second}})
+                      | (pass_pair[i] & {21{l2_group_active}});
     end
-    requant_tag[0]       = hold_tag;
-    requant_tag[0].valid = l1_requant || l2_group_active;
+    requant_tag[0]        = hold_tag;
+    requant_tag[0].valid  = l1_requant || l2_group_active;
     requant_tag[0].layer1 = l1_requant;
-    requant_tag[0].group = requant_group;
-    requant_tag[0].last  = l1_requant ? (stage2.param_index == 3'd5) : (l2_group == 2'd3);
+    requant_tag[0].last   = l1_requant ? (l1_second && l1_last_second) : (l2_group == 3'd7);
   end
 
   always_ff @(posedge clk) begin
@@ -442,7 +543,7 @@ module hpd_hsyn #(
     for (genvar i = 0; i < REQUANTIZERS; i++) begin : g_requant
       hpd_hsyn_requant u_requant (
         .clk         (clk),
-        .accumulator (requant_accumulator[i]),
+        .accumulator (hold[i]),
         .bias        (requant_bias[i]),
         .multiplier  (requant_pair[i][15:0]),
         .shift       (requant_pair[i][20:16]),
@@ -452,20 +553,33 @@ module hpd_hsyn #(
     end
   endgenerate
 
-  // layer-1 results into a ring word pair
+  // results shift in four at a time: layer 1 fills all 48 bytes, layer 2 the upper 32
   requant_tag_t result_tag;
+  logic [7:0]   result [L1_OUTPUTS];
+  logic         result_shift;
+  logic         result_keep;
 
   assign result_tag = requant_tag[4];
 
+  always_ff @(posedge clk) begin
+    result_shift <= requant_tag[3].valid;
+    result_keep  <= !requant_tag[3].valid;
+    for (int o = 0; o < L1_OUTPUTS; o++) begin
+      if (o + REQUANTIZERS < L1_OUTPUTS) begin
+        result[o] <= (result[o + REQUANTIZERS] & {8{result_shift}}) | (result[o] & {8{result_keep}});
+      end else begin
+        result[o] <= (requant_result[o + REQUANTIZERS - L1_OUTPUTS] & {8{result_shift}})
+                   | (result[o] & {8{result_keep}});
+      end
+    end
+  end
+
+  // layer-1 results into a ring word pair
   generate
     for (genvar o = 0; o < L1_OUTPUTS; o++) begin : g_l1_out
       localparam int PASS_OF  = (o < 24) ? o / 3 : (o - 24) / 3;
       localparam int BYTE_OF  = 24 * (PASS_OF / 4) + 6 * (PASS_OF % 4) + ((o < 24) ? 0 : 3) + o % 3;
-      always_ff @(posedge clk) begin
-        if (result_tag.valid && result_tag.layer1 && result_tag.group == 3'(o / 8)) begin
-          l1_out[8*BYTE_OF +: 8] <= requant_result[o % 8];
-        end
-      end
+      assign l1_out[8*BYTE_OF +: 8] = result[o];
     end
   endgenerate
 
@@ -487,11 +601,7 @@ module hpd_hsyn #(
   generate
     for (genvar j = 0; j < LANES; j++) begin : g_l2_out
       localparam int BIT_OF = (j < 16) ? 16 * j : 16 * (j - 16) + 8;
-      always_ff @(posedge clk) begin
-        if (result_tag.valid && !result_tag.layer1 && result_tag.group == 3'(j / 8)) begin
-          pm_wr_data[BIT_OF +: 8] <= requant_result[j % 8];
-        end
-      end
+      assign pm_wr_data[BIT_OF +: 8] = result[L1_OUTPUTS - LANES + j];
     end
   endgenerate
 
@@ -518,8 +628,10 @@ module hpd_hsyn #(
   end
 
   // status
-  assign idle   = seq_idle && !cfg_write;
-  assign clk_en = flush || cfg_hit || cfg_write || seq_wake || pm_wr_en || pm_bank_done || row_write;
+  assign idle   = seq_idle;
+  assign clk_en = flush || cfg_hit || seq_wake || pm_wr_en || pm_bank_done || row_write
+                  || l2_group_active || l1_requant || requant_tag[1].valid || requant_tag[2].valid
+                  || requant_tag[3].valid || result_tag.valid;
   assign err    = 1'b0;
 
 endmodule

@@ -1,26 +1,24 @@
 // Hyper-synthesis accumulator
 
-module hpd_hsyn_accumulator (
-  input  logic               clk,
-  input  logic               enable,
-  input  logic               fresh,
-  input  logic               select,
-  input  logic signed [15:0] product_a,
-  input  logic signed [15:0] product_b,
-  output logic signed [31:0] sum
+module hpd_hsyn_accumulator #(
+  parameter int WIDTH = 23
+) (
+  input  logic                    clk,
+  input  logic                    add_a,
+  input  logic                    add_b,
+  input  logic                    keep,
+  input  logic signed [15:0]      product_a,
+  input  logic signed [15:0]      product_b,
+  output logic signed [WIDTH-1:0] sum
 );
 
   logic signed [15:0] addend;
-  logic signed [31:0] base;
 
-  assign addend = select ? product_b : product_a;
-  assign base   = fresh ? 32'sd0 : sum;
+  // Selects come from flops and are never both high, so the product choice maps to one gate a bit.
+  assign addend = (product_a & {16{add_a}}) | (product_b & {16{add_b}});
 
-  // add with 32-bit wrap
   always_ff @(posedge clk) begin
-    if (enable) begin
-      sum <= base + 32'(addend);
-    end
+    sum <= (sum & {WIDTH{keep}}) + WIDTH'(addend);
   end
 
 endmodule

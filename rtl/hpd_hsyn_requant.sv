@@ -2,7 +2,7 @@
 
 module hpd_hsyn_requant (
   input  logic        clk,
-  input  logic [31:0] accumulator,
+  input  logic [22:0] accumulator,
   input  logic [31:0] bias,
   input  logic [15:0] multiplier,
   input  logic [4:0]  shift,
@@ -32,7 +32,7 @@ module hpd_hsyn_requant (
 
   // add the bias
   always_ff @(posedge clk) begin
-    sum          <= accumulator + bias;
+    sum          <= 32'($signed(accumulator)) + bias;
     multiplier_1 <= multiplier;
     shift_1      <= shift;
     mode_1       <= mode;

@@ -1,8 +1,8 @@
 // Hyper-synthesis sequencer
 
 module hpd_hsyn_seq #(
-  parameter int L1_BUDGET    = 960,
-  parameter int DRAIN_CYCLES = 20
+  parameter int L1_BUDGET    = 700,
+  parameter int DRAIN_CYCLES = 24
 ) (
   input  logic       clk,
   input  logic       rst,
@@ -104,8 +104,8 @@ module hpd_hsyn_seq #(
   logic       l2_tap_fresh;
   logic       l2_first_tap;
   logic [1:0] l2_input;
-  logic       l2_bubbled;
-  logic [2:0] gap_count;
+  logic [3:0] l2_since;
+  logic [3:0] gap_count;
 
   logic [2:0] next_base;
   logic [1:0] held;
@@ -230,7 +230,8 @@ module hpd_hsyn_seq #(
   logic [4:0] l2_ix;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] l2_kernel;
-  logic       l2_single_tap;
+  logic [4:0] l2_words;
+  logic       l2_spaced;
 
   always_comb begin
     l2_base_y    = {2'b0, cur_row, q[3]};
@@ -244,7 +245,8 @@ module hpd_hsyn_seq #(
     l2_iy        = tap_source(l2_base_y, q[2], l2_tap_now[1]);
     l2_ix        = tap_source(l2_base_x, q[0], l2_tap_now[0]);
     l2_kernel    = 4'(l2_ky) * 4'd3 + 4'(l2_kx);
-    l2_single_tap = (l2_mask & (l2_mask - 4'd1)) == 4'd0;
+    l2_words     = 5'd3 * (5'(l2_mask[0]) + 5'(l2_mask[1]) + 5'(l2_mask[2]) + 5'(l2_mask[3]));
+    l2_spaced    = 5'(l2_since) + l2_words >= 5'd9;
   end
 
   // scheduling conditions
@@ -466,18 +468,18 @@ module hpd_hsyn_seq #(
             l2_tap_fresh <= 1'b1;
             l2_first_tap <= 1'b1;
             l2_input     <= 2'd0;
-            l2_bubbled   <= 1'b0;
+            l2_since     <= 4'd15;
             state        <= S_L2_RUN;
           end
         end
 
         // layer-2 words of the 16 latent positions
         S_L2_RUN: begin
-          // A one-tap position waits a cycle first, so that the hold register is read out before it refills.
-          if (l2_tap_fresh && l2_single_tap && !l2_bubbled) begin
-            l2_bubbled <= 1'b1;
-          end else begin
-            l2_bubbled         <= 1'b0;
+          // A short position waits first, so that the hold register drains in eight steps before it refills.
+          if (l2_since != 4'd15) begin
+            l2_since <= l2_since + 4'd1;
+          end
+          if (!l2_tap_fresh || l2_spaced) begin
             issue_any          <= 1'b1;
             weight_read        <= 1'b1;
             weight_address     <= L2_WEIGHT_BASE + 10'(pass) * 10'd27 + 10'(l2_kernel) * 10'd3 + 10'(l2_input);
@@ -502,6 +504,9 @@ module hpd_hsyn_seq #(
             if (l2_input == 2'd2) begin
               l2_input     <= 2'd0;
               l2_first_tap <= 1'b0;
+              if (l2_tap_after[2]) begin
+                l2_since <= 4'd1;
+              end
               if (!l2_tap_after[2]) begin
                 l2_tap <= l2_tap_after[1:0];
               end else begin
@@ -509,7 +514,7 @@ module hpd_hsyn_seq #(
                 l2_tap_fresh <= 1'b1;
                 l2_first_tap <= 1'b1;
                 if (q == 4'd15) begin
-                  gap_count <= 3'd0;
+                  gap_count <= 4'd0;
                   state     <= S_L2_GAP;
                 end
               end
@@ -521,8 +526,8 @@ module hpd_hsyn_seq #(
 
         // end of pass, then next pass or next bank
         S_L2_GAP: begin
-          gap_count <= gap_count + 3'd1;
-          if (pass != 3'd7 && gap_count == 3'd3) begin
+          gap_count <= gap_count + 4'd1;
+          if (pass != 3'd7 && gap_count == 4'd8) begin
             pass        <= pass + 3'd1;
             param_count <= 4'd0;
             state       <= S_L2_PARAM;
