@@ -60,8 +60,8 @@ module hpd_fdec (
   logic [2:0]  buffer_words [ENTRIES];
   logic        buffer_first [ENTRIES];
   logic        buffer_end   [ENTRIES];
-  logic [6:0]  buffer_geom  [ENTRIES];
-  logic [3:0]  buffer_head;
+  logic [4:0]  buffer_geom  [ENTRIES];
+  logic [15:0] buffer_head;
   logic [3:0]  buffer_tail;
   logic [4:0]  buffer_count;
   logic [1:0]  word_index;
@@ -74,20 +74,19 @@ module hpd_fdec (
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       buffer_tail <= '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        buffer_data[i]  <= '0;
-        buffer_words[i] <= '0;
-        buffer_first[i] <= 1'b0;
-        buffer_end[i]   <= 1'b0;
-        buffer_geom[i]  <= '0;
-      end
     end else if (buffer_push) begin
+      buffer_tail <= buffer_tail + 4'd1;
+    end
+  end
+
+  // Store beats without reset; the geometry is kept as Hz - 1 and Wz - 1, since the parser sends only legal values
+  always_ff @(posedge clk) begin
+    if (buffer_push) begin
       buffer_data[buffer_tail]  <= hyp_data;
       buffer_words[buffer_tail] <= hyp_words;
       buffer_first[buffer_tail] <= hyp_first;
       buffer_end[buffer_tail]   <= hyp_end;
-      buffer_geom[buffer_tail]  <= {hyp_geom_hz, hyp_geom_wz};
-      buffer_tail               <= buffer_tail + 4'd1;
+      buffer_geom[buffer_tail]  <= {hyp_geom_hz[1:0] - 2'd1, hyp_geom_wz[2:0] - 3'd1};
     end
   end
 
@@ -102,12 +101,30 @@ module hpd_fdec (
   logic        token_load;
 
   logic [63:0] head_data;
+  logic [4:0]  head_geom;
   logic [2:0]  head_words;
   logic        head_empty;
   logic        head_final_word;
 
-  assign head_data       = buffer_data[buffer_head];
-  assign head_words      = buffer_words[buffer_head];
+  // Read the head entry through an AND-OR of the one-hot pointer, cheaper than a mux tree
+  logic head_first;
+  logic head_end;
+
+  always_comb begin
+    head_data  = '0;
+    head_geom  = '0;
+    head_words = '0;
+    head_first = 1'b0;
+    head_end   = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head_data  = head_data  | (buffer_data[i]  & {64{buffer_head[i]}});
+      head_geom  = head_geom  | (buffer_geom[i]  & {5{buffer_head[i]}});
+      head_words = head_words | (buffer_words[i] & {3{buffer_head[i]}});
+      head_first = head_first | (buffer_first[i] & buffer_head[i]);
+      head_end   = head_end   | (buffer_end[i]   & buffer_head[i]);
+    end
+  end
+
   assign head_empty      = head_words == 3'd0;
   assign head_final_word = ({1'b0, word_index} == head_words - 3'd1) | (word_index == 2'd3);
   assign token_load      = (~token_valid | token_take) & (buffer_count != 5'd0);
@@ -115,31 +132,32 @@ module hpd_fdec (
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      buffer_head    <= '0;
+      buffer_head    <= 16'd1;
       buffer_count   <= '0;
       word_index     <= '0;
       token_valid    <= 1'b0;
-      token_has_word <= 1'b0;
-      token_word     <= '0;
-      token_start    <= 1'b0;
-      token_mark     <= 1'b0;
-      token_geom     <= '0;
     end else begin
       buffer_count <= buffer_count + {4'd0, buffer_push} - {4'd0, buffer_pop};
       if (buffer_pop) begin
-        buffer_head <= buffer_head + 4'd1;
+        buffer_head <= {buffer_head[14:0], buffer_head[15]};
       end
       if (token_load) begin
-        token_valid    <= 1'b1;
-        token_has_word <= ~head_empty;
-        token_word     <= head_data[16*word_index +: 16];
-        token_start    <= buffer_first[buffer_head] & (word_index == 2'd0);
-        token_mark     <= buffer_end[buffer_head] & (head_empty | head_final_word);
-        token_geom     <= buffer_geom[buffer_head];
-        word_index     <= (head_empty | head_final_word) ? 2'd0 : word_index + 2'd1;
+        token_valid <= 1'b1;
+        word_index  <= (head_empty | head_final_word) ? 2'd0 : word_index + 2'd1;
       end else if (token_take) begin
         token_valid <= 1'b0;
       end
+    end
+  end
+
+  // Token fields, qualified by token_valid
+  always_ff @(posedge clk) begin
+    if (token_load) begin
+      token_has_word <= ~head_empty;
+      token_word     <= head_data[16*word_index +: 16];
+      token_start    <= head_first & (word_index == 2'd0);
+      token_mark     <= head_end & (head_empty | head_final_word);
+      token_geom     <= {{1'b0, head_geom[4:3]} + 3'd1, {1'b0, head_geom[2:0]} + 4'd1};
     end
   end
 
@@ -184,8 +202,8 @@ module hpd_fdec (
   end
 
   // CDF fetch, two words per channel
-  logic [255:0] cdf_low;
-  logic [255:0] cdf_high;
+  logic [191:0] cdf_low;
+  logic [191:0] cdf_high;
   logic         cdf_ready;
   logic [4:0]   fetch_channel;
   logic [1:0]   fetch_step;
@@ -205,8 +223,6 @@ module hpd_fdec (
       capture_low  <= 1'b0;
       capture_high <= 1'b0;
       cdf_ready    <= 1'b0;
-      cdf_low      <= '0;
-      cdf_high     <= '0;
     end else begin
       capture_low  <= fetch_step == 2'd1;
       capture_high <= fetch_step == 2'd2;
@@ -218,14 +234,32 @@ module hpd_fdec (
       end else if (fetch_step == 2'd2) begin
         fetch_step <= 2'd0;
       end
-      if (capture_low) begin
-        cdf_low <= hcdf_rdata;
-      end
       if (capture_high) begin
-        cdf_high  <= hcdf_rdata;
         cdf_ready <= 1'b1;
       end
     end
+  end
+
+  // Keep the used 12 bits of each entry
+  logic [191:0] hcdf_entries;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      hcdf_entries[12*k +: 12] = hcdf_rdata[16*k +: 12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_low) begin
+      cdf_low <= hcdf_entries;
+    end
+  end
+
+  // Register the high word on every edge with no enable. The macro output holds between
+  // reads, and the next channel's low word is read in SELECT, so this copy stays valid
+  // through SLOT and SELECT of the symbol.
+  always_ff @(posedge clk) begin
+    cdf_high <= hcdf_entries;
   end
 
   // CDF entries of the current channel
@@ -233,8 +267,8 @@ module hpd_fdec (
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      cdf_entry[k]      = cdf_low[16*k +: 12];
-      cdf_entry[k + 16] = cdf_high[16*k +: 12];
+      cdf_entry[k]      = cdf_low[12*k +: 12];
+      cdf_entry[k + 16] = cdf_high[12*k +: 12];
     end
   end
 
@@ -249,7 +283,7 @@ module hpd_fdec (
   logic [11:0]  start;
   logic [12:0]  frequency;
   logic [31:0]  product;
-  logic [255:0] collect;
+  logic [191:0] collect;
   logic         write_pending;
   logic [5:0]   write_addr;
   logic         write_go;
@@ -324,16 +358,10 @@ module hpd_fdec (
   logic update_ok;
   logic write_block;
   logic symbol_last;
-  logic [255:0] collect_next;
 
   assign symbol_last = (channel == 5'd31) & (position == position_last);
   assign write_block = (channel == 5'd0) & write_pending;
   assign update_ok   = (~need_word | word_ok) & ~write_block;
-
-  always_comb begin
-    collect_next = collect;
-    collect_next[8*channel +: 8] = {{3{~symbol[4]}}, ~symbol[4], symbol[3:0]};
-  end
 
   // Sequence the tile
   state_t state_next;
@@ -449,15 +477,10 @@ module hpd_fdec (
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       state         <= IDLE;
-      x             <= '0;
       channel       <= '0;
       position      <= '0;
       position_last <= '0;
       stream_over   <= 1'b0;
-      symbol        <= '0;
-      start         <= '0;
-      frequency     <= '0;
-      product       <= '0;
       fetch_channel <= '0;
     end else begin
       state       <= state_next;
@@ -465,37 +488,17 @@ module hpd_fdec (
       unique case (state)
         IDLE: begin
           if (tile_begin) begin
-            x             <= {16'd0, token_word};
             channel       <= '0;
             position      <= '0;
             position_last <= tile_positions[4:0] - 5'd1;
             fetch_channel <= '0;
           end
         end
-        INIT_LOW: begin
-          if (word_ok) begin
-            x[15:0] <= word_value;
-          end
-        end
-        INIT_HIGH: begin
-          if (word_ok) begin
-            x[31:16] <= word_value;
-          end
-        end
         SLOT: begin
-          symbol        <= count;
           fetch_channel <= channel + 5'd1;
-        end
-        SELECT: begin
-          start     <= select_start;
-          frequency <= select_next - {1'b0, select_start};
-        end
-        MULTIPLY: begin
-          product <= {19'd0, frequency} * {12'd0, x[31:12]};
         end
         UPDATE: begin
           if (update_ok) begin
-            x       <= need_word ? {x_step[15:0], word_value} : x_step;
             channel <= channel + 5'd1;
             if (channel == 5'd31) begin
               position <= position + 5'd1;
@@ -508,28 +511,87 @@ module hpd_fdec (
     end
   end
 
+  // Arithmetic of the step
+  always_ff @(posedge clk) begin
+    unique case (state)
+      IDLE: begin
+        if (tile_begin) begin
+          x <= {16'd0, token_word};
+        end
+      end
+      INIT_LOW: begin
+        if (word_ok) begin
+          x[15:0] <= word_value;
+        end
+      end
+      INIT_HIGH: begin
+        if (word_ok) begin
+          x[31:16] <= word_value;
+        end
+      end
+      SLOT: begin
+        symbol <= count;
+      end
+      SELECT: begin
+        start     <= select_start;
+        frequency <= select_next - {1'b0, select_start};
+      end
+      MULTIPLY: begin
+        product <= {19'd0, frequency} * {12'd0, x[31:12]};
+      end
+      UPDATE: begin
+        if (update_ok) begin
+          x <= need_word ? {x_step[15:0], word_value} : x_step;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // Collect a position's 32 channels, or a configuration word
-  logic       cfg_hit;
-  logic       cfg_write;
-  logic [5:0] cfg_write_addr;
+  logic         cfg_hit;
+  logic         cfg_write;
+  logic [5:0]   cfg_write_addr;
+  logic [47:0]  cfg_entries;
+  logic [255:0] hcdf_wdata;
+  logic [255:0] ztile_wdata;
 
   assign cfg_hit = cfg_valid & (cfg_target == TARGET_HYPER_CDF);
 
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      cfg_entries[12*k +: 12] = cfg_data[16*k +: 12];
+    end
+  end
+
+  // Shift in whole beats or symbols; beats arrive in order, so beat 3 ends with beat 0 at the bottom
+  always_ff @(posedge clk) begin
+    if (cfg_hit) begin
+      collect        <= {cfg_entries, collect[191:48]};
+      cfg_write_addr <= cfg_addr[5:0];
+    end else if (state == UPDATE && update_ok) begin
+      collect <= {~symbol[4], symbol[3:0], collect[191:5]};
+    end
+  end
+
+  // Expand to the memory layouts; CDF bits 15:12 are written as zero and never read
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      hcdf_wdata[16*k +: 16] = {4'd0, collect[12*k +: 12]};
+    end
+    for (int c = 0; c < 32; c++) begin
+      ztile_wdata[8*c +: 8] = {{4{collect[32 + 5*c + 4]}}, collect[32 + 5*c +: 4]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      collect        <= '0;
-      write_pending  <= 1'b0;
-      write_addr     <= '0;
-      cfg_write      <= 1'b0;
-      cfg_write_addr <= '0;
+      write_pending <= 1'b0;
+      write_addr    <= '0;
+      cfg_write     <= 1'b0;
     end else begin
       cfg_write <= cfg_hit & (cfg_beat[1:0] == 2'd3);
-      if (cfg_hit) begin
-        collect[64*cfg_beat[1:0] +: 64] <= cfg_data;
-        cfg_write_addr                  <= cfg_addr[5:0];
-      end else if (state == UPDATE && update_ok) begin
-        collect <= collect_next;
-      end
       if (state == UPDATE && update_ok && channel == 5'd31) begin
         write_pending <= 1'b1;
         write_addr    <= {fill_half, position};
@@ -545,7 +607,7 @@ module hpd_fdec (
     .ce    (fetch_read | cfg_write),
     .we    (cfg_write),
     .addr  (cfg_write ? cfg_write_addr : fetch_addr),
-    .wdata (collect),
+    .wdata (hcdf_wdata),
     .rdata (hcdf_rdata)
   );
 
@@ -560,20 +622,21 @@ module hpd_fdec (
     .ce    (zt_rd_en | write_go),
     .we    (write_go),
     .addr  (zt_rd_en ? zt_rd_addr : write_addr),
-    .wdata (collect),
+    .wdata (ztile_wdata),
     .rdata (ztile_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 1'b0;
-      zt_rd_data   <= '0;
     end else begin
       read_pending <= zt_rd_en;
-      if (read_pending) begin
-        zt_rd_data <= ztile_rdata;
-      end
     end
+  end
+
+  // Register the macro output on every edge; the word is valid two cycles after zt_rd_en
+  always_ff @(posedge clk) begin
+    zt_rd_data <= ztile_rdata;
   end
 
   // Error pulse

@@ -137,17 +137,18 @@ module hpd_ingress (
       stage_valid <= 1'b0;
       stage_last  <= 1'b0;
       stage_cut   <= 1'b0;
-      stage_data  <= '0;
     end else begin
       alloc_bin   <= alloc_next;
       ready_q     <= ready_next;
       stage_valid <= keep | marker_go;
       stage_last  <= keep & s_axis_tlast;
       stage_cut   <= marker_go;
-      if (keep) begin
-        stage_data <= s_axis_tdata;
-      end
     end
+  end
+
+  // Register the beat on every edge; stage_valid qualifies it
+  always_ff @(posedge clk_fab) begin
+    stage_data <= s_axis_tdata;
   end
 
   // Track packets across a core reset; only rst_fab_n clears these
@@ -184,10 +185,7 @@ module hpd_ingress (
   end
 
   always_ff @(posedge clk_fab) begin
-    if (rst_fab) begin
-      side_last <= '0;
-      side_cut  <= '0;
-    end else if (stage_valid) begin
+    if (stage_valid) begin
       side_last[write_bin[5:0]] <= stage_last;
       side_cut[write_bin[5:0]]  <= stage_cut;
     end
@@ -202,12 +200,13 @@ module hpd_ingress (
   logic        fetch_valid;
   logic        fetch_last;
   logic        fetch_cut;
-  logic [63:0] queue_data [4];
-  logic [3:0]  queue_last;
-  logic [3:0]  queue_cut;
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
+  logic [63:0] queue_data [3];
+  logic [2:0]  queue_last;
+  logic [2:0]  queue_cut;
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
   logic [2:0]  queue_count;
+  logic        capture;
   logic        pop;
 
   hpd_sync2 #(.WIDTH(7)) u_write_sync (
@@ -219,9 +218,10 @@ module hpd_ingress (
 
   assign write_bin_sync = gray_to_bin(write_gray_sync);
 
-  // Issue a read when the queue has room for it and the beat in flight
-  assign fifo_re = core_up & (write_bin_sync != read_bin)
-                 & ((queue_count + {2'd0, fetch_valid}) < 3'd4);
+  // Hold a fetched beat in the macro output while the three queue entries are full; the
+  // macro keeps its output while ren_in is low, so this acts as a fourth entry
+  assign capture = fetch_valid & (queue_count != 3'd3);
+  assign fifo_re = core_up & (write_bin_sync != read_bin) & (~fetch_valid | capture);
   assign pop     = rx_valid & rx_ready;
 
   always_ff @(posedge clk) begin
@@ -230,49 +230,63 @@ module hpd_ingress (
       read_bin    <= '0;
       read_gray   <= '0;
       fetch_valid <= 1'b0;
-      fetch_last  <= 1'b0;
-      fetch_cut   <= 1'b0;
     end else begin
       core_up     <= 1'b1;
-      fetch_valid <= fifo_re;
+      fetch_valid <= fifo_re | (fetch_valid & ~capture);
       if (fifo_re) begin
-        read_bin   <= read_bin + 7'd1;
-        read_gray  <= bin_to_gray(read_bin + 7'd1);
-        fetch_last <= side_last[read_bin[5:0]];
-        fetch_cut  <= side_cut[read_bin[5:0]];
+        read_bin  <= read_bin + 7'd1;
+        read_gray <= bin_to_gray(read_bin + 7'd1);
       end
     end
   end
 
-  // Register the macro output into the queue
+  // Side bits of the beat being fetched, qualified by fetch_valid
+  always_ff @(posedge clk) begin
+    if (fifo_re) begin
+      fetch_last <= side_last[read_bin[5:0]];
+      fetch_cut  <= side_cut[read_bin[5:0]];
+    end
+  end
+
+  // Register the macro output into the queue, pointers one-hot
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_head  <= '0;
-      queue_tail  <= '0;
+      queue_head  <= 3'd1;
+      queue_tail  <= 3'd1;
       queue_count <= '0;
-      queue_last  <= '0;
-      queue_cut   <= '0;
-      for (int i = 0; i < 4; i++) begin
-        queue_data[i] <= '0;
-      end
     end else begin
-      if (fetch_valid) begin
-        queue_data[queue_tail] <= fifo_rdata;
-        queue_last[queue_tail] <= fetch_last;
-        queue_cut[queue_tail]  <= fetch_cut;
-        queue_tail             <= queue_tail + 2'd1;
+      if (capture) begin
+        queue_tail <= {queue_tail[1:0], queue_tail[2]};
       end
       if (pop) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= {queue_head[1:0], queue_head[2]};
       end
-      queue_count <= queue_count + {2'd0, fetch_valid} - {2'd0, pop};
+      queue_count <= queue_count + {2'd0, capture} - {2'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (capture && queue_tail[i]) begin
+        queue_data[i] <= fifo_rdata;
+        queue_last[i] <= fetch_last;
+        queue_cut[i]  <= fetch_cut;
+      end
+    end
+  end
+
+  always_comb begin
+    rx_data = '0;
+    rx_last = 1'b0;
+    rx_cut  = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      rx_data = rx_data | (queue_data[i] & {64{queue_head[i]}});
+      rx_last = rx_last | (queue_last[i] & queue_head[i]);
+      rx_cut  = rx_cut  | (queue_cut[i]  & queue_head[i]);
     end
   end
 
   assign rx_valid = queue_count != 3'd0;
-  assign rx_data  = queue_data[queue_head];
-  assign rx_last  = queue_last[queue_head];
-  assign rx_cut   = queue_cut[queue_head];
 
   assign idle   = (queue_count == 3'd0) & ~fetch_valid & (write_bin_sync == read_bin);
   assign clk_en = ~core_up | fifo_re | fetch_valid | pop;

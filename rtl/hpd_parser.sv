@@ -497,16 +497,18 @@ module hpd_parser (
   assign states_done = states_high | states_zero_high | states_zero_all;
 
   always_ff @(posedge clk) begin
+    if (start_tile) begin
+      geom_queue[geom_tail] <= {geom_hz, geom_wz};
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst || flush) begin
       geom_head <= '0;
       geom_tail <= '0;
-      for (int i = 0; i < 4; i++) begin
-        geom_queue[i] <= '0;
-      end
     end else begin
       if (start_tile) begin
-        geom_queue[geom_tail] <= {geom_hz, geom_wz};
-        geom_tail             <= geom_tail + 2'd1;
+        geom_tail <= geom_tail + 2'd1;
       end
       if (states_done) begin
         geom_head <= geom_head + 2'd1;
@@ -539,23 +541,20 @@ module hpd_parser (
   // Hyper-latent output register
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      hyp_valid   <= 1'b0;
-      hyp_data    <= '0;
-      hyp_words   <= '0;
-      hyp_first   <= 1'b0;
-      hyp_end     <= 1'b0;
-      hyp_geom_hz <= '0;
-      hyp_geom_wz <= '0;
+      hyp_valid <= 1'b0;
     end else if (hyp_free) begin
       hyp_valid <= hyp_load;
-      if (hyp_load) begin
-        hyp_data    <= hyp_next_data;
-        hyp_words   <= hyp_next_words;
-        hyp_first   <= hyp_next_first;
-        hyp_end     <= hyp_next_end;
-        hyp_geom_hz <= tile_hz;
-        hyp_geom_wz <= tile_wz;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hyp_free && hyp_load) begin
+      hyp_data    <= hyp_next_data;
+      hyp_words   <= hyp_next_words;
+      hyp_first   <= hyp_next_first;
+      hyp_end     <= hyp_next_end;
+      hyp_geom_hz <= tile_hz;
+      hyp_geom_wz <= tile_wz;
     end
   end
 
@@ -599,33 +598,27 @@ module hpd_parser (
   // Initial states toward the latent decoder's holding register
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      init_valid   <= 1'b0;
-      init_states  <= '0;
-      init_geom_hz <= '0;
-      init_geom_wz <= '0;
+      init_valid <= 1'b0;
     end else begin
       if (init_valid && init_ready) begin
         init_valid <= 1'b0;
       end
-      if (states_done) begin
-        init_geom_hz <= geom_queue[geom_head][6:4];
-        init_geom_wz <= geom_queue[geom_head][3:0];
+      if (states_zero_high || states_zero_all || states_high) begin
+        init_valid <= 1'b1;
       end
-      if (states_low) begin
-        init_states[63:0] <= rx_data;
-      end
-      if (states_zero_high) begin
-        init_states[127:64] <= '0;
-        init_valid          <= 1'b1;
-      end
-      if (states_zero_all) begin
-        init_states <= '0;
-        init_valid  <= 1'b1;
-      end
-      if (states_high) begin
-        init_states[127:64] <= rx_data;
-        init_valid          <= 1'b1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (states_done) begin
+      init_geom_hz <= geom_queue[geom_head][6:4];
+      init_geom_wz <= geom_queue[geom_head][3:0];
+    end
+    if (states_low || states_zero_all) begin
+      init_states[63:0] <= rx_data & {64{~states_zero_all}};
+    end
+    if (states_high || states_zero_high || states_zero_all) begin
+      init_states[127:64] <= rx_data & {64{states_high}};
     end
   end
 
@@ -638,32 +631,24 @@ module hpd_parser (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_near_valid  <= 1'b0;
-      cfg_near_target <= '0;
-      cfg_near_addr   <= '0;
-      cfg_near_beat   <= '0;
-      cfg_near_data   <= '0;
-      cfg_valid       <= 1'b0;
-      cfg_target      <= '0;
-      cfg_addr        <= '0;
-      cfg_beat        <= '0;
-      cfg_data        <= '0;
+      cfg_near_valid <= 1'b0;
+      cfg_valid      <= 1'b0;
     end else begin
       cfg_near_valid <= cfg_load;
-      if (cfg_load) begin
-        cfg_near_target <= target;
-        cfg_near_addr   <= word_addr;
-        cfg_near_beat   <= beat;
-        cfg_near_data   <= rx_data;
-      end
-      cfg_valid <= cfg_near_valid;
-      if (cfg_near_valid) begin
-        cfg_target <= cfg_near_target;
-        cfg_addr   <= cfg_near_addr;
-        cfg_beat   <= cfg_near_beat;
-        cfg_data   <= cfg_near_data;
-      end
+      cfg_valid      <= cfg_near_valid;
     end
+  end
+
+  // Pass the fields on every edge without enable; receivers look at them only with cfg_valid
+  always_ff @(posedge clk) begin
+    cfg_near_target <= target;
+    cfg_near_addr   <= word_addr;
+    cfg_near_beat   <= beat;
+    cfg_near_data   <= rx_data;
+    cfg_target      <= cfg_near_target;
+    cfg_addr        <= cfg_near_addr;
+    cfg_beat        <= cfg_near_beat;
+    cfg_data        <= cfg_near_data;
   end
 
   // Error and clear pulses

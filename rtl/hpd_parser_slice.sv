@@ -28,22 +28,25 @@ module hpd_parser_slice #(
     if (rst || flush) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-      main_data  <= '0;
-      skid_data  <= '0;
     end else if (out_ready || !main_valid) begin
       if (skid_valid) begin
         main_valid <= 1'b1;
-        main_data  <= skid_data;
         skid_valid <= 1'b0;
       end else begin
         main_valid <= in_valid;
-        if (in_valid) begin
-          main_data <= in_data;
-        end
       end
     end else if (in_valid && !skid_valid) begin
       skid_valid <= 1'b1;
-      skid_data  <= in_data;
+    end
+  end
+
+  // Move data without reset; the valid bits qualify it
+  always_ff @(posedge clk) begin
+    if (out_ready || !main_valid) begin
+      main_data <= skid_valid ? skid_data : in_data;
+    end
+    if (!skid_valid) begin
+      skid_data <= in_data;
     end
   end
 
