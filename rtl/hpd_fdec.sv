@@ -7,6 +7,7 @@ module hpd_fdec (
   output logic         idle,
   output logic         clk_en,
   output logic         err,
+  input  logic         scan_en,
 
   // configuration bus
   input  logic         cfg_valid,
@@ -56,11 +57,16 @@ module hpd_fdec (
   // Input buffer of two packets
   localparam int ENTRIES = 16;
 
-  logic [63:0] buffer_data  [ENTRIES];
-  logic [2:0]  buffer_words [ENTRIES];
-  logic        buffer_first [ENTRIES];
-  logic        buffer_end   [ENTRIES];
-  logic [4:0]  buffer_geom  [ENTRIES];
+  typedef struct packed {
+    logic [4:0]  geom;
+    logic        last;
+    logic        first;
+    logic [2:0]  words;
+    logic [63:0] data;
+  } beat_t;
+
+  beat_t [ENTRIES-1:0] buffer_beat;
+  beat_t               push_beat;
   logic [15:0] buffer_head;
   logic [3:0]  buffer_tail;
   logic [4:0]  buffer_count;
@@ -79,15 +85,35 @@ module hpd_fdec (
     end
   end
 
-  // Store beats without reset; the geometry is kept as Hz - 1 and Wz - 1, since the parser sends only legal values
-  always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer_data[buffer_tail]  <= hyp_data;
-      buffer_words[buffer_tail] <= hyp_words;
-      buffer_first[buffer_tail] <= hyp_first;
-      buffer_end[buffer_tail]   <= hyp_end;
-      buffer_geom[buffer_tail]  <= {hyp_geom_hz[1:0] - 2'd1, hyp_geom_wz[2:0] - 3'd1};
+  // Keep the geometry as Hz - 1 and Wz - 1, since the parser sends only legal values
+  assign push_beat.geom  = {hyp_geom_hz[1:0] - 2'd1, hyp_geom_wz[2:0] - 3'd1};
+  assign push_beat.last  = hyp_end;
+  assign push_beat.first = hyp_first;
+  assign push_beat.words = hyp_words;
+  assign push_beat.data  = hyp_data;
+
+  // Clock each entry through its own gate, so that its flops need no hold mux. The gate
+  // latches entry_load while the clock is low, so the entry takes the beat pushed in that cycle.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic  entry_load;
+    logic  entry_clk;
+    beat_t entry;
+
+    assign entry_load = buffer_push & (buffer_tail == i);
+
+    hpd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    // Store beats without reset
+    always_ff @(posedge entry_clk) begin
+      entry <= push_beat;
     end
+
+    assign buffer_beat[i] = entry;
   end
 
   // Word tokens; a beat without words still passes its first and end flags
@@ -110,20 +136,22 @@ module hpd_fdec (
   logic head_first;
   logic head_end;
 
+  beat_t head_beat;
+
   always_comb begin
-    head_data  = '0;
-    head_geom  = '0;
-    head_words = '0;
-    head_first = 1'b0;
-    head_end   = 1'b0;
+    head_beat = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      head_data  = head_data  | (buffer_data[i]  & {64{buffer_head[i]}});
-      head_geom  = head_geom  | (buffer_geom[i]  & {5{buffer_head[i]}});
-      head_words = head_words | (buffer_words[i] & {3{buffer_head[i]}});
-      head_first = head_first | (buffer_first[i] & buffer_head[i]);
-      head_end   = head_end   | (buffer_end[i]   & buffer_head[i]);
+      if (buffer_head[i]) begin
+        head_beat = head_beat | buffer_beat[i];
+      end
     end
   end
+
+  assign head_data  = head_beat.data;
+  assign head_geom  = head_beat.geom;
+  assign head_words = head_beat.words;
+  assign head_first = head_beat.first;
+  assign head_end   = head_beat.last;
 
   assign head_empty      = head_words == 3'd0;
   assign head_final_word = ({1'b0, word_index} == head_words - 3'd1) | (word_index == 2'd3);
@@ -249,10 +277,18 @@ module hpd_fdec (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_low) begin
-      cdf_low <= hcdf_entries;
-    end
+  // Gate the low word's clock instead of holding its 192 flops through a mux
+  logic cdf_low_clk;
+
+  hpd_clock_gate u_cdf_low_gate (
+    .clk         (clk),
+    .enable      (capture_low),
+    .test_enable (scan_en),
+    .gclk        (cdf_low_clk)
+  );
+
+  always_ff @(posedge cdf_low_clk) begin
+    cdf_low <= hcdf_entries;
   end
 
   // Register the high word on every edge with no enable. The macro output holds between
@@ -566,12 +602,29 @@ module hpd_fdec (
   end
 
   // Shift in whole beats or symbols; beats arrive in order, so beat 3 ends with beat 0 at the bottom
+  logic collect_shift;
+  logic collect_clk;
+
+  assign collect_shift = cfg_hit | (state == UPDATE && update_ok);
+
+  hpd_clock_gate u_collect_gate (
+    .clk         (clk),
+    .enable      (collect_shift),
+    .test_enable (scan_en),
+    .gclk        (collect_clk)
+  );
+
+  always_ff @(posedge collect_clk) begin
+    if (cfg_hit) begin
+      collect <= {cfg_entries, collect[191:48]};
+    end else begin
+      collect <= {~symbol[4], symbol[3:0], collect[191:5]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (cfg_hit) begin
-      collect        <= {cfg_entries, collect[191:48]};
       cfg_write_addr <= cfg_addr[5:0];
-    end else if (state == UPDATE && update_ok) begin
-      collect <= {~symbol[4], symbol[3:0], collect[191:5]};
     end
   end
 

@@ -299,6 +299,7 @@ module moissanite_hpd #(
     .idle            (fdec_idle),
     .clk_en          (fdec_clk_en),
     .err             (fdec_err),
+    .scan_en         (scan_en),
     .cfg_valid       (cfg_valid),
     .cfg_target      (cfg_target),
     .cfg_addr        (cfg_addr),
