@@ -321,9 +321,10 @@ module hpd_hsyn #(
     end
   end
 
+  // clear the digits on idle cycles so that the rings add nothing
   always_ff @(posedge clk) begin
-    digits_low  <= booth_digits(activation_low);
-    digits_high <= booth_digits(activation_high);
+    digits_low  <= booth_digits(activation_low) & {12{stage2.word}};
+    digits_high <= booth_digits(activation_high) & {12{stage2.word}};
   end
 
   // MAC lanes
@@ -340,51 +341,32 @@ module hpd_hsyn #(
     end
   endgenerate
 
-  // accumulator controls of the three output groups, one cycle ahead
-  logic [2:0] add_a;
-  logic [2:0] add_b;
-  logic [2:0] keep;
+  // accumulator controls, one cycle ahead
+  logic rotate;
+  logic keep_a;
+  logic keep_b;
 
   always_ff @(posedge clk) begin
-    add_a[0] <= stage3.word && !(stage3.layer1 && stage3.phase != 2'd0);
-    add_b[0] <= stage3.word && stage3.layer1 && stage3.phase == 2'd1;
-    keep[0]  <= !(stage3.word && stage3.position_first && (!stage3.layer1 || stage3.phase == 2'd0));
-    add_a[1] <= stage3.word && !(stage3.layer1 && stage3.phase != 2'd0);
-    add_b[1] <= stage3.word && stage3.layer1 && stage3.phase == 2'd2;
-    keep[1]  <= !(stage3.word && stage3.position_first && (!stage3.layer1 || stage3.phase == 2'd0));
-    add_a[2] <= stage3.word && stage3.layer1 && stage3.phase == 2'd1;
-    add_b[2] <= stage3.word && stage3.layer1 && stage3.phase == 2'd2;
-    keep[2]  <= !(stage3.word && stage3.position_first && stage3.layer1 && stage3.phase == 2'd1);
+    rotate <= stage3.word && stage3.layer1;
+    keep_a <= !(stage3.word && stage3.position_first && !(stage3.layer1 && stage3.phase == 2'd2));
+    keep_b <= !(stage3.word && stage3.position_first && !(stage3.layer1 && stage3.phase != 2'd0));
   end
 
-  // accumulators: layer 2 uses the first 32, layer 1 all 48 in a three-word rotation
+  // accumulator rings, ring k for outputs k, 16+k and 32+k
   logic signed [SUM_WIDTH-1:0] accumulator [L1_OUTPUTS];
 
   generate
-    for (genvar o = 0; o < L1_OUTPUTS; o++) begin : g_accumulator
-      localparam int GROUP = o / 16;
-      logic signed [15:0] product_a;
-      logic signed [15:0] product_b;
-
-      if (o < 16) begin : g_low
-        assign product_a = product[o];
-        assign product_b = product[o + 16];
-      end else if (o < 32) begin : g_middle
-        assign product_a = product[o];
-        assign product_b = product[o - 16];
-      end else begin : g_high
-        assign product_a = product[o - 32];
-        assign product_b = product[o - 16];
-      end
-
+    for (genvar k = 0; k < LANES / 2; k++) begin : g_accumulator
       hpd_hsyn_accumulator #(.WIDTH(SUM_WIDTH)) u_accumulator (
         .clk       (clk),
-        .add_a     (add_a[GROUP]),
-        .add_b     (add_b[GROUP]),
-        .keep      (keep[GROUP]),
-        .product_a (product_a),
-        .product_b (product_b),
-        .sum       (accumulator[o])
+        .rotate    (rotate),
+        .keep_a    (keep_a),
+        .keep_b    (keep_b),
+        .product_a (product[k]),
+        .product_b (product[k + LANES / 2]),
+        .sum_a     (accumulator[k]),
+        .sum_b     (accumulator[k + LANES / 2]),
+        .sum_idle  (accumulator[k + LANES])
       );
     end
   endgenerate
@@ -507,7 +489,7 @@ module hpd_hsyn #(
   logic [31:0]  requant_bias [REQUANTIZERS];
   logic [20:0]  requant_pair [REQUANTIZERS];
   logic [1:0]   requant_mode;
-  requant_tag_t requant_tag [5];
+  requant_tag_t requant_tag [4];
 
   always_comb begin
     l1_requant   = l1_first || l1_second;
@@ -527,11 +509,11 @@ module hpd_hsyn #(
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 1; s < 5; s++) begin
+    for (int s = 1; s < 4; s++) begin
       requant_tag[s] <= requant_tag[s-1];
     end
     if (rst || flush) begin
-      for (int s = 1; s < 5; s++) begin
+      for (int s = 1; s < 4; s++) begin
         requant_tag[s].valid <= 1'b0;
       end
     end
@@ -559,11 +541,11 @@ module hpd_hsyn #(
   logic         result_shift;
   logic         result_keep;
 
-  assign result_tag = requant_tag[4];
+  assign result_tag = requant_tag[3];
 
   always_ff @(posedge clk) begin
-    result_shift <= requant_tag[3].valid;
-    result_keep  <= !requant_tag[3].valid;
+    result_shift <= requant_tag[2].valid;
+    result_keep  <= !requant_tag[2].valid;
     for (int o = 0; o < L1_OUTPUTS; o++) begin
       if (o + REQUANTIZERS < L1_OUTPUTS) begin
         result[o] <= (result[o + REQUANTIZERS] & {8{result_shift}}) | (result[o] & {8{result_keep}});
@@ -631,7 +613,7 @@ module hpd_hsyn #(
   assign idle   = seq_idle;
   assign clk_en = flush || cfg_hit || seq_wake || pm_wr_en || pm_bank_done || row_write
                   || l2_group_active || l1_requant || requant_tag[1].valid || requant_tag[2].valid
-                  || requant_tag[3].valid || result_tag.valid;
+                  || result_tag.valid;
   assign err    = 1'b0;
 
 endmodule

@@ -1,24 +1,31 @@
-// Hyper-synthesis accumulator
+// Hyper-synthesis accumulator ring
 
 module hpd_hsyn_accumulator #(
   parameter int WIDTH = 23
 ) (
   input  logic                    clk,
-  input  logic                    add_a,
-  input  logic                    add_b,
-  input  logic                    keep,
+  input  logic                    rotate,
+  input  logic                    keep_a,
+  input  logic                    keep_b,
   input  logic signed [15:0]      product_a,
   input  logic signed [15:0]      product_b,
-  output logic signed [WIDTH-1:0] sum
+  output logic signed [WIDTH-1:0] sum_a,
+  output logic signed [WIDTH-1:0] sum_b,
+  output logic signed [WIDTH-1:0] sum_idle
 );
 
-  logic signed [15:0] addend;
+  // Layer 1 adds into the first two slots and turns the ring once a word, so the three sums meet the two
+  // products in the order of the weight words; layer 2 and idle cycles add in place.
+  logic signed [WIDTH-1:0] next_a;
+  logic signed [WIDTH-1:0] next_b;
 
-  // Selects come from flops and are never both high, so the product choice maps to one gate a bit.
-  assign addend = (product_a & {16{add_a}}) | (product_b & {16{add_b}});
+  assign next_a = (sum_a & {WIDTH{keep_a}}) + WIDTH'(product_a);
+  assign next_b = (sum_b & {WIDTH{keep_b}}) + WIDTH'(product_b);
 
   always_ff @(posedge clk) begin
-    sum <= (sum & {WIDTH{keep}}) + WIDTH'(addend);
+    sum_a    <= rotate ? sum_idle : next_a;
+    sum_b    <= rotate ? next_a : next_b;
+    sum_idle <= rotate ? next_b : sum_idle;
   end
 
 endmodule

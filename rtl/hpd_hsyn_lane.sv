@@ -8,11 +8,14 @@ module hpd_hsyn_lane (
 );
 
   // Digit d of the activation is {negative, double, single}, recoded once for the lanes that share it.
-  logic [15:0] partial [4];
-  logic [15:0] correction;
+  // Each row is added with its sign bit inverted and the constant restores the sign extension of the four
+  // rows; the increment of a negated row sits in a free low bit of the next row.
+  localparam logic [15:0] SIGN_OFFSET = 16'hab00;
+
+  logic [15:0] row [4];
+  logic [15:0] offset;
 
   always_comb begin
-    correction = 16'd0;
     for (int d = 0; d < 4; d++) begin
       logic [8:0] multiple;
       multiple = ({9{digits[3*d]}} & {weight[7], weight})
@@ -20,14 +23,18 @@ module hpd_hsyn_lane (
       if (digits[3*d+2]) begin
         multiple = ~multiple;
       end
-      partial[d]         = 16'($signed(multiple)) << (2 * d);
-      correction[2 * d]  = digits[3*d+2];
+      row[d] = 16'({~multiple[8], multiple[7:0]}) << (2 * d);
+      if (d > 0) begin
+        row[d][2*d-2] = digits[3*d-1];
+      end
     end
+    offset    = SIGN_OFFSET;
+    offset[6] = digits[11];
   end
 
   // register the product
   always_ff @(posedge clk) begin
-    product <= partial[0] + partial[1] + partial[2] + partial[3] + correction;
+    product <= row[0] + row[1] + row[2] + row[3] + offset;
   end
 
 endmodule

@@ -14,84 +14,130 @@ module hpd_hsyn_requant (
   localparam logic [1:0] MODE_SCALE = 2'd2;
 
   logic signed [31:0] sum;
-  logic [15:0]        multiplier_1;
+  logic [7:0]         negative_1;
+  logic [7:0]         single_1;
+  logic [7:0]         double_1;
+  logic               top_1;
   logic [4:0]         shift_1;
   logic [1:0]         mode_1;
 
-  logic signed [40:0] partial_low;
-  logic signed [40:0] partial_high;
+  logic [47:0]        product;
   logic [4:0]         shift_2;
   logic [1:0]         mode_2;
 
-  logic signed [49:0] rounded;
-  logic [4:0]         shift_3;
+  logic [8:0]         window;
+  logic               round_up;
+  logic               overflow;
+  logic               sign;
   logic [1:0]         mode_3;
 
-  logic signed [49:0] shifted;
-  logic [7:0]         clamped;
-
-  // add the bias
+  // add the bias and recode the multiplier as radix-4 digits
   always_ff @(posedge clk) begin
-    sum          <= 32'($signed(accumulator)) + bias;
-    multiplier_1 <= multiplier;
-    shift_1      <= shift;
-    mode_1       <= mode;
+    sum <= 32'($signed(accumulator)) + bias;
+    for (int d = 0; d < 8; d++) begin
+      logic upper;
+      logic middle;
+      logic lower;
+      upper         = multiplier[2*d+1];
+      middle        = multiplier[2*d];
+      lower         = (d == 0) ? 1'b0 : multiplier[2*d-1];
+      negative_1[d] <= upper;
+      single_1[d]   <= middle ^ lower;
+      double_1[d]   <= (upper && !middle && !lower) || (!upper && middle && lower);
+    end
+    top_1   <= multiplier[15];
+    shift_1 <= shift;
+    mode_1  <= mode;
   end
 
-  // multiply by the two bytes of the multiplier
-  always_ff @(posedge clk) begin
-    partial_low  <= sum * $signed({1'b0, multiplier_1[7:0]});
-    partial_high <= sum * $signed({1'b0, multiplier_1[15:8]});
-    shift_2      <= shift_1;
-    mode_2       <= mode_1;
+  // Each signed row is added as its low bits with the sign bit inverted, and the constant below restores
+  // the sign extension of all nine rows, so the tree carries no copies of sign bits.
+  localparam logic [47:0] SIGN_OFFSET = 48'h2aab_0000_0000;
+
+  logic [47:0] row [9];
+
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      logic [32:0] multiple;
+      multiple = ({33{single_1[d]}} & {sum[31], sum})
+               | ({33{double_1[d]}} & {sum, 1'b0});
+      if (negative_1[d]) begin
+        multiple = ~multiple;
+      end
+      row[d] = 48'({~multiple[32], multiple[31:0]}) << (2 * d);
+      if (d > 0) begin
+        row[d][2*d-2] = negative_1[d-1];
+      end
+    end
+    row[8]     = 48'({~(sum[31] && top_1), sum[30:0] & {31{top_1}}}) << 16;
+    row[8][14] = negative_1[7];
   end
 
-  // combine and add the rounding constant
+  // multiply
   always_ff @(posedge clk) begin
-    rounded <= 50'(partial_low) + (50'(partial_high) <<< 8)
-             + ((shift_2 == 5'd0) ? 50'sd0 : (50'sd1 <<< (shift_2 - 5'd1)));
-    shift_3 <= shift_2;
-    mode_3  <= mode_2;
+    product <= row[0] + row[1] + row[2] + row[3] + row[4] + row[5] + row[6] + row[7] + row[8] + SIGN_OFFSET;
+    shift_2 <= shift_1;
+    mode_2  <= mode_1;
   end
 
-  // shift and clamp
-  assign shifted = rounded >>> shift_3;
+  // flag a product beyond the nine bits that survive the clamp
+  logic [47:0] above;
+  logic [38:0] reach;
+
+  always_comb begin
+    above = product ^ {48{product[47]}};
+    for (int k = 0; k < 39; k++) begin
+      reach[k] = above[k + 8] && (k >= 32 || 5'(k) >= shift_2);
+    end
+  end
+
+  // take those nine bits and the rounding bit under them, which is zero for a zero shift
+  logic [9:0] slice;
+
+  assign slice = 10'({product, 1'b0} >> shift_2);
+
+  always_ff @(posedge clk) begin
+    window   <= slice[9:1];
+    round_up <= slice[0];
+    overflow <= |reach;
+    sign     <= product[47];
+    mode_3   <= mode_2;
+  end
+
+  // round and clamp
+  logic signed [9:0] rounded;
+  logic              below_low;
+  logic              above_high;
+
+  assign rounded = $signed({window[8], window}) + $signed({9'd0, round_up});
 
   always_comb begin
     case (mode_3)
       MODE_MEAN: begin
-        if (shifted < -50'sd128) begin
-          clamped = 8'h80;
-        end else if (shifted > 50'sd127) begin
-          clamped = 8'h7f;
-        end else begin
-          clamped = shifted[7:0];
-        end
+        below_low  = overflow ? sign  : (rounded < -10'sd128);
+        above_high = overflow ? !sign : (rounded > 10'sd127);
       end
       MODE_SCALE: begin
-        if (shifted < 50'sd0) begin
-          clamped = 8'h00;
-        end else if (shifted > 50'sd255) begin
-          clamped = 8'hff;
-        end else begin
-          clamped = shifted[7:0];
-        end
+        below_low  = overflow ? sign  : (rounded < 10'sd0);
+        above_high = overflow ? !sign : (rounded > 10'sd255);
       end
       // ReLU for layer 1
       default: begin
-        if (shifted < 50'sd0) begin
-          clamped = 8'h00;
-        end else if (shifted > 50'sd127) begin
-          clamped = 8'h7f;
-        end else begin
-          clamped = shifted[7:0];
-        end
+        below_low  = overflow ? sign  : (rounded < 10'sd0);
+        above_high = overflow ? !sign : (rounded > 10'sd127);
       end
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    result <= clamped;
+  // The result is left unregistered because the result shift register of the engine takes it directly.
+  always_comb begin
+    if (below_low) begin
+      result = (mode_3 == MODE_MEAN) ? 8'h80 : 8'h00;
+    end else if (above_high) begin
+      result = (mode_3 == MODE_SCALE) ? 8'hff : 8'h7f;
+    end else begin
+      result = rounded[7:0];
+    end
   end
 
 endmodule
