@@ -64,14 +64,14 @@
       "+test=config",
       "+test=escapes",
       "+test=smallest",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
       "+test=malformed",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +case=malformed",
       "+test=fabric_reset +seed=3",
       "+test=core_reset_packet",
       "+test=core_reset_boundary",
       "+test=idle_reset",
-      "+test=bank_reset"
+      "+test=bank_reset +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

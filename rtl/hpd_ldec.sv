@@ -64,16 +64,26 @@ module hpd_ldec (
   logic         egress_idle;
   logic         loop_active;
 
+  // S1 compare and group pick
+  logic [64:0]  row_below;
+  logic [7:0]   group_select;
+  logic [95:0]  group_entries;
+  logic [12:0]  group_end;
+  logic [7:1]   group_below;
+  logic [2:0]   group_index;
+
   // S2 inputs
   logic         s2_valid;
-  logic [63:1]  s2_below;
-  logic [767:0] s2_row;
+  logic [95:0]  s2_entries;
+  logic [12:0]  s2_group_end;
+  logic [7:1]   s2_below;
+  logic [2:0]   s2_group;
   logic [31:0]  s2_x;
   logic [7:0]   s2_mean;
   logic [2:0]   s2_lane;
   logic         s2_first;
   logic         s2_final;
-  logic [63:0]  s2_select;
+  logic [7:0]   s2_select;
   logic [11:0]  s2_start;
   logic [12:0]  s2_end;
   logic [5:0]   s2_symbol;
@@ -93,8 +103,6 @@ module hpd_ldec (
 
   // S4 inputs
   logic         s4_valid;
-  logic [31:0]  s4_product;
-  logic [11:0]  s4_offset;
   logic [5:0]   s4_symbol;
   logic         s4_escape;
   logic [6:0]   s4_rounded_mean;
@@ -122,6 +130,7 @@ module hpd_ldec (
   logic         add_saturate;
   logic [7:0]   add_latent;
   logic         pack_valid;
+  logic         pack_beat;
   logic [7:0]   pack_latent;
   logic [2:0]   pack_lane;
   logic         pack_first;
@@ -133,8 +142,7 @@ module hpd_ldec (
   logic         error_seen;
 
   // Freeze the loop when a beat meets a full egress queue or a step may lack words
-  assign take     = !(pack_valid && pack_lane == 3'd7 && egress_full) &&
-                    !(s4_valid && !stream_ready);
+  assign take     = !(pack_beat && egress_full) && !(s4_valid && !stream_ready);
   assign fill_ok  = !(row_next_valid && row_next_first && !hold_valid);
   assign row_take = take;
   assign row_fill = take && fill_ok;
@@ -177,40 +185,66 @@ module hpd_ldec (
     end
   end
 
-  // S1: compare the slot with every CDF entry
+  // S1: compare the slot with every CDF entry, then keep the group of eight entries around it
+  // Rows must be strictly increasing from zero, so the compares form a thermometer and the group
+  // whose first entry is the last one at or below the slot holds the symbol.
+  always_comb begin
+    row_below[0]  = 1'b1;
+    row_below[64] = 1'b0;
+    for (int k = 1; k < 64; k++) begin
+      row_below[k] = row_cdf[12 * k +: 12] <= loop_x[11:0];
+    end
+    for (int g = 0; g < 8; g++) begin
+      group_select[g] = row_below[8 * g] && !row_below[8 * g + 8];
+    end
+    group_entries = '0;
+    group_end     = '0;
+    group_below   = '0;
+    group_index   = '0;
+    for (int g = 0; g < 8; g++) begin
+      group_entries = group_entries | ({96{group_select[g]}} & row_cdf[96 * g +: 96]);
+      group_below   = group_below | ({7{group_select[g]}} & row_below[8 * g + 1 +: 7]);
+      group_index   = group_index | ({3{group_select[g]}} & 3'(g));
+      if (g < 7) begin
+        group_end = group_end | ({13{group_select[g]}} & {1'b0, row_cdf[96 * g + 96 +: 12]});
+      end else begin
+        group_end = group_end | ({13{group_select[g]}} & 13'd4096);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       s2_valid <= 1'b0;
     end else if (take) begin
       s2_valid <= row_valid;
     end
-    if (take && row_valid) begin
-      for (int k = 1; k < 64; k++) begin
-        s2_below[k] <= row_cdf[12 * k +: 12] <= loop_x[11:0];
-      end
-      s2_row   <= row_cdf;
-      s2_x     <= loop_x;
-      s2_mean  <= row_mean;
-      s2_lane  <= row_lane;
-      s2_first <= row_first;
-      s2_final <= row_final;
+    if (take) begin
+      s2_entries   <= group_entries;
+      s2_group_end <= group_end;
+      s2_below     <= group_below;
+      s2_group     <= group_index;
+      s2_x         <= loop_x;
+      s2_mean      <= row_mean;
+      s2_lane      <= row_lane;
+      s2_first     <= row_first;
+      s2_final     <= row_final;
     end
   end
 
-  // S2: pick the entry where the thermometer ends
-  // Rows must be strictly increasing from zero, so the edge of the thermometer is the symbol.
+  // S2: pick the entry where the thermometer ends inside the group
   always_comb begin
     s2_select = {s2_below, 1'b1} & ~{1'b0, s2_below};
     s2_start  = '0;
     s2_end    = '0;
-    s2_symbol = '0;
-    for (int k = 0; k < 64; k++) begin
-      s2_start  = s2_start | (s2_select[k] ? s2_row[12 * k +: 12] : 12'd0);
-      s2_symbol = s2_symbol | (s2_select[k] ? 6'(k) : 6'd0);
-      if (k < 63) begin
-        s2_end = s2_end | (s2_select[k] ? {1'b0, s2_row[12 * (k + 1) +: 12]} : 13'd0);
+    s2_symbol = {s2_group, 3'd0};
+    for (int j = 0; j < 8; j++) begin
+      s2_start  = s2_start | (s2_select[j] ? s2_entries[12 * j +: 12] : 12'd0);
+      s2_symbol = s2_symbol | (s2_select[j] ? 6'(j) : 6'd0);
+      if (j < 7) begin
+        s2_end = s2_end | (s2_select[j] ? {1'b0, s2_entries[12 * (j + 1) +: 12]} : 13'd0);
       end else begin
-        s2_end = s2_end | (s2_select[k] ? 13'd4096 : 13'd0);
+        s2_end = s2_end | (s2_select[j] ? s2_group_end : 13'd0);
       end
     end
     s2_rounded_mean = 7'(($signed({s2_mean[7], s2_mean}) + 9'sd2) >>> 2);
@@ -227,7 +261,7 @@ module hpd_ldec (
       s3_high         <= s2_x[31:12];
       s3_offset       <= s2_x[11:0] - s2_start;
       s3_symbol       <= s2_symbol;
-      s3_escape       <= s2_select[63];
+      s3_escape       <= s2_symbol == 6'd63;
       s3_rounded_mean <= s2_rounded_mean;
       s3_lane         <= s2_lane;
       s3_first        <= s2_first;
@@ -235,7 +269,7 @@ module hpd_ldec (
     end
   end
 
-  // S3: multiply the frequency by the state's upper bits
+  // S3: multiply the frequency by the state's upper bits and add the slot offset
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       s4_valid <= 1'b0;
@@ -243,8 +277,7 @@ module hpd_ldec (
       s4_valid <= s3_valid;
     end
     if (take && s3_valid) begin
-      s4_product      <= {20'd0, s3_frequency} * {12'd0, s3_high};
-      s4_offset       <= s3_offset;
+      s4_sum          <= {20'd0, s3_frequency} * {12'd0, s3_high} + {20'd0, s3_offset};
       s4_symbol       <= s3_symbol;
       s4_escape       <= s3_escape;
       s4_rounded_mean <= s3_rounded_mean;
@@ -254,9 +287,8 @@ module hpd_ldec (
     end
   end
 
-  // S4: add the offset, renormalize with one word, take the escape word
+  // S4: renormalize with one word, take the escape word
   always_comb begin
-    s4_sum         = s4_product + {20'd0, s4_offset};
     s4_renormalize = s4_sum[31:16] == 16'd0;
     s4_words       = {1'b0, s4_renormalize} + {1'b0, s4_escape};
     s4_x           = s4_renormalize ? {s4_sum[15:0], s4_word_first} : s4_sum;
@@ -316,8 +348,10 @@ module hpd_ldec (
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       pack_valid <= 1'b0;
+      pack_beat  <= 1'b0;
     end else if (take) begin
       pack_valid <= add_valid;
+      pack_beat  <= add_valid && add_lane == 3'd7;
     end
     if (take && add_valid) begin
       pack_latent <= add_latent;
@@ -328,7 +362,7 @@ module hpd_ldec (
   end
 
   // Pack eight latents a beat
-  assign push = take && pack_valid && pack_lane == 3'd7;
+  assign push = take && pack_beat;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -379,7 +413,8 @@ module hpd_ldec (
   assign loop_active = row_valid || row_next_valid || s2_valid || s3_valid || s4_valid ||
                        add_valid || pack_valid;
   assign clk_en      = rst || flush || (lat_valid && lat_ready) || (init_valid && !hold_valid) ||
-                       stream_draining || error_seen || (take && loop_active);
+                       stream_draining || error_seen || (s4_valid && !stream_ready) ||
+                       (take && loop_active);
   assign idle        = !(loop_active || pack_open || hold_valid || !stream_empty) && egress_idle;
 
 endmodule

@@ -26,36 +26,40 @@ module hpd_ldec_egress (
   logic [1:0]  queue_last;
   logic [1:0]  queue_first;
   logic [1:0]  queue_count;
+  logic [1:0]  queue_count_next;
   logic        out_open;
   logic        take_zero;
-  logic        take_queue;
-  logic        take_push;
+  logic        queue_pop;
+  logic        direct;
+  logic [1:0]  count_open;
+  logic [1:0]  count_held;
   logic        load_beat;
-  logic [63:0] load_data;
   logic        load_last;
   logic        load_first;
   logic [13:0] zero_beats;
+  logic        zero_active;
+  logic        zero_last;
   logic [13:0] remaining;
   logic        started;
 
-  // Choose the next beat for the output register
-  // Zero beats that finish a flushed tile go first, then queued beats, then a new beat.
+  // Prepare the next beat and queue for an open output register
+  // m_lat_ready arrives late, so it only selects between these and the held state.
   assign out_open   = !m_lat_valid || m_lat_ready;
-  assign take_zero  = out_open && zero_beats != 14'd0;
-  assign take_queue = out_open && zero_beats == 14'd0 && queue_count != 2'd0;
-  assign take_push  = out_open && zero_beats == 14'd0 && queue_count == 2'd0 && push;
-  assign load_beat  = take_queue || take_push;
+  assign queue_pop  = !zero_active && queue_count != 2'd0;
+  assign direct     = !zero_active && queue_count == 2'd0 && push;
+  assign take_zero  = out_open && zero_active;
+  assign load_beat  = out_open && (queue_pop || direct);
+  assign load_last  = queue_pop ? queue_last[0] : push_last;
+  assign load_first = queue_pop ? queue_first[0] : push_first;
 
   always_comb begin
-    if (take_queue) begin
-      load_data  = queue_data[0];
-      load_last  = queue_last[0];
-      load_first = queue_first[0];
-    end else begin
-      load_data  = push_data;
-      load_last  = push_last;
-      load_first = push_first;
-    end
+    case ({queue_pop, push && !direct})
+      2'b10:   count_open = queue_count - 2'd1;
+      2'b01:   count_open = queue_count + 2'd1;
+      default: count_open = queue_count;
+    endcase
+    count_held       = queue_count + {1'b0, push};
+    queue_count_next = out_open ? count_open : count_held;
   end
 
   // Drive the output register
@@ -66,17 +70,17 @@ module hpd_ldec_egress (
       if (m_lat_ready) begin
         m_lat_valid <= 1'b0;
       end
-    end else if (take_zero) begin
-      m_lat_valid <= 1'b1;
     end else if (out_open) begin
-      m_lat_valid <= load_beat;
+      m_lat_valid <= zero_active || queue_pop || direct;
     end
-    if (!flush && take_zero) begin
-      m_lat_data <= '0;
-      m_lat_last <= zero_beats == 14'd1;
-    end else if (!flush && load_beat) begin
-      m_lat_data <= load_data;
-      m_lat_last <= load_last;
+    if (!flush && out_open && (zero_active || queue_pop || direct)) begin
+      if (zero_active) begin
+        m_lat_data <= '0;
+        m_lat_last <= zero_last;
+      end else begin
+        m_lat_data <= queue_pop ? queue_data[0] : push_data;
+        m_lat_last <= load_last;
+      end
     end
   end
 
@@ -84,33 +88,26 @@ module hpd_ldec_egress (
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       queue_count <= '0;
+      full        <= 1'b0;
     end else begin
-      case ({take_queue, push && !take_push})
-        2'b10: begin
-          queue_data[0]  <= queue_data[1];
-          queue_last[0]  <= queue_last[1];
-          queue_first[0] <= queue_first[1];
-          queue_count    <= queue_count - 2'd1;
-        end
-        2'b01: begin
-          queue_data[queue_count[0]]  <= push_data;
-          queue_last[queue_count[0]]  <= push_last;
-          queue_first[queue_count[0]] <= push_first;
-          queue_count                 <= queue_count + 2'd1;
-        end
-        2'b11: begin
-          if (queue_count == 2'd2) begin
-            queue_data[0]  <= queue_data[1];
-            queue_last[0]  <= queue_last[1];
-            queue_first[0] <= queue_first[1];
-          end
-          queue_data[queue_count[1]]  <= push_data;
-          queue_last[queue_count[1]]  <= push_last;
-          queue_first[queue_count[1]] <= push_first;
-        end
-        default: begin
-        end
-      endcase
+      queue_count <= queue_count_next;
+      full        <= queue_count_next == 2'd2;
+    end
+    if (out_open && queue_pop) begin
+      queue_data[0]  <= queue_data[1];
+      queue_last[0]  <= queue_last[1];
+      queue_first[0] <= queue_first[1];
+    end
+    if (push && !(out_open && direct)) begin
+      if (out_open && queue_pop) begin
+        queue_data[queue_count[1]]  <= push_data;
+        queue_last[queue_count[1]]  <= push_last;
+        queue_first[queue_count[1]] <= push_first;
+      end else begin
+        queue_data[queue_count[0]]  <= push_data;
+        queue_last[queue_count[0]]  <= push_last;
+        queue_first[queue_count[0]] <= push_first;
+      end
     end
   end
 
@@ -118,24 +115,29 @@ module hpd_ldec_egress (
   // A flush zero-fills the tile whose first beat has been presented, up to its full count.
   always_ff @(posedge clk) begin
     if (rst) begin
-      zero_beats <= '0;
-      remaining  <= '0;
-      started    <= 1'b0;
+      zero_beats  <= '0;
+      zero_active <= 1'b0;
+      zero_last   <= 1'b0;
+      remaining   <= '0;
+      started     <= 1'b0;
     end else if (flush) begin
-      if (zero_beats == 14'd0 && started) begin
-        zero_beats <= remaining;
+      if (!zero_active && started) begin
+        zero_beats  <= remaining;
+        zero_active <= 1'b1;
+        zero_last   <= remaining == 14'd1;
       end
       started <= 1'b0;
     end else if (take_zero) begin
-      zero_beats <= zero_beats - 14'd1;
+      zero_beats  <= zero_beats - 14'd1;
+      zero_active <= !zero_last;
+      zero_last   <= zero_beats == 14'd2;
     end else if (load_beat) begin
-      remaining <= (load_first ? tile_beats : remaining) - 14'd1;
+      remaining <= load_first ? tile_beats - 14'd1 : remaining - 14'd1;
       started   <= !load_last;
     end
   end
 
-  assign full      = queue_count == 2'd2;
-  assign idle      = !m_lat_valid && queue_count == 2'd0 && zero_beats == 14'd0;
+  assign idle      = !m_lat_valid && queue_count == 2'd0 && !zero_active;
   assign tile_done = m_lat_valid && m_lat_ready && m_lat_last;
 
 endmodule

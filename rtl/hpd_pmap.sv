@@ -27,51 +27,28 @@ module hpd_pmap (
   input  logic         pm_bank_release_id
 );
 
-  logic         write_valid;
-  logic [7:0]   write_addr;
-  logic [255:0] write_data;
-  logic         done_valid;
-  logic         done_id;
-  logic         done_last;
   logic [1:0]   bank_full;
   logic [1:0]   bank_last;
   logic         read_pending;
-  logic [1:0]   read_ram;
+  logic [3:0]   read_select;
   logic [3:0]   ram_ce;
   logic [3:0]   ram_we;
   logic [5:0]   ram_addr [4];
   logic [255:0] ram_rdata [4];
-
-  // Register the write port
-  // The bank-done pulse is delayed with the writes, so a bank turns ready only after its last word.
-  always_ff @(posedge clk) begin
-    if (rst || flush) begin
-      write_valid <= 1'b0;
-      done_valid  <= 1'b0;
-    end else begin
-      write_valid <= pm_wr_en;
-      done_valid  <= pm_bank_done;
-    end
-    if (pm_wr_en) begin
-      write_addr <= pm_wr_addr;
-      write_data <= pm_wr_data;
-    end
-    if (pm_bank_done) begin
-      done_id   <= pm_bank_done_id;
-      done_last <= pm_bank_last;
-    end
-  end
+  logic [255:0] read_word;
+  logic [255:0] read_word_inverted;
 
   // Track bank state
+  // The write bus goes straight to the macros, so a bank is full from the edge after its done pulse.
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       bank_full <= 2'b00;
       bank_last <= 2'b00;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (done_valid && done_id == b[0]) begin
+        if (pm_bank_done && pm_bank_done_id == b[0]) begin
           bank_full[b] <= 1'b1;
-          bank_last[b] <= done_last;
+          bank_last[b] <= pm_bank_last;
         end else if (pm_bank_release && pm_bank_release_id == b[0]) begin
           bank_full[b] <= 1'b0;
           bank_last[b] <= 1'b0;
@@ -82,21 +59,15 @@ module hpd_pmap (
 
   assign pm_bank_ready   = bank_full;
   assign pm_bank_is_last = bank_last;
-
-  always_comb begin
-    pm_bank_free = ~bank_full;
-    if (done_valid) begin
-      pm_bank_free[done_id] = 1'b0;
-    end
-  end
+  assign pm_bank_free    = ~bank_full;
 
   // Steer the macro ports
   // Writes and reads never meet in one macro, because they address different banks.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      ram_we[r]   = write_valid && write_addr[7:6] == r[1:0];
+      ram_we[r]   = pm_wr_en && pm_wr_addr[7:6] == r[1:0];
       ram_ce[r]   = ram_we[r] || (pm_rd_en && pm_rd_addr[7:6] == r[1:0]);
-      ram_addr[r] = ram_we[r] ? write_addr[5:0] : pm_rd_addr[5:0];
+      ram_addr[r] = ram_we[r] ? pm_wr_addr[5:0] : pm_rd_addr[5:0];
     end
   end
 
@@ -105,7 +76,7 @@ module hpd_pmap (
     .ce    (ram_ce[0]),
     .we    (ram_we[0]),
     .addr  (ram_addr[0]),
-    .wdata (write_data),
+    .wdata (pm_wr_data),
     .rdata (ram_rdata[0])
   );
 
@@ -114,7 +85,7 @@ module hpd_pmap (
     .ce    (ram_ce[1]),
     .we    (ram_we[1]),
     .addr  (ram_addr[1]),
-    .wdata (write_data),
+    .wdata (pm_wr_data),
     .rdata (ram_rdata[1])
   );
 
@@ -123,7 +94,7 @@ module hpd_pmap (
     .ce    (ram_ce[2]),
     .we    (ram_we[2]),
     .addr  (ram_addr[2]),
-    .wdata (write_data),
+    .wdata (pm_wr_data),
     .rdata (ram_rdata[2])
   );
 
@@ -132,11 +103,20 @@ module hpd_pmap (
     .ce    (ram_ce[3]),
     .we    (ram_we[3]),
     .addr  (ram_addr[3]),
-    .wdata (write_data),
+    .wdata (pm_wr_data),
     .rdata (ram_rdata[3])
   );
 
   // Capture the read word once, the cycle after the read
+  // The word is stored inverted because the library flops have only an inverted output, so the port
+  // needs no inverter.
+  always_comb begin
+    read_word = '0;
+    for (int r = 0; r < 4; r++) begin
+      read_word = read_word | ({256{read_select[r]}} & ram_rdata[r]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 1'b0;
@@ -144,16 +124,19 @@ module hpd_pmap (
       read_pending <= pm_rd_en;
     end
     if (pm_rd_en) begin
-      read_ram <= pm_rd_addr[7:6];
+      for (int r = 0; r < 4; r++) begin
+        read_select[r] <= pm_rd_addr[7:6] == r[1:0];
+      end
     end
     if (read_pending) begin
-      pm_rd_data <= ram_rdata[read_ram];
+      read_word_inverted <= ~read_word;
     end
   end
 
-  assign idle   = bank_full == 2'b00 && !write_valid && !done_valid;
-  assign clk_en = rst || flush || pm_wr_en || write_valid || pm_bank_done || done_valid ||
-                  pm_rd_en || read_pending || pm_bank_release;
+  assign pm_rd_data = ~read_word_inverted;
+
+  assign idle   = bank_full == 2'b00;
+  assign clk_en = rst || flush || pm_wr_en || pm_bank_done || pm_rd_en || read_pending || pm_bank_release;
   assign err    = 1'b0;
 
 endmodule

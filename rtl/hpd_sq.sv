@@ -42,8 +42,9 @@ module hpd_sq (
   localparam logic [2:0] TARGET_THRESHOLD = 3'd4;
 
   logic [7:0]   threshold [63];
-  logic [63:0]  stage_beat [11];
-  logic         stage_take;
+  logic [7:0]   threshold_inverted [63];
+  logic         threshold_loaded;
+  logic [10:0]  stage_take;
   logic         cdf_write;
   logic         threshold_write;
 
@@ -55,24 +56,24 @@ module hpd_sq (
   logic         read_last;
   logic         tile_start;
   logic         fetch_valid;
-  logic [6:0]   fetch_word;
+  logic         fetch_end;
   logic         fetch_first;
-  logic         fetch_last;
+  logic         fetch_final;
   logic         fetch_bank;
-  logic         next_valid;
-  logic [6:0]   next_word;
-  logic         next_first;
-  logic         next_last;
+  logic         fetch_keep;
 
-  // current parameter word
+  // current parameter word, held by the parameter maps, and its last two entries
   logic         word_valid;
-  logic [255:0] word_data;
-  logic [6:0]   word_index;
   logic         word_first;
-  logic         word_last;
+  logic         word_final;
+  logic         next_valid;
+  logic         next_first;
+  logic         next_final;
+  logic [15:0]  word_tail [2];
   logic [3:0]   entry;
+  logic [15:0]  entry_data;
   logic         issue;
-  logic         load_word;
+  logic         word_done;
 
   // quantizer stages
   logic         a_valid;
@@ -107,47 +108,64 @@ module hpd_sq (
   logic         d_first;
   logic         d_final;
 
+  // row register, stored inverted
+  logic         row_load;
+  logic [767:0] row_inverted;
+
   // CDF macros
   logic         cdf_ce;
   logic [5:0]   cdf_addr;
   logic [767:0] cdf_wdata;
   logic [767:0] cdf_rdata;
 
-  // Collect configuration beats until the last beat of a word
-  assign stage_take      = cfg_valid && (cfg_target == TARGET_CDF || cfg_target == TARGET_THRESHOLD);
+  // Collect configuration beats in the row register until the last beat of a word
+  // Configuration is applied only while every unit is idle, so the row register is free then.
   assign cdf_write       = cfg_valid && cfg_target == TARGET_CDF && cfg_beat == 4'd11 &&
                            cfg_addr[9:6] == 4'd0;
   assign threshold_write = cfg_valid && cfg_target == TARGET_THRESHOLD && cfg_beat == 4'd7;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 11; k++) begin
-      if (stage_take && cfg_beat == 4'(k)) begin
-        stage_beat[k] <= cfg_data;
-      end
+      stage_take[k] = cfg_valid && (cfg_target == TARGET_CDF || cfg_target == TARGET_THRESHOLD) &&
+                      cfg_beat == 4'(k);
     end
   end
 
   // Load the thresholds
-  // Flush keeps them, only core reset clears them.
+  // Core reset clears only the loaded flag, and every code counts as at or above all thresholds
+  // until a load, which gives the bins of cleared thresholds. Flush keeps them. They are stored
+  // inverted like the row, which saves an inverter on each bit.
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < 63; k++) begin
-        threshold[k] <= '0;
-      end
+      threshold_loaded <= 1'b0;
     end else if (threshold_write) begin
+      threshold_loaded <= 1'b1;
+    end
+    if (threshold_write) begin
       for (int k = 0; k < 56; k++) begin
-        threshold[k] <= stage_beat[k / 8][8 * (k % 8) +: 8];
+        threshold_inverted[k] <= ~row_cdf[8 * k +: 8];
       end
       for (int k = 56; k < 63; k++) begin
-        threshold[k] <= cfg_data[8 * (k - 56) +: 8];
+        threshold_inverted[k] <= ~cfg_data[8 * (k - 56) +: 8];
       end
     end
   end
 
+  always_comb begin
+    for (int k = 0; k < 63; k++) begin
+      threshold[k] = ~threshold_inverted[k];
+    end
+  end
+
   // Fetch parameter words one bank at a time
-  assign pm_rd_en           = reading && !fetch_valid && !next_valid;
+  // The next word is read while the last two entries of the current one wait in the tail registers.
+  assign issue      = row_fill && word_valid;
+  assign word_done  = issue && entry == 4'd15;
+  assign fetch_keep = word_valid && !word_done;
+
+  assign pm_rd_en           = reading && !fetch_valid && !next_valid && (!word_valid || entry >= 4'd14);
   assign pm_rd_addr         = {bank, read_word};
-  assign pm_bank_release    = fetch_valid && fetch_word == 7'd127;
+  assign pm_bank_release    = fetch_valid && fetch_end;
   assign pm_bank_release_id = fetch_bank;
 
   always_ff @(posedge clk) begin
@@ -176,49 +194,50 @@ module hpd_sq (
       end
     end
     if (pm_rd_en) begin
-      fetch_word  <= read_word;
-      fetch_first <= read_first;
-      fetch_last  <= read_last;
+      fetch_end   <= read_word == 7'd127;
+      fetch_first <= read_first && read_word == 7'd0;
+      fetch_final <= read_last && read_word == 7'd127;
       fetch_bank  <= bank;
     end
   end
 
-  // Hold the fetched word behind the current one
-  assign issue     = row_fill && word_valid;
-  assign load_word = next_valid && (!word_valid || (issue && entry == 4'd15));
-
+  // Track the word in the parameter-map read register
+  // A word that lands while the previous tail still waits is the next word until that tail goes.
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      next_valid <= 1'b0;
       word_valid <= 1'b0;
+      next_valid <= 1'b0;
       entry      <= '0;
     end else begin
-      if (fetch_valid) begin
-        next_valid <= 1'b1;
-      end else if (load_word) begin
-        next_valid <= 1'b0;
-      end
       if (issue) begin
         entry <= entry + 4'd1;
       end
-      if (load_word) begin
+      if (fetch_valid) begin
         word_valid <= 1'b1;
-      end else if (issue && entry == 4'd15) begin
-        word_valid <= 1'b0;
+        next_valid <= fetch_keep;
+      end else if (word_done) begin
+        word_valid <= next_valid;
+        next_valid <= 1'b0;
       end
     end
-    if (fetch_valid) begin
-      next_word  <= fetch_word;
-      next_first <= fetch_first;
-      next_last  <= fetch_last;
-    end
-    if (load_word) begin
-      word_data  <= pm_rd_data;
-      word_index <= next_word;
+    if (fetch_valid && !fetch_keep) begin
+      word_first <= fetch_first;
+      word_final <= fetch_final;
+    end else if (word_done) begin
       word_first <= next_first;
-      word_last  <= next_last;
+      word_final <= next_final;
+    end
+    if (fetch_valid) begin
+      next_first <= fetch_first;
+      next_final <= fetch_final;
+    end
+    if (issue && entry == 4'd13) begin
+      word_tail[0] <= pm_rd_data[239:224];
+      word_tail[1] <= pm_rd_data[255:240];
     end
   end
+
+  assign entry_data = entry >= 4'd14 ? word_tail[entry[0]] : pm_rd_data[16 * entry +: 16];
 
   // Count set comparisons per group, then over the groups
   always_comb begin
@@ -251,15 +270,15 @@ module hpd_sq (
     end
     if (row_fill) begin
       // Select the entry of the word
-      a_scale <= word_data[16 * entry + 8 +: 8];
-      a_mean  <= word_data[16 * entry +: 8];
+      a_scale <= entry_data[15:8];
+      a_mean  <= entry_data[7:0];
       a_lane  <= entry[2:0];
-      a_first <= word_first && word_index == 7'd0 && entry < 4'd4;
-      a_final <= word_last && word_index == 7'd127 && entry >= 4'd12;
+      a_first <= word_first && entry < 4'd4;
+      a_final <= word_final && entry >= 4'd12;
 
       // Compare the scale code with every threshold
       for (int k = 0; k < 63; k++) begin
-        b_above[k] <= a_scale >= threshold[k];
+        b_above[k] <= a_scale >= threshold[k] || !threshold_loaded;
       end
       b_mean  <= a_mean;
       b_lane  <= a_lane;
@@ -291,9 +310,7 @@ module hpd_sq (
   // Read the CDF row, or write one from the configuration bus
   assign cdf_ce    = cdf_write || (row_fill && bin_valid);
   assign cdf_addr  = cdf_write ? cfg_addr[5:0] : bin;
-  assign cdf_wdata = {cfg_data, stage_beat[10], stage_beat[9], stage_beat[8], stage_beat[7],
-                      stage_beat[6], stage_beat[5], stage_beat[4], stage_beat[3], stage_beat[2],
-                      stage_beat[1], stage_beat[0]};
+  assign cdf_wdata = {cfg_data, row_cdf[703:0]};
 
   hpd_ram_64x256 u_cdf_ram_0 (
     .clk   (clk),
@@ -324,6 +341,10 @@ module hpd_sq (
 
   // Register the row next to the macros
   // The macros hold their output while the row pipeline is frozen, because no read is issued then.
+  // The row is stored inverted because the library flops have only an inverted output, so the port
+  // needs no inverter.
+  assign row_load = row_fill && d_valid;
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       row_valid <= 1'b0;
@@ -332,14 +353,22 @@ module hpd_sq (
     end else if (row_take) begin
       row_valid <= 1'b0;
     end
-    if (row_fill && d_valid) begin
-      row_cdf   <= cdf_rdata;
+    for (int k = 0; k < 12; k++) begin
+      if (k < 11 && stage_take[k]) begin
+        row_inverted[64 * k +: 64] <= ~cfg_data;
+      end else if (row_load) begin
+        row_inverted[64 * k +: 64] <= ~cdf_rdata[64 * k +: 64];
+      end
+    end
+    if (row_load) begin
       row_mean  <= d_mean;
       row_lane  <= d_lane;
       row_first <= d_first;
       row_final <= d_final;
     end
   end
+
+  assign row_cdf = ~row_inverted;
 
   assign row_next_valid = d_valid;
   assign row_next_first = d_first;
