@@ -12,6 +12,7 @@
     "rtl/hpd_ingress.sv",
     "rtl/hpd_ldec.sv",
     "rtl/hpd_ldec_egress.sv",
+    "rtl/hpd_ldec_product.sv",
     "rtl/hpd_ldec_stream.sv",
     "rtl/hpd_parser.sv",
     "rtl/hpd_parser_slice.sv",

@@ -44,8 +44,6 @@ module hpd_ldec (
   output logic         lat_tile_done
 );
 
-  localparam logic [31:0] FINAL_STATE = 32'h0001_0000;
-
   // holding register and states
   logic         hold_valid;
   logic [127:0] hold_states;
@@ -100,6 +98,9 @@ module hpd_ldec (
   logic [2:0]   s3_lane;
   logic         s3_first;
   logic         s3_final;
+  logic [31:0]  product_save;
+  logic [31:0]  product_carry;
+  logic [16:0]  product_low;
 
   // S4 inputs
   logic         s4_valid;
@@ -109,7 +110,14 @@ module hpd_ldec (
   logic [2:0]   s4_lane;
   logic         s4_first;
   logic         s4_final;
+  logic [15:0]  s4_save;
+  logic [15:0]  s4_carry;
+  logic [15:0]  s4_low;
+  logic         s4_low_carry;
   logic [31:0]  s4_sum;
+  logic [15:1]  s4_upper_zero;
+  logic         s4_upper_one;
+  logic         s4_final_state;
   logic         s4_renormalize;
   logic [1:0]   s4_words;
   logic [15:0]  s4_word_first;
@@ -270,6 +278,18 @@ module hpd_ldec (
   end
 
   // S3: multiply the frequency by the state's upper bits and add the slot offset
+  // Only the lower half of the final add is done here. The upper half leaves S3 in carry-save
+  // form, because the whole add does not fit in the cycle after the reduction tree.
+  hpd_ldec_product u_product (
+    .frequency (s3_frequency),
+    .high      (s3_high),
+    .offset    (s3_offset),
+    .save      (product_save),
+    .carry     (product_carry)
+  );
+
+  assign product_low = {1'b0, product_save[15:0]} + {1'b0, product_carry[15:0]};
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       s4_valid <= 1'b0;
@@ -277,7 +297,10 @@ module hpd_ldec (
       s4_valid <= s3_valid;
     end
     if (take && s3_valid) begin
-      s4_sum          <= {20'd0, s3_frequency} * {12'd0, s3_high} + {20'd0, s3_offset};
+      s4_save         <= product_save[31:16];
+      s4_carry        <= product_carry[31:16];
+      s4_low          <= product_low[15:0];
+      s4_low_carry    <= product_low[16];
       s4_symbol       <= s3_symbol;
       s4_escape       <= s3_escape;
       s4_rounded_mean <= s3_rounded_mean;
@@ -287,9 +310,17 @@ module hpd_ldec (
     end
   end
 
-  // S4: renormalize with one word, take the escape word
+  // S4: finish the upper half of the product, renormalize with one word, take the escape word
+  // The upper half is tested for zero on its carry-save pair, so the test does not wait for the add.
   always_comb begin
-    s4_renormalize = s4_sum[31:16] == 16'd0;
+    s4_sum = {s4_save + s4_carry + 16'(s4_low_carry), s4_low};
+    for (int i = 1; i < 16; i++) begin
+      s4_upper_zero[i] = (s4_save[i] ^ s4_carry[i]) == (s4_save[i - 1] | s4_carry[i - 1]);
+    end
+    s4_renormalize = &s4_upper_zero && (s4_save[0] ^ s4_carry[0]) == s4_low_carry;
+    s4_upper_one   = s4_low_carry ? &s4_upper_zero && !(s4_save[0] ^ s4_carry[0]) :
+                                    &s4_upper_zero[15:2] && !(s4_save[1] ^ s4_carry[1]) &&
+                                    (s4_save[0] ^ s4_carry[0]);
     s4_words       = {1'b0, s4_renormalize} + {1'b0, s4_escape};
     s4_x           = s4_renormalize ? {s4_sum[15:0], s4_word_first} : s4_sum;
     if (s4_escape) begin
@@ -298,6 +329,10 @@ module hpd_ldec (
       s4_residual = 16'({10'd0, s4_symbol} - 16'd31);
     end
   end
+
+  // Check the final state without waiting for the add and the word select
+  assign s4_final_state = s4_renormalize ? s4_low == 16'd1 && s4_word_first == 16'd0 :
+                                           s4_low == 16'd0 && s4_upper_one;
 
   hpd_ldec_stream u_stream (
     .clk           (clk),
@@ -402,7 +437,7 @@ module hpd_ldec (
     if (rst || flush) begin
       error_seen <= 1'b0;
     end else begin
-      error_seen <= (s4_step && (s4_overrun || (s4_final && s4_x != FINAL_STATE))) ||
+      error_seen <= (s4_step && (s4_overrun || (s4_final && !s4_final_state))) ||
                     (take && add_valid && add_saturate);
     end
   end
