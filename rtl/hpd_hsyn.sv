@@ -43,6 +43,7 @@ module hpd_hsyn #(
   localparam int         L1_OUTPUTS    = 48;
   localparam int         REQUANTIZERS  = 4;
   localparam int         SUM_WIDTH     = 23;
+  localparam int         REQUANT_DELAY = 4;
   localparam logic [1:0] PARAM_L1_PAIR = 2'd1;
   localparam logic [1:0] PARAM_L2_PAIR = 2'd3;
   localparam logic [1:0] MODE_RELU     = 2'd0;
@@ -102,9 +103,13 @@ module hpd_hsyn #(
   assign cfg_write = cfg_hit && (cfg_beat == 4'd3) && (cfg_addr[9:8] != 2'd3);
   assign cfg_word  = {cfg_data, cfg_held};
 
+  // Hold each beat through a constant part-select. Yosys turns a variable base on the left-hand side into a
+  // shift by a negative amount, and Verilator evaluates that wrongly in the netlist Yosys writes back.
   always_ff @(posedge clk) begin
-    if (cfg_hit && cfg_beat[1:0] != 2'd3) begin
-      cfg_held[64*cfg_beat[1:0] +: 64] <= cfg_data;
+    for (int b = 0; b < 3; b++) begin
+      if (cfg_hit && cfg_beat[1:0] == 2'(b)) begin
+        cfg_held[64*b +: 64] <= cfg_data;
+      end
     end
   end
 
@@ -117,7 +122,7 @@ module hpd_hsyn #(
   logic       seq_wake;
   stage_t     stage0;
 
-  hpd_hsyn_seq u_seq (
+  hpd_hsyn_seq #(.REQUANT_DELAY(REQUANT_DELAY)) u_seq (
     .clk                (clk),
     .rst                (rst),
     .flush              (flush),
@@ -489,7 +494,7 @@ module hpd_hsyn #(
   logic [31:0]  requant_bias [REQUANTIZERS];
   logic [20:0]  requant_pair [REQUANTIZERS];
   logic [1:0]   requant_mode;
-  requant_tag_t requant_tag [4];
+  requant_tag_t requant_tag [REQUANT_DELAY + 1];
 
   always_comb begin
     l1_requant   = l1_first || l1_second;
@@ -509,11 +514,11 @@ module hpd_hsyn #(
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 1; s < 4; s++) begin
+    for (int s = 1; s <= REQUANT_DELAY; s++) begin
       requant_tag[s] <= requant_tag[s-1];
     end
     if (rst || flush) begin
-      for (int s = 1; s < 4; s++) begin
+      for (int s = 1; s <= REQUANT_DELAY; s++) begin
         requant_tag[s].valid <= 1'b0;
       end
     end
@@ -541,11 +546,11 @@ module hpd_hsyn #(
   logic         result_shift;
   logic         result_keep;
 
-  assign result_tag = requant_tag[3];
+  assign result_tag = requant_tag[REQUANT_DELAY];
 
   always_ff @(posedge clk) begin
-    result_shift <= requant_tag[2].valid;
-    result_keep  <= !requant_tag[2].valid;
+    result_shift <= requant_tag[REQUANT_DELAY-1].valid;
+    result_keep  <= !requant_tag[REQUANT_DELAY-1].valid;
     for (int o = 0; o < L1_OUTPUTS; o++) begin
       if (o + REQUANTIZERS < L1_OUTPUTS) begin
         result[o] <= (result[o + REQUANTIZERS] & {8{result_shift}}) | (result[o] & {8{result_keep}});
@@ -610,10 +615,18 @@ module hpd_hsyn #(
   end
 
   // status
+  logic requant_busy;
+
+  always_comb begin
+    requant_busy = 1'b0;
+    for (int s = 1; s <= REQUANT_DELAY; s++) begin
+      requant_busy = requant_busy || requant_tag[s].valid;
+    end
+  end
+
   assign idle   = seq_idle;
   assign clk_en = flush || cfg_hit || seq_wake || pm_wr_en || pm_bank_done || row_write
-                  || l2_group_active || l1_requant || requant_tag[1].valid || requant_tag[2].valid
-                  || result_tag.valid;
+                  || l2_group_active || l1_requant || requant_busy;
   assign err    = 1'b0;
 
 endmodule

@@ -21,15 +21,20 @@ module hpd_hsyn_requant (
   logic [4:0]         shift_1;
   logic [1:0]         mode_1;
 
-  logic [47:0]        product;
+  logic [47:0]        partial_sum;
+  logic [47:0]        partial_carry;
   logic [4:0]         shift_2;
   logic [1:0]         mode_2;
+
+  logic [47:0]        product;
+  logic [4:0]         shift_3;
+  logic [1:0]         mode_3;
 
   logic [8:0]         window;
   logic               round_up;
   logic               overflow;
   logic               sign;
-  logic [1:0]         mode_3;
+  logic [1:0]         mode_4;
 
   // add the bias and recode the multiplier as radix-4 digits
   always_ff @(posedge clk) begin
@@ -50,10 +55,9 @@ module hpd_hsyn_requant (
     mode_1  <= mode;
   end
 
-  // Each signed row is added as its low bits with the sign bit inverted, and the constant below restores
-  // the sign extension of all nine rows, so the tree carries no copies of sign bits.
-  localparam logic [47:0] SIGN_OFFSET = 48'h2aab_0000_0000;
-
+  // Each signed row is added as its low bits with the sign bit inverted. The constant 2aab_0000_0000 that
+  // restores the sign extension of all nine rows is folded into the top bits of the first row, so the tree
+  // takes nine rows and needs four levels of 3:2 compressors.
   logic [47:0] row [9];
 
   always_comb begin
@@ -64,8 +68,10 @@ module hpd_hsyn_requant (
       if (negative_1[d]) begin
         multiple = ~multiple;
       end
-      row[d] = 48'({~multiple[32], multiple[31:0]}) << (2 * d);
-      if (d > 0) begin
+      if (d == 0) begin
+        row[d] = {13'h0555, ~multiple[32], multiple[32], multiple[32:0]};
+      end else begin
+        row[d] = 48'({~multiple[32], multiple[31:0]}) << (2 * d);
         row[d][2*d-2] = negative_1[d-1];
       end
     end
@@ -73,11 +79,38 @@ module hpd_hsyn_requant (
     row[8][14] = negative_1[7];
   end
 
-  // multiply
+  function automatic logic [95:0] compress(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    compress = {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // reduce the rows to a sum and a carry word
+  logic [95:0] level_1 [3];
+  logic [95:0] level_2 [2];
+  logic [95:0] level_3;
+  logic [95:0] level_4;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      level_1[k] = compress(row[3*k], row[3*k+1], row[3*k+2]);
+    end
+    level_2[0] = compress(level_1[0][47:0], level_1[0][95:48], level_1[1][47:0]);
+    level_2[1] = compress(level_1[1][95:48], level_1[2][47:0], level_1[2][95:48]);
+    level_3    = compress(level_2[0][47:0], level_2[0][95:48], level_2[1][47:0]);
+    level_4    = compress(level_3[47:0], level_3[95:48], level_2[1][95:48]);
+  end
+
   always_ff @(posedge clk) begin
-    product <= row[0] + row[1] + row[2] + row[3] + row[4] + row[5] + row[6] + row[7] + row[8] + SIGN_OFFSET;
-    shift_2 <= shift_1;
-    mode_2  <= mode_1;
+    partial_sum   <= level_4[47:0];
+    partial_carry <= level_4[95:48];
+    shift_2       <= shift_1;
+    mode_2        <= mode_1;
+  end
+
+  // add the sum and carry words
+  always_ff @(posedge clk) begin
+    product <= partial_sum + partial_carry;
+    shift_3 <= shift_2;
+    mode_3  <= mode_2;
   end
 
   // flag a product beyond the nine bits that survive the clamp
@@ -87,21 +120,21 @@ module hpd_hsyn_requant (
   always_comb begin
     above = product ^ {48{product[47]}};
     for (int k = 0; k < 39; k++) begin
-      reach[k] = above[k + 8] && (k >= 32 || 5'(k) >= shift_2);
+      reach[k] = above[k + 8] && (k >= 32 || 5'(k) >= shift_3);
     end
   end
 
   // take those nine bits and the rounding bit under them, which is zero for a zero shift
   logic [9:0] slice;
 
-  assign slice = 10'({product, 1'b0} >> shift_2);
+  assign slice = 10'({product, 1'b0} >> shift_3);
 
   always_ff @(posedge clk) begin
     window   <= slice[9:1];
     round_up <= slice[0];
     overflow <= |reach;
     sign     <= product[47];
-    mode_3   <= mode_2;
+    mode_4   <= mode_3;
   end
 
   // round and clamp
@@ -112,7 +145,7 @@ module hpd_hsyn_requant (
   assign rounded = $signed({window[8], window}) + $signed({9'd0, round_up});
 
   always_comb begin
-    case (mode_3)
+    case (mode_4)
       MODE_MEAN: begin
         below_low  = overflow ? sign  : (rounded < -10'sd128);
         above_high = overflow ? !sign : (rounded > 10'sd127);
@@ -132,9 +165,9 @@ module hpd_hsyn_requant (
   // The result is left unregistered because the result shift register of the engine takes it directly.
   always_comb begin
     if (below_low) begin
-      result = (mode_3 == MODE_MEAN) ? 8'h80 : 8'h00;
+      result = (mode_4 == MODE_MEAN) ? 8'h80 : 8'h00;
     end else if (above_high) begin
-      result = (mode_3 == MODE_SCALE) ? 8'hff : 8'h7f;
+      result = (mode_4 == MODE_SCALE) ? 8'hff : 8'h7f;
     end else begin
       result = rounded[7:0];
     end

@@ -1,8 +1,9 @@
 // Hyper-synthesis sequencer
 
 module hpd_hsyn_seq #(
-  parameter int L1_BUDGET    = 700,
-  parameter int DRAIN_CYCLES = 24
+  parameter int L1_BUDGET     = 700,
+  parameter int DRAIN_CYCLES  = 24,
+  parameter int REQUANT_DELAY = 4
 ) (
   input  logic       clk,
   input  logic       rst,
@@ -441,7 +442,7 @@ module hpd_hsyn_seq #(
 
         // let layer-1 rows reach the ring before the passes read them
         S_DRAIN: begin
-          if (drain_count <= 5'(DRAIN_CYCLES - 14)) begin
+          if (drain_count <= 5'(DRAIN_CYCLES - 11 - REQUANT_DELAY)) begin
             state <= S_WAIT_BANK;
           end
         end
