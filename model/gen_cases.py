@@ -185,11 +185,42 @@ class Case:
         self.name = name
         self.builder = packets.StreamBuilder(np.random.default_rng(seed + 1000))
         self.expected = []
+        self.expected_errors = []
         self.resend = 0
 
-    def add_tile(self, tile, valid=True, **options):
+    def add_tile(self, tile, valid=True, errors=(), **options):
         self.builder.add_tile(tile, **options)
         self.expected.append(tile.latents if valid else None)
+        self.expected_errors.append(set(errors))
+
+
+def with_extra_words(tile, words):
+    # append words that no latent needs, so the decoder discards them at the tile end
+    latent = tile.latent._replace(words=tile.latent.words + list(words), raw=tile.latent.raw + [False] * len(words))
+    return tile._replace(latent=latent)
+
+
+def with_hyper_words(configuration, tile, words):
+    # Replace the hyper-latent stream and encode the latents again on the parameters that the damaged
+    # stream decodes to, so that only the factorized decoder sees an error.
+    z, errors = model.decode_hyper(words, configuration.hyper_cdf, tile.hz, tile.wz)
+    parameters = model.TileParameters(configuration, tile.hz, tile.wz, z)
+    latent = model.encode_latents(tile.latents, parameters.means, parameters.bins, configuration.latent_cdf)
+    hyper = model.HyperStream(list(words), tile.hyper.needed)
+    return tile._replace(z=z, hyper=hyper, latent=latent), errors
+
+
+def wrong_final_hyper_state(configuration, tile):
+    # flip a bit near the end of the stream that leaves every symbol as it was
+    words = tile.hyper.words
+    for index in range(len(words) - 1, 1, -1):
+        for bit in range(16):
+            damaged = list(words)
+            damaged[index] ^= 1 << bit
+            z, errors = model.decode_hyper(damaged, configuration.hyper_cdf, tile.hz, tile.wz)
+            if errors == {"hyper final state"} and np.array_equal(z, tile.z):
+                return with_hyper_words(configuration, tile, damaged)
+    raise ValueError("no single bit flip gives a wrong final state alone")
 
 
 def tile_statistics(record):
@@ -249,6 +280,14 @@ def config_geometry_case():
         setup.configuration.copy_weight_words(image, range(first, first + count))
         case.builder.add_packet(packets.weights_packet(setup.configuration, first, count))
     case.add_tile(setup.tile(2, 1), **small)
+
+    # short tiles back to back, the zero-residual ones with a few latent words each
+    setup.configuration.thresholds = np.full(model.THRESHOLD_COUNT, 255, dtype=np.int64)
+    setup.configuration.latent_cdf[model.BINS - 1] = setup.configuration.latent_cdf[0]
+    case.builder.add_packet(packets.thresholds_packet(setup.configuration))
+    case.builder.add_packet(packets.latent_cdf_packet(setup.configuration, model.BINS - 1, 1))
+    for index in range(4):
+        case.add_tile(setup.tile(1, 1, zero_residuals=index < 3), latent_beats=(8, 16), hyper_words=(8, 16))
     return case
 
 
@@ -268,18 +307,36 @@ def escapes_case():
 def smallest_case():
     case = Case("smallest", 104)
     setup = Setup(41)
-    case.builder.add_packets(packets.configuration_packets(setup.configuration))
-    for index in range(4):
-        case.add_tile(setup.tile(1, 1), latent_beats=(8, 32), hyper_words=(8, 32), force_geometry=(index == 0))
+    configuration = setup.configuration
 
-    # only the two narrowest rows in use, so a tile of zero residuals leaves its stream empty
-    setup.configuration.thresholds = np.full(model.THRESHOLD_COUNT, 255, dtype=np.int64)
-    setup.configuration.latent_cdf[model.BINS - 1] = setup.configuration.latent_cdf[0]
-    case.builder.add_packet(packets.thresholds_packet(setup.configuration))
-    case.builder.add_packet(packets.latent_cdf_packet(setup.configuration, model.BINS - 1, 1))
-    tile = setup.tile(1, 1, zero_residuals=True)
-    assert tile.latent.appended and tile.latent.words == [0]
-    case.add_tile(tile, latent_beats=(8, 32))
+    # first tile on the thresholds of reset, so every scale code maps to bin 63
+    case.builder.add_packets(packets.configuration_packets(configuration)[:-1])
+    loaded = configuration.thresholds
+    configuration.thresholds = np.zeros(model.THRESHOLD_COUNT, dtype=np.int64)
+    tile = setup.tile(1, 1)
+    assert np.all(model.TileParameters(configuration, 1, 1, tile.z).bins == model.BINS - 1)
+    case.add_tile(tile, latent_beats=(8, 32), hyper_words=(8, 32), force_geometry=True)
+    configuration.thresholds = loaded
+    case.builder.add_packet(packets.thresholds_packet(configuration))
+
+    # the second tile carries extra words past its last latent, the third follows at once
+    for index in range(3):
+        tile = setup.tile(1, 1)
+        if index == 0:
+            tile = with_extra_words(tile, [0x8001, 0x7FFE, 0x5A5A, 0xA5A5, 0x0FF0])
+        case.add_tile(tile, latent_beats=(8, 32), hyper_words=(8, 32))
+
+    # Only the two narrowest rows in use, so a tile of zero residuals leaves its stream empty and the
+    # encoder adds one word. Such tiles follow each other closely and leave the word unread.
+    configuration.thresholds = np.full(model.THRESHOLD_COUNT, 255, dtype=np.int64)
+    configuration.latent_cdf[model.BINS - 1] = configuration.latent_cdf[0]
+    case.builder.add_packet(packets.thresholds_packet(configuration))
+    case.builder.add_packet(packets.latent_cdf_packet(configuration, model.BINS - 1, 1))
+    for _ in range(4):
+        tile = setup.tile(1, 1, zero_residuals=True)
+        assert tile.latent.appended and tile.latent.words == [0]
+        case.add_tile(tile, latent_beats=(8, 32))
+    case.add_tile(setup.tile(1, 1), latent_beats=(8, 32))
     return case
 
 
@@ -345,6 +402,22 @@ def malformed_case():
     # clear at a drain, then one more tile
     case.builder.add_packet(packets.error_clear_packet())
     case.add_tile(setup.tile(1, 1), **small)
+
+    # hyper-latent stream with a wrong final state, its symbols and latents intact
+    case.builder.add_packet(packets.error_clear_packet())
+    tile, errors = wrong_final_hyper_state(configuration, setup.tile(1, 2))
+    case.add_tile(tile, errors=errors, **small)
+    case.builder.add_packet(packets.error_clear_packet())
+    case.add_tile(setup.tile(1, 2), **small)
+
+    # hyper-latent stream short of its last words, the decoder reads zeros past the end mark
+    case.builder.add_packet(packets.error_clear_packet())
+    tile = setup.tile(1, 2)
+    tile, errors = with_hyper_words(configuration, tile, tile.hyper.words[:-3])
+    assert "hyper read past end mark" in errors
+    case.add_tile(tile, errors=errors, **small)
+    case.builder.add_packet(packets.error_clear_packet())
+    case.add_tile(setup.tile(1, 2), **small)
     return case
 
 
@@ -371,6 +444,10 @@ def reset_base_case():
 
 # output files
 
+def tile_end_meta(decoder):
+    return [2 if value is None else value for value in decoder.tile_end_errors()]
+
+
 def write_hex(path, lines):
     with open(path, "w") as handle:
         handle.write(GENERATED_LINE + "\n")
@@ -385,10 +462,10 @@ def finish(case):
     assert not decoder.in_flight(), "stream ends with a tile in flight"
     assert len(decoder.tiles) == len(case.expected)
 
-    # intact tiles decode to the encoded latents without error
-    for record, expected in zip(decoder.tiles, case.expected):
+    # intact tiles decode to the encoded latents with the errors planned for them
+    for record, expected, errors in zip(decoder.tiles, case.expected, case.expected_errors):
         if expected is not None:
-            assert not record.errors, "%s tile %d: %s" % (case.name, record.number, record.errors)
+            assert record.errors == errors, "%s tile %d: %s" % (case.name, record.number, record.errors)
             assert np.array_equal(record.latents, expected), "%s tile %d differs" % (case.name, record.number)
 
     problems = packets.check_tile_order(beats, case.builder.tiles)
@@ -398,6 +475,7 @@ def finish(case):
     first_tile = len(decoder.tiles[0].latents) // model.LATENTS_PER_BEAT
     second = decoder.tiles[1].first_output if len(decoder.tiles) > 1 else 0
     meta = [len(beats), len(output), int(decoder.stat_err), len(decoder.tiles), second, case.resend, first_tile]
+    meta += tile_end_meta(decoder)
 
     # the resendable part decodes alone to the output from the second tile on
     if case.resend:
@@ -413,7 +491,8 @@ def finish(case):
 
 def describe(case, decoder, meta):
     print("%-16s in %6d  out %6d  stat_err %d  tiles %d  second %5d  resend %5d  first %5d" % (
-        case.name, *meta))
+        case.name, *meta[:7]))
+    print("    stat_err at tile ends (2: not fixed): %s" % " ".join(str(value) for value in meta[7:]))
     for record, boundary in zip(decoder.tiles, case.builder.boundaries):
         errors = ", ".join(sorted(record.errors)) or "none"
         print("    tile %d  %d x %d  %-11s  words %6d  read %6d  errors: %s" % (

@@ -568,6 +568,8 @@ class TileRecord:
         self.latents = None
         self.first_output = None
         self.words_read = 0
+        self.first_latent_packet = None
+        self.last_latent_packet = None
 
 
 class Decoder:
@@ -581,10 +583,14 @@ class Decoder:
         self.hyper_tile = None
         self.waiting = []
         self.latent_tile = None
+        self.packet_number = -1
+        self.held = []
+        self.log = []
 
-    def error(self, reason):
+    def error(self, reason, source="packet", tile=None):
         self.stat_err = True
         self.events.append(reason)
+        self.log.append((self.packet_number, source, tile))
 
     def in_flight(self):
         return self.hyper_tile is not None or self.waiting or self.latent_tile is not None
@@ -600,6 +606,7 @@ class Decoder:
             raise UnspecifiedInput("stream ends inside a packet")
 
     def packet(self, beats):
+        self.packet_number += 1
         header = beats[0].data
         payload = [beat.data for beat in beats[1:]]
         kind = header & 0xFF
@@ -623,6 +630,7 @@ class Decoder:
         # the parser holds configuration until no tile is in flight, which the host rules make a drain
         if self.in_flight():
             raise UnspecifiedInput("configuration packet while a tile is in flight")
+        self.held.append(self.packet_number)
         self.configuration = self.configuration.copy()
 
     def memory_packet(self, header, payload, first, size, beats_per_word, write, name):
@@ -667,8 +675,10 @@ class Decoder:
     def error_clear_packet(self, header, payload):
         if self.in_flight():
             raise UnspecifiedInput("error clear while a tile is in flight")
+        self.held.append(self.packet_number)
         self.stat_err = False
         self.events.append("error clear")
+        self.log.append((self.packet_number, "clear", None))
         if payload:
             self.error("error clear packet long")
 
@@ -726,6 +736,7 @@ class Decoder:
             if len(payload) < 2:
                 raise UnspecifiedInput("first latent packet cut inside its initial states")
             self.latent_tile = self.waiting.pop(0)
+            self.latent_tile.first_latent_packet = self.packet_number
             beat1, beat2 = payload[0], payload[1]
             self.latent_tile.states = [beat1 & 0xFFFFFFFF, beat1 >> 32, beat2 & 0xFFFFFFFF, beat2 >> 32]
             payload = payload[2:]
@@ -735,6 +746,7 @@ class Decoder:
         tile.latent_words.extend(self.payload_words(payload, count, "latent payload"))
         if header & LAST_FLAG:
             tile.latent_ended = True
+            tile.last_latent_packet = self.packet_number
             self.latent_tile = None
             self.finish_tile(tile)
 
@@ -750,11 +762,37 @@ class Decoder:
         tile.words_read = words_read
         tile.errors = hyper_errors | latent_errors
         for reason in sorted(tile.errors):
-            self.error("tile %d: %s" % (tile.number, reason))
+            source = "hyper" if reason.startswith("hyper") else "latent"
+            self.error("tile %d: %s" % (tile.number, reason), source, tile.number)
         tile.first_output = len(self.output)
         beats = latent_beats(latents)
         for index, data in enumerate(beats):
             self.output.append(Beat(data, index == len(beats) - 1))
+
+    def tile_end_errors(self):
+        # stat_err at each tile's last beat where the stream fixes it, else None
+        expected = []
+        for tile in self.tiles:
+            first = tile.first_latent_packet
+            last = tile.last_latent_packet
+            next_held = min([p for p in self.held if p > last], default=self.packet_number + 1)
+
+            # errors since the clear applied ahead of the tile
+            start = 0
+            for index, (packet, source, _) in enumerate(self.log):
+                if source == "clear" and packet < first:
+                    start = index + 1
+            entries = self.log[start:]
+
+            # Parser errors ahead of the first latent packet and decoder errors of this and earlier tiles
+            # come before the tile's first beat. Anything else up to the next held packet may or may not.
+            certain = any((source == "packet" and packet < first) or
+                          (source == "hyper" and number <= tile.number) or
+                          (source == "latent" and number <= tile.number)
+                          for packet, source, number in entries if source != "clear")
+            possible = any(packet < next_held for packet, source, _ in entries if source != "clear")
+            expected.append(1 if certain else (0 if not possible else None))
+        return expected
 
 
 def decode_stream(beats, configuration=None):

@@ -258,6 +258,27 @@ def check_malformed_rules():
     assert np.array_equal(decoder.configuration.latent_cdf, configuration.latent_cdf)
 
 
+def check_tile_end_errors():
+    # a stray packet after tile 0, then a wrong final hyper-latent state between two clears
+    configuration = SETUP.configuration.copy()
+    setup = gen_cases.Setup(7)
+    builder = packets.StreamBuilder(np.random.default_rng(3))
+    builder.add_packets(packets.configuration_packets(configuration))
+    builder.add_tile(setup.tile(1, 1), latent_beats=(8, 32), force_geometry=True)
+    builder.add_packet(packets.packet(0x0B))
+    builder.add_tile(setup.tile(1, 1), latent_beats=(8, 32))
+    builder.add_packet(packets.error_clear_packet())
+    tile, errors = gen_cases.wrong_final_hyper_state(configuration, setup.tile(1, 1))
+    builder.add_tile(tile, latent_beats=(8, 32))
+    builder.add_packet(packets.error_clear_packet())
+    builder.add_tile(setup.tile(1, 1), latent_beats=(8, 32))
+    decoder = model.Decoder()
+    decoder.run(builder.beats())
+    assert errors == {"hyper final state"} and decoder.tiles[2].errors == errors
+    assert np.array_equal(decoder.tiles[2].latents, tile.latents)
+    assert decoder.tile_end_errors() == [None, 1, 1, 0], decoder.tile_end_errors()
+
+
 def check_interfaces():
     rng = np.random.default_rng(5)
     hz, wz = 2, 3
@@ -305,6 +326,7 @@ def check_case_files():
         second = decoder.tiles[1].first_output if len(decoder.tiles) > 1 else 0
         assert meta[:5] == [len(beats), len(expected), int(decoder.stat_err), len(decoder.tiles), second], name
         assert meta[6] == first, name
+        assert meta[7:] == gen_cases.tile_end_meta(decoder), name
         if meta[5]:
             resent, stat_err = model.decode_stream(beats[meta[5]:])
             assert resent == expected[second:] and not stat_err, name
@@ -322,6 +344,7 @@ CHECKS = [
     check_packet_stream,
     check_order_rules_fail,
     check_malformed_rules,
+    check_tile_end_errors,
     check_interfaces,
     check_case_files,
 ]

@@ -6,7 +6,9 @@ module moissanite_hpd_tb;
 
   localparam int InputDepth = 1 << 18;
   localparam int OutputDepth = 1 << 16;
-  localparam int MetaDepth = 8;
+  localparam int MetaDepth = 64;
+  localparam int TileMetaBase = 7;
+  localparam int ErrorNotFixed = 2;
   localparam int ErrorLimit = 8;
   localparam int WatchdogCycles = 20000;
   localparam int CycleLimit = 4000000;
@@ -112,6 +114,7 @@ module moissanite_hpd_tb;
   bit  watchdog_paused = 1'b0;
   bit  checks_enabled = 1'b0;
   bit  err_must_stay_low = 1'b0;
+  bit  tile_err_checks = 1'b0;
   int  expected_err = 0;
   int  ready_mode = ReadyHigh;
   int  gap_mode = 0;
@@ -180,7 +183,7 @@ module moissanite_hpd_tb;
     string base;
     int    file;
     base = {"tests/cases/", case_name};
-    foreach (meta[k]) meta[k] = '0;
+    foreach (meta[k]) meta[k] = '1;
 
     file = $fopen({base, ".meta.hex"}, "r");
     if (file == 0) begin
@@ -215,6 +218,7 @@ module moissanite_hpd_tb;
 
     split_packets();
     split_tiles();
+    check_tile_meta();
     $display("case %s: %0d input beats, %0d packets, %0d tiles, %0d output beats, stat_err %0d expected",
              case_name, input_count, packet_start.size(), tile_count, output_count, expected_err);
   endtask
@@ -275,6 +279,17 @@ module moissanite_hpd_tb;
     if (tile_count != int'(meta[3])) fail($sformatf("expected output holds %0d tiles, meta says %0d", tile_count, meta[3]));
     if (tile_count > 1 && tile_first_beat[1] != int'(meta[4])) fail("meta [4] disagrees with the expected output");
     if (tile_beats[0] != int'(meta[6])) fail("meta [6] disagrees with the expected output");
+  endfunction
+
+  // Check that meta holds stat_err at the end of every tile
+  function automatic void check_tile_meta();
+    if (TileMetaBase + tile_count > MetaDepth) begin
+      fail($sformatf("case has %0d tiles, the bench keeps stat_err for %0d", tile_count, MetaDepth - TileMetaBase));
+      $finish;
+    end
+    for (int t = 0; t < tile_count; t++) begin
+      if (meta[TileMetaBase + t] > ErrorNotFixed) fail($sformatf("meta has no stat_err for the end of tile %0d", t));
+    end
   endfunction
 
   // Queue the whole case as it stands
@@ -466,6 +481,7 @@ module moissanite_hpd_tb;
     received_total++;
     beat_in_tile++;
     if (beat_in_tile == tile_beats[tile]) begin
+      check_tile_err(tile);
       void'(expected_tiles.pop_front());
       if (expected_tiles.size() == 0 && send_queue.size() == 0) busy_must_fall = 1'b1;
       beat_in_tile = 0;
@@ -478,6 +494,15 @@ module moissanite_hpd_tb;
       end
     end
     if (core_trigger >= 0 && received_total == core_trigger) core_trigger_hit = 1'b1;
+  endfunction
+
+  // Compare stat_err at a tile's last beat where the case fixes it
+  function automatic void check_tile_err(input int tile);
+    int want;
+    if (!tile_err_checks) return;
+    want = int'(meta[TileMetaBase + tile]);
+    if (want != ErrorNotFixed && int'(sample_err) != want)
+      fail($sformatf("stat_err %0d at the last beat of tile %0d, expected %0d", sample_err, tile, want));
   endfunction
 
   // Choose m_lat_ready for the coming edge
@@ -700,6 +725,7 @@ module moissanite_hpd_tb;
   task automatic run_stream();
     queue_case();
     err_must_stay_low = expected_err == 0 && !has_error_clear;
+    tile_err_checks = 1'b1;
     release_reset();
     wait_idle();
     if (test_name == "workload") begin
@@ -714,13 +740,14 @@ module moissanite_hpd_tb;
     end
   endtask
 
-  // Reset the core side alone and queue the resend of tiles from the first unfinished one
-  task automatic core_reset_resend(input int last);
+  // Reset the core side alone and queue the resend of tiles from the first unfinished one, or from a given one
+  task automatic core_reset_resend(input int first, input int last);
     int head;
     int tail;
     bit cut;
     assert_reset(1'b1, 1'b0);
     head = expected_tiles.size() > 0 ? expected_tiles[0] : last;
+    if (first >= 0) head = first;
     expected_tiles.delete();
     beat_in_tile = 0;
     cut = in_packet;
@@ -804,7 +831,7 @@ module moissanite_hpd_tb;
     fabric_trigger_hold = boundary;
     release_reset();
     wait (fabric_trigger_hit);
-    core_reset_resend(last);
+    core_reset_resend(-1, last);
     wait_idle();
   endtask
 
@@ -822,13 +849,14 @@ module moissanite_hpd_tb;
     after = bank_wait ? tile : (next + 1 < tile_count ? next + 1 : next);
     err_must_stay_low = 1'b1;
 
-    // Core reset
+    // Core reset. While idle, the first run sends three tiles and loads the thresholds, and the resend
+    // starts again from the first tile, which must see cleared thresholds as it did after power-up.
     if (bank_wait) ready_mode = ReadyLow;
-    queue_tiles(tile, tile, 0, 1'b0, 1'b0);
+    queue_tiles(tile, after, 0, 1'b0, 1'b0);
     release_reset();
     if (bank_wait) hold_for_banks();
     else wait_idle();
-    core_reset_resend(next);
+    core_reset_resend(bank_wait ? -1 : tile, next);
     ready_mode = ReadyRandom;
     wait_idle();
 
