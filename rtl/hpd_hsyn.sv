@@ -43,7 +43,7 @@ module hpd_hsyn #(
   localparam int         L1_OUTPUTS    = 48;
   localparam int         REQUANTIZERS  = 4;
   localparam int         SUM_WIDTH     = 23;
-  localparam int         REQUANT_DELAY = 4;
+  localparam int         REQUANT_DELAY = 5;
   localparam logic [1:0] PARAM_L1_PAIR = 2'd1;
   localparam logic [1:0] PARAM_L2_PAIR = 2'd3;
   localparam logic [1:0] MODE_RELU     = 2'd0;
@@ -93,15 +93,19 @@ module hpd_hsyn #(
     logic       bank_last;
   } requant_tag_t;
 
-  // configuration words, written when the last beat arrives
+  // configuration words, written the cycle after the last beat arrives
   logic         cfg_hit;
   logic         cfg_write;
   logic [191:0] cfg_held;
-  logic [255:0] cfg_word;
+  logic         write_valid;
+  logic [2:0]   write_pair;
+  logic [7:0]   write_row;
+  logic [63:0]  write_last;
+  logic [255:0] write_word;
 
-  assign cfg_hit   = cfg_valid && (cfg_target == 3'd1);
-  assign cfg_write = cfg_hit && (cfg_beat == 4'd3) && (cfg_addr[9:8] != 2'd3);
-  assign cfg_word  = {cfg_data, cfg_held};
+  assign cfg_hit    = cfg_valid && (cfg_target == 3'd1);
+  assign cfg_write  = cfg_hit && (cfg_beat == 4'd3) && (cfg_addr[9:8] != 2'd3);
+  assign write_word = {write_last, cfg_held};
 
   // Hold each beat through a constant part-select. Yosys turns a variable base on the left-hand side into a
   // shift by a negative amount, and Verilator evaluates that wrongly in the netlist Yosys writes back.
@@ -110,6 +114,24 @@ module hpd_hsyn #(
       if (cfg_hit && cfg_beat[1:0] == 2'(b)) begin
         cfg_held[64*b +: 64] <= cfg_data;
       end
+    end
+  end
+
+  // Register the last beat and the write controls before the macros, which sit far from the parser. The held
+  // beats stay valid for that cycle because the next word's first beat lands at the same edge as the write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      write_pair  <= 3'b000;
+    end else begin
+      write_valid <= cfg_write;
+      for (int p = 0; p < 3; p++) begin
+        write_pair[p] <= cfg_write && cfg_addr[9:8] == 2'(p);
+      end
+    end
+    if (cfg_write) begin
+      write_row  <= cfg_addr[7:0];
+      write_last <= cfg_data;
     end
   end
 
@@ -172,24 +194,23 @@ module hpd_hsyn #(
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
-      weight_enable[p] = (weight_read && weight_address[9:8] == 2'(p))
-                         || (cfg_write && cfg_addr[9:8] == 2'(p));
+      weight_enable[p] = (weight_read && weight_address[9:8] == 2'(p)) || write_pair[p];
     end
-    weight_row = cfg_write ? cfg_addr[7:0] : weight_address[7:0];
+    weight_row = write_valid ? write_row : weight_address[7:0];
   end
 
-  hpd_ram_256x128 u_wgt_ram_0 (.clk(clk), .ce(weight_enable[0]), .we(cfg_write), .addr(weight_row),
-                               .wdata(cfg_word[127:0]), .rdata(weight_data[0][127:0]));
-  hpd_ram_256x128 u_wgt_ram_1 (.clk(clk), .ce(weight_enable[0]), .we(cfg_write), .addr(weight_row),
-                               .wdata(cfg_word[255:128]), .rdata(weight_data[0][255:128]));
-  hpd_ram_256x128 u_wgt_ram_2 (.clk(clk), .ce(weight_enable[1]), .we(cfg_write), .addr(weight_row),
-                               .wdata(cfg_word[127:0]), .rdata(weight_data[1][127:0]));
-  hpd_ram_256x128 u_wgt_ram_3 (.clk(clk), .ce(weight_enable[1]), .we(cfg_write), .addr(weight_row),
-                               .wdata(cfg_word[255:128]), .rdata(weight_data[1][255:128]));
-  hpd_ram_256x128 u_wgt_ram_4 (.clk(clk), .ce(weight_enable[2]), .we(cfg_write), .addr(weight_row),
-                               .wdata(cfg_word[127:0]), .rdata(weight_data[2][127:0]));
-  hpd_ram_256x128 u_wgt_ram_5 (.clk(clk), .ce(weight_enable[2]), .we(cfg_write), .addr(weight_row),
-                               .wdata(cfg_word[255:128]), .rdata(weight_data[2][255:128]));
+  hpd_ram_256x128 u_wgt_ram_0 (.clk(clk), .ce(weight_enable[0]), .we(write_valid), .addr(weight_row),
+                               .wdata(write_word[127:0]), .rdata(weight_data[0][127:0]));
+  hpd_ram_256x128 u_wgt_ram_1 (.clk(clk), .ce(weight_enable[0]), .we(write_valid), .addr(weight_row),
+                               .wdata(write_word[255:128]), .rdata(weight_data[0][255:128]));
+  hpd_ram_256x128 u_wgt_ram_2 (.clk(clk), .ce(weight_enable[1]), .we(write_valid), .addr(weight_row),
+                               .wdata(write_word[127:0]), .rdata(weight_data[1][127:0]));
+  hpd_ram_256x128 u_wgt_ram_3 (.clk(clk), .ce(weight_enable[1]), .we(write_valid), .addr(weight_row),
+                               .wdata(write_word[255:128]), .rdata(weight_data[1][255:128]));
+  hpd_ram_256x128 u_wgt_ram_4 (.clk(clk), .ce(weight_enable[2]), .we(write_valid), .addr(weight_row),
+                               .wdata(write_word[127:0]), .rdata(weight_data[2][127:0]));
+  hpd_ram_256x128 u_wgt_ram_5 (.clk(clk), .ce(weight_enable[2]), .we(write_valid), .addr(weight_row),
+                               .wdata(write_word[255:128]), .rdata(weight_data[2][255:128]));
 
   // layer-1 row ring, three macros side by side
   logic         row_write;
@@ -387,10 +408,12 @@ module hpd_hsyn #(
   logic         l2_group_active;
   logic [2:0]   l2_group;
   logic         l2_active_next;
+  logic         l1_first_next;
   logic         l1_issue_next;
 
   assign l2_active_next = (hold_load && !stage5.layer1) || (l2_group_active && l2_group != 3'd7);
-  assign l1_issue_next  = (stage1.param && stage1.param_kind == PARAM_L1_PAIR) || l1_first;
+  assign l1_first_next  = stage1.param && stage1.param_kind == PARAM_L1_PAIR;
+  assign l1_issue_next  = l1_first_next || l1_first;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -403,7 +426,7 @@ module hpd_hsyn #(
       l2_group         <= 3'd0;
     end else begin
       hold_load        <= stage4.word && stage4.position_last;
-      l1_first         <= stage1.param && stage1.param_kind == PARAM_L1_PAIR;
+      l1_first         <= l1_first_next;
       l1_second        <= l1_first;
       l2_insert_first  <= stage1.param && stage1.param_kind == PARAM_L2_PAIR;
       l2_insert_second <= l2_insert_first;
@@ -461,6 +484,8 @@ module hpd_hsyn #(
   // pass biases and pairs, rotated by one requantizer group per drain step
   logic [31:0] pass_bias [LANES];
   logic [20:0] pass_pair [LANES];
+  logic [31:0] pass_bias_next [LANES];
+  logic [20:0] pass_pair_next [LANES];
   logic        pass_insert;
   logic        pass_rotate;
   logic        pass_keep;
@@ -468,25 +493,30 @@ module hpd_hsyn #(
 
   assign insert_next = (stage1.param && stage1.param_kind == PARAM_L2_PAIR) || l2_insert_first;
 
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      if (j + REQUANTIZERS < LANES) begin
+        pass_bias_next[j] = (pass_bias[j + REQUANTIZERS] & {32{pass_insert || pass_rotate}})
+                          | (pass_bias[j] & {32{pass_keep}});
+        pass_pair_next[j] = (pass_pair[j + REQUANTIZERS] & {21{pass_insert || pass_rotate}})
+                          | (pass_pair[j] & {21{pass_keep}});
+      end else begin
+        pass_bias_next[j] = (fresh_bias[j + REQUANTIZERS - LANES] & {32{pass_insert}})
+                          | (pass_bias[j + REQUANTIZERS - LANES] & {32{pass_rotate}})
+                          | (pass_bias[j] & {32{pass_keep}});
+        pass_pair_next[j] = (fresh_pair[j + REQUANTIZERS - LANES] & {21{pass_insert}})
+                          | (pass_pair[j + REQUANTIZERS - LANES] & {21{pass_rotate}})
+                          | (pass_pair[j] & {21{pass_keep}});
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     pass_insert <= insert_next;
     pass_rotate <= !insert_next && l2_active_next;
     pass_keep   <= !insert_next && !l2_active_next;
-    for (int j = 0; j < LANES; j++) begin
-      if (j + REQUANTIZERS < LANES) begin
-        pass_bias[j] <= (pass_bias[j + REQUANTIZERS] & {32{pass_insert || pass_rotate}})
-                      | (pass_bias[j] & {32{pass_keep}});
-        pass_pair[j] <= (pass_pair[j + REQUANTIZERS] & {21{pass_insert || pass_rotate}})
-                      | (pass_pair[j] & {21{pass_keep}});
-      end else begin
-        pass_bias[j] <= (fresh_bias[j + REQUANTIZERS - LANES] & {32{pass_insert}})
-                      | (pass_bias[j + REQUANTIZERS - LANES] & {32{pass_rotate}})
-                      | (pass_bias[j] & {32{pass_keep}});
-        pass_pair[j] <= (fresh_pair[j + REQUANTIZERS - LANES] & {21{pass_insert}})
-                      | (pass_pair[j + REQUANTIZERS - LANES] & {21{pass_rotate}})
-                      | (pass_pair[j] & {21{pass_keep}});
-      end
-    end
+    pass_bias   <= pass_bias_next;
+    pass_pair   <= pass_pair_next;
   end
 
   // requantizer inputs
@@ -496,13 +526,20 @@ module hpd_hsyn #(
   logic [1:0]   requant_mode;
   requant_tag_t requant_tag [REQUANT_DELAY + 1];
 
+  // Select the biases a cycle early so that the bias add in the requantizers starts from flops. The sources
+  // are those of the cycle after, taken one step up their delay lines.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < REQUANTIZERS; i++) begin
+      requant_bias[i] <= (weight_q[32*i +: 32] & {32{l1_first_next}})
+                       | (weight_d1[128 + 32*i +: 32] & {32{l1_first}})
+                       | (pass_bias_next[i] & {32{l2_active_next}});
+    end
+  end
+
   always_comb begin
     l1_requant   = l1_first || l1_second;
     requant_mode = l1_requant ? MODE_RELU : (l2_group[2] ? MODE_SCALE : MODE_MEAN);
     for (int i = 0; i < REQUANTIZERS; i++) begin
-      requant_bias[i] = (weight_d1[32*i +: 32] & {32{l1_first}})
-                      | (weight_d2[32*i +: 32] & {32{l1_second}})
-                      | (pass_bias[i] & {32{l2_group_active}});
       requant_pair[i] = (weight_q[32*i +: 21] & {21{l1_first}})
                       | (weight_d1[128 + 32*i +: 21] & {21{l1_second}})
                       | (pass_pair[i] & {21{l2_group_active}});
@@ -625,7 +662,7 @@ module hpd_hsyn #(
   end
 
   assign idle   = seq_idle;
-  assign clk_en = flush || cfg_hit || seq_wake || pm_wr_en || pm_bank_done || row_write
+  assign clk_en = flush || cfg_hit || write_valid || seq_wake || pm_wr_en || pm_bank_done || row_write
                   || l2_group_active || l1_requant || requant_busy;
   assign err    = 1'b0;
 

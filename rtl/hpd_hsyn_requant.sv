@@ -26,15 +26,21 @@ module hpd_hsyn_requant (
   logic [4:0]         shift_2;
   logic [1:0]         mode_2;
 
-  logic [47:0]        product;
+  logic [24:0]        low_3;
+  logic [23:0]        high_sum_3;
+  logic [23:0]        high_carry_3;
   logic [4:0]         shift_3;
   logic [1:0]         mode_3;
+
+  logic [47:0]        product;
+  logic [4:0]         shift_4;
+  logic [1:0]         mode_4;
 
   logic [8:0]         window;
   logic               round_up;
   logic               overflow;
   logic               sign;
-  logic [1:0]         mode_4;
+  logic [1:0]         mode_5;
 
   // add the bias and recode the multiplier as radix-4 digits
   always_ff @(posedge clk) begin
@@ -106,11 +112,19 @@ module hpd_hsyn_requant (
     mode_2        <= mode_1;
   end
 
-  // add the sum and carry words
+  // add the sum and carry words in two halves, the low half first
   always_ff @(posedge clk) begin
-    product <= partial_sum + partial_carry;
-    shift_3 <= shift_2;
-    mode_3  <= mode_2;
+    low_3        <= 25'(partial_sum[23:0]) + 25'(partial_carry[23:0]);
+    high_sum_3   <= partial_sum[47:24];
+    high_carry_3 <= partial_carry[47:24];
+    shift_3      <= shift_2;
+    mode_3       <= mode_2;
+  end
+
+  always_ff @(posedge clk) begin
+    product <= {high_sum_3 + high_carry_3 + 24'(low_3[24]), low_3[23:0]};
+    shift_4 <= shift_3;
+    mode_4  <= mode_3;
   end
 
   // flag a product beyond the nine bits that survive the clamp
@@ -120,21 +134,21 @@ module hpd_hsyn_requant (
   always_comb begin
     above = product ^ {48{product[47]}};
     for (int k = 0; k < 39; k++) begin
-      reach[k] = above[k + 8] && (k >= 32 || 5'(k) >= shift_3);
+      reach[k] = above[k + 8] && (k >= 32 || 5'(k) >= shift_4);
     end
   end
 
   // take those nine bits and the rounding bit under them, which is zero for a zero shift
   logic [9:0] slice;
 
-  assign slice = 10'({product, 1'b0} >> shift_3);
+  assign slice = 10'({product, 1'b0} >> shift_4);
 
   always_ff @(posedge clk) begin
     window   <= slice[9:1];
     round_up <= slice[0];
     overflow <= |reach;
     sign     <= product[47];
-    mode_4   <= mode_3;
+    mode_5   <= mode_4;
   end
 
   // round and clamp
@@ -145,7 +159,7 @@ module hpd_hsyn_requant (
   assign rounded = $signed({window[8], window}) + $signed({9'd0, round_up});
 
   always_comb begin
-    case (mode_4)
+    case (mode_5)
       MODE_MEAN: begin
         below_low  = overflow ? sign  : (rounded < -10'sd128);
         above_high = overflow ? !sign : (rounded > 10'sd127);
@@ -165,9 +179,9 @@ module hpd_hsyn_requant (
   // The result is left unregistered because the result shift register of the engine takes it directly.
   always_comb begin
     if (below_low) begin
-      result = (mode_4 == MODE_MEAN) ? 8'h80 : 8'h00;
+      result = (mode_5 == MODE_MEAN) ? 8'h80 : 8'h00;
     end else if (above_high) begin
-      result = (mode_4 == MODE_SCALE) ? 8'hff : 8'h7f;
+      result = (mode_5 == MODE_SCALE) ? 8'hff : 8'h7f;
     end else begin
       result = rounded[7:0];
     end

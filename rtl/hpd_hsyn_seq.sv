@@ -100,6 +100,7 @@ module hpd_hsyn_seq #(
 
   // layer-2 pass state
   logic [2:0] pass;
+  logic [9:0] pass_base;
   logic [3:0] q;
   (* fsm_encoding = "none" *) logic [1:0] l2_tap;
   logic       l2_tap_fresh;
@@ -450,6 +451,7 @@ module hpd_hsyn_seq #(
         S_WAIT_BANK: begin
           if (pm_bank_free[bank_id]) begin
             pass        <= 3'd0;
+            pass_base   <= L2_WEIGHT_BASE;
             param_count <= 4'd0;
             state       <= S_L2_PARAM;
           end
@@ -483,7 +485,7 @@ module hpd_hsyn_seq #(
           if (!l2_tap_fresh || l2_spaced) begin
             issue_any          <= 1'b1;
             weight_read        <= 1'b1;
-            weight_address     <= L2_WEIGHT_BASE + 10'(pass) * 10'd27 + 10'(l2_kernel) * 10'd3 + 10'(l2_input);
+            weight_address     <= pass_base + 10'(l2_kernel) * 10'd3 + 10'(l2_input);
             word_valid         <= 1'b1;
             word_layer1        <= 1'b0;
             word_input         <= l2_input;
@@ -530,6 +532,7 @@ module hpd_hsyn_seq #(
           gap_count <= gap_count + 4'd1;
           if (pass != 3'd7 && gap_count == 4'd8) begin
             pass        <= pass + 3'd1;
+            pass_base   <= pass_base + 10'd27;
             param_count <= 4'd0;
             state       <= S_L2_PARAM;
           end else if (pass == 3'd7) begin
