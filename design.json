@@ -3,6 +3,7 @@
   "files": [
     "rtl/hpd_clock_gate.sv",
     "rtl/hpd_fdec.sv",
+    "rtl/hpd_fdec_product.sv",
     "rtl/hpd_fifo_ram_64x64.sv",
     "rtl/hpd_hsyn.sv",
     "rtl/hpd_hsyn_accumulator.sv",

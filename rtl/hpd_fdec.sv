@@ -50,6 +50,7 @@ module hpd_fdec (
     SELECT,
     MULTIPLY,
     UPDATE,
+    RENORM,
     FINISH,
     DISCARD
   } state_t;
@@ -311,53 +312,22 @@ module hpd_fdec (
   // Decoder state
   state_t       state;
   logic [31:0]  x;
+  logic         renorm;
   logic [4:0]   channel;
   logic [4:0]   position;
   logic [4:0]   position_last;
   logic         stream_over;
+  logic [31:1]  below;
   logic [4:0]   symbol;
-  logic [11:0]  start;
-  logic [12:0]  frequency;
-  logic [31:0]  product;
+  logic [11:0]  offset;
+  logic [11:0]  frequency;
+  logic [31:0]  product_save;
+  logic [31:0]  product_carry;
   logic [191:0] collect;
   logic         write_pending;
   logic [5:0]   write_addr;
   logic         write_go;
   logic         error_event;
-
-  // Slot against the CDF; a binary search over the compare results gives the thermometer
-  // count of a strictly increasing row in five mux levels instead of an adder tree
-  logic [11:0] slot;
-  logic [31:0] below;
-  logic [4:0]  count;
-
-  assign slot = x[11:0];
-
-  always_comb begin
-    below[0] = 1'b1;
-    for (int k = 1; k < 32; k++) begin
-      below[k] = cdf_entry[k] <= slot;
-    end
-    count[4] = below[16];
-    count[3] = below[{count[4], 4'b1000}];
-    count[2] = below[{count[4:3], 3'b100}];
-    count[1] = below[{count[4:2], 2'b10}];
-    count[0] = below[{count[4:1], 1'b1}];
-  end
-
-  // Start and frequency of the symbol
-  logic [11:0] select_start;
-  logic [12:0] select_next;
-
-  assign select_start = cdf_entry[symbol];
-  assign select_next  = (symbol == 5'd31) ? 13'd4096 : {1'b0, cdf_entry[symbol + 5'd1]};
-
-  // Next state before renormalization
-  logic [31:0] x_step;
-  logic        need_word;
-
-  assign x_step    = product + {20'd0, slot} - {20'd0, start};
-  assign need_word = x_step[31:16] == 16'd0;
 
   // Word supply; past the end mark a read gives zero and an error
   logic        word_wanted;
@@ -388,16 +358,78 @@ module hpd_fdec (
     end
   end
 
+  // Compare the slot against the CDF and register the results. The renormalization word
+  // of the previous symbol is shifted in during this cycle, so its low bits are the slot.
+  logic [11:0] slot;
+
+  assign slot = renorm ? word_value[11:0] : x[11:0];
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < 32; k++) begin
+      below[k] <= cdf_entry[k] <= slot;
+    end
+  end
+
+  // Pick the symbol's entry at the edge of the thermometer, which is one-hot for a
+  // strictly increasing row
+  logic [32:0] thermometer;
+  logic [12:0] cdf_bound [33];
+  logic [4:0]  edge_symbol;
+  logic [11:0] edge_start;
+  logic [12:0] edge_next;
+
+  assign thermometer = {1'b0, below, 1'b1};
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      cdf_bound[k] = {1'b0, cdf_entry[k]};
+    end
+    cdf_bound[32] = 13'd4096;
+  end
+
+  always_comb begin
+    edge_symbol = '0;
+    edge_start  = '0;
+    edge_next   = '0;
+    for (int k = 0; k < 32; k++) begin
+      if (thermometer[k] && !thermometer[k + 1]) begin
+        edge_symbol = edge_symbol | 5'(k);
+        edge_start  = edge_start | cdf_entry[k];
+        edge_next   = edge_next | cdf_bound[k + 1];
+      end
+    end
+  end
+
+  // Next state, carry-save until the update. The frequency and the offset keep 12 bits, since
+  // a strictly increasing row bounds the frequency by 4,065 and the slot never lies below the start.
+  logic [31:0] save_next;
+  logic [31:0] carry_next;
+  logic [31:0] x_step;
+
+  hpd_fdec_product u_product (
+    .frequency (frequency),
+    .high      (x[31:12]),
+    .offset    (offset),
+    .save      (save_next),
+    .carry     (carry_next)
+  );
+
+  assign x_step = product_save + product_carry;
+
   logic [6:0] tile_positions;
   assign tile_positions = {4'd0, token_geom[6:4]} * {3'd0, token_geom[3:0]};
 
-  logic update_ok;
+  logic slot_go;
+  logic renorm_go;
+  logic update_go;
   logic write_block;
   logic symbol_last;
 
   assign symbol_last = (channel == 5'd31) & (position == position_last);
   assign write_block = (channel == 5'd0) & write_pending;
-  assign update_ok   = (~need_word | word_ok) & ~write_block;
+  assign slot_go     = (state == SLOT) & cdf_ready & (~renorm | word_ok);
+  assign renorm_go   = (state == RENORM) & (~renorm | word_ok);
+  assign update_go   = (state == UPDATE) & ~write_block;
 
   // Sequence the tile
   state_t state_next;
@@ -444,8 +476,10 @@ module hpd_fdec (
       end
 
       SLOT: begin
-        // Fetch the next channel's CDF once this one has been compared
-        if (cdf_ready) begin
+        // Take the previous symbol's word and fetch the next channel's CDF
+        word_wanted = renorm & cdf_ready;
+        if (slot_go) begin
+          error_event = renorm & word_past;
           fetch_start = 1'b1;
           state_next  = SELECT;
         end
@@ -461,10 +495,16 @@ module hpd_fdec (
 
       UPDATE: begin
         // Hold the first channel of a position until the last position is written
-        word_wanted = need_word & ~write_block;
-        if (update_ok) begin
-          error_event = need_word & word_past;
-          state_next  = symbol_last ? FINISH : SLOT;
+        if (update_go) begin
+          state_next = symbol_last ? RENORM : SLOT;
+        end
+      end
+
+      RENORM: begin
+        word_wanted = renorm;
+        if (renorm_go) begin
+          error_event = renorm & word_past;
+          state_next  = FINISH;
         end
       end
 
@@ -513,6 +553,7 @@ module hpd_fdec (
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       state         <= IDLE;
+      renorm        <= 1'b0;
       channel       <= '0;
       position      <= '0;
       position_last <= '0;
@@ -524,6 +565,7 @@ module hpd_fdec (
       unique case (state)
         IDLE: begin
           if (tile_begin) begin
+            renorm        <= 1'b0;
             channel       <= '0;
             position      <= '0;
             position_last <= tile_positions[4:0] - 5'd1;
@@ -534,7 +576,8 @@ module hpd_fdec (
           fetch_channel <= channel + 5'd1;
         end
         UPDATE: begin
-          if (update_ok) begin
+          if (update_go) begin
+            renorm  <= x_step[31:16] == 16'd0;
             channel <= channel + 5'd1;
             if (channel == 5'd31) begin
               position <= position + 5'd1;
@@ -566,18 +609,27 @@ module hpd_fdec (
         end
       end
       SLOT: begin
-        symbol <= count;
+        if (slot_go && renorm) begin
+          x <= {x[15:0], word_value};
+        end
       end
       SELECT: begin
-        start     <= select_start;
-        frequency <= select_next - {1'b0, select_start};
+        symbol    <= edge_symbol;
+        offset    <= x[11:0] - edge_start;
+        frequency <= edge_next[11:0] - edge_start;
       end
       MULTIPLY: begin
-        product <= {19'd0, frequency} * {12'd0, x[31:12]};
+        product_save  <= save_next;
+        product_carry <= carry_next;
       end
       UPDATE: begin
-        if (update_ok) begin
-          x <= need_word ? {x_step[15:0], word_value} : x_step;
+        if (update_go) begin
+          x <= x_step;
+        end
+      end
+      RENORM: begin
+        if (renorm_go && renorm) begin
+          x <= {x[15:0], word_value};
         end
       end
       default: begin
@@ -589,23 +641,39 @@ module hpd_fdec (
   logic         cfg_hit;
   logic         cfg_write;
   logic [5:0]   cfg_write_addr;
-  logic [47:0]  cfg_entries;
   logic [255:0] hcdf_wdata;
   logic [255:0] ztile_wdata;
 
-  assign cfg_hit = cfg_valid & (cfg_target == TARGET_HYPER_CDF);
+  // Register the configuration bus at the unit's edge before decoding it
+  logic        bus_valid;
+  logic [2:0]  bus_target;
+  logic [5:0]  bus_addr;
+  logic [1:0]  bus_beat;
+  logic [47:0] bus_entries;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      cfg_entries[12*k +: 12] = cfg_data[16*k +: 12];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= cfg_valid;
     end
   end
+
+  // Pass the fields on every edge; bus_valid qualifies them
+  always_ff @(posedge clk) begin
+    bus_target  <= cfg_target;
+    bus_addr    <= cfg_addr[5:0];
+    bus_beat    <= cfg_beat[1:0];
+    bus_entries <= {cfg_data[59:48], cfg_data[43:32], cfg_data[27:16], cfg_data[11:0]};
+  end
+
+  assign cfg_hit = bus_valid & (bus_target == TARGET_HYPER_CDF);
 
   // Shift in whole beats or symbols; beats arrive in order, so beat 3 ends with beat 0 at the bottom
   logic collect_shift;
   logic collect_clk;
 
-  assign collect_shift = cfg_hit | (state == UPDATE && update_ok);
+  assign collect_shift = cfg_hit | update_go;
 
   hpd_clock_gate u_collect_gate (
     .clk         (clk),
@@ -616,7 +684,7 @@ module hpd_fdec (
 
   always_ff @(posedge collect_clk) begin
     if (cfg_hit) begin
-      collect <= {cfg_entries, collect[191:48]};
+      collect <= {bus_entries, collect[191:48]};
     end else begin
       collect <= {~symbol[4], symbol[3:0], collect[191:5]};
     end
@@ -624,7 +692,7 @@ module hpd_fdec (
 
   always_ff @(posedge clk) begin
     if (cfg_hit) begin
-      cfg_write_addr <= cfg_addr[5:0];
+      cfg_write_addr <= bus_addr;
     end
   end
 
@@ -644,8 +712,8 @@ module hpd_fdec (
       write_addr    <= '0;
       cfg_write     <= 1'b0;
     end else begin
-      cfg_write <= cfg_hit & (cfg_beat[1:0] == 2'd3);
-      if (state == UPDATE && update_ok && channel == 5'd31) begin
+      cfg_write <= cfg_hit & (bus_beat == 2'd3);
+      if (update_go && channel == 5'd31) begin
         write_pending <= 1'b1;
         write_addr    <= {fill_half, position};
       end else if (write_go) begin
@@ -702,7 +770,8 @@ module hpd_fdec (
   end
 
   assign idle   = (state == IDLE) & (buffer_count == 5'd0) & ~token_valid & (half_busy == 2'd0)
-                & ~write_pending & ~cfg_write & (fetch_step == 2'd0) & ~capture_low & ~capture_high;
+                & ~write_pending & ~bus_valid & ~cfg_write & (fetch_step == 2'd0) & ~capture_low
+                & ~capture_high;
   assign clk_en = ~idle | hyp_valid | cfg_valid | zt_rd_en | read_pending | zt_tile_take | zt_release
                 | flush | err;
 

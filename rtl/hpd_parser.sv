@@ -72,6 +72,25 @@ module hpd_parser (
     DISCARD
   } state_t;
 
+  // Register the beats from the ingress so that the header decode starts from flops
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic        beat_last;
+  logic        beat_cut;
+  logic        pop;
+
+  hpd_parser_slice #(.WIDTH(66)) u_rx_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .flush     (flush),
+    .in_valid  (rx_valid),
+    .in_ready  (rx_ready),
+    .in_data   ({rx_cut, rx_last, rx_data}),
+    .out_valid (beat_valid),
+    .out_ready (pop),
+    .out_data  ({beat_cut, beat_last, beat_data})
+  );
+
   state_t      state;
   logic [2:0]  target;
   logic [9:0]  word_addr;
@@ -102,13 +121,13 @@ module hpd_parser (
   logic        is_config;
   logic        geometry_ok;
 
-  assign head_type         = rx_data[7:0];
-  assign head_first        = rx_data[8];
-  assign head_last         = rx_data[9];
-  assign head_hyper_words  = rx_data[21:16];
-  assign head_latent_words = rx_data[31:16];
-  assign head_hz           = rx_data[18:16];
-  assign head_wz           = rx_data[27:24];
+  assign head_type         = beat_data[7:0];
+  assign head_first        = beat_data[8];
+  assign head_last         = beat_data[9];
+  assign head_hyper_words  = beat_data[21:16];
+  assign head_latent_words = beat_data[31:16];
+  assign head_hz           = beat_data[18:16];
+  assign head_wz           = beat_data[27:24];
   assign is_config         = (head_type == TYPE_WEIGHTS) | (head_type == TYPE_LATENT_CDF)
                            | (head_type == TYPE_HYPER_CDF) | (head_type == TYPE_THRESHOLDS)
                            | (head_type == TYPE_ERROR_CLEAR);
@@ -154,7 +173,6 @@ module hpd_parser (
 
   // Parse one beat
   state_t      state_next;
-  logic        pop;
   logic [9:0]  word_addr_next;
   logic [3:0]  beat_next;
   logic        word_dropped_next;
@@ -185,16 +203,16 @@ module hpd_parser (
     cfg_load           = 1'b0;
     clear_load         = 1'b0;
     hyp_load           = 1'b0;
-    hyp_next_data      = rx_data;
+    hyp_next_data      = beat_data;
     hyp_next_words     = beat_words;
     hyp_next_first     = first_pending;
-    hyp_next_end       = tile_last & (beat_final | rx_last);
+    hyp_next_end       = tile_last & (beat_final | beat_last);
     lat_load           = 1'b0;
-    lat_next_data      = rx_data;
+    lat_next_data      = beat_data;
     lat_next_words     = beat_words;
-    lat_next_end       = tile_last & (beat_final | rx_last);
+    lat_next_end       = tile_last & (beat_final | beat_last);
 
-    if (rx_valid && rx_cut && state != PAD) begin
+    if (beat_valid && beat_cut && state != PAD) begin
       // Drop the marker left by a packet that a core reset cut
       pop         = 1'b1;
       error_event = 1'b1;
@@ -202,8 +220,9 @@ module hpd_parser (
     end else begin
       unique case (state)
         HEADER: begin
-          if (rx_valid) begin
-            word_addr_next    = (head_type == TYPE_WEIGHTS) ? rx_data[25:16] : {4'd0, rx_data[21:16]};
+          if (beat_valid) begin
+            word_addr_next    = (head_type == TYPE_WEIGHTS) ? beat_data[25:16]
+                                                          : {4'd0, beat_data[21:16]};
             beat_next         = '0;
             word_dropped_next = 1'b0;
             if (is_config) begin
@@ -212,11 +231,11 @@ module hpd_parser (
                 pop = 1'b1;
                 if (head_type == TYPE_ERROR_CLEAR) begin
                   clear_load = 1'b1;
-                  if (!rx_last) begin
+                  if (!beat_last) begin
                     error_event = 1'b1;
                     state_next  = DISCARD;
                   end
-                end else if (rx_last) begin
+                end else if (beat_last) begin
                   error_event = 1'b1;
                 end else begin
                   state_next = CONFIG;
@@ -225,8 +244,8 @@ module hpd_parser (
             end else if (head_type == TYPE_GEOMETRY) begin
               pop           = 1'b1;
               take_geometry = geometry_ok;
-              error_event   = ~geometry_ok | ~rx_last;
-              if (!rx_last) begin
+              error_event   = ~geometry_ok | ~beat_last;
+              if (!beat_last) begin
                 state_next = DISCARD;
               end
             end else if (head_type == TYPE_HYPER) begin
@@ -236,12 +255,12 @@ module hpd_parser (
                 first_pending_next = head_first;
                 if (head_hyper_words == '0 || head_hyper_words > 6'd32) begin
                   error_event = 1'b1;
-                  if (!rx_last) begin
+                  if (!beat_last) begin
                     state_next = DISCARD;
                   end
                 end else begin
                   start_tile = head_first;
-                  if (rx_last) begin
+                  if (beat_last) begin
                     error_event = 1'b1;
                     if (head_first || head_last) begin
                       state_next = PAD;
@@ -257,10 +276,10 @@ module hpd_parser (
                 words_left_next = head_latent_words;
                 if (head_latent_words == '0) begin
                   error_event = 1'b1;
-                  if (!rx_last) begin
+                  if (!beat_last) begin
                     state_next = DISCARD;
                   end
-                end else if (rx_last) begin
+                end else if (beat_last) begin
                   // Deliver zero states for a first packet that carries none
                   if (head_first && !states_free) begin
                     pop = 1'b0;
@@ -280,7 +299,7 @@ module hpd_parser (
             end else begin
               pop         = 1'b1;
               error_event = 1'b1;
-              if (!rx_last) begin
+              if (!beat_last) begin
                 state_next = DISCARD;
               end
             end
@@ -288,7 +307,7 @@ module hpd_parser (
         end
 
         CONFIG: begin
-          if (rx_valid) begin
+          if (beat_valid) begin
             pop = 1'b1;
             if ({1'b0, word_addr} < word_limit) begin
               cfg_load = 1'b1;
@@ -302,7 +321,7 @@ module hpd_parser (
             end else begin
               beat_next = beat + 4'd1;
             end
-            if (rx_last) begin
+            if (beat_last) begin
               state_next = HEADER;
               if (beat != last_beat && {1'b0, word_addr} < word_limit) begin
                 error_event = 1'b1;
@@ -312,12 +331,12 @@ module hpd_parser (
         end
 
         HYPER: begin
-          if (rx_valid && hyp_free) begin
+          if (beat_valid && hyp_free) begin
             pop                = 1'b1;
             hyp_load           = 1'b1;
             first_pending_next = 1'b0;
             words_left_next    = beat_final ? 16'd0 : words_left - 16'd4;
-            if (rx_last) begin
+            if (beat_last) begin
               state_next  = HEADER;
               error_event = ~beat_final;
             end else if (beat_final) begin
@@ -329,18 +348,18 @@ module hpd_parser (
 
         STATES: begin
           // A truncated first packet still delivers its states, zero where missing
-          if (rx_valid && states_free) begin
+          if (beat_valid && states_free) begin
             pop = 1'b1;
             if (!state_beat) begin
               states_low = 1'b1;
-              if (rx_last) begin
+              if (beat_last) begin
                 states_zero_high = 1'b1;
                 error_event      = 1'b1;
                 state_next       = tile_last ? PAD : HEADER;
               end
             end else begin
               states_high = 1'b1;
-              if (rx_last) begin
+              if (beat_last) begin
                 error_event = 1'b1;
                 state_next  = tile_last ? PAD : HEADER;
               end else begin
@@ -351,11 +370,11 @@ module hpd_parser (
         end
 
         LATENT: begin
-          if (rx_valid && lat_free) begin
+          if (beat_valid && lat_free) begin
             pop             = 1'b1;
             lat_load        = 1'b1;
             words_left_next = beat_final ? 16'd0 : words_left - 16'd4;
-            if (rx_last) begin
+            if (beat_last) begin
               state_next  = HEADER;
               error_event = ~beat_final;
             end else if (beat_final) begin
@@ -387,9 +406,9 @@ module hpd_parser (
         end
 
         DISCARD: begin
-          if (rx_valid) begin
+          if (beat_valid) begin
             pop = 1'b1;
-            if (rx_last) begin
+            if (beat_last) begin
               state_next = HEADER;
             end
           end
@@ -402,7 +421,6 @@ module hpd_parser (
     end
   end
 
-  assign rx_ready   = pop;
   assign tile_start = start_tile;
 
   // Sequence the packet
@@ -432,7 +450,7 @@ module hpd_parser (
       end else if (states_high || state == HEADER) begin
         state_beat <= 1'b0;
       end
-      if (state == HEADER && pop && !rx_cut) begin
+      if (state == HEADER && pop && !beat_cut) begin
         tile_last  <= head_last;
         pad_latent <= head_type == TYPE_LATENT;
         unique case (head_type)
@@ -615,10 +633,10 @@ module hpd_parser (
       init_geom_wz <= geom_queue[geom_head][3:0];
     end
     if (states_low || states_zero_all) begin
-      init_states[63:0] <= rx_data & {64{~states_zero_all}};
+      init_states[63:0] <= beat_data & {64{~states_zero_all}};
     end
     if (states_high || states_zero_high || states_zero_all) begin
-      init_states[127:64] <= rx_data & {64{states_high}};
+      init_states[127:64] <= beat_data & {64{states_high}};
     end
   end
 
@@ -644,7 +662,7 @@ module hpd_parser (
     cfg_near_target <= target;
     cfg_near_addr   <= word_addr;
     cfg_near_beat   <= beat;
-    cfg_near_data   <= rx_data;
+    cfg_near_data   <= beat_data;
     cfg_target      <= cfg_near_target;
     cfg_addr        <= cfg_near_addr;
     cfg_beat        <= cfg_near_beat;
@@ -662,8 +680,8 @@ module hpd_parser (
     end
   end
 
-  assign idle   = (state == HEADER) & ~hyp_valid & ~lat_near_skid & ~lat_mid_valid & ~lat_far_skid
-                & ~lat_far_valid & ~init_valid & ~cfg_near_valid & ~cfg_valid;
+  assign idle   = (state == HEADER) & ~beat_valid & ~hyp_valid & ~lat_near_skid & ~lat_mid_valid
+                & ~lat_far_skid & ~lat_far_valid & ~init_valid & ~cfg_near_valid & ~cfg_valid;
   assign clk_en = rx_valid | ~idle | flush | err | err_clear | (settle != '0)
                 | (drain_now & ~drain_ok) | (~drain_now & (drain_count != '0));
 
