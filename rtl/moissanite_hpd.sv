@@ -73,6 +73,34 @@ module moissanite_hpd #(
   assign rst_fab_fifo  = ~rst_fab_fifo_sync_n;
   assign rst_fab_flag  = ~rst_fab_flag_sync_n;
 
+  // Copy the core resets once per unit
+  // Synthesis merges equal flops unless the flop itself carries keep, so each copy has its own block. Every
+  // copy lies one edge behind its synchronizer, and all units leave reset in the same cycle. The fabric side
+  // takes its synchronizers directly because s_axis_tready must fall as soon as a reset asserts.
+  logic rst_top;
+  logic rst_ingress;
+  logic rst_parser;
+  logic rst_fdec;
+  logic rst_hsyn;
+  logic rst_pmap;
+  logic rst_sq;
+  logic rst_ldec;
+
+  (* keep *) always_ff @(posedge clk_core) rst_top     <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_ingress <= rst_core_fifo;
+  (* keep *) always_ff @(posedge clk_core) rst_parser  <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_fdec    <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_hsyn    <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_pmap    <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_sq      <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_ldec    <= rst_core;
+
+  // Reset the top's registers at once and release them with the units
+  // The status outputs must be low from the first edge of a core reset, one edge before the copies assert.
+  logic rst_status;
+
+  assign rst_status = rst_core | rst_top;
+
   // Flush on a fabric reset that the core side sees alone
   logic fifo_reset_seen;
   logic flush_armed;
@@ -81,7 +109,7 @@ module moissanite_hpd #(
 
   hpd_sync2 #(.WIDTH(1)) u_fifo_reset_sync (
     .clk (clk_core),
-    .rst (rst_core),
+    .rst (rst_status),
     .d   (rst_core_fifo),
     .q   (fifo_reset_seen)
   );
@@ -90,7 +118,7 @@ module moissanite_hpd #(
   assign flush_event = flush_armed & fifo_reset_seen;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_status) begin
       flush_armed <= 1'b0;
       flush       <= 1'b0;
     end else begin
@@ -102,6 +130,21 @@ module moissanite_hpd #(
       flush <= flush_event;
     end
   end
+
+  // Copy the flush pulse once per unit, in step with the top's own
+  logic flush_parser;
+  logic flush_fdec;
+  logic flush_hsyn;
+  logic flush_pmap;
+  logic flush_sq;
+  logic flush_ldec;
+
+  (* keep *) always_ff @(posedge clk_core) flush_parser <= flush_event;
+  (* keep *) always_ff @(posedge clk_core) flush_fdec   <= flush_event;
+  (* keep *) always_ff @(posedge clk_core) flush_hsyn   <= flush_event;
+  (* keep *) always_ff @(posedge clk_core) flush_pmap   <= flush_event;
+  (* keep *) always_ff @(posedge clk_core) flush_sq     <= flush_event;
+  (* keep *) always_ff @(posedge clk_core) flush_ldec   <= flush_event;
 
   // Unit clock gates
   logic clk_ingress_fab;
@@ -131,49 +174,49 @@ module moissanite_hpd #(
 
   hpd_clock_gate u_gate_ingress_core (
     .clk         (clk_core),
-    .enable      (ingress_clk_en | rst_core_fifo),
+    .enable      (ingress_clk_en | rst_ingress),
     .test_enable (scan_en),
     .gclk        (clk_ingress_core)
   );
 
   hpd_clock_gate u_gate_parser (
     .clk         (clk_core),
-    .enable      (parser_clk_en | rst_core | flush),
+    .enable      (parser_clk_en | rst_parser | flush_parser),
     .test_enable (scan_en),
     .gclk        (clk_parser)
   );
 
   hpd_clock_gate u_gate_fdec (
     .clk         (clk_core),
-    .enable      (fdec_clk_en | rst_core | flush),
+    .enable      (fdec_clk_en | rst_fdec | flush_fdec),
     .test_enable (scan_en),
     .gclk        (clk_fdec)
   );
 
   hpd_clock_gate u_gate_hsyn (
     .clk         (clk_core),
-    .enable      (hsyn_clk_en | rst_core | flush),
+    .enable      (hsyn_clk_en | rst_hsyn | flush_hsyn),
     .test_enable (scan_en),
     .gclk        (clk_hsyn)
   );
 
   hpd_clock_gate u_gate_pmap (
     .clk         (clk_core),
-    .enable      (pmap_clk_en | rst_core | flush),
+    .enable      (pmap_clk_en | rst_pmap | flush_pmap),
     .test_enable (scan_en),
     .gclk        (clk_pmap)
   );
 
   hpd_clock_gate u_gate_sq (
     .clk         (clk_core),
-    .enable      (sq_clk_en | rst_core | flush),
+    .enable      (sq_clk_en | rst_sq | flush_sq),
     .test_enable (scan_en),
     .gclk        (clk_sq)
   );
 
   hpd_clock_gate u_gate_ldec (
     .clk         (clk_core),
-    .enable      (ldec_clk_en | rst_core | flush),
+    .enable      (ldec_clk_en | rst_ldec | flush_ldec),
     .test_enable (scan_en),
     .gclk        (clk_ldec)
   );
@@ -198,7 +241,7 @@ module moissanite_hpd #(
     .s_axis_tready (s_axis_tready),
     .clk           (clk_ingress_core),
     .clk_free      (clk_core),
-    .rst           (rst_core_fifo),
+    .rst           (rst_ingress),
     .idle          (ingress_idle),
     .clk_en        (ingress_clk_en),
     .rx_valid      (rx_valid),
@@ -240,8 +283,8 @@ module moissanite_hpd #(
 
   hpd_parser u_parser (
     .clk          (clk_parser),
-    .rst          (rst_core),
-    .flush        (flush),
+    .rst          (rst_parser),
+    .flush        (flush_parser),
     .idle         (parser_idle),
     .clk_en       (parser_clk_en),
     .err          (parser_err),
@@ -294,8 +337,8 @@ module moissanite_hpd #(
 
   hpd_fdec u_fdec (
     .clk             (clk_fdec),
-    .rst             (rst_core),
-    .flush           (flush),
+    .rst             (rst_fdec),
+    .flush           (flush_fdec),
     .idle            (fdec_idle),
     .clk_en          (fdec_clk_en),
     .err             (fdec_err),
@@ -340,8 +383,8 @@ module moissanite_hpd #(
     .MAC_COUNT (MAC_COUNT)
   ) u_hsyn (
     .clk             (clk_hsyn),
-    .rst             (rst_core),
-    .flush           (flush),
+    .rst             (rst_hsyn),
+    .flush           (flush_hsyn),
     .idle            (hsyn_idle),
     .clk_en          (hsyn_clk_en),
     .err             (hsyn_err),
@@ -382,8 +425,8 @@ module moissanite_hpd #(
 
   hpd_pmap u_pmap (
     .clk                (clk_pmap),
-    .rst                (rst_core),
-    .flush              (flush),
+    .rst                (rst_pmap),
+    .flush              (flush_pmap),
     .idle               (pmap_idle),
     .clk_en             (pmap_clk_en),
     .err                (pmap_err),
@@ -420,8 +463,8 @@ module moissanite_hpd #(
 
   hpd_sq u_sq (
     .clk                (clk_sq),
-    .rst                (rst_core),
-    .flush              (flush),
+    .rst                (rst_sq),
+    .flush              (flush_sq),
     .idle               (sq_idle),
     .clk_en             (sq_clk_en),
     .err                (sq_err),
@@ -454,12 +497,13 @@ module moissanite_hpd #(
   logic ldec_idle;
   logic ldec_err;
   logic lat_tile_done;
+  logic egress_valid;
 
   hpd_ldec u_ldec (
     .clk            (clk_ldec),
     .clk_free       (clk_core),
-    .rst            (rst_core),
-    .flush          (flush),
+    .rst            (rst_ldec),
+    .flush          (flush_ldec),
     .idle           (ldec_idle),
     .clk_en         (ldec_clk_en),
     .err            (ldec_err),
@@ -484,12 +528,15 @@ module moissanite_hpd #(
     .row_next_state (row_next_state),
     .row_take       (row_take),
     .row_fill       (row_fill),
-    .m_lat_valid    (m_lat_valid),
+    .m_lat_valid    (egress_valid),
     .m_lat_data     (m_lat_data),
     .m_lat_last     (m_lat_last),
     .m_lat_ready    (m_lat_ready),
     .lat_tile_done  (lat_tile_done)
   );
+
+  // Drop m_lat_valid in the first cycle of a core reset; the latent decoder's copy asserts one edge later
+  assign m_lat_valid = egress_valid & ~rst_core;
 
   assign units_idle = fdec_idle & hsyn_idle & pmap_idle & sq_idle & ldec_idle;
 
@@ -499,7 +546,7 @@ module moissanite_hpd #(
   assign error_any = parser_err | fdec_err | hsyn_err | pmap_err | sq_err | ldec_err | flush_event;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_status) begin
       stat_err <= 1'b0;
     end else if (error_any) begin
       stat_err <= 1'b1;
@@ -515,14 +562,14 @@ module moissanite_hpd #(
 
   always_comb begin
     if (flush) begin
-      tiles_next = {2'd0, (egress_open | m_lat_valid) & ~lat_tile_done};
+      tiles_next = {2'd0, (egress_open | egress_valid) & ~lat_tile_done};
     end else begin
       tiles_next = tiles + {2'd0, tile_start} - {2'd0, lat_tile_done};
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_status) begin
       tiles       <= '0;
       egress_open <= 1'b0;
       stat_busy   <= 1'b0;
@@ -531,7 +578,7 @@ module moissanite_hpd #(
       stat_busy <= tiles_next != 3'd0;
       if (lat_tile_done) begin
         egress_open <= 1'b0;
-      end else if (m_lat_valid) begin
+      end else if (egress_valid) begin
         egress_open <= 1'b1;
       end
     end
