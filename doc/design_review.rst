@@ -6,7 +6,8 @@ it and were given only the statement of work and the plan. Each row below keeps
 a fault that was shown with a concrete case, its severity, the fix now in the
 specification and the interface (or the reason for none), and the test or run
 that covers it. Test names are runs of the testbench (specification, section
-Verification).
+Verification). Row R10a is no review finding but a deviation of the design from
+the plan, kept next to the finding it touches.
 
 First review
 ------------
@@ -53,7 +54,8 @@ First review
        positions, with the pass's biases and pairs in registers. The port then
        carries 1,408 words a bank (69%), and a pass fills whole parameter-map
        words.
-     - workload (hyper-synthesis cycles per bank, at most 2,048)
+     - workload (``bench_latents_per_cycle``), and the cycles per bank in
+       the specification, section Measured results
    * - R4
      - The last step of a state in a tile decodes an escape without
        renormalization. S4 then needs the escape word and both words of the
@@ -70,7 +72,7 @@ First review
      - high
      - Each gate's enable is the unit's enable or the synchronized reset of its
        domain. The egress valid and ready registers use the ungated clock.
-     - reset_idle, four-state power-up simulation
+     - bank_reset, idle_reset, four-state power-up simulation
    * - R6
      - ``rst_fab_n`` is asserted at beat 3,000 of an 8,192-beat tile. If every
        tile is aborted, ``m_lat_last`` never comes and the engine loses its
@@ -79,7 +81,7 @@ First review
      - The latent decoder completes the tile started at the egress with zero
        latents to its full count and ``m_lat_last``, reading no stream words,
        drops later tiles in flight and sets ``stat_err``.
-     - reset_fab, backpressure
+     - fabric_reset (under random backpressure)
    * - R7
      - A core reset arrives 700 beats into a 2,048-beat latent packet. The NoC
        keeps beat 701 valid, and after the reset it is parsed as a header,
@@ -88,7 +90,7 @@ First review
      - The fabric side keeps an in-packet flag that only ``rst_fab_n`` clears.
        After a core reset that cut a packet it discards beats up to and
        including the next ``s_axis_tlast`` and reports it in ``stat_err``.
-     - reset_core_mid, reset_core_boundary
+     - core_reset_packet, core_reset_boundary
    * - R8
      - A west-fed trunk with unbalanced gated taps makes the egress registers
        near x = 430 um arrive 60 to 150 ps after the mean at SS, against a
@@ -117,12 +119,20 @@ First review
        budget held.
      - medium
      - The 48,000 count the final netlist's standard cells without fill, tap
-       and decap cells. ``MAC_COUNT`` is chosen after the first synthesis and
-       placement, every lane must do useful work, and the schedule covers 24 to
-       40. The macros' clock pins are scheduled 40 ps early and the budget holds
-       one hold buffer per macro input.
+       and decap cells. Every lane must do useful work. The macros' clock pins
+       are scheduled 40 ps early and the budget holds one hold buffer per macro
+       input.
      - first synthesis cell count in the run records, first full pass clock
        report
+   * - R10a
+     - Deviation from the plan, which accepts any ``MAC_COUNT`` from 24 to 40
+       and sets it after the first synthesis and placement to come nearest
+       48,000. The hyper-synthesis schedule is written for 32 lanes only, and
+       any other value stops elaboration, so the lane count cannot bring the
+       netlist to the target size.
+     - medium
+     - None yet. ``MAC_COUNT`` stays at 32, where every lane does useful work.
+     - open
 
 The first review also recomputed the following and found them sound: the macro
 area (24,773 um2) and the planning outline at 52.2%, the macro positions of the
@@ -162,7 +172,7 @@ Second review
      - high
      - ``stat_err`` is set no later than the first zero-filled beat, and a tile
        counts as received only if its last beat arrives with ``stat_err`` low.
-     - reset_fab
+     - fabric_reset
    * - S3
      - A fabric reset loses the configuration packets waiting in the FIFO or
        leaves one half applied, and a resent tile can latch geometry that was
@@ -171,7 +181,7 @@ Second review
      - After a fabric reset the host first resends the whole configuration for
        the first resent tile, then the later configuration and geometry packets
        in their original order.
-     - reset_fab
+     - fabric_reset
    * - S4
      - Hyper-latent packets placed within the rules but back to back early in a
        tile fill the factorized decoder's two-packet buffer. The parser then
@@ -180,7 +190,7 @@ Second review
      - high
      - A minimum spacing between hyper-latent packets, counted in decoded
        latents (interface, section Tiles). The reference encoder obeys it and
-       the sustained-rate test sends packets at the minimum.
+       the workload run interleaves its packets under it.
      - workload
    * - S5
      - The plan gives ``m_lat_ready`` a 40% input delay but says the engine

@@ -13,6 +13,7 @@ Ports
 -----
 
 The top module is ``moissanite_hpd`` with one parameter, ``MAC_COUNT`` (32).
+Any other value stops elaboration.
 Pin edges and layers are given in the specification, section Floorplan.
 
 .. list-table::
@@ -433,8 +434,10 @@ its latent packets. For every later tile ``t+1`` you send its hyper-latent
 packets among the latent packets of tile ``t``, all after the first latent
 packet of tile ``t``. Every hyper-latent packet of a tile therefore comes before
 its first latent packet. This lets the factorized decoder work one tile ahead
-while the latent decoder keeps running. You must also keep two rules for the
-sustained rate:
+while the latent decoder keeps running. You may also send them all after the
+last latent packet of tile ``t``, and you must do so at a drain. The latent
+decoder then waits at that tile boundary. When you interleave, you must also
+keep two rules for the sustained rate:
 
 - Half point. Let ``N`` be the latent count of tile ``t``. When you send the
   last hyper-latent packet of tile ``t+1``, the latent words of tile ``t`` sent
@@ -448,12 +451,12 @@ sustained rate:
   four cycles per symbol, so its two-packet buffer then never holds the parser
   back while the latent decoder needs words.
 
-The tile order (hyper-latent packets of tile ``t+1`` only among the latent
-packets of tile ``t``) is needed for progress, and a stream that breaks it can
-stall the block until a reset. The half-point and spacing rules matter only for
-the rate. A stream that breaks them decodes correctly, more slowly. The
-reference encoder obeys both, and the sustained-rate test sends hyper-latent
-packets at the minimum spacing.
+The tile order (hyper-latent packets of tile ``t+1`` only among or after the
+latent packets of tile ``t``) is needed for progress, and a stream that breaks
+it can stall the block until a reset. The half-point and spacing rules matter
+only for the rate. A stream that breaks them decodes correctly, more slowly.
+The reference encoder obeys both, and the sustained-rate test interleaves its
+hyper-latent packets under them.
 
 Configuration at a drain
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,12 +478,14 @@ Geometry per tile
 ~~~~~~~~~~~~~~~~~
 
 The geometry register is written when a GEOMETRY header is parsed. Each tile
-copies the register when the parser takes the header of its first
-hyper-latent packet, and keeps that geometry to its last beat. A GEOMETRY packet
-therefore affects every tile whose first hyper-latent packet comes after it and
-no tile before it, so you can put one between any two tiles. When several come
-before a tile, the last one counts. The register is 4 x 8 after a core reset and
-keeps its value through a fabric reset.
+copies the register when the parser takes the header of its first hyper-latent
+packet, and keeps that geometry to its last beat. A GEOMETRY packet therefore
+affects every tile whose first hyper-latent packet comes after it and no tile
+before it. You send it ahead of the first hyper-latent packet of the tile it is
+meant for, and after the first hyper-latent packet of the tile before, which can
+place it among the latent packets of the tile before. When several come before a
+tile, the last one counts. The register is 4 x 8 after a core reset and keeps
+its value through a fabric reset.
 
 Configuration map
 -----------------
@@ -579,12 +584,11 @@ Hyper-latent CDF table
 
 Hyper-latent channel ``c`` (0 to 31) has 32 entries. Word ``2c`` holds entries
 0 to 15 and word ``2c+1`` entries 16 to 31. Entry ``e`` lies at bits
-``16(e%16)+15:16(e%16)``. Bits 15:12 of each entry must be zero. The same rules
+``16(e%16)+15:16(e%16)``. Bits 15:12 of each entry are ignored. The same rules
 as for a latent row apply, with ``c[32] = 4096`` implied.
 
-The block does not check either table. With a table that breaks these rules
-the decoded values are not specified, while every tile still yields its full
-count of beats.
+The block does not check either table. The outcome of a table that breaks these
+rules is not specified, so you must not load one (section Malformed packets).
 
 Internal memory layouts
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -803,13 +807,15 @@ is discarded, the parser drops beats up to and including the packet's
      - No threshold changes
    * - THRESHOLDS with more than 8 payload beats
      - The first 8 are applied, the rest discarded
-   * - GEOMETRY with ``Hz`` or ``Wz`` out of range
+   * - GEOMETRY with ``Hz`` of 0 or 5 to 7, or ``Wz`` of 0 or 9 to 15
      - Packet discarded, geometry unchanged
    * - GEOMETRY or ERROR_CLEAR with payload beats
-     - The header is applied as usual, the payload beats are discarded
+     - The header is applied as usual, the payload beats are discarded. An
+       ERROR_CLEAR clears first and the long packet then sets ``stat_err``
+       again
    * - Payload packet ends before its word count
-     - The words received are the tile's words. If bit 9 is set, the last word
-       received is the end mark
+     - The words received are the tile's words, all four of every beat
+       received. If bit 9 is set, the last word received is the end mark
    * - Payload packet longer than its word count
      - Beats past the count are discarded
 
@@ -822,6 +828,8 @@ core reset brings the block back to a known state.
   stream is open, or a new tile's first packet before the end mark of the
   last.
 - A tile's first latent packet before the end mark of its hyper-latent stream.
+- A latent or hyper-latent CDF that does not start at 0 or is not strictly
+  increasing (section Configuration map).
 
 Damaged streams
 ---------------
@@ -833,8 +841,10 @@ and sets ``stat_err``. At the end of a tile the decoder discards the tile's
 unread words up to and including the end mark, even if they arrive later.
 Unread words are not an error by themselves, although the final-state check
 usually catches the damage. Both streams follow this rule. The damaged tile
-yields its full count of beats with unspecified values from the damage on, and
-the next tile decodes correctly.
+yields its full count of beats. Past the end mark the decoder goes on with zero
+words and the same arithmetic, including the saturation of section Latent
+value, so every value stays bit exact to section Arithmetic. The next tile
+decodes correctly.
 
 A decoder that needs a word before the end mark has arrived simply waits.
 

@@ -34,7 +34,8 @@ A0's routed database, signed off with its own configuration
      - ``s_axis_`` ingress, ``m_lat_`` egress, ``stat_`` status, ``scan_`` test,
        ``clk_``, ``rst_``
    * - Parameter
-     - ``MAC_COUNT``, 32 planned, 24 to 40 accepted
+     - ``MAC_COUNT``, 32, the only value the hyper-synthesis schedule
+       supports
 
 Data flow
 ---------
@@ -54,9 +55,10 @@ against that figure.
 The units form a pipeline from west to east:
 
 #. The ingress takes beats into a two-clock FIFO of 64 entries.
-#. The parser reads packet headers, drives the configuration bus, sends
-   hyper-latent words to the factorized decoder and latent words and initial
-   states to the latent decoder.
+#. The parser takes each beat from the FIFO through a register slice, reads
+   packet headers, drives the configuration bus, sends hyper-latent words to
+   the factorized decoder and latent words and initial states to the latent
+   decoder.
 #. The factorized decoder keeps up to two payload packets, decodes one symbol
    every four cycles with its single rANS state, and writes the tile's
    hyper-latent into one half of its tile memory. It works one tile ahead.
@@ -101,19 +103,20 @@ once they exist.
    * - Parser
      - ``u_parser``
      - ``clk_core``
-     - Packet headers, configuration bus, payload routing, geometry register
+     - Input register slice, packet headers, configuration bus, payload
+       routing, geometry register
      - 2,000
    * - Factorized decoder
      - ``u_fdec``
      - ``clk_core``
-     - Two-packet input buffer, one rANS state, 32-entry CDF per channel,
-       hyper-latent tiles
+     - Two-packet input buffer of 16 clock-gated beat registers, one rANS
+       state, 32-entry CDF per channel, hyper-latent tiles
      - 3,500
    * - Hyper-synthesis
      - ``u_hsyn``
      - ``clk_core``
-     - ``MAC_COUNT`` INT8 MACs, both convolutions, ReLU, requantization, bias
-       and requantization registers of one pass
+     - 32 INT8 MAC lanes, 16 accumulator rings, four requantizers, both
+       convolutions, bias and requantization registers of one pass
      - 24,500
    * - Parameter maps
      - ``u_pmap``
@@ -137,16 +140,18 @@ once they exist.
      - Clock gates, reset synchronizers, scan multiplexers
      - 300
 
-The estimates add up to 43,500 cells. A MAC with its operand and accumulator
-registers is about 450 cells, so each lane moves the total by that amount. The
-target of about 48,000 instances counts the standard cells of the final netlist
-without fill, tap and decap cells. Hold buffers, the clock tree and timing
-repair therefore count too. The macros have 3,568 data and control inputs, and
-the budget holds one hold buffer for each, which with the clock tree and repair
-brings the estimate to about 50,000. ``MAC_COUNT`` is set after the first
-synthesis and placement to the value in 24 to 40 that comes nearest 48,000.
-Every lane must do useful work at the chosen count, because idle lanes would be
-logic added only to reach a size.
+The estimates add up to 43,500 cells. The target of about 48,000 instances
+counts the standard cells of the final netlist without fill, tap and decap
+cells. Hold buffers, the clock tree and timing repair therefore count too. The
+macros have 3,568 data and control inputs, and the budget holds one hold buffer
+for each, which with the clock tree and repair brings the estimate to about
+50,000.
+
+The plan sets ``MAC_COUNT`` after the first synthesis and placement to the
+value from 24 to 40 that comes nearest 48,000. The hyper-synthesis schedule is
+written for 32 lanes only, and any other value stops elaboration, so the lane
+count cannot be used to adjust the size. This is a deviation from the plan and
+is listed in the design review. Every lane does useful work at 32.
 
 Memories
 --------
@@ -248,24 +253,35 @@ so one latent leaves the loop every cycle. Each stage is a full cycle at
    * - Stage
      - Work
    * - S1
-     - ``slot = x mod 4096`` compared with the 64 entries of the CDF row
-       (thermometer)
+     - Compares ``slot = x mod 4096`` with every entry of the CDF row and keeps
+       only the group of eight entries that holds the slot, with the entry
+       that bounds the group
    * - S2
-     - Symbol from the thermometer, start and frequency from the row, escape
-       detection
+     - Picks the symbol, its start and its frequency within the group, and
+       detects the escape
    * - S3
-     - Frequency times ``x / 4096`` (12 x 20 bits)
+     - Forms frequency times ``x / 4096`` (12 x 20 bits) plus ``slot - start``
+       in carry-save form, and adds only the lower 16 bits
    * - S4
-     - Add ``slot - start``, renormalize from the stream, take the escape word,
-       load the next tile's initial state
+     - Adds the upper half, renormalizes from the stream, reads the escape word
+       and hands the state back to S1, or the next tile's initial state at the
+       first step of a tile
+
+Because a row is strictly increasing from zero, the compares of S1 form a
+thermometer, and the group whose first entry is the last one at or below the
+slot holds the symbol. S4 tests for ``x < 2^16`` on the carry-save pair of the
+upper half, so the renormalization decision and the final-state check do not
+wait for the add. Two stages after S4 add the rounded mean, saturate and pack
+eight latents a beat.
 
 The scale quantizer fetches the CDF row in step with the loop, and the row is
-registered next to the CDF macros before S1. The stream buffer holds at least 32
-words and pops up to two in one cycle. The next tile's four initial states wait
-in a 128-bit register outside the stream buffer, so S4 takes a new state without
-a pop and never needs more than two words. A low ``m_lat_ready`` freezes the
-loop, the scale quantizer and the row pipeline together, and the egress buffer
-keeps every latent already in flight.
+registered next to the CDF macros before S1. The stream buffer holds 32 words
+and pops up to two in one cycle. The next tile's four initial states wait in a
+128-bit register outside the stream buffer, so S4 takes a new state without a
+pop and never needs more than two words. The loop, the scale quantizer and the
+row pipeline freeze together when the egress buffer is full or the stream
+buffer may lack the words of a step, and the egress buffer keeps every latent
+already in flight.
 
 Rate budgets
 ------------
@@ -274,8 +290,8 @@ Hyper-synthesis
 ~~~~~~~~~~~~~~~
 
 The second convolution runs with the pass of 32 output channels outside and the
-bank's 16 latent positions inside. The pass's 32 biases and requantization pairs
-(2,048 bits) stay in registers while it runs.
+bank's 16 latent positions inside. The pass's 32 biases and the used 21 bits of
+its 32 requantization pairs stay in registers while it runs.
 
 .. list-table:: Hyper-synthesis work per bank at ``MAC_COUNT`` = 32
    :header-rows: 1
@@ -312,23 +328,64 @@ bank's 16 latent positions inside. The pass's 32 biases and requantization pairs
      -
      - 2,048
 
-20.25 MACs a cycle is 63% of 32 lanes, 84% of 24 and 51% of 40. At 32 lanes one
-weight word feeds every lane for one cycle, so the MAC work and the weight reads
-both take 1,296 cycles. The port is busy 1,408 of the 2,048 cycles (69%), and
-the remaining 640 cycles cover pipeline fill, pass changes and the first layer-1
-rows of the next tile, which run in the spare cycles of the last hyper-latent row
-of the current one. The layer-1 bias and pair words (12) are read once for each
-of the four layer-1 positions of a bank, and the layer-2 words (8) once a pass.
-A lane count above 32 reuses each weight word for a second position, and the
-schedule is written for every count from 24 to 40.
+20.25 MACs a cycle is 63% of the 32 lanes. One weight word feeds every lane for
+one cycle, so the MAC work and the weight reads both take 1,296 cycles. The port
+is busy 1,408 of the 2,048 cycles (69%), and the remaining 640 cycles cover
+pipeline fill, pass changes and the first layer-1 rows of the next tile, which
+run in the spare cycles of the last hyper-latent row of the current one. The
+layer-1 bias and pair words (12) are read once for each of the four layer-1
+positions of a bank, and the layer-2 words (8) once a pass.
+
+Each lane multiplies a weight byte by an activation in radix-4 Booth digits. The
+recoding is done once for each half of 16 lanes, which share one activation.
+Sixteen accumulator rings of three sums hold the 48 layer-1 outputs (ring ``k``
+holds outputs ``k``, ``16 + k`` and ``32 + k``), and in layer 2 two sums of each
+ring hold the pass's 32 outputs. A sum has 23 bits, enough for any sum of
+products. The bias is added in the requantizer with a 32-bit wrap, so the result
+is bit-identical to the 32-bit accumulator of the interface.
+
+Four requantizers take the finished sums four at a time, and each takes five
+cycles (``REQUANT_DELAY`` = 5):
+
+#. It adds the bias and recodes the multiplier of the pair in radix 4.
+#. It reduces the Booth rows of the product to carry-save form.
+#. It adds the lower half of the two words.
+#. It adds the upper half.
+#. It keeps only the 9-bit window of the shifted product that can survive the
+   clamp, with the rounding bit below it and a flag for a product beyond the
+   window.
+
+The rounded and clamped byte goes straight into the result shift register.
+
+The cycles per bank measured on full 4 x 8 tiles are given in section Measured
+results. They hold for every tile after the first. The first bank after a reset
+or a drain takes longer, because no layer-1 rows have been computed ahead
+(refill). A tile much wider than the one before it can also exceed 2,048 cycles
+for its first bank, because the spare cycles of the earlier tile's last
+hyper-latent row cover fewer of its layer-1 rows. This is a known weakness, and
+the sustained rate is stated for full tiles only.
 
 Factorized decoder
 ~~~~~~~~~~~~~~~~~~
 
-A full tile has 1,024 hyper-latent symbols, which take 4,096 cycles at four
-cycles a symbol. The hyper-latent packets of the next tile must arrive within
-the first half of the current tile, which lasts 32,768 cycles, so the factorized
-decoder finishes long before the hyper-synthesis needs its result.
+The factorized decoder spends four cycles on a symbol:
+
+#. It takes the previous symbol's renormalization word, if any, and compares
+   the slot with the channel's CDF entries. The fetch of the next channel's
+   CDF starts in this cycle.
+#. It selects the symbol, its start and its frequency.
+#. It forms the product and the slot offset in carry-save form.
+#. It adds them into ``x``.
+
+Two cycles take the initial state at the start of a tile, and one more state
+after the last symbol takes that symbol's renormalization word. The 1,024
+symbols of a 4 x 8 tile therefore take about 4,100 cycles. The hyper-latent
+packets of the next tile must arrive within the first half of the current tile,
+which lasts 32,768 cycles, so the factorized decoder finishes long before the
+hyper-synthesis needs its result.
+
+Each of the 16 entries of the input buffer is a register with a clock gate of
+its own, so its flops need no hold multiplexer.
 
 Ingress and stream buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +419,7 @@ two-flop synchronizer wrapper ``hpd_sync2``. The Gray pointers are bounded by
 ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period with
 ``set_false_path -hold``. The bound keeps the bits of one pointer value within
 a period of each other, so the synchronizer never sees more than one bit change
-at a time. The Gray coding itself is checked in the testbench.
+at a time. Assertions in the ingress check the Gray coding in simulation.
 
 Each reset is asserted asynchronously and released synchronously by the wrapper
 ``hpd_reset_sync``. Every other flop has a synchronous reset, because the ASAP7
@@ -393,14 +450,38 @@ the core synchronizer does not. The in-packet flag survives a core reset, so
 after a core reset the fabric side can discard the rest of a cut packet. What
 each reset does at the ports is defined in the interface, section Resets.
 
+Each core unit takes its reset from a register of its own that copies the output
+of the core synchronizer. The core side of the ingress copies the synchronizer
+of its FIFO side instead. Every copy lies one edge behind its synchronizer, so
+all units leave reset in the same cycle. The flush that follows a fabric reset
+seen alone reaches each unit through a copy of the same kind. The top's status
+registers reset on the synchronizer output as well as on their copy, so
+``stat_busy`` and ``stat_err`` are low from the first edge of a core reset.
+``m_lat_valid`` is masked with the synchronizer output while the core reset is
+asserted, because the latent decoder's copy asserts one edge later. The fabric
+side of the ingress takes its two synchronizers directly, because
+``s_axis_tready`` must fall as soon as a reset asserts.
+
+Only control state has a reset: state machines, counters, pointers, valid bits,
+flags, the configuration registers that the interface resets, and the sticky
+status. Data registers (operands, products, sums, pipeline data and buffer
+entries) have none, and the valid bits that qualify them are reset. A core reset
+clears only a loaded flag of the thresholds, and until the next THRESHOLDS
+packet every scale code counts as at or above every threshold, which gives the
+bins of cleared thresholds.
+
 Every unit's clock comes from its own gate, the wrapper ``hpd_clock_gate``
 around ``ICGx1_ASAP7_75t_R``. The ingress has two, one per clock domain. A gate's
-enable is the unit's ``clk_en`` or the synchronized reset of its domain, so a
-synchronous reset always reaches a unit whose gate was closed. ``clk_en`` is high
-in any cycle after which one of the unit's registers may change, and the gate
-latches it, so the enable of cycle ``n`` governs the edge that ends cycle ``n``.
-The egress registers for ``m_lat_valid``, ``m_lat_data`` and ``m_lat_last`` sit
-on the ungated ``clk_core``.
+enable is the unit's ``clk_en`` or the unit's copy of the reset (and of the
+flush), so a synchronous reset always reaches a unit whose gate was closed.
+``clk_en`` is high in any cycle after which one of the unit's registers may
+change, and the gate latches it, so the enable of cycle ``n`` governs the edge
+that ends cycle ``n``. The egress registers for ``m_lat_valid``, ``m_lat_data``
+and ``m_lat_last`` sit on the ungated ``clk_core``.
+
+The configuration bus leaves the parser through two register stages, and the
+factorized decoder and the hyper-synthesis register it once more at their
+inputs before they write a macro.
 
 Test
 ----
@@ -763,43 +844,140 @@ Verification
 ------------
 
 The self-checking testbench is written from this specification and the
-interface. It compares every latent and the final ``stat_err`` with the
-reference model, in these runs:
+interface. It sends the test cases that the reference model generates and
+checks, in every run:
+
+- every output beat and its ``m_lat_last`` against the model,
+- ``stat_err`` at the last beat of each tile where the model fixes it, in the
+  runs that send a case unchanged (the first seven below), and its value at the
+  end of the run,
+- the transfer rules on the egress, ``stat_busy`` while beats are due and its
+  fall after the last one, the outputs held low in a core reset and
+  ``s_axis_tready`` low in either reset,
+- that ``s_axis_tready`` rises within 64 ``clk_fab`` cycles after a reset
+  and takes the beat presented since its end, and that no control output is
+  unknown.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
    * - Run
-     - Case
-   * - workload
-     - Sustained full 4 x 8 tiles with hyper-latent packets at the minimum
-       spacing. Reports ``bench_latents_per_cycle``, measured from the first
-       beat of the second tile to the last beat of the last tile, and the
-       hyper-synthesis cycles per bank
-   * - config
-     - Weights, CDF rows and thresholds changed between tiles, geometry changed
-       on every tile
-   * - escapes
-     - The last latent of every state of a tile is an escape, directly followed
-       by another tile
-   * - smallest
-     - Tiles of the smallest geometry (1 x 1)
-   * - backpressure
-     - ``m_lat_ready`` held low at random
-   * - malformed
-     - Every malformed packet case, and a damaged stream followed by a valid
-       tile
-   * - reset_fab
-     - ``rst_fab_n`` at beat 3,000 of a full tile under backpressure, then the
-       resend rules and a transfer in the first cycle after the reset
-   * - reset_core_mid
-     - ``rst_core_n`` in the middle of a packet
-   * - reset_core_boundary
-     - ``rst_core_n`` at a packet boundary
-   * - reset_idle
-     - Each reset while every unit's clock gate is closed, then a transfer in
-       the first cycle after the reset
+     - What it checks
+   * - ``workload``
+     - Three full 4 x 8 tiles with the hyper-latent packets interleaved under
+       the spacing rule. Reports ``bench_latents_per_cycle``, measured from the
+       first beat of the second tile to the last beat of the last tile, and
+       fails below 0.99
+   * - ``config``
+     - A new geometry on every tile, and weights, thresholds out of order,
+       latent CDF rows, hyper-latent CDFs and bias words changed at drains,
+       ending with 1 x 1 tiles back to back
+   * - ``escapes``
+     - Escapes on the first and last latent of every state of a tile, some at
+       127 and -128, each tile directly followed by the next
+   * - ``smallest``
+     - 1 x 1 tiles: the first on the thresholds of reset, one with unread words
+       directly followed by the next, and tiles whose stream is the one word
+       the encoder appends
+   * - ``malformed``
+     - An unknown type, WEIGHTS cut inside a word, HYPER_CDF past the last
+       address, THRESHOLDS with a ninth beat, GEOMETRY out of range and with a
+       payload beat, a last latent packet cut short so that the decoder reads
+       past the end mark, a flipped word followed by a valid tile, and a
+       hyper-latent stream with a wrong final state and one short of its last
+       words, with ERROR_CLEAR packets between them
+   * - ``stalls``, seed 1
+     - The ``config`` case with ``m_lat_ready`` low at random and random gaps
+       between ingress beats
+   * - ``stalls``, seed 2, ``malformed`` case
+     - The same on the ``malformed`` case
+   * - ``fabric_reset``, seed 3
+     - ``rst_fab_n`` at beat 3,000 of a full tile under random backpressure and
+       gaps. ``stat_err`` must rise within four cycles, the tile must end at
+       its full count with zero beats after the error, and the resend with
+       ERROR_CLEAR and the whole configuration must decode
+   * - ``core_reset_packet``
+     - ``rst_core_n`` 700 beats into a long latent packet whose next beat looks
+       like a hyper-latent header. The rest of the packet must be discarded and
+       reported in ``stat_err``, then the resend must decode
+   * - ``core_reset_boundary``
+     - ``rst_core_n`` at a packet boundary, after the last hyper-latent packet
+       of the third tile, with ``stat_err`` staying low through the resend
+   * - ``idle_reset``
+     - Each reset alone while every unit is idle. After the core reset the
+       first tile is sent again and must see the cleared thresholds
+   * - ``bank_reset``, seed 4
+     - Each reset alone while ``m_lat_ready`` is held low and the
+       hyper-synthesis waits for a free bank with its clock gate closed
+
+Test cases
+~~~~~~~~~~
+
+The reference model writes each case as three files of hexadecimal lines. Their
+first line is a comment that names the generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - File
+     - Content
+   * - ``.in.hex``
+     - One input beat a line, 17 digits: ``s_axis_tlast``, then the 64-bit
+       beat
+   * - ``.out.hex``
+     - One expected output beat a line, 17 digits: ``m_lat_last``, then
+       ``m_lat_data``
+   * - ``.meta.hex``
+     - One 8-digit value a line, listed below
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Entry
+     - Value
+   * - 0
+     - Input beats
+   * - 1
+     - Output beats
+   * - 2
+     - ``stat_err`` at the end (0 or 1)
+   * - 3
+     - Tiles
+   * - 4
+     - Output beat index of the second tile's first beat, 0 with one tile
+   * - 5
+     - Input beat where a part starts that holds the whole configuration and
+       can be resent alone, 0 if none
+   * - 6
+     - Output beats of the first tile
+   * - ``7 + t``
+     - ``stat_err`` at the last beat of tile ``t``: 0 or 1, or 2 where the
+       stream does not fix it
+
+Known limits
+~~~~~~~~~~~~
+
+Three mutations of the RTL survive the testbench. None can be caught through
+behaviour that the interface specifies:
+
+- The error report of the factorized decoder while it takes the upper half of
+  the initial state. A change there shows only for a hyper-latent packet
+  without bit 8 while no tile stream is open, which the interface leaves
+  unspecified.
+- The parser's wait for the initial-state register. It matters only for a
+  first latent packet that ends inside its initial states, which is also
+  unspecified.
+- The ingress FIFO's write enable held high. The stray write lands in a free
+  entry that is written again before it is read, so nothing changes at the
+  ports.
+
+Four cases of the interface's section Malformed packets are not sent by any
+run: a configuration packet with no payload, THRESHOLDS with fewer than eight
+payload beats, ERROR_CLEAR with payload beats, and a payload packet longer than
+its word count.
 
 Measured results
 ----------------
@@ -822,7 +1000,7 @@ means that nothing has been measured yet.
      - open
      - open
    * - ``MAC_COUNT``
-     - 24 to 40
+     - 32
      - 32
      - open
      - open
@@ -846,11 +1024,11 @@ means that nothing has been measured yet.
      - 1.0
      - open
      - open
-   * - Hyper-synthesis cycles per bank
+   * - Hyper-synthesis cycles per bank, full 4 x 8 tiles after the first tile
      - at most 2,048
      - 1,408 port cycles
-     - open
-     - open
+     - at most 1,956, mean about 1,600
+     - hyper-synthesis unit testbench
    * - Worst setup slack of a replicated structure at 1.0 GHz after placement
      - at least 100 ps
      -
