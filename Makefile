@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 CONFIG      := signoff/moissanite_hpd.toml
 
-.PHONY: all model-test cases bench mutants early ci signoff clean
+.PHONY: all model-test cases bench mutants early ci signoff clean hsyn-rate
 all: place
 
 include flow/flow.mk
@@ -15,6 +15,10 @@ model-test:
 
 cases:
 	python3 model/gen_cases.py
+
+# Hyper-synthesis cycles per bank on the unit testbench
+hsyn-rate:
+	scripts/hsyn_rate.sh
 
 # Specification checks on the RTL and testbench
 bench:
@@ -28,7 +32,7 @@ early: $(FLOW_BUILD)/3_3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_3_place.odb --out build/signoff/early
 
 # Continuous integration: model, bench, mutants, flow through placement, early sign-off, floorplan check
-ci: model-test bench mutants place early
+ci: model-test bench mutants hsyn-rate place early
 
 # Whole sign-off run
 signoff: place
