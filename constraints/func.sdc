@@ -14,7 +14,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test pins
-# Hold scan_mode and scan_en low: the functional mode has no shift, and the resets pass through their synchronizers
+# Hold scan_mode low so that the resets pass through their synchronizers
 set_case_analysis 0 [get_ports scan_mode]
 # Hold scan_en low so that every scan flop takes its functional input
 set_case_analysis 0 [get_ports scan_en]
@@ -51,9 +51,9 @@ set_output_delay {*}$core -min 0 $egress_outputs
 
 # Resets
 set reset_ports [get_ports {rst_core_n rst_fab_n}]
-# Bound the asynchronous resets to one core period: they reach only the synchronizers' asynchronous pins
+# Bound the asynchronous resets to one core period, to the synchronizers and, through their clear, to every synchronous reset
 set_max_delay -ignore_clock_latency 1041.7 -from $reset_ports
-# Drop removal on the resets: the synchronizers release them two edges later in each domain
+# Drop hold and removal on the resets: the synchronizers release them two edges later in each domain
 set_false_path -hold -from $reset_ports
 
 # Ingress FIFO crossings

@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
+    set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
     set scan_growth [expr {$scan_growth + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / 1e6}]
     incr flop_count
   }

@@ -40,7 +40,7 @@ $(FLOW_BUILD)/2_5_pdn.odb: $(FLOW_BUILD)/2_4_tapcell.odb flow/pdn.tcl
 $(FLOW_BUILD)/2_6_scan_swap.odb: $(FLOW_BUILD)/2_5_pdn.odb flow/scan_swap.tcl
 	$(STAGE) -log $(FLOW_BUILD)/logs/2_6_scan_swap.log flow/scan_swap.tcl
 
-floorplan: $(FLOW_BUILD)/2_6_scan_swap.odb
+floorplan: $(FLOW_BUILD)/reports/synth_cells.txt $(FLOW_BUILD)/2_6_scan_swap.odb
 
 # Placement stages
 $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_6_scan_swap.odb flow/global_place.tcl

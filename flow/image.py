@@ -1,26 +1,29 @@
 # Picture of the placed layout
 
-import glob
-import os
-
 import pya
 
-platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
-macros = ["fakeram7_64x256", "fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"]
+print("drawing build/flow/reports/place_boxes.txt")
+picture = pya.Layout()
+picture.dbu = 0.001
+canvas = picture.create_cell("placed")
+order = ["macro", "blockage", "cell", "core"]
+layers = {name: picture.layer(number, 0, name) for number, name in enumerate(order)}
+with open("build/flow/reports/place_boxes.txt") as boxes:
+    for line in boxes:
+        kind, *corners = line.split()
+        canvas.shapes(layers[kind]).insert(pya.Box(*map(int, corners)))
 
-# Read the DEF with the kit's LEFs
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = (
-    [platform + "/lef/asap7_tech_1x_201209.lef"]
-    + sorted(glob.glob(platform + "/lef/asap7sc7p5t_28_[RL]_1x_220121a.lef"))
-    + [platform + "/lef/" + name + ".lef" for name in macros]
-)
-config.produce_cell_outlines = True
-
-print("drawing build/flow/3_3_place.def")
+# Macros dark, soft blockages orange, standard cells blue, core outlined
 view = pya.LayoutView()
-view.load_layout("build/flow/3_3_place.def", options, True)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.show_layout(picture, False)
+colors = {"core": 0x888888, "blockage": 0xffcc66, "cell": 0x3366cc, "macro": 0x666666}
+for node in view.each_layer():
+    name = picture.get_info(node.layer_index()).name
+    node.fill_color = colors[name]
+    node.frame_color = 0x000000 if name in ("macro", "core") else colors[name]
+    node.dither_pattern = 1 if name == "core" else 0
 view.max_hier()
 view.zoom_fit()
 view.save_image("build/flow/reports/place.png", 3200, 900)

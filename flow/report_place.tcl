@@ -32,17 +32,37 @@ puts $report "standard cells         $cell_count"
 puts $report "standard cell area um2 [format %.1f $cell_area]"
 puts $report "macro area um2         [format %.1f $macro_area]"
 puts $report "utilization            [format %.4f [expr {($cell_area + $macro_area) / $core_area}]]"
-puts $report "worst setup slack ps   [format %.1f [sta::worst_slack_cmd max]]"
-puts $report "total negative slack   [format %.1f [sta::total_negative_slack_cmd max]]"
+puts $report "worst setup slack ps   [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $report "total negative slack   [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $report ""
-puts $report "worst paths (start, end, slack ps)"
-foreach path [find_timing_paths -path_delay max -group_path_count 3 -sort_by_slack] {
-  puts $report [format "%-60s %-60s %8.1f" [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+
+# Three worst paths over all groups
+set paths {}
+foreach path [find_timing_paths -path_delay max -group_path_count 3 -endpoint_path_count 1] {
+  lappend paths [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+puts $report "worst paths (slack ps, start, end)"
+foreach entry [lrange [lsort -real -index 0 $paths] 0 2] {
+  lassign $entry slack start end
+  puts $report [format "%8.1f  %s  %s" $slack $start $end]
 }
 close $report
 
 report_checks -path_delay max -group_path_count 3 > $build/reports/place_paths.txt
 report_design_area
-write_def $build/3_3_place.def
+
+# Boxes for the picture: core, soft blockages, cells and macros
+set boxes [open $build/reports/place_boxes.txt w]
+puts $boxes "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  puts $boxes "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+  puts $boxes "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $boxes
 puts [exec cat $build/reports/place.txt]

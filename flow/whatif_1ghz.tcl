@@ -12,10 +12,11 @@ create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 31.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Endpoints of each structure, by register name
+# Endpoints of each structure by register name: the MAC lanes with their accumulators, the S1 thermometer
+# of the latent decoder, and the scale quantizer's threshold compare
 set structures {
-  "MAC lanes"              {u_hsyn/*lane*/*}
-  "CDF comparators"        {u_ldec/*therm*}
+  "MAC lanes"              {u_hsyn/g_lane*/* u_hsyn/g_accumulator*/*}
+  "CDF comparators"        {u_ldec/s2_below*}
   "threshold comparators"  {u_sq/b_above*}
 }
 
@@ -26,7 +27,7 @@ puts $report "clk_core $period ps, required setup slack [format %.0f $margin] ps
 foreach {label pattern} $structures {
   set pins {}
   foreach cell [get_cells -quiet $pattern] {
-    if {![regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} continue
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
     lappend pins [get_pins -of_objects $cell -filter "name == D"]
   }
   if {![llength $pins]} {

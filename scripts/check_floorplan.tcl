@@ -113,8 +113,8 @@ foreach inst $macros {
     if {![$blockage isSoft]} continue
     set area [$blockage getBBox]
     if {[$area yMin] > [$box yMin] || [$area yMax] < [$box yMax]} continue
-    if {$side eq "east" && [$area xMin] == [$box xMax] && [um [$area dx]] >= 5.99} { set found 1 }
-    if {$side eq "west" && [$area xMax] == [$box xMin] && [um [$area dx]] >= 5.99} { set found 1 }
+    if {$side eq "east" && [$area xMin] == [$box xMax] && [um [$area getDX]] >= 5.99} { set found 1 }
+    if {$side eq "west" && [$area xMax] == [$box xMin] && [um [$area getDX]] >= 5.99} { set found 1 }
   }
   verdict $found "pin channel [$inst getName]" "soft blockage on the $side side"
 }
@@ -207,8 +207,8 @@ set scan 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
-  if {[string match SDFH* [$master getName]]} {
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  if {[string match SDF* [$master getName]]} {
     incr scan
   } elseif {[$inst findITerm RESETN] ne "NULL" && [[$inst findITerm RESETN] getNet] ne "NULL"} {
     lappend plain [$inst getName]

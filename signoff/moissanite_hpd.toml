@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/results/asap7/moissanite_hpd/base/1_2_yosys.v"
 odb = "build/flow/results/6_final.odb"
 gds = "build/flow/results/6_final.gds"
 
@@ -15,6 +15,13 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Shift-mode port budgets: the locked limits give port budgets for func only
+[[timing.port]]
+name = ["s_axis_*", "m_lat_*", "stat_*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
 
 [[macro]]
 name = "fakeram7_64x256"
