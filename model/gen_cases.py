@@ -239,8 +239,11 @@ def workload_case():
     case = Case("workload", 101)
     setup = Setup(11, scale_center=190.0, scale_spread=40.0)
     case.builder.add_packets(packets.configuration_packets(setup.configuration))
-    for index in range(3):
-        case.add_tile(setup.tile(4, 8), latent_beats=(64, 512), force_geometry=(index == 0))
+
+    # no GEOMETRY packet, the tiles take the 4 x 8 of reset
+    case.builder.geometry = model.DEFAULT_GEOMETRY
+    for _ in range(3):
+        case.add_tile(setup.tile(4, 8), latent_beats=(64, 512))
     return case
 
 

@@ -23,6 +23,10 @@ module moissanite_hpd_tb;
   localparam real FabricPhase = 0.3137;
   localparam real SettleDelay = 0.02;
   localparam real ResetDelay = 0.2;
+  localparam real PulseStart = 0.45;
+  localparam real PulseWidth = 0.3;
+  localparam real DriverStep = 0.4;
+  localparam int  StarveQuiet = 600;
   localparam int ReadyHigh = 0;
   localparam int ReadyRandom = 1;
   localparam int ReadyLow = 2;
@@ -129,6 +133,10 @@ module moissanite_hpd_tb;
   bit  fabric_trigger_hold = 1'b0;
   bit  fabric_trigger_hit = 1'b0;
   bit  send_hold = 1'b0;
+  int  starve_points [$];
+  bit  starve_hold = 1'b0;
+  int  starve_quiet = 0;
+  int  starve_count = 0;
   bit  in_packet = 1'b0;
   int  core_trigger = -1;
   bit  core_trigger_hit = 1'b0;
@@ -140,6 +148,9 @@ module moissanite_hpd_tb;
   int  release_fabric_cycle = 0;
   real core_reset_time = 0.0;
   real last_core_edge = 0.0;
+  real last_core_sample = 0.0;
+  bit  quiet_after_core_reset = 1'b0;
+  int  sent_at_core_reset = 0;
   bit  err_seen = 1'b0;
   bit  busy_must_fall = 1'b0;
   int  first_valid_cycle = -1;
@@ -530,7 +541,8 @@ module moissanite_hpd_tb;
       bit in_reset;
       @(posedge clk_core);
       last_core_edge = $realtime;
-      if (checks_enabled && rst_core_n && (m_lat_valid != sample_valid || m_lat_data != sample_data))
+      if (checks_enabled && rst_core_n && core_reset_time < last_core_sample &&
+          (m_lat_valid != sample_valid || m_lat_data != sample_data))
         fail("m_lat_valid or m_lat_data changed between its clk_core sample and the next clk_core edge");
       #(core_period * 0.3);
       core_cycle++;
@@ -542,7 +554,9 @@ module moissanite_hpd_tb;
       sample_data = m_lat_data;
       sample_err = stat_err;
       sample_busy = stat_busy;
-      in_reset = !rst_core_n;
+      // A core reset pulse that came and went since the last sample counts as this cycle's reset
+      in_reset = !rst_core_n || core_reset_time > last_core_sample;
+      last_core_sample = $realtime;
 
       if (checks_enabled) begin
         if ($isunknown({m_lat_valid, stat_err, stat_busy, s_axis_tready}))
@@ -553,6 +567,14 @@ module moissanite_hpd_tb;
           if (m_lat_valid) fail("m_lat_valid high during the core reset");
           if (stat_busy) fail("stat_busy high during the core reset");
           if (stat_err) fail("stat_err high during the core reset");
+        end
+
+        // Check that nothing comes out after a core reset before the block has taken a beat
+        if (quiet_after_core_reset && sent_total > sent_at_core_reset) quiet_after_core_reset = 1'b0;
+        if (quiet_after_core_reset && !in_reset) begin
+          if (m_lat_valid) fail("m_lat_valid high after a core reset, before any beat was sent");
+          if (stat_busy) fail("stat_busy high after a core reset, before any beat was sent");
+          if (stat_err) fail("stat_err high after a core reset, before any beat was sent");
         end
 
         // Check the AXI rules on the egress
@@ -571,6 +593,17 @@ module moissanite_hpd_tb;
       end
 
       if (stat_err && checks_enabled) err_seen = 1'b1;
+
+      // Resume the input once the decoder has run out of words
+      if (starve_hold) begin
+        starve_quiet = m_lat_valid ? 0 : starve_quiet + 1;
+        if (starve_quiet >= StarveQuiet) begin
+          starve_hold = 1'b0;
+          starve_count++;
+          $display("input resumed at core cycle %0d after %0d beats sent, m_lat_valid low for %0d cycles",
+                   core_cycle, sent_total, StarveQuiet);
+        end
+      end
       if (m_lat_valid && first_valid_cycle < 0) first_valid_cycle = core_cycle;
 
       // Track when each beat was first presented
@@ -614,7 +647,7 @@ module moissanite_hpd_tb;
       @(posedge clk_fab);
       if (checks_enabled && rst_fab_n && rst_core_n && s_axis_tready != fabric_ready_sample)
         fail("s_axis_tready changed between its clk_fab sample and the next clk_fab edge");
-      #(0.4);
+      #(DriverStep);
       fabric_cycle++;
 
       // Present the next beat or leave a gap
@@ -623,7 +656,7 @@ module moissanite_hpd_tb;
         in_packet = 1'b0;
       end else if (!presenting) begin
         if (gap_left > 0) gap_left--;
-        else if (send_queue.size() > 0 && !send_hold) presenting = 1'b1;
+        else if (send_queue.size() > 0 && !send_hold && !starve_hold) presenting = 1'b1;
       end
       if (presenting && send_queue.size() == 0) presenting = 1'b0;
       s_axis_tvalid = presenting;
@@ -658,6 +691,11 @@ module moissanite_hpd_tb;
           fabric_trigger_hit = 1'b1;
           if (fabric_trigger_hold) send_hold = 1'b1;
         end
+        if (starve_points.size() > 0 && sent_total == starve_points[0]) begin
+          void'(starve_points.pop_front());
+          starve_hold = 1'b1;
+          starve_quiet = 0;
+        end
         if (gap_mode != 0) begin
           draw = next_random(gap_random);
           if (draw[2:0] == 3'd0) gap_left = 1 + int'((draw >> 8) % 12);
@@ -676,6 +714,8 @@ module moissanite_hpd_tb;
     if (core) begin
       rst_core_n = 1'b0;
       core_reset_time = $realtime;
+      quiet_after_core_reset = 1'b1;
+      sent_at_core_reset = sent_total;
     end
     if (fabric) rst_fab_n = 1'b0;
     which = core ? "core" : "fabric";
@@ -692,6 +732,36 @@ module moissanite_hpd_tb;
     release_fabric_cycle = fabric_cycle;
     watch_first_access = 1'b1;
     $display("reset released at core cycle %0d", core_cycle);
+  endtask
+
+  // Start a core reset pulse shorter than a clk_core cycle. It begins after a clk_fab edge, ahead of the
+  // driver's step, and lies between two clk_core edges after the monitor's sample, so that no clock edge sees
+  // rst_core_n low and only its asynchronous assertion can act.
+  task automatic start_core_pulse();
+    real phase;
+    real delay;
+    delay = -1.0;
+    while (delay < 0.0) begin
+      @(posedge clk_fab);
+      phase = $realtime - last_core_edge;
+      delay = PulseStart * core_period - phase;
+      if (delay < 0.05 || delay > DriverStep - 0.05) delay = -1.0;
+    end
+    #(delay);
+    rst_core_n = 1'b0;
+    core_reset_time = $realtime;
+    quiet_after_core_reset = 1'b1;
+    sent_at_core_reset = sent_total;
+    $display("core reset pulse of %0.3f ns at core cycle %0d, %0d beats sent, %0d beats received",
+             PulseWidth * core_period, core_cycle, sent_total, received_total);
+  endtask
+
+  task automatic end_core_pulse();
+    #(PulseWidth * core_period);
+    rst_core_n = 1'b1;
+    gap_left = 0;
+    release_fabric_cycle = fabric_cycle;
+    watch_first_access = 1'b1;
   endtask
 
   // Wait for every queued beat to go in and every expected beat to come out
@@ -721,6 +791,22 @@ module moissanite_hpd_tb;
     return best;
   endfunction
 
+  // Hold the input inside the latent stream of every tile that has two or more latent packets, in the
+  // middle of a packet or ahead of its header in turn, until the decoder has used every word it has
+  function automatic void plan_starvation();
+    for (int t = 0; t < tile_count; t++) begin
+      int latent [$];
+      int p;
+      for (int q = 0; q < packet_start.size(); q++)
+        if (packet_type[q] == 8 && packet_tile[q] == t) latent.push_back(q);
+      if (latent.size() < 2) continue;
+      p = latent[latent.size() / 2];
+      if (starve_points.size() % 2 == 0) starve_points.push_back(packet_start[p] + packet_length[p] / 2);
+      else starve_points.push_back(packet_start[p]);
+    end
+    $display("input held %0d times until the decoder runs dry", starve_points.size());
+  endfunction
+
   // Runs
   task automatic run_stream();
     queue_case();
@@ -741,11 +827,12 @@ module moissanite_hpd_tb;
   endtask
 
   // Reset the core side alone and queue the resend of tiles from the first unfinished one, or from a given one
-  task automatic core_reset_resend(input int first, input int last);
+  task automatic core_reset_resend(input int first, input int last, input bit pulse);
     int head;
     int tail;
     bit cut;
-    assert_reset(1'b1, 1'b0);
+    if (pulse) start_core_pulse();
+    else assert_reset(1'b1, 1'b0);
     head = expected_tiles.size() > 0 ? expected_tiles[0] : last;
     if (first >= 0) head = first;
     expected_tiles.delete();
@@ -763,7 +850,8 @@ module moissanite_hpd_tb;
     queue_tiles(head, last, 0, cut, 1'b0);
     $display("%0d beats of the cut packet follow, then the resend of tiles %0d to %0d", cut ? tail : 0, head, last);
     err_seen = 1'b0;
-    release_reset();
+    if (pulse) end_core_pulse();
+    else release_reset();
     send_hold = 1'b0;
     while (cut && send_queue.size() > 0 && !err_seen) @(posedge clk_core);
     if (cut && !err_seen) fail("stat_err never rose for the packet cut by the core reset");
@@ -831,7 +919,7 @@ module moissanite_hpd_tb;
     fabric_trigger_hold = boundary;
     release_reset();
     wait (fabric_trigger_hit);
-    core_reset_resend(-1, last);
+    core_reset_resend(-1, last, 1'b0);
     wait_idle();
   endtask
 
@@ -849,14 +937,15 @@ module moissanite_hpd_tb;
     after = bank_wait ? tile : (next + 1 < tile_count ? next + 1 : next);
     err_must_stay_low = 1'b1;
 
-    // Core reset. While idle, the first run sends three tiles and loads the thresholds, and the resend
-    // starts again from the first tile, which must see cleared thresholds as it did after power-up.
+    // Core reset, a pulse shorter than a clk_core cycle. While idle, the first run sends three tiles and loads
+    // the thresholds, and the resend starts again from the first tile, which must see cleared thresholds as
+    // it did after power-up. While the egress holds a beat, that beat must not come back after the pulse.
     if (bank_wait) ready_mode = ReadyLow;
     queue_tiles(tile, after, 0, 1'b0, 1'b0);
     release_reset();
     if (bank_wait) hold_for_banks();
     else wait_idle();
-    core_reset_resend(bank_wait ? -1 : tile, next);
+    core_reset_resend(bank_wait ? -1 : tile, next, 1'b1);
     ready_mode = ReadyRandom;
     wait_idle();
 
@@ -903,6 +992,7 @@ module moissanite_hpd_tb;
     #(0.05);
     rst_core_n = 1'b0;
     rst_fab_n = 1'b0;
+    quiet_after_core_reset = 1'b1;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -947,7 +1037,9 @@ module moissanite_hpd_tb;
       "stalls": begin
         ready_mode = ReadyRandom;
         gap_mode = 1;
+        plan_starvation();
         run_stream();
+        if (starve_count == 0) fail("the input was never held until the decoder ran dry");
       end
       "fabric_reset": begin
         ready_mode = ReadyRandom;
