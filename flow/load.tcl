@@ -50,3 +50,47 @@ proc save_stage {name} {
   write_db $build/$name.odb
   puts "saved $build/$name.odb"
 }
+
+# Stop on an unconstrained endpoint, a constraint that names nothing, an unplaced or illegal macro,
+# or a cell off the supply grid. The scan inputs (SI) stay unconnected until the chains are stitched,
+# so they are left out of the endpoint check until then.
+proc check_stage_rules {log} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set lines [split [sta::redirect_string_end] "\n"]
+  set failures {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string match "*/SI" $line] || [string match "Warning: There are * unconstrained endpoints." $line]} {
+      continue
+    }
+    lappend failures $line
+  }
+  set unstitched [llength [lsearch -all $lines "*/SI"]]
+  puts "check: $unstitched scan inputs wait for stitching"
+
+  set handle [open $log r]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {\[WARNING STA-[0-9]+\]} $line] && ![string match "*STA-1212*" $line]} {
+      lappend failures $line
+    }
+  }
+  close $handle
+
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && ([lsearch {FIRM LOCKED FIXED} [$inst getPlacementStatus]] < 0 || [lsearch {R0 MY MX R180} [$inst getOrient]] < 0)} {
+      lappend failures "macro [$inst getName] is [$inst getPlacementStatus] [$inst getOrient]"
+    }
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      lappend failures "supply $net: $message"
+    }
+  }
+
+  if {[llength $failures] > 0} {
+    foreach failure $failures { puts "check failed: $failure" }
+    error "[llength $failures] stage rule failures"
+  }
+  puts "check: constraints, macros and supplies clean"
+}

@@ -66,3 +66,5 @@ foreach inst [$block getInsts] {
 }
 close $boxes
 puts [exec cat $build/reports/place.txt]
+
+check_stage_rules $build/logs/2_1_floorplan.log
