@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is setup at the slow
+corner (SS 0.63 V, 100 C) with 5% derates and placement-estimated wires, at
+960 MHz. Hold, overflow and DRC stay open until the clock tree and routing
+exist. A commit marked with * is the nearest commit to a netlist that was
+synthesized from the working tree while the RTL was being edited.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Standard cells
+     - Record
+   * - r01
+     - fae74d4
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 174,124
+     - r01_first_synthesis.rst
+   * - r02
+     - 0e5a882*
+     - placement
+     - -172.1
+     - -83.8
+     - open
+     - open
+     - open
+     - 129,223
+     - r02_first_placement.rst
+   * - r03
+     - b520c18
+     - placement
+     - 23.5
+     - 0.0
+     - open
+     - open
+     - open
+     - 100,206
+     - r03_placement.rst

@@ -1,0 +1,80 @@
+# Moissanite-HPD
+
+Moissanite-HPD is the hyperprior entropy-parameter decoder of a learned-image
+decoder, built in ASAP7 as one flat block, `moissanite_hpd`. It takes
+configuration and tile payload as packets on a 64-bit AXI4-Stream port
+(`clk_fab`, 800 MHz), decodes the 32-channel hyper-latent with rANS, runs two
+stride-2 transposed convolutions on 32 INT8 multiply-accumulate lanes to get a
+mean and a scale for each of 128 latent channels, and decodes the latents with
+four interleaved rANS states. Eight INT8 latents leave per beat on a 64-bit
+valid/ready port to the synthesis-transform engine on its south edge, one
+latent per `clk_core` cycle. Revision A0 runs at 960 MHz; revision B0 is to
+reach 1.0 GHz by timing ECO rounds on A0's routed database.
+
+![Placed layout](runs/place.png)
+
+The picture shows the placed trial netlist (run r03): weight macros along the
+north edge in mirrored pairs, parameter-map macros on the south edge, the
+MAC array in the middle channel.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates, placement wires | 960 MHz, worst slack >= 0 at sign-off; >= -52 ps at trial placement | +23.5 ps, TNS 0 | r03 |
+| Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes -16.6 ps, CDF comparators 73.8 ps, thresholds 138.4 ps | r03 |
+| Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
+| Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | hsyn-rate |
+| Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | 98,894 at synthesis, 100,206 placed | r03 |
+| MAC_COUNT | 32 planned, 24 to 40 by the cell-count rule | 32 (only value the schedule supports) | |
+| Utilization (cells + macros over core) | 52% | 52.8% at floorplan, 53.1% placed | r03 |
+| Outline | 4:1 strip | core 544.32 x 136.08 um, die 548.64 x 140.40 um | r03 |
+| Pins | ingress and clocks west, egress south | floorplan check passes | r03 |
+| Layers | signals M2 to M7, M8 and M9 power only | floorplan check passes | r03 |
+| SLVT share | <= 20% (A0), <= 25% | 0% (RVT and LVT only) | r03 |
+| clk_fab, scan shift, hold at FF, clock tree, routing, IR drop, DRC, LVS | see the specification | open: not run yet | |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants |
+| Coverage | 90% lines and branches | passes | signoff coverage |
+
+
+Figures that rest on the macros' typical-only Liberty views are estimates.
+
+## Status
+
+STATUS_TEXT
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review table (`design_review.rst`) |
+| `rtl/` | SystemVerilog, one module per file; macros, clock gates and synchronizers behind wrappers |
+| `sim/` | the project's simulation models of the four macro types |
+| `model/` | Python reference model, packet builder and test-stream generator |
+| `tests/cases/` | generated test streams (made by `model/gen_cases.py`) |
+| `tb/` | self-checking top-level testbench |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | synthesis settings (OpenROAD-flow-scripts) and the project's own Tcl stages |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration and the specification's locked limits |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off),
+OpenROAD with OpenROAD-flow-scripts and the ASAP7 platform (`$FLOW_HOME`),
+Yosys with its built-in `read_slang`, Verilator, KLayout and Python 3 with
+NumPy. Only SIGNOFF PASS from `signoff` counts as signed off.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the continuous-integration test: model self-test, bench, coverage and mutants, flow through placement, `signoff --early`, floorplan check |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make place` | synthesis, floorplan, power grid, scan flops, placement, report and picture |
+| `make whatif_1ghz` | what-if timing of the placed netlist at 1.0 GHz |
+| `make cases` | regenerates `tests/cases` from the reference model |
+
+Every stage writes its database under `build/flow` and restarts from the stage
+before it.
