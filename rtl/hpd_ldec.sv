@@ -5,6 +5,7 @@ module hpd_ldec (
   input  logic         clk_free,
   input  logic         rst,
   input  logic         flush,
+  input  logic         scan_en,
   output logic         idle,
   output logic         clk_en,
   output logic         err,
@@ -50,6 +51,9 @@ module hpd_ldec (
   logic [5:0]   hold_banks;
   logic [5:0]   tile_banks;
   logic [31:0]  state [4];
+  logic         loop_load;
+  logic         loop_clk;
+  logic [31:0]  loop_next;
   logic [31:0]  loop_x;
 
   // loop control
@@ -71,6 +75,7 @@ module hpd_ldec (
   logic [2:0]   group_index;
 
   // S2 inputs
+  logic         s2_clk;
   logic         s2_valid;
   logic [95:0]  s2_entries;
   logic [12:0]  s2_group_end;
@@ -178,30 +183,56 @@ module hpd_ldec (
 
   // Load the state for S1
   // A tile's first step takes the held state, later steps the state just left by S4.
-  always_ff @(posedge clk) begin
-    if (row_fill && row_next_valid) begin
-      if (row_next_first) begin
-        loop_x <= hold_states[32 * row_next_state +: 32];
-      end else if (s4_valid && s4_lane[1:0] == row_next_state) begin
-        loop_x <= s4_x;
-      end else begin
-        loop_x <= state[row_next_state];
-      end
+  always_comb begin
+    if (row_next_first) begin
+      loop_next = hold_states[32 * row_next_state +: 32];
+    end else if (s4_valid && s4_lane[1:0] == row_next_state) begin
+      loop_next = s4_x;
+    end else begin
+      loop_next = state[row_next_state];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (s4_step) begin
       state[s4_lane[1:0]] <= s4_x;
     end
   end
 
+  // Gate the S1 registers' clock instead of holding them through a mux
+  assign loop_load = row_fill && row_next_valid;
+
+  hpd_clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (loop_load),
+    .test_enable (scan_en),
+    .gclk        (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
+    loop_x <= loop_next;
+  end
+
   // S1: compare the slot with every CDF entry, then keep the group of eight entries around it
   // Rows must be strictly increasing from zero, so the compares form a thermometer and the group
   // whose first entry is the last one at or below the slot holds the symbol.
-  always_comb begin
-    row_below[0]  = 1'b1;
-    row_below[64] = 1'b0;
-    for (int k = 1; k < 64; k++) begin
-      row_below[k] = row_cdf[12 * k +: 12] <= loop_x[11:0];
+  assign row_below[0]  = 1'b1;
+  assign row_below[64] = 1'b0;
+
+  // Give each group of eight compares its own copy of the slot
+  // One slot flop cannot drive all 63 compares in time at 1.0 GHz. Synthesis merges equal flops
+  // unless the flop itself carries keep.
+  for (genvar g = 0; g < 8; g++) begin : g_slot
+    logic [11:0] slot;
+
+    (* keep *) always_ff @(posedge loop_clk) slot <= loop_next[11:0];
+
+    for (genvar j = (g == 0 ? 1 : 0); j < 8; j++) begin : g_compare
+      assign row_below[8 * g + j] = row_cdf[12 * (8 * g + j) +: 12] <= slot;
     end
+  end
+
+  always_comb begin
     for (int g = 0; g < 8; g++) begin
       group_select[g] = row_below[8 * g] && !row_below[8 * g + 8];
     end
@@ -227,17 +258,26 @@ module hpd_ldec (
     end else if (take) begin
       s2_valid <= row_valid;
     end
-    if (take) begin
-      s2_entries   <= group_entries;
-      s2_group_end <= group_end;
-      s2_below     <= group_below;
-      s2_group     <= group_index;
-      s2_x         <= loop_x;
-      s2_mean      <= row_mean;
-      s2_lane      <= row_lane;
-      s2_first     <= row_first;
-      s2_final     <= row_final;
-    end
+  end
+
+  // Gate the S2 registers' clock with take, so that the group pick ends at the flops
+  hpd_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_entries   <= group_entries;
+    s2_group_end <= group_end;
+    s2_below     <= group_below;
+    s2_group     <= group_index;
+    s2_x         <= loop_x;
+    s2_mean      <= row_mean;
+    s2_lane      <= row_lane;
+    s2_first     <= row_first;
+    s2_final     <= row_final;
   end
 
   // S2: pick the entry where the thermometer ends inside the group

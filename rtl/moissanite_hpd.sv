@@ -504,6 +504,7 @@ module moissanite_hpd #(
     .clk_free       (clk_core),
     .rst            (rst_ldec),
     .flush          (flush_ldec),
+    .scan_en        (scan_en),
     .idle           (ldec_idle),
     .clk_en         (ldec_clk_en),
     .err            (ldec_err),
