@@ -302,7 +302,6 @@ module hpd_hsyn #(
   logic         z_load;
   logic         z_shift;
   logic         z_keep;
-  logic [15:0]  z_pair;
 
   always_ff @(posedge clk) begin
     z_load  <= stage1.word && stage1.layer1 && stage1.tap_first;
@@ -313,13 +312,11 @@ module hpd_hsyn #(
              | (z_q                  & {256{z_keep}});
   end
 
-  assign z_pair = stage2.tap_first ? zt_rd_data[15:0] : z_q[15:0];
-
   // activations of the two lane halves, recoded as radix-4 digits
   logic [7:0]  activation_low;
   logic [7:0]  activation_high;
-  logic [11:0] digits_low;
-  logic [11:0] digits_high;
+  logic [11:0] digits_low_next;
+  logic [11:0] digits_high_next;
 
   function automatic logic [11:0] booth_digits(input logic [7:0] value);
     logic [11:0] digits;
@@ -337,20 +334,47 @@ module hpd_hsyn #(
     booth_digits = digits;
   endfunction
 
-  always_comb begin
-    if (stage2.layer1) begin
-      activation_low  = (stage2.phase == 2'd2) ? z_pair[15:8] : z_pair[7:0];
-      activation_high = (stage2.phase == 2'd0) ? z_pair[7:0] : z_pair[15:8];
+  // Decode the byte selects a cycle ahead, one-hot, so that the lane copies of the digits load through one
+  // and-or level. The selects are clear on idle cycles, which gives zero digits, so the rings add nothing.
+  logic [3:0] z_select_low;
+  logic [3:0] z_select_high;
+  logic [2:0] row_select;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      z_select_low  <= 4'd0;
+      z_select_high <= 4'd0;
+      row_select    <= 3'd0;
     end else begin
-      activation_low  = row_q[8*stage2.input_index +: 8];
-      activation_high = row_q[24 + 8*stage2.input_index +: 8];
+      z_select_low[0]  <= stage1.word && stage1.layer1 && stage1.tap_first && stage1.phase != 2'd2;
+      z_select_low[1]  <= stage1.word && stage1.layer1 && stage1.tap_first && stage1.phase == 2'd2;
+      z_select_low[2]  <= stage1.word && stage1.layer1 && !stage1.tap_first && stage1.phase != 2'd2;
+      z_select_low[3]  <= stage1.word && stage1.layer1 && !stage1.tap_first && stage1.phase == 2'd2;
+      z_select_high[0] <= stage1.word && stage1.layer1 && stage1.tap_first && stage1.phase == 2'd0;
+      z_select_high[1] <= stage1.word && stage1.layer1 && stage1.tap_first && stage1.phase != 2'd0;
+      z_select_high[2] <= stage1.word && stage1.layer1 && !stage1.tap_first && stage1.phase == 2'd0;
+      z_select_high[3] <= stage1.word && stage1.layer1 && !stage1.tap_first && stage1.phase != 2'd0;
+      for (int k = 0; k < 3; k++) begin
+        row_select[k] <= stage1.word && !stage1.layer1 && stage1.input_index == 2'(k);
+      end
     end
   end
 
-  // clear the digits on idle cycles so that the rings add nothing
-  always_ff @(posedge clk) begin
-    digits_low  <= booth_digits(activation_low) & {12{stage2.word}};
-    digits_high <= booth_digits(activation_high) & {12{stage2.word}};
+  always_comb begin
+    activation_low  = (zt_rd_data[7:0]  & {8{z_select_low[0]}})
+                    | (zt_rd_data[15:8] & {8{z_select_low[1]}})
+                    | (z_q[7:0]         & {8{z_select_low[2]}})
+                    | (z_q[15:8]        & {8{z_select_low[3]}});
+    activation_high = (zt_rd_data[7:0]  & {8{z_select_high[0]}})
+                    | (zt_rd_data[15:8] & {8{z_select_high[1]}})
+                    | (z_q[7:0]         & {8{z_select_high[2]}})
+                    | (z_q[15:8]        & {8{z_select_high[3]}});
+    for (int k = 0; k < 3; k++) begin
+      activation_low  = activation_low | (row_q[8*k +: 8] & {8{row_select[k]}});
+      activation_high = activation_high | (row_q[24 + 8*k +: 8] & {8{row_select[k]}});
+    end
+    digits_low_next  = booth_digits(activation_low);
+    digits_high_next = booth_digits(activation_high);
   end
 
   // MAC lanes
@@ -359,23 +383,27 @@ module hpd_hsyn #(
   generate
     for (genvar j = 0; j < LANES; j++) begin : g_lane
       hpd_hsyn_lane u_lane (
-        .clk     (clk),
-        .weight  (weight_d1[8*j +: 8]),
-        .digits  ((j < LANES / 2) ? digits_low : digits_high),
-        .product (product[j])
+        .clk         (clk),
+        .weight      (weight_d1[8*j +: 8]),
+        .digits_next ((j < LANES / 2) ? digits_low_next : digits_high_next),
+        .product     (product[j])
       );
     end
   endgenerate
 
-  // accumulator controls, one cycle ahead
-  logic rotate;
-  logic keep_a;
-  logic keep_b;
+  // accumulator controls, registered in each ring
+  logic direct_next;
+  logic phase1_next;
+  logic phase2_next;
+  logic keep_pair_next;
+  logic keep_third_next;
 
-  always_ff @(posedge clk) begin
-    rotate <= stage3.word && stage3.layer1;
-    keep_a <= !(stage3.word && stage3.position_first && !(stage3.layer1 && stage3.phase == 2'd2));
-    keep_b <= !(stage3.word && stage3.position_first && !(stage3.layer1 && stage3.phase != 2'd0));
+  always_comb begin
+    direct_next     = !(stage3.word && stage3.layer1) || stage3.phase == 2'd0;
+    phase1_next     = stage3.word && stage3.layer1 && stage3.phase == 2'd1;
+    phase2_next     = stage3.word && stage3.layer1 && stage3.phase == 2'd2;
+    keep_pair_next  = !(stage3.word && stage3.position_first && (!stage3.layer1 || stage3.phase == 2'd0));
+    keep_third_next = !(stage3.word && stage3.position_first && stage3.layer1 && stage3.phase == 2'd1);
   end
 
   // accumulator rings, ring k for outputs k, 16+k and 32+k
@@ -384,15 +412,17 @@ module hpd_hsyn #(
   generate
     for (genvar k = 0; k < LANES / 2; k++) begin : g_accumulator
       hpd_hsyn_accumulator #(.WIDTH(SUM_WIDTH)) u_accumulator (
-        .clk       (clk),
-        .rotate    (rotate),
-        .keep_a    (keep_a),
-        .keep_b    (keep_b),
-        .product_a (product[k]),
-        .product_b (product[k + LANES / 2]),
-        .sum_a     (accumulator[k]),
-        .sum_b     (accumulator[k + LANES / 2]),
-        .sum_idle  (accumulator[k + LANES])
+        .clk             (clk),
+        .direct_next     (direct_next),
+        .phase1_next     (phase1_next),
+        .phase2_next     (phase2_next),
+        .keep_pair_next  (keep_pair_next),
+        .keep_third_next (keep_third_next),
+        .product_a       (product[k]),
+        .product_b       (product[k + LANES / 2]),
+        .sum_a           (accumulator[k]),
+        .sum_b           (accumulator[k + LANES / 2]),
+        .sum_c           (accumulator[k + LANES])
       );
     end
   endgenerate

@@ -3,14 +3,22 @@
 module hpd_hsyn_lane (
   input  logic               clk,
   input  logic [7:0]         weight,
-  input  logic [11:0]        digits,
+  input  logic [11:0]        digits_next,
   output logic signed [15:0] product
 );
 
-  // Digit d of the activation is {negative, double, single}, recoded once for the lanes that share it.
+  // Digit d of the activation is {negative, double, single}, recoded once for the lanes of a half.
   // Each row is added with its sign bit inverted and the constant restores the sign extension of the four
   // rows; the increment of a negated row sits in a free low bit of the next row.
   localparam logic [15:0] SIGN_OFFSET = 16'hab00;
+
+  // Register the lane's own copy of the digits, so that no digit net spans the lanes of a half. Keep stops
+  // synthesis from merging the copies, which all load the same value.
+  (* keep *) logic [11:0] digits;
+
+  (* keep *) always_ff @(posedge clk) begin
+    digits <= digits_next;
+  end
 
   logic [15:0] row [4];
   logic [15:0] offset;
