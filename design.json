@@ -3,7 +3,6 @@
   "files": [
     "rtl/hpd_clock_gate.sv",
     "rtl/hpd_fdec.sv",
-    "rtl/hpd_fdec_product.sv",
     "rtl/hpd_fifo_ram_64x64.sv",
     "rtl/hpd_hsyn.sv",
     "rtl/hpd_hsyn_accumulator.sv",
@@ -13,7 +12,6 @@
     "rtl/hpd_ingress.sv",
     "rtl/hpd_ldec.sv",
     "rtl/hpd_ldec_egress.sv",
-    "rtl/hpd_ldec_product.sv",
     "rtl/hpd_ldec_stream.sv",
     "rtl/hpd_parser.sv",
     "rtl/hpd_parser_slice.sv",
@@ -21,6 +19,7 @@
     "rtl/hpd_ram_256x128.sv",
     "rtl/hpd_ram_256x64.sv",
     "rtl/hpd_ram_64x256.sv",
+    "rtl/hpd_rans_product.sv",
     "rtl/hpd_reset_sync.sv",
     "rtl/hpd_sq.sv",
     "rtl/hpd_sync2.sv",

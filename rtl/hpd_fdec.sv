@@ -406,7 +406,7 @@ module hpd_fdec (
   logic [31:0] carry_next;
   logic [31:0] x_step;
 
-  hpd_fdec_product u_product (
+  hpd_rans_product u_product (
     .frequency (frequency),
     .high      (x[31:12]),
     .offset    (offset),

@@ -320,7 +320,7 @@ module hpd_ldec (
   // S3: multiply the frequency by the state's upper bits and add the slot offset
   // Only the lower half of the final add is done here. The upper half leaves S3 in carry-save
   // form, because the whole add does not fit in the cycle after the reduction tree.
-  hpd_ldec_product u_product (
+  hpd_rans_product u_product (
     .frequency (s3_frequency),
     .high      (s3_high),
     .offset    (s3_offset),

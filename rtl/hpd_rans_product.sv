@@ -1,6 +1,6 @@
-// Carry-save product for the hyper-latent decode step
+// Carry-save product for the rANS decode step
 
-module hpd_fdec_product (
+module hpd_rans_product (
   input  logic [11:0] frequency,
   input  logic [19:0] high,
   input  logic [11:0] offset,
