@@ -4,6 +4,7 @@ module hpd_sq (
   input  logic         clk,
   input  logic         rst,
   input  logic         flush,
+  input  logic         scan_en,
   output logic         idle,
   output logic         clk_en,
   output logic         err,
@@ -76,6 +77,7 @@ module hpd_sq (
   logic         word_done;
 
   // quantizer stages
+  logic         stage_clk;
   logic         a_valid;
   logic [7:0]   a_scale;
   logic [7:0]   a_mean;
@@ -268,43 +270,54 @@ module hpd_sq (
       bin_valid <= c_valid;
       d_valid   <= bin_valid;
     end
-    if (row_fill) begin
-      // Select the entry of the word
-      a_scale <= entry_data[15:8];
-      a_mean  <= entry_data[7:0];
-      a_lane  <= entry[2:0];
-      a_first <= word_first && entry < 4'd4;
-      a_final <= word_final && entry >= 4'd12;
+  end
 
-      // Compare the scale code with every threshold
-      for (int k = 0; k < 63; k++) begin
-        b_above[k] <= a_scale >= threshold[k] || !threshold_loaded;
-      end
-      b_mean  <= a_mean;
-      b_lane  <= a_lane;
-      b_first <= a_first;
-      b_final <= a_final;
+  // Gate the stage registers' clock with row_fill instead of holding them through a mux
+  // The fill enable comes back late from the latent decoder, and as a hold select it had to be
+  // buffered to every stage flop, which left the compares too little time at 1.0 GHz.
+  hpd_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (row_fill),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
 
-      // Count the comparisons in groups of eight
-      c_count <= group_count;
-      c_mean  <= b_mean;
-      c_lane  <= b_lane;
-      c_first <= b_first;
-      c_final <= b_final;
+  always_ff @(posedge stage_clk) begin
+    // Select the entry of the word
+    a_scale <= entry_data[15:8];
+    a_mean  <= entry_data[7:0];
+    a_lane  <= entry[2:0];
+    a_first <= word_first && entry < 4'd4;
+    a_final <= word_final && entry >= 4'd12;
 
-      // Sum the group counts into the bin
-      bin       <= bin_sum;
-      bin_mean  <= c_mean;
-      bin_lane  <= c_lane;
-      bin_first <= c_first;
-      bin_final <= c_final;
-
-      // Follow the row read
-      d_mean  <= bin_mean;
-      d_lane  <= bin_lane;
-      d_first <= bin_first;
-      d_final <= bin_final;
+    // Compare the scale code with every threshold
+    for (int k = 0; k < 63; k++) begin
+      b_above[k] <= a_scale >= threshold[k] || !threshold_loaded;
     end
+    b_mean  <= a_mean;
+    b_lane  <= a_lane;
+    b_first <= a_first;
+    b_final <= a_final;
+
+    // Count the comparisons in groups of eight
+    c_count <= group_count;
+    c_mean  <= b_mean;
+    c_lane  <= b_lane;
+    c_first <= b_first;
+    c_final <= b_final;
+
+    // Sum the group counts into the bin
+    bin       <= bin_sum;
+    bin_mean  <= c_mean;
+    bin_lane  <= c_lane;
+    bin_first <= c_first;
+    bin_final <= c_final;
+
+    // Follow the row read
+    d_mean  <= bin_mean;
+    d_lane  <= bin_lane;
+    d_first <= bin_first;
+    d_final <= bin_final;
   end
 
   // Read the CDF row, or write one from the configuration bus

@@ -465,6 +465,7 @@ module moissanite_hpd #(
     .clk                (clk_sq),
     .rst                (rst_sq),
     .flush              (flush_sq),
+    .scan_en            (scan_en),
     .idle               (sq_idle),
     .clk_en             (sq_clk_en),
     .err                (sq_err),
