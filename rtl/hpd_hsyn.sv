@@ -384,7 +384,7 @@ module hpd_hsyn #(
     for (genvar j = 0; j < LANES; j++) begin : g_lane
       hpd_hsyn_lane u_lane (
         .clk         (clk),
-        .weight      (weight_d1[8*j +: 8]),
+        .weight_next (weight_q[8*j +: 8]),
         .digits_next ((j < LANES / 2) ? digits_low_next : digits_high_next),
         .product     (product[j])
       );

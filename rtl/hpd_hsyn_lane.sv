@@ -2,7 +2,7 @@
 
 module hpd_hsyn_lane (
   input  logic               clk,
-  input  logic [7:0]         weight,
+  input  logic [7:0]         weight_next,
   input  logic [11:0]        digits_next,
   output logic signed [15:0] product
 );
@@ -18,6 +18,14 @@ module hpd_hsyn_lane (
 
   (* keep *) always_ff @(posedge clk) begin
     digits <= digits_next;
+  end
+
+  // Register the lane's own weight byte as well, so that it can be placed beside the rows. It loads from the
+  // macro output register at the same edge as the shared copy, which now serves only the parameter logic.
+  (* keep *) logic [7:0] weight;
+
+  (* keep *) always_ff @(posedge clk) begin
+    weight <= weight_next;
   end
 
   logic [15:0] row [4];
