@@ -285,16 +285,20 @@ module hpd_hsyn #(
   logic [3:0]   row_load;
   logic         row_keep;
 
+  logic [47:0]  row_next;
+
+  assign row_next = (row_rdata[47:0]    & {48{row_load[0]}})
+                  | (row_rdata[95:48]   & {48{row_load[1]}})
+                  | (row_rdata[143:96]  & {48{row_load[2]}})
+                  | (row_rdata[191:144] & {48{row_load[3]}})
+                  | (row_q              & {48{row_keep}});
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       row_load[s] <= stage0.word && !stage0.layer1 && stage0.tap_first && stage0.slot == 2'(s);
     end
     row_keep <= !(stage0.word && !stage0.layer1 && stage0.tap_first);
-    row_q    <= (row_rdata[47:0]    & {48{row_load[0]}})
-              | (row_rdata[95:48]   & {48{row_load[1]}})
-              | (row_rdata[143:96]  & {48{row_load[2]}})
-              | (row_rdata[191:144] & {48{row_load[3]}})
-              | (row_q              & {48{row_keep}});
+    row_q    <= row_next;
   end
 
   // hyper-latent word of the tap, two channels used per triplet
@@ -302,22 +306,20 @@ module hpd_hsyn #(
   logic         z_load;
   logic         z_shift;
   logic         z_keep;
+  logic [255:0] z_next;
+
+  assign z_next = (zt_rd_data          & {256{z_load}})
+                | ({16'd0, z_q[255:16]} & {256{z_shift}})
+                | (z_q                  & {256{z_keep}});
 
   always_ff @(posedge clk) begin
     z_load  <= stage1.word && stage1.layer1 && stage1.tap_first;
     z_shift <= stage1.word && stage1.layer1 && stage1.phase == 2'd2;
     z_keep  <= !(stage1.word && stage1.layer1 && (stage1.tap_first || stage1.phase == 2'd2));
-    z_q     <= (zt_rd_data          & {256{z_load}})
-             | ({16'd0, z_q[255:16]} & {256{z_shift}})
-             | (z_q                  & {256{z_keep}});
+    z_q     <= z_next;
   end
 
   // activations of the two lane halves, recoded as radix-4 digits
-  logic [7:0]  activation_low;
-  logic [7:0]  activation_high;
-  logic [11:0] digits_low_next;
-  logic [11:0] digits_high_next;
-
   function automatic logic [11:0] booth_digits(input logic [7:0] value);
     logic [11:0] digits;
     for (int d = 0; d < 4; d++) begin
@@ -334,48 +336,91 @@ module hpd_hsyn #(
     booth_digits = digits;
   endfunction
 
-  // Decode the byte selects a cycle ahead, one-hot, so that the lane copies of the digits load through one
-  // and-or level. The selects are clear on idle cycles, which gives zero digits, so the rings add nothing.
-  logic [3:0] z_select_low;
-  logic [3:0] z_select_high;
-  logic [2:0] row_select;
+  // Split each activation into the byte of the tile read and the byte held in z_q or row_q. At most one
+  // source is selected in a cycle and a zero byte recodes to zero digits, so the digits of the two parts can
+  // be or-ed. The selects are clear on idle cycles, which gives zero digits, so the rings add nothing.
+  logic [1:0]  tile_select_low;
+  logic [1:0]  tile_select_high;
+  logic [1:0]  held_select_low;
+  logic [1:0]  held_select_high;
+  logic [2:0]  row_select;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rst || flush) begin
-      z_select_low  <= 4'd0;
-      z_select_high <= 4'd0;
-      row_select    <= 3'd0;
+      held_select_low  = 2'd0;
+      held_select_high = 2'd0;
+      row_select       = 3'd0;
     end else begin
-      z_select_low[0]  <= stage1.word && stage1.layer1 && stage1.tap_first && stage1.phase != 2'd2;
-      z_select_low[1]  <= stage1.word && stage1.layer1 && stage1.tap_first && stage1.phase == 2'd2;
-      z_select_low[2]  <= stage1.word && stage1.layer1 && !stage1.tap_first && stage1.phase != 2'd2;
-      z_select_low[3]  <= stage1.word && stage1.layer1 && !stage1.tap_first && stage1.phase == 2'd2;
-      z_select_high[0] <= stage1.word && stage1.layer1 && stage1.tap_first && stage1.phase == 2'd0;
-      z_select_high[1] <= stage1.word && stage1.layer1 && stage1.tap_first && stage1.phase != 2'd0;
-      z_select_high[2] <= stage1.word && stage1.layer1 && !stage1.tap_first && stage1.phase == 2'd0;
-      z_select_high[3] <= stage1.word && stage1.layer1 && !stage1.tap_first && stage1.phase != 2'd0;
+      held_select_low[0]  = stage1.word && stage1.layer1 && !stage1.tap_first && stage1.phase != 2'd2;
+      held_select_low[1]  = stage1.word && stage1.layer1 && !stage1.tap_first && stage1.phase == 2'd2;
+      held_select_high[0] = stage1.word && stage1.layer1 && !stage1.tap_first && stage1.phase == 2'd0;
+      held_select_high[1] = stage1.word && stage1.layer1 && !stage1.tap_first && stage1.phase != 2'd0;
       for (int k = 0; k < 3; k++) begin
-        row_select[k] <= stage1.word && !stage1.layer1 && stage1.input_index == 2'(k);
+        row_select[k] = stage1.word && !stage1.layer1 && stage1.input_index == 2'(k);
       end
     end
   end
 
-  always_comb begin
-    activation_low  = (zt_rd_data[7:0]  & {8{z_select_low[0]}})
-                    | (zt_rd_data[15:8] & {8{z_select_low[1]}})
-                    | (z_q[7:0]         & {8{z_select_low[2]}})
-                    | (z_q[15:8]        & {8{z_select_low[3]}});
-    activation_high = (zt_rd_data[7:0]  & {8{z_select_high[0]}})
-                    | (zt_rd_data[15:8] & {8{z_select_high[1]}})
-                    | (z_q[7:0]         & {8{z_select_high[2]}})
-                    | (z_q[15:8]        & {8{z_select_high[3]}});
-    for (int k = 0; k < 3; k++) begin
-      activation_low  = activation_low | (row_q[8*k +: 8] & {8{row_select[k]}});
-      activation_high = activation_high | (row_q[24 + 8*k +: 8] & {8{row_select[k]}});
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      tile_select_low  <= 2'd0;
+      tile_select_high <= 2'd0;
+    end else begin
+      tile_select_low[0]  <= stage1.word && stage1.layer1 && stage1.tap_first && stage1.phase != 2'd2;
+      tile_select_low[1]  <= stage1.word && stage1.layer1 && stage1.tap_first && stage1.phase == 2'd2;
+      tile_select_high[0] <= stage1.word && stage1.layer1 && stage1.tap_first && stage1.phase == 2'd0;
+      tile_select_high[1] <= stage1.word && stage1.layer1 && stage1.tap_first && stage1.phase != 2'd0;
     end
-    digits_low_next  = booth_digits(activation_low);
-    digits_high_next = booth_digits(activation_high);
   end
+
+  // recode the held bytes a cycle ahead, from the values z_q and row_q take at the next edge
+  logic [7:0]  held_low_next;
+  logic [7:0]  held_high_next;
+  logic [11:0] held_digits_low_next;
+  logic [11:0] held_digits_high_next;
+
+  always_comb begin
+    held_low_next  = (z_next[7:0]  & {8{held_select_low[0]}})
+                   | (z_next[15:8] & {8{held_select_low[1]}});
+    held_high_next = (z_next[7:0]  & {8{held_select_high[0]}})
+                   | (z_next[15:8] & {8{held_select_high[1]}});
+    for (int k = 0; k < 3; k++) begin
+      held_low_next  = held_low_next | (row_next[8*k +: 8] & {8{row_select[k]}});
+      held_high_next = held_high_next | (row_next[24 + 8*k +: 8] & {8{row_select[k]}});
+    end
+    held_digits_low_next  = booth_digits(held_low_next);
+    held_digits_high_next = booth_digits(held_high_next);
+  end
+
+  // recode the tile bytes in the cycle they arrive
+  logic [11:0] tile_digits_low;
+  logic [11:0] tile_digits_high;
+
+  always_comb begin
+    tile_digits_low  = booth_digits((zt_rd_data[7:0]  & {8{tile_select_low[0]}})
+                                  | (zt_rd_data[15:8] & {8{tile_select_low[1]}}));
+    tile_digits_high = booth_digits((zt_rd_data[7:0]  & {8{tile_select_high[0]}})
+                                  | (zt_rd_data[15:8] & {8{tile_select_high[1]}}));
+  end
+
+  // Register the held digits once for every group of four lanes, so that each lane copy loads from a
+  // nearby flop through one or gate. Keep stops synthesis from merging the groups of a half.
+  localparam int GROUP_LANES = 4;
+
+  logic [11:0] group_digits_next [LANES / GROUP_LANES];
+
+  generate
+    for (genvar g = 0; g < LANES / GROUP_LANES; g++) begin : g_digit_group
+      (* keep *) logic [11:0] held_digits;
+
+      (* keep *) always_ff @(posedge clk) begin
+        held_digits <= (g < LANES / GROUP_LANES / 2) ? held_digits_low_next : held_digits_high_next;
+      end
+
+      assign group_digits_next[g] = held_digits
+                                  | ((g < LANES / GROUP_LANES / 2) ? tile_digits_low : tile_digits_high);
+    end
+  endgenerate
 
   // MAC lanes
   logic signed [15:0] product [LANES];
@@ -385,7 +430,7 @@ module hpd_hsyn #(
       hpd_hsyn_lane u_lane (
         .clk         (clk),
         .weight_next (weight_q[8*j +: 8]),
-        .digits_next ((j < LANES / 2) ? digits_low_next : digits_high_next),
+        .digits_next (group_digits_next[j / GROUP_LANES]),
         .product     (product[j])
       );
     end
