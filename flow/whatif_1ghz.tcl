@@ -15,7 +15,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 # Endpoints of each structure by register name: the MAC lanes with their accumulators, the S2 registers that
 # the latent decoder's S1 compares feed, and the scale quantizer's threshold compare
 set structures {
-  "MAC lanes"              {u_hsyn/g_lane*/* u_hsyn/g_accumulator*/*}
+  "MAC lanes"              {u_hsyn/g_lane*/* u_hsyn/g_accumulator*/* u_hsyn/g_digit_group*/*}
   "CDF comparators"        {u_ldec/s2_entries* u_ldec/s2_group_end* u_ldec/s2_below* u_ldec/s2_group[*}
   "threshold comparators"  {u_sq/b_above*}
 }
