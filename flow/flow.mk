@@ -17,7 +17,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
   NUM_CORES=$(FLOW_THREADS) 'DONT_USE_CELLS=$(SYNTH_CELLS)'
 STAGE = mkdir -p $(FLOW_BUILD)/logs && openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place check_floorplan whatif_1ghz
+.PHONY: synth floorplan place scan check_floorplan check-scan whatif_1ghz
 
 synth: $(FLOW_BUILD)/reports/synth_cells.txt
 
@@ -67,8 +67,18 @@ $(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/reports/place.txt $(call stamp,pl
 
 place: $(FLOW_BUILD)/reports/place.txt $(FLOW_BUILD)/reports/place.png check_floorplan
 
+# Scan chains, stitched by placement
+$(FLOW_BUILD)/3_4_scan.odb: $(FLOW_BUILD)/3_3_place.odb $(call stamp,3_4_scan_odb,flow/scan_stitch.tcl)
+	$(STAGE) -log $(FLOW_BUILD)/logs/3_4_scan.log flow/scan_stitch.tcl
+
+scan: $(FLOW_BUILD)/3_4_scan.odb
+
 check_floorplan: $(FLOW_BUILD)/3_3_place.odb
 	openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Trace the chains and shift a pattern through each in Icarus
+check-scan: $(FLOW_BUILD)/3_4_scan.odb
+	python3 scripts/check_scan.py --odb $(FLOW_BUILD)/3_4_scan.odb --threads $(FLOW_THREADS)
 
 whatif_1ghz: $(FLOW_BUILD)/3_3_place.odb
 	$(STAGE) -log $(FLOW_BUILD)/logs/whatif_1ghz.log flow/whatif_1ghz.tcl
