@@ -103,16 +103,39 @@ module hpd_hsyn #(
   logic [63:0]  write_last;
   logic [255:0] write_word;
 
-  assign cfg_hit    = cfg_valid && (cfg_target == 3'd1);
-  assign cfg_write  = cfg_hit && (cfg_beat == 4'd3) && (cfg_addr[9:8] != 2'd3);
+  // Register the configuration bus at the unit's edge before decoding it, because the parser sits at the
+  // far west end of the strip.
+  logic         cfg_arrive;
+  logic         bus_valid;
+  logic [2:0]   bus_target;
+  logic [9:0]   bus_addr;
+  logic [3:0]   bus_beat;
+  logic [63:0]  bus_data;
+
+  assign cfg_arrive = cfg_valid && (cfg_target == 3'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= cfg_valid;
+    end
+    bus_target <= cfg_target;
+    bus_addr   <= cfg_addr;
+    bus_beat   <= cfg_beat;
+    bus_data   <= cfg_data;
+  end
+
+  assign cfg_hit    = bus_valid && (bus_target == 3'd1);
+  assign cfg_write  = cfg_hit && (bus_beat == 4'd3) && (bus_addr[9:8] != 2'd3);
   assign write_word = {write_last, cfg_held};
 
   // Hold each beat through a constant part-select. Yosys turns a variable base on the left-hand side into a
   // shift by a negative amount, and Verilator evaluates that wrongly in the netlist Yosys writes back.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
-      if (cfg_hit && cfg_beat[1:0] == 2'(b)) begin
-        cfg_held[64*b +: 64] <= cfg_data;
+      if (cfg_hit && bus_beat[1:0] == 2'(b)) begin
+        cfg_held[64*b +: 64] <= bus_data;
       end
     end
   end
@@ -126,12 +149,12 @@ module hpd_hsyn #(
     end else begin
       write_valid <= cfg_write;
       for (int p = 0; p < 3; p++) begin
-        write_pair[p] <= cfg_write && cfg_addr[9:8] == 2'(p);
+        write_pair[p] <= cfg_write && bus_addr[9:8] == 2'(p);
       end
     end
     if (cfg_write) begin
-      write_row  <= cfg_addr[7:0];
-      write_last <= cfg_data;
+      write_row  <= bus_addr[7:0];
+      write_last <= bus_data;
     end
   end
 
@@ -737,7 +760,7 @@ module hpd_hsyn #(
   end
 
   assign idle   = seq_idle;
-  assign clk_en = flush || cfg_hit || write_valid || seq_wake || pm_wr_en || pm_bank_done || row_write
+  assign clk_en = flush || cfg_arrive || cfg_hit || write_valid || seq_wake || pm_wr_en || pm_bank_done || row_write
                   || l2_group_active || l1_requant || requant_busy;
   assign err    = 1'b0;
 
