@@ -50,3 +50,23 @@ synthesized from the working tree while the RTL was being edited.
      - open
      - 100,206
      - r03_placement.rst
+   * - r04
+     - 7b31216
+     - placement (CI)
+     - 24.4
+     - 0.0
+     - open
+     - open
+     - open
+     - 98,653
+     - r04_ci_placement.rst
+   * - r05
+     - 606724d
+     - placement (CI)
+     - -100.1
+     - -0.1
+     - open
+     - open
+     - open
+     - 98,844
+     - r05_margin_fixes.rst

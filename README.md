@@ -41,7 +41,29 @@ Figures that rest on the macros' typical-only Liberty views are estimates.
 
 ## Status
 
-STATUS_TEXT
+The block is **not signed off**. No whole `signoff run` has been made yet:
+clock tree, routing, GDS, hold at the fast corner, power, IR drop, DRC and LVS
+are open, and so are scan stitching and the shift mode's timing. What stands
+today:
+
+- Closed: the specification, interface and review table; the reference model
+  and its six generated test streams; the full-size RTL (every unit and all 19
+  macros); the twelve-run testbench (all pass, 1.0 latents per cycle); the
+  mutants and coverage checks; the hyper-synthesis rate test; constraints for
+  both modes; the flow through synthesis, floorplan, power grid, scan flop swap
+  and placement, with `signoff --early` and the floorplan check passing.
+- Trial timing: the placed netlist meets 960 MHz at the slow corner with
+  placement wires (run r03, +23.5 ps, TNS 0).
+- Open: the replicated structures' 10% margin at 1.0 GHz (finding R9) was
+  short on the MAC lanes and the threshold comparators in the last what-if
+  (listed in `signoff/pending`); the block is about twice the plan's 48,000
+  cells, and `MAC_COUNT` stays at 32 because the schedule supports no other
+  value, while the plan's rule would ask for fewer lanes; the shift mode,
+  clock tree and everything after placement.
+
+The block is one flat level, so `signoff`'s timing is already flat. The
+figures in the table come from the runs named there; run r03 is at commit
+b520c18, and later commits changed only what the run records say.
 
 ## Layout of the repository
 
