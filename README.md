@@ -43,15 +43,17 @@ Figures that rest on the macros' typical-only Liberty views are estimates.
 
 The block is **not signed off**. No whole `signoff run` has been made yet:
 clock tree, routing, GDS, hold at the fast corner, power, IR drop, DRC and LVS
-are open, and so are scan stitching and the shift mode's timing. What stands
-today:
+are open, and so is the shift mode's timing. What stands today:
 
 - Closed: the specification, interface and review table; the reference model
   and its six generated test streams; the full-size RTL (every unit and all 19
   macros); the twelve-run testbench (all pass, 1.0 latents per cycle); the
   mutants and coverage checks; the hyper-synthesis rate test; constraints for
   both modes; the flow through synthesis, floorplan, power grid, scan flop swap
-  and placement, with `signoff --early` and the floorplan check passing.
+  and placement, with `signoff --early` and the floorplan check passing;
+  scan stitching by placement into 12 chains with a shift simulation through
+  each (`make scan`, `make check-scan`; all 12 chains of 1,242 or 1,243 flops
+  passed on the r03 database), not yet part of `make place` or CI.
 - Trial timing: the placed netlist meets 960 MHz at the slow corner with
   placement wires (run r03, +23.5 ps, TNS 0).
 - Open: the replicated structures' 10% margin at 1.0 GHz (finding R9) was
@@ -96,6 +98,9 @@ NumPy. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, scan flops, placement, report and picture |
 | `make whatif_1ghz` | what-if timing of the placed netlist at 1.0 GHz |
+| `make hsyn-rate` | hyper-synthesis unit test: every parameter-map word and the cycles per bank |
+| `make scan` | stitches the 12 scan chains on the placed database |
+| `make check-scan` | traces the chains and shifts a pattern through each in Icarus |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 Every stage writes its database under `build/flow` and restarts from the stage
