@@ -982,8 +982,8 @@ its word count.
 Measured results
 ----------------
 
-Fill this table from the runs, naming the run that made each figure. "Open"
-means that nothing has been measured yet.
+Each figure names the run that made it, as recorded in the runs table.
+"Open" means that nothing has been measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -997,33 +997,33 @@ means that nothing has been measured yet.
    * - Standard cells, first synthesis
      -
      - 43,500
-     - open
-     - open
+     - 174,124
+     - run r01
    * - ``MAC_COUNT``
      - 32
      - 32
-     - open
-     - open
+     - 32, the only value the schedule supports
+     - design
    * - Standard-cell instances, final netlist
      - about 48,000
      - about 50,000
-     - open
-     - open
+     - open (98,475 at synthesis, 99,240 placed)
+     - run r06
    * - Outline (um)
      - 4:1
      - 480 x 120
-     - open
-     - open
+     - core 552.96 x 138.24, die 557.28 x 142.56
+     - run r06
    * - Utilization
      - 52%
      - 52.2%
-     - open
-     - open
+     - 51.5% at the floorplan, 51.7% placed
+     - run r06
    * - Sustained rate (``bench_latents_per_cycle``)
      - at least 0.99
      - 1.0
-     - open
-     - open
+     - 1.0
+     - bench, workload run
    * - Hyper-synthesis cycles per bank, full 4 x 8 tiles after the first tile
      - at most 2,048
      - 1,408 port cycles
@@ -1032,13 +1032,13 @@ means that nothing has been measured yet.
    * - Worst setup slack of a replicated structure at 1.0 GHz after placement
      - at least 100 ps
      -
-     - open
-     - open
+     - MAC lanes 85.5 ps, CDF comparators 82.5 ps, thresholds 244.5 ps
+     - run r06, what-if
    * - A0 setup WNS, SS, 960 MHz
      - 0 ps or more
      -
-     - open
-     - open
+     - +20.3 ps at placement, before the clock tree
+     - run r06
    * - A0 hold WNS, FF
      - 0 ps or more
      -
@@ -1057,8 +1057,8 @@ means that nothing has been measured yet.
    * - SLVT share, A0 and B0
      - at most 25%
      - A0 at most 20%
-     - open
-     - open
+     - 0% in A0 (RVT and LVT only)
+     - run r06
    * - Clock insertion delay
      -
      - 300 ps
@@ -1092,5 +1092,5 @@ means that nothing has been measured yet.
    * - Scan chain balance
      - within 5%
      -
-     - open
-     - open
+     - 12 chains of 1,242 or 1,243 flops
+     - scan check on the r03 database

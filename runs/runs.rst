@@ -70,3 +70,13 @@ synthesized from the working tree while the RTL was being edited.
      - open
      - 98,844
      - r05_margin_fixes.rst
+   * - r06
+     - 557e111
+     - placement (CI)
+     - 20.3
+     - 0.0
+     - open
+     - open
+     - open
+     - 99,240
+     - r06_placement.rst

@@ -13,7 +13,7 @@ reach 1.0 GHz by timing ECO rounds on A0's routed database.
 
 ![Placed layout](runs/place.png)
 
-The picture shows the placed trial netlist (run r03): weight macros along the
+The picture shows the placed trial netlist (run r06): weight macros along the
 north edge in mirrored pairs, parameter-map macros on the south edge, the
 MAC array in the middle channel.
 
@@ -21,21 +21,20 @@ MAC array in the middle channel.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates, placement wires | 960 MHz, worst slack >= 0 at sign-off; >= -52 ps at trial placement | +23.5 ps, TNS 0 | r03 |
-| Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes -16.6 ps, CDF comparators 73.8 ps, thresholds 138.4 ps | r03 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates, placement wires | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | +20.3 ps, TNS 0 | r06 |
+| Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes 85.5 ps, CDF comparators 82.5 ps, thresholds 244.5 ps (open) | r06 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
-| Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | hsyn-rate |
-| Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | 98,894 at synthesis, 100,206 placed | r03 |
-| MAC_COUNT | 32 planned, 24 to 40 by the cell-count rule | 32 (only value the schedule supports) | |
-| Utilization (cells + macros over core) | 52% | 52.8% at floorplan, 53.1% placed | r03 |
-| Outline | 4:1 strip | core 544.32 x 136.08 um, die 548.64 x 140.40 um | r03 |
-| Pins | ingress and clocks west, egress south | floorplan check passes | r03 |
-| Layers | signals M2 to M7, M8 and M9 power only | floorplan check passes | r03 |
-| SLVT share | <= 20% (A0), <= 25% | 0% (RVT and LVT only) | r03 |
-| clk_fab, scan shift, hold at FF, clock tree, routing, IR drop, DRC, LVS | see the specification | open: not run yet | |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants |
-| Coverage | 90% lines and branches | passes | signoff coverage |
-
+| Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
+| Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | 98,475 at synthesis, 99,240 placed (open) | r06 |
+| MAC_COUNT | 32 planned, 24 to 40 by the cell-count rule | 32, the only value the schedule supports (open) | |
+| Utilization (cells + macros over core) | 52% | 51.5% at floorplan, 51.7% placed | r06 |
+| Outline | 4:1 strip | core 552.96 x 138.24 um, die 557.28 x 142.56 um | r06 |
+| Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes | r06 |
+| SLVT share | <= 20% (A0), <= 25% | 0% (RVT and LVT only) | r06 |
+| Scan | 12 chains within 5% | 12 chains of 1,242 or 1,243 flops, shift check passes (not in CI yet) | r03 scan |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, r06 CI |
+| Coverage | 90% of lines and branches | passes | signoff coverage, r06 CI |
+| clk_fab and shift timing, hold at FF, clock tree, routing, power, IR drop, DRC, LVS | see the specification | open: not run yet | |
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 
@@ -55,17 +54,17 @@ are open, and so is the shift mode's timing. What stands today:
   each (`make scan`, `make check-scan`; all 12 chains of 1,242 or 1,243 flops
   passed on the r03 database), not yet part of `make place` or CI.
 - Trial timing: the placed netlist meets 960 MHz at the slow corner with
-  placement wires (run r03, +23.5 ps, TNS 0).
+  placement wires (run r06, +20.3 ps, TNS 0).
 - Open: the replicated structures' 10% margin at 1.0 GHz (finding R9) was
-  short on the MAC lanes and the threshold comparators in the last what-if
+  short on the MAC lanes and the CDF comparators in the last what-if
   (listed in `signoff/pending`); the block is about twice the plan's 48,000
   cells, and `MAC_COUNT` stays at 32 because the schedule supports no other
   value, while the plan's rule would ask for fewer lanes; the shift mode,
   clock tree and everything after placement.
 
 The block is one flat level, so `signoff`'s timing is already flat. The
-figures in the table come from the runs named there; run r03 is at commit
-b520c18, and later commits changed only what the run records say.
+figures in the table come from the runs named there; run r06 is at commit
+557e111, and the commits after it change only records and documents.
 
 ## Layout of the repository
 
