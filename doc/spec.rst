@@ -960,7 +960,7 @@ first line is a comment that names the generator.
 Known limits
 ~~~~~~~~~~~~
 
-Three mutations of the RTL survive the testbench. None can be caught through
+Four mutations of the RTL survive the testbench. None can be caught through
 behaviour that the interface specifies:
 
 - The error report of the factorized decoder while it takes the upper half of
@@ -973,11 +973,18 @@ behaviour that the interface specifies:
 - The ingress FIFO's write enable held high. The stray write lands in a free
   entry that is written again before it is read, so nothing changes at the
   ports.
+- A changed constant in the parser's test for its padding state. It differs
+  only when the cut-packet marker meets the parser outside its header state,
+  and the marker can only arrive in the header state.
 
 Four cases of the interface's section Malformed packets are not sent by any
 run: a configuration packet with no payload, THRESHOLDS with fewer than eight
 payload beats, ERROR_CLEAR with payload beats, and a payload packet longer than
 its word count.
+
+The workload stream keeps the hyper-latent spacing rule with a stricter
+spacing, measured between consecutive packets, so no run sends packets at the
+rule's exact minimum.
 
 Measured results
 ----------------
