@@ -7,7 +7,7 @@ module hpd_hsyn_lane (
   output logic signed [15:0] product
 );
 
-  // Digit d of the activation is {negative, double, single}, recoded once for the lanes of a half.
+  // Digit d of the activation is {negative, double, single}, recoded outside the lane and shared by a group.
   // Each row is added with its sign bit inverted and the constant restores the sign extension of the four
   // rows; the increment of a negated row sits in a free low bit of the next row.
   localparam logic [15:0] SIGN_OFFSET = 16'hab00;
