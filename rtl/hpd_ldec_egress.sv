@@ -76,11 +76,18 @@ module hpd_ldec_egress (
     if (!flush && out_open && (zero_active || queue_pop || direct)) begin
       if (zero_active) begin
         m_lat_data <= '0;
-        m_lat_last <= zero_last;
       end else begin
         m_lat_data <= queue_pop ? queue_data[0] : push_data;
-        m_lat_last <= load_last;
       end
+    end
+  end
+
+  // The last flag is a control output, so it resets with the valid flag and is never unknown
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_lat_last <= 1'b0;
+    end else if (!flush && out_open && (zero_active || queue_pop || direct)) begin
+      m_lat_last <= zero_active ? zero_last : load_last;
     end
   end
 
