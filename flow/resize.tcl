@@ -2,6 +2,8 @@
 
 source flow/load.tcl
 load_stage $build/3_1_global_place.odb
+source flow/replicated.tcl
+apply_replicated_targets
 
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

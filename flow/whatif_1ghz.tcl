@@ -12,24 +12,14 @@ create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 31.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Endpoints of each structure by register name: the MAC lanes with their accumulators, the S2 registers that
-# the latent decoder's S1 compares feed, and the scale quantizer's threshold compare
-set structures {
-  "MAC lanes"              {u_hsyn/g_lane*/* u_hsyn/g_accumulator*/* u_hsyn/g_digit_group*/*}
-  "CDF comparators"        {u_ldec/s2_entries* u_ldec/s2_group_end* u_ldec/s2_below* u_ldec/s2_group[*}
-  "threshold comparators"  {u_sq/b_above*}
-}
+source flow/replicated.tcl
 
 set margin [expr {0.1 * $period}]
 set failures 0
 set report [open $build/reports/whatif_1ghz.txt w]
 puts $report "clk_core $period ps, required setup slack [format %.0f $margin] ps"
-foreach {label pattern} $structures {
-  set pins {}
-  foreach cell [get_cells -quiet $pattern] {
-    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
-    lappend pins [get_pins -of_objects $cell -filter "name == D"]
-  }
+foreach {label pattern} $replicated_structures {
+  set pins [replicated_endpoints $pattern]
   if {![llength $pins]} {
     set line [format "%-22s FAIL no register matches %s" $label $pattern]
     incr failures
