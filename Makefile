@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 CONFIG      := signoff/moissanite_hpd.toml
 
-.PHONY: all model-test cases bench mutants early ci signoff clean hsyn-rate
+.PHONY: all model-test cases bench mutants early ci signoff signoff-run clean hsyn-rate placed-checks
 all: place
 
 include flow/flow.mk
@@ -31,12 +31,19 @@ mutants:
 early: $(FLOW_BUILD)/3_3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_3_place.odb --out build/signoff/early
 
-# Continuous integration: model, bench, mutants, flow through placement, early sign-off, floorplan check
-ci: model-test bench mutants hsyn-rate place early
+# Scan chains and the four-state reset check on the stitched placement
+placed-checks: check-scan
+	python3 scripts/check_reset_x.py --odb $(FLOW_BUILD)/3_4_scan.odb --work $(FLOW_BUILD)/reset_check_place --threads $(FLOW_THREADS)
 
-# Whole sign-off run
-signoff: place
-	signoff run $(CONFIG) --out build/signoff/moissanite_hpd
+# Continuous integration: model, bench, mutants and coverage, flow through placement, early sign-off, floorplan,
+# scan and reset checks
+ci: model-test bench mutants hsyn-rate place early placed-checks
+
+# Whole sign-off run on the routed layout and streamed GDS, with the project's own checks
+signoff: gds pictures own-checks selftest signoff-run
+
+signoff-run: gds
+	signoff run $(CONFIG) --record --out build/signoff/moissanite_hpd
 
 clean:
 	rm -rf build/flow build/signoff

@@ -17,7 +17,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
   NUM_CORES=$(FLOW_THREADS) 'DONT_USE_CELLS=$(SYNTH_CELLS)'
 STAGE = mkdir -p $(FLOW_BUILD)/logs && openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place scan check_floorplan check-scan whatif_1ghz
+.PHONY: synth floorplan place scan check_floorplan check-scan whatif_1ghz route gds pictures
 
 synth: $(FLOW_BUILD)/reports/synth_cells.txt
 
@@ -52,7 +52,7 @@ floorplan: $(FLOW_BUILD)/reports/synth_cells.txt $(FLOW_BUILD)/2_6_scan_swap.odb
 $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_6_scan_swap.odb $(call stamp,3_1_global_place_odb,flow/global_place.tcl)
 	$(STAGE) -log $(FLOW_BUILD)/logs/3_1_global_place.log flow/global_place.tcl
 
-$(FLOW_BUILD)/3_2_resize.odb: $(FLOW_BUILD)/3_1_global_place.odb $(call stamp,3_2_resize_odb,flow/resize.tcl)
+$(FLOW_BUILD)/3_2_resize.odb: $(FLOW_BUILD)/3_1_global_place.odb $(call stamp,3_2_resize_odb,flow/resize.tcl flow/replicated.tcl)
 	$(STAGE) -log $(FLOW_BUILD)/logs/3_2_resize.log flow/resize.tcl
 
 $(FLOW_BUILD)/3_3_place.odb: $(FLOW_BUILD)/3_2_resize.odb $(call stamp,3_3_place_odb,flow/detail_place.tcl)
@@ -82,3 +82,68 @@ check-scan: $(FLOW_BUILD)/3_4_scan.odb
 
 whatif_1ghz: $(FLOW_BUILD)/3_3_place.odb
 	$(STAGE) -log $(FLOW_BUILD)/logs/whatif_1ghz.log flow/whatif_1ghz.tcl
+
+# Clock tree, routing and the final layout, each stage from the database before it
+TREE_TCL := flow/load.tcl flow/load_tree.tcl flow/replicated.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_scan.odb $(call stamp,4_1_cts_odb,flow/cts.tcl $(TREE_TCL))
+	$(STAGE) -log $(FLOW_BUILD)/logs/4_1_cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(call stamp,4_2_cts_repair_odb,flow/cts_repair.tcl)
+	$(STAGE) -log $(FLOW_BUILD)/logs/4_2_cts_repair.log flow/cts_repair.tcl
+
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_2_cts_repair.odb $(call stamp,5_1_global_route_odb,flow/global_route.tcl)
+	$(STAGE) -log $(FLOW_BUILD)/logs/5_1_global_route.log flow/global_route.tcl
+
+$(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(call stamp,5_2_detail_route_odb,flow/detail_route.tcl)
+	$(STAGE) -log $(FLOW_BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(call stamp,6_final_odb,flow/finish.tcl)
+	$(STAGE) -log $(FLOW_BUILD)/logs/6_final.log flow/finish.tcl
+
+# Stream the GDS from the final DEF with the flow scripts' KLayout merge
+$(SYNTH_DIR)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	mkdir -p $(FLOW_BUILD)/logs/asap7/moissanite_hpd/base
+	$(ORFS) do-gds
+
+route: $(FLOW_BUILD)/5_2_detail_route.odb
+gds: $(SYNTH_DIR)/6_final.gds
+
+# The project's own checks on the final layout, beside sign-off
+OWN_CHECKS := $(FLOW_BUILD)/reports/own_checks
+.PHONY: own-checks check-layout check-scan-final check-reset clock-reports power-sources selftest
+
+check-layout: $(FLOW_BUILD)/6_final.odb
+	CHECK_ODB=$(FLOW_BUILD)/3_4_scan.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(FLOW_BUILD)/6_final.odb CHECK_STAGE=final openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-scan-final: $(FLOW_BUILD)/6_final.odb
+	python3 scripts/check_scan.py --odb $(FLOW_BUILD)/6_final.odb --work $(FLOW_BUILD)/scan_check_final --threads $(FLOW_THREADS)
+
+check-reset: $(FLOW_BUILD)/6_final.odb
+	python3 scripts/check_reset_x.py --odb $(FLOW_BUILD)/6_final.odb --work $(FLOW_BUILD)/reset_check --threads $(FLOW_THREADS)
+
+# Insertion delay, skew, gate outputs, port-path registers and macro clocks, one corner a session
+clock-reports: $(FLOW_BUILD)/6_final.odb
+	CLOCK_CORNER=slow openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl
+	CLOCK_CORNER=fast openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl
+
+own-checks: check-layout check-scan-final check-reset clock-reports
+
+# Regenerate the committed bump feed points from the power grid
+power-sources: $(FLOW_BUILD)/2_5_pdn.odb
+	openroad -no_init -exit scripts/power_sources.tcl
+
+# Each own check must fail on a bad input
+selftest: $(FLOW_BUILD)/6_final.odb
+	scripts/selftest.sh
+
+# Congestion map from the global route's guides
+$(FLOW_BUILD)/reports/congestion.png: $(FLOW_BUILD)/5_1_global_route.odb flow/congestion.py
+	klayout -zz -r flow/congestion.py
+
+# Picture of the final layout from the GDS
+$(FLOW_BUILD)/reports/final.png: $(SYNTH_DIR)/6_final.gds flow/final_image.py
+	klayout -zz -r flow/final_image.py
+
+pictures: $(FLOW_BUILD)/reports/final.png $(FLOW_BUILD)/reports/congestion.png

@@ -1,7 +1,16 @@
 # Floorplan and scan check
 
+# CHECK_ODB names the database (default the placed one). CHECK_STAGE is place (default) or final: the plan
+# defines utilization on the scan-inserted netlist, so on the final database, with the clock tree and the
+# repair buffers in, it is reported and not judged.
 set odb build/flow/3_3_place.odb
 if {[info exists ::env(CHECK_ODB)]} { set odb $::env(CHECK_ODB) }
+set stage place
+if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+if {$stage ni {place final}} {
+  puts "check_floorplan: unknown stage $stage"
+  exit 2
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 puts "checking $odb"
 read_db $odb
@@ -43,8 +52,25 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-verdict [expr {abs($utilization - 0.52) <= 0.02}] utilization \
-  [format "%.1f%% (target 52%% within 2 points)" [expr {100 * $utilization}]]
+if {$stage eq "place"} {
+  verdict [expr {abs($utilization - 0.52) <= 0.02}] utilization \
+    [format "%.1f%% (target 52%% within 2 points)" [expr {100 * $utilization}]]
+} else {
+  puts [format "INFO  utilization with the tree and repair buffers: %.1f%% (judged on the scan-inserted netlist)" \
+    [expr {100 * $utilization}]]
+}
+
+# SLVT share of the standard cells, taps and fillers aside: at most 20% in A0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  incr cells
+  if {[string match *_SL $name]} { incr slvt }
+}
+set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+verdict [expr {$cells > 0 && $slvt_share <= 20.0}] "SLVT share" [format "%.2f%% (%d of %d cells, at most 20%%)" $slvt_share $slvt $cells]
 
 # Outline 4:1
 set aspect [expr {double([$core dx]) / [$core dy]}]
@@ -201,6 +227,13 @@ foreach net [$block getNets] {
   }
 }
 verdict [expr {![llength $above]}] "no signal wire on M8 or M9" "[llength $above] nets [lrange $above 0 4]"
+if {$stage eq "final"} {
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { incr routed }
+  }
+  verdict [expr {$routed > 0}] "routed signal nets" "$routed"
+}
 
 # Scan flop share: every flop but the reset synchronizers' asynchronous ones is a scan flop
 set scan 0

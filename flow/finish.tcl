@@ -1,0 +1,15 @@
+# Fill, supply connection and the final database, DEF and netlist
+
+source flow/load.tcl
+load_stage $build/5_2_detail_route.odb
+
+# Fillers only: decap cells placed after routing can break spacing to the wires
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+set results $build/results/asap7/moissanite_hpd/base
+save_stage 6_final
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+puts "wrote $results/6_final.def and 6_final.v"

@@ -1,0 +1,37 @@
+# Libraries and constraints for the stages from the clock tree on
+
+source flow/load.tcl
+
+# Read the slow corner for setup and the fast corner for hold, RVT and LVT. The macros have only a typical
+# view, which serves both corners.
+proc read_corner_libraries {} {
+  global platform macro_names vt_tags
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt $vt_tags {
+      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib*]] {
+        # The platform's corner lists name the 211120 SIMPLE library; the 250407 file beside it is not used
+        if {[string match *_250407.* $lib]} continue
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach name $macro_names {
+      read_liberty -corner $corner $platform/lib/NLDM/$name.lib
+    }
+  }
+}
+
+# Open a stage's database at both corners with the functional constraints. With the tree built, clocks
+# propagate and the port budgets count from the mean arrival at the registers.
+# scan_en is left free, unlike at sign-off, so that the shift paths between chained flops get hold repair.
+proc load_tree_stage {odb tree_built} {
+  global platform
+  read_corner_libraries
+  read_db $odb
+  source $platform/setRC.tcl
+  set ::clock_tree_built $tree_built
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  apply_dont_use
+  set_wire_rc -clock -layer M5
+}

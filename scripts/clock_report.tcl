@@ -1,0 +1,281 @@
+# Clock tree report and check at one corner
+#
+# Environment: CLOCK_ODB (database, default the final one), CLOCK_CORNER (slow or fast), CLOCK_PARASITICS
+# (placement for a database before routing, rcx for a routed one), CLOCK_REPORT (output file).
+# Measures every register clock pin, flops and macros, across all levels of gating, and checks:
+#   - every clk_core unit clock gate's output within 20 ps of the others
+#   - every register on a port path within 50 ps (5% of B0's 1.0 ns period) of its clock's mean arrival
+#   - every macro clock pin between 20 and 60 ps ahead of the mean of the registers on its own gated clock
+# Exits 1 on a failed check, 2 when it cannot measure.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set odb [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "build/flow/6_final.odb"}]
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "rcx"}]
+set output [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "build/flow/reports/clock_$corner.txt"}]
+
+set gate_window 20.0
+set port_window 50.0
+set macro_early_range {20.0 60.0}
+
+set macro_names {fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt {R L} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib*]] {
+    # The platform's corner lists name the 211120 SIMPLE library; the 250407 file beside it is not used
+    if {[string match *_250407.* $lib]} continue
+    read_liberty $lib
+  }
+}
+foreach name $macro_names {
+  read_liberty $platform/lib/NLDM/$name.lib
+}
+read_db $odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+switch $parasitics {
+  placement {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  rcx {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  }
+  default {
+    puts "clock_report: unknown parasitics '$parasitics'"
+    exit 2
+  }
+}
+
+set block [ord::get_db_block]
+set failures 0
+set lines {}
+
+proc note {line} {
+  lappend ::lines $line
+  puts $line
+}
+
+proc verdict {pass item detail} {
+  note "[expr {$pass ? "PASS" : "FAIL"}]  $item: $detail"
+  if {!$pass} { incr ::failures }
+}
+
+proc pin_arrival {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "clock_report: no pin $name"
+    exit 2
+  }
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double $value]} {
+    puts "clock_report: no arrival at $name"
+    exit 2
+  }
+  return $value
+}
+
+# Clock of a net: follow it up through clock gates and buffers to its port
+proc clock_of {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    switch -glob [[$driver getMaster] getName] {
+      ICG* { set net [[$driver findITerm CLK] getNet] }
+      BUF* { set net [[$driver findITerm A] getNet] }
+      INV* { set net [[$driver findITerm A] getNet] }
+      default { return "" }
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc clock_pins {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return [lmap pin {clk wclk rclk} {expr {[$inst findITerm $pin] ne "NULL" ? $pin : [continue]}}]
+  }
+  if {[regexp {^(SDF|DFF|DLL)} [$master getName]]} { return CLK }
+  return {}
+}
+
+# Every register clock pin, and every clock gate output, by clock
+set register_pins [dict create]
+set gate_outputs [dict create]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set clock [clock_of [[$inst findITerm CLK] getNet]]
+    dict lappend gate_outputs $clock [$inst getName]/GCLK
+    continue
+  }
+  set pins [clock_pins $inst]
+  foreach pin $pins {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      verdict 0 "clock pin [$inst getName]/$pin" "unconnected"
+      continue
+    }
+    set clock [clock_of $net]
+    if {$clock eq ""} {
+      verdict 0 "clock pin [$inst getName]/$pin" "reaches no clock port"
+      continue
+    }
+    set arrival [pin_arrival [$inst getName]/$pin]
+    dict lappend register_pins $clock [list [$inst getName]/$pin $arrival [$net getName]]
+    if {[[$inst getMaster] isBlock]} { lappend macro_pins [list [$inst getName]/$pin $arrival $net] }
+  }
+}
+
+note "clock report, $odb, corner $corner, parasitics $parasitics"
+set means [dict create]
+dict for {clock entries} $register_pins {
+  set values [lmap entry $entries {lindex $entry 1}]
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set means $clock $mean
+  note [format "%s: %d register clock pins, insertion delay mean %.1f ps, min %.1f, max %.1f, skew %.1f ps" \
+    $clock [llength $values] $mean [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+
+# Unit clock gate outputs of clk_core, nested gates aside
+set gate_arrivals {}
+foreach pin [dict get $gate_outputs clk_core] {
+  set inst [$block findInst [file dirname $pin]]
+  set source [clock_of [[$inst findITerm CLK] getNet]]
+  set upstream [[[$inst findITerm CLK] getNet] getITerms]
+  set nested 0
+  foreach iterm $upstream {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set nested 1 }
+  }
+  # A gate behind another gate is a unit's own stage gate, not a unit clock
+  set up_net [[$inst findITerm CLK] getNet]
+  while {!$nested && [llength [$up_net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$up_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} break
+    if {[string match ICG* [[$driver getMaster] getName]]} { set nested 1 ; break }
+    set up_net [[$driver findITerm A] getNet]
+  }
+  if {$nested} continue
+  lappend gate_arrivals [list $pin [pin_arrival $pin]]
+}
+set values [lmap entry $gate_arrivals {lindex $entry 1}]
+set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+foreach entry [lsort -real -index 1 $gate_arrivals] {
+  note [format "  gate %s %.1f ps" {*}$entry]
+}
+verdict [expr {$spread <= $gate_window}] "clk_core unit gate outputs" \
+  [format "%d gates within %.1f ps (at most %.0f)" [llength $gate_arrivals] $spread $gate_window]
+
+# Registers on port paths
+proc path_registers {paths side} {
+  set names {}
+  foreach path $paths {
+    set pin [get_property $path $side]
+    set inst [get_property $pin full_name]
+    lappend names [file dirname $inst]
+  }
+  return [lsort -unique $names]
+}
+set port_registers {}
+foreach port [get_ports *] {
+  set name [get_property $port full_name]
+  if {[regexp {^(clk_|rst_|scan_)} $name]} continue
+  set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set side endpoint
+  } else {
+    set paths [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set side startpoint
+  }
+  foreach register [path_registers $paths $side] {
+    lappend port_registers [list $name $register]
+  }
+}
+set worst 0.0
+set worst_entry ""
+set far {}
+set seen [dict create]
+foreach entry $port_registers {
+  lassign $entry port register
+  if {[dict exists $seen $register]} continue
+  dict set seen $register 1
+  set inst [$block findInst $register]
+  if {$inst eq "NULL"} continue
+  foreach pin [clock_pins $inst] {
+    set clock [clock_of [[$inst findITerm $pin] getNet]]
+    set offset [expr {[pin_arrival $register/$pin] - [dict get $means $clock]}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_entry "$register/$pin ($port, $clock)"
+    }
+    if {abs($offset) > $port_window} { lappend far [format "%s/%s %.1f" $register $pin $offset] }
+  }
+}
+verdict [expr {![llength $far]}] "port-path registers" \
+  [format "%d registers, worst %.1f ps from the mean at %s (within %.0f); %d outside %s" [dict size $seen] $worst \
+    $worst_entry $port_window [llength $far] [lrange $far 0 4]]
+
+# Macro clock pins ahead of the registers on their own gated clock
+foreach entry $macro_pins {
+  lassign $entry pin arrival net
+  # The tree of the macro's net: walk up to the gate output and down again
+  set root $net
+  while {1} {
+    set driver NULL
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set root [[$driver findITerm A] getNet]
+  }
+  set sum 0.0
+  set count 0
+  set nets [list $root]
+  while {[llength $nets]} {
+    set next {}
+    foreach n $nets {
+      foreach iterm [$n getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          # the tree builder's dummy loads drive nothing
+          set out [[[$iterm getInst] findITerm Y] getNet]
+          if {$out ne "NULL"} { lappend next $out }
+        } elseif {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set sum [expr {$sum + [pin_arrival [[$iterm getInst] getName]/CLK]}]
+          incr count
+        }
+      }
+    }
+    set nets $next
+  }
+  if {!$count} {
+    verdict 0 "macro clock $pin" "no register shares its gated clock"
+    continue
+  }
+  set early [expr {$sum / $count - $arrival}]
+  lassign $macro_early_range low high
+  verdict [expr {$early >= $low && $early <= $high}] "macro clock $pin" \
+    [format "%.1f ps ahead of the mean of %d registers on %s (%.0f to %.0f)" $early $count [$root getName] $low $high]
+}
+
+set handle [open $output w]
+puts $handle [join $lines "\n"]
+close $handle
+if {$failures} {
+  puts "clock_report: $failures FAIL"
+  exit 1
+}
+puts "clock_report: all PASS"
+exit 0

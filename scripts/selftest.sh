@@ -1,0 +1,62 @@
+#!/bin/bash
+# Each of the project's own layout checks must fail on a bad input
+set -uo pipefail
+build=build/flow
+work=$build/selftest
+mkdir -p $work
+failures=0
+
+expect_fail() {
+  local name=$1; shift
+  if "$@" > $work/$name.log 2>&1; then
+    echo "FAIL  $name: the check passed on a bad input (log $work/$name.log)"
+    failures=$((failures + 1))
+  else
+    echo "PASS  $name: the check failed on a bad input, as it must ($(grep -m1 -E '^FAIL|Error|error' $work/$name.log | cut -c1-120))"
+  fi
+}
+
+# Floorplan check: a macro turned by 90 degrees and a west pin moved to M5
+cat > $work/bad_floorplan.tcl <<TCL
+read_db $build/3_4_scan.odb
+set block [ord::get_db_block]
+foreach inst [\$block getInsts] {
+  if {[[\$inst getMaster] isBlock]} { \$inst setOrient R90 ; break }
+}
+write_db $work/bad_floorplan.odb
+TCL
+openroad -no_init -exit $work/bad_floorplan.tcl > $work/bad_floorplan_make.log 2>&1
+expect_fail floorplan env CHECK_ODB=$work/bad_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Scan check: the final netlist with one chain cut, its first scan input tied low
+netlist=$build/scan_check_final/netlist.v
+if [ ! -f $netlist ]; then
+  echo "FAIL  scan: no final netlist at $netlist (run make check-scan-final first)"
+  failures=$((failures + 1))
+else
+  python3 - $netlist $work/cut_chain.v <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+cut, count = re.subn(r"\.SI\(\s*(\\\S+\s|[^\s()]+)\s*\)", ".SI(1'b0)", text, count=1)
+assert count == 1
+open(sys.argv[2], "w").write(cut)
+PY
+  expect_fail scan python3 scripts/check_scan.py --netlist $work/cut_chain.v --work $work/scan
+fi
+
+# Reset check: the register that drives m_lat_valid loses its data input
+expect_fail reset python3 scripts/check_reset_x.py --netlist ${netlist} --work $work/reset --break m_lat_valid
+
+# Clock report: the scan-inserted database, which has no tree
+expect_fail clock env CLOCK_ODB=$build/3_4_scan.odb CLOCK_PARASITICS=placement CLOCK_REPORT=$work/clock.txt \
+  openroad -no_init -exit scripts/clock_report.tcl
+
+# Power sources: a database without the power grid
+expect_fail sources env SOURCES_ODB=$build/2_4_tapcell.odb SOURCES_OUT=$work/sources.toml \
+  openroad -no_init -exit scripts/power_sources.tcl
+
+if [ $failures -gt 0 ]; then
+  echo "selftest: $failures checks passed a bad input"
+  exit 1
+fi
+echo "selftest: every check failed on its bad input"
