@@ -573,6 +573,12 @@ logic. Every replicated structure (the MAC lanes, the 64 CDF comparators and the
 placement, because an ECO that touches one lane touches all of them. An LVT
 flop gives back about 35 ps on a critical loop stage.
 
+The flow keeps that margin: its repair stages hold the endpoints of the three
+structures to 900 ps, 1.0 GHz less 10%, with a flow-only ``set_max_delay``
+(``flow/replicated.tcl``) on top of their usual 20 ps margin. The sign-off
+constraints never read it. The what-if report (``make whatif_1ghz``) times the
+placed database at 1.0 GHz with the same structure list.
+
 Macro paths
 ~~~~~~~~~~~
 
@@ -774,6 +780,13 @@ The grid has M1 and M2 followpins, M5 straps that also cross the macros' M4
 supply pins, M6 and M7 straps, and wide M8 and M9 straps. The block takes its
 supply from the SoC's bumps. Each rail's bumps lie on a 50 um pitch in x and y
 with a 16 um pad, and these feed points are the power sources for sign-off.
+VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i,
+50 + 50j) um from the die's lower left corner, where the pad lies wholly on the
+die: 33 VDD and 20 VSS bumps on the 557.28 x 142.56 um die. The M8 and M9
+straps, 1.6 um wide, repeat every 10.8 um, so that every pad covers at least one
+strap of its rail. Under each pad, each M9 strap of the pad's rail takes three
+feed points along its centre line, at the pad's centre and 7 um to either side
+(``scripts/power_sources.tcl`` writes them into the sign-off configuration).
 
 .. list-table:: Static IR budget (planning outline)
    :header-rows: 1
@@ -817,15 +830,35 @@ is an estimate. The block is one level with no hardened partition, so the whole
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` enters at the middle of the west edge and runs east along the
-middle of the strip on M6 and M7 with double width and spacing. The tree is
-balanced from the root, so that the output of every unit's clock gate sees the
-same arrival within 20 ps at every corner, and its insertion delay is budgeted
-at 300 ps. A trunk with unbalanced taps would not do, because the egress
-registers lie about 400 um from the root. The tree is built to B0's 50 ps
-window, since it is frozen for B0. The macros' clock pins are joined to the
-register tree after it is built, with their early schedule. ``clk_fab`` serves
-only the fabric side of the ingress in zone A.
+``clk_core`` enters at the middle of the west edge. The plan balances the tree
+from the root, so that the output of every unit's clock gate sees the same
+arrival within 20 ps at every corner, with the insertion delay budgeted at
+300 ps, because a trunk with unbalanced taps would put the egress registers,
+about 400 um from the root, outside the 5% port window. The tree is frozen for
+B0 and is built to B0's 50 ps window.
+
+The tree stage (``flow/cts.tcl``) builds it as follows.
+
+- Every unit clock gate takes the ICGx4 size of the wrapper's cell, since it
+  drives a tree.
+- Every clock gate that clocks more than 40 pins is cloned into gates of at most
+  32 pins, each at the centre of its pins, with the enable and the test enable
+  fanned out to the clones through buffer trees. A single gate at the top of a
+  unit's tree would take the tree's insertion delay, about 400 ps in the
+  hyper-synthesis unit, off its enable path, which is a register-to-gate path of
+  one period. The clones share the gate's enable, so the function is unchanged.
+- The macros' clock pins are taken off the tree before it is built, and the
+  tree builder then balances the registers of every unit, gated or not, from
+  the root.
+- Each macro clock pin then gets a buffer of its own beside the pin, fed from
+  the point of its unit's tree whose arrival puts the pin about 40 ps ahead of
+  the mean of the unit's registers. Three further passes measure each pin and
+  move its buffer's input by the error.
+
+The project's clock report (``scripts/clock_report.tcl``, one corner a
+session) measures every register clock pin across all levels of gating, the
+gate outputs, the registers on port paths against the 50 ps window of B0, and
+the macros' schedule. The figures are in the measured results.
 
 B0 late change
 --------------

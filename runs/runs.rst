@@ -80,3 +80,13 @@ synthesized from the working tree while the RTL was being edited.
      - open
      - 99,240
      - r06_placement.rst
+   * - r07
+     - 76cd35c
+     - placement
+     - 20.6
+     - 0.0
+     - open
+     - open
+     - open
+     - 99,273
+     - r07_placement.rst
