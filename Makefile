@@ -40,7 +40,7 @@ placed-checks: check-scan
 ci: model-test bench mutants hsyn-rate place early placed-checks
 
 # Whole sign-off run on the routed layout and streamed GDS, with the project's own checks
-signoff: gds pictures own-checks selftest signoff-run
+signoff: gds pictures views own-checks selftest signoff-run
 
 signoff-run: gds
 	signoff run $(CONFIG) --record --out build/signoff/moissanite_hpd

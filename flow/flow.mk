@@ -17,7 +17,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
   NUM_CORES=$(FLOW_THREADS) 'DONT_USE_CELLS=$(SYNTH_CELLS)'
 STAGE = mkdir -p $(FLOW_BUILD)/logs && openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place scan check_floorplan check-scan whatif_1ghz route gds pictures
+.PHONY: synth floorplan place scan check_floorplan check-scan whatif_1ghz route gds pictures views
 
 synth: $(FLOW_BUILD)/reports/synth_cells.txt
 
@@ -147,3 +147,9 @@ $(FLOW_BUILD)/reports/final.png: $(SYNTH_DIR)/6_final.gds flow/final_image.py
 	klayout -zz -r flow/final_image.py
 
 pictures: $(FLOW_BUILD)/reports/final.png $(FLOW_BUILD)/reports/congestion.png
+
+# Hand-off views: Liberty and SPEF for each corner, one session a corner; LEF, netlist and SDC once
+views: $(FLOW_BUILD)/6_final.odb
+	VIEW_CORNER=slow openroad -no_init -exit -threads $(FLOW_THREADS) flow/views.tcl
+	VIEW_CORNER=fast openroad -no_init -exit -threads $(FLOW_THREADS) flow/views.tcl
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/views/

@@ -32,6 +32,10 @@ proc load_tree_stage {odb tree_built} {
   set ::clock_tree_built $tree_built
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
+  # With scan_en free, the chain's lockup latch shows a clk_fab to clk_core path, which the functional mode
+  # never uses and the shift mode times with one source; flow-only, so that hold repair leaves it alone
+  set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
   apply_dont_use
   set_wire_rc -clock -layer M5
 }

@@ -239,9 +239,22 @@ foreach entry $macro_pins {
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
     set root [[$driver findITerm A] getNet]
   }
+  # A gate's clones share its registers: start from the gate and every clone of it
+  set nets [list $root]
+  foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set gate_name [$iterm getInst]
+    if {![string match ICG* [[$gate_name getMaster] getName]]} continue
+    regsub {_clone_[0-9]+$} [$gate_name getName] {} base
+    set nets {}
+    foreach inst [$block getInsts] {
+      if {[$inst getName] eq $base || [string match "${base}_clone_*" [$inst getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
   set sum 0.0
   set count 0
-  set nets [list $root]
   while {[llength $nets]} {
     set next {}
     foreach n $nets {

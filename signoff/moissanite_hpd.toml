@@ -82,3 +82,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["shift"]
 reason = "in scan_mode the reset pins bypass their synchronizers; the tester changes them only while both clocks stand still"
+
+# The scan stitching adds one latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the clk_fab and the clk_core flops of scan chain 0, open while clk_fab is low"
