@@ -31,9 +31,11 @@ mutants:
 early: $(FLOW_BUILD)/3_3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_3_place.odb --out build/signoff/early
 
-# Scan chains and the four-state reset check on the stitched placement
+# Scan chains and the four-state reset check on the stitched placement. The reset check's listed misses
+# (RESET_LISTED_MISSES, in flow/flow.mk) are reported as FAIL and stay open; any other unknown output fails.
 placed-checks: check-scan
-	python3 scripts/check_reset_x.py --odb $(FLOW_BUILD)/3_4_scan.odb --work $(FLOW_BUILD)/reset_check_place --threads $(FLOW_THREADS)
+	python3 scripts/check_reset_x.py --odb $(FLOW_BUILD)/3_4_scan.odb --work $(FLOW_BUILD)/reset_check_place \
+	  --threads $(FLOW_THREADS) $(RESET_LISTED_MISSES)
 
 # Continuous integration: model, bench, mutants and coverage, flow through placement, early sign-off, floorplan,
 # scan and reset checks

@@ -100,7 +100,9 @@ First review
      - The tree is balanced from the root with every gate output within 20 ps
        at every corner, built to B0's 50 ps, with 300 ps insertion delay
        budgeted.
-     - first full pass clock report
+     - first full pass clock report: not met in run r08 (gate outputs over
+       325 ps, 9 port registers over 50 ps, 784 ps insertion at the slow
+       corner); open
    * - R9
      - Every path that A0 leaves with less than 41.7 ps of slack fails at B0.
        The MAC lanes are identical, so an ECO that touches one lane touches 32,
@@ -110,7 +112,8 @@ First review
        ECO on A0's routed database. Instead every replicated structure keeps at
        least 10% setup slack at 1.0 GHz after placement, A0 repairs setup to a
        20 ps margin, and A0's SLVT share is capped at 20%.
-     - placement what-if report at 1.0 GHz
+     - placement what-if report at 1.0 GHz: met in run r07 (114.7, 124.4
+       and 248.0 ps)
    * - R10
      - The size rule counted 48,000 on synthesized logic while the growth to
        the final netlist was buffers, so it pushed ``MAC_COUNT`` to 40, where
@@ -123,7 +126,8 @@ First review
        are scheduled 40 ps early and the budget holds one hold buffer per macro
        input.
      - first synthesis cell count in the run records, first full pass clock
-       report
+       report: run r08 inserted 7,589 hold buffers after the tree, and 15 of
+       the 19 macro clocks lie outside 20 to 60 ps early; open
    * - R10a
      - Deviation from the plan, which accepts any ``MAC_COUNT`` from 24 to 40
        and sets it after the first synthesis and placement to come nearest

@@ -1047,18 +1047,19 @@ Each figure names the run that made it, as recorded in the runs table.
    * - Standard-cell instances, final netlist
      - about 48,000
      - about 50,000
-     - open (98,475 at synthesis, 99,240 placed)
-     - run r06
+     - open (98,458 at synthesis, 99,273 placed, 112,899 after the clock
+       tree and hold repair)
+     - runs r07, r08
    * - Outline (um)
      - 4:1
      - 480 x 120
      - core 552.96 x 138.24, die 557.28 x 142.56
-     - run r06
+     - run r07
    * - Utilization
      - 52%
      - 52.2%
-     - 51.5% at the floorplan, 51.7% placed
-     - run r06
+     - 51.7% placed
+     - run r07
    * - Sustained rate (``bench_latents_per_cycle``)
      - at least 0.99
      - 1.0
@@ -1072,18 +1073,19 @@ Each figure names the run that made it, as recorded in the runs table.
    * - Worst setup slack of a replicated structure at 1.0 GHz after placement
      - at least 100 ps
      -
-     - MAC lanes 85.5 ps, CDF comparators 82.5 ps, thresholds 244.5 ps
-     - run r06, what-if
+     - MAC lanes 114.7 ps, CDF comparators 124.4 ps, thresholds 248.0 ps
+     - run r07, what-if
    * - A0 setup WNS, SS, 960 MHz
      - 0 ps or more
      -
-     - +20.3 ps at placement, before the clock tree
-     - run r06
+     - +20.6 ps at placement; -303.7 ps after the clock tree and its repair,
+       placement wires
+     - runs r07, r08
    * - A0 hold WNS, FF
      - 0 ps or more
      -
-     - open
-     - open
+     - +7.0 ps after hold repair, placement wires, both corners
+     - run r08
    * - B0 setup WNS, SS, 1.0 GHz
      - 0 ps or more
      -
@@ -1098,27 +1100,27 @@ Each figure names the run that made it, as recorded in the runs table.
      - at most 25%
      - A0 at most 20%
      - 0% in A0 (RVT and LVT only)
-     - run r06
+     - run r07
    * - Clock insertion delay
      -
      - 300 ps
-     - open
-     - open
+     - 783.6 ps mean at SS, 453.0 ps at FF, placement wires
+     - run r08
    * - Arrival spread at the clock gate outputs
      -
      - 20 ps
-     - open
-     - open
+     - 324.7 ps at SS, 167.6 ps at FF over 728 gates
+     - run r08
    * - Port register skew to the mean arrival
      - 5% of the period
      -
-     - open
-     - open
+     - 99.4 ps worst at SS, 9 of 325 registers over 50 ps
+     - run r08
    * - Hold buffers after the clock tree
      -
      - 3,568
-     - open
-     - open
+     - 7,589
+     - run r08
    * - Static IR drop, VDD and VSS
      - at most 21 mV
      -
@@ -1132,5 +1134,5 @@ Each figure names the run that made it, as recorded in the runs table.
    * - Scan chain balance
      - within 5%
      -
-     - 12 chains of 1,242 or 1,243 flops
-     - scan check on the r03 database
+     - 12 chains of 1,323 or 1,324 flops (0.08%)
+     - scan check on the r07 database, CI of b6ba99e

@@ -120,8 +120,15 @@ check-layout: $(FLOW_BUILD)/6_final.odb
 check-scan-final: $(FLOW_BUILD)/6_final.odb
 	python3 scripts/check_scan.py --odb $(FLOW_BUILD)/6_final.odb --work $(FLOW_BUILD)/scan_check_final --threads $(FLOW_THREADS)
 
+# Listed miss of the four-state reset check: stat_err reads unknown in Icarus after reset. Its register's next
+# state passes through a reconvergent pair of gates that take the received last flag (the ingress slice's
+# unreset out_data[64]) both true and inverted; for either value of the flag the result is 0, but a four-state
+# simulation carries the unknown through. Open in signoff/pending (reset_check_stat_err).
+RESET_LISTED_MISSES := --listed-miss stat_err
+
 check-reset: $(FLOW_BUILD)/6_final.odb
-	python3 scripts/check_reset_x.py --odb $(FLOW_BUILD)/6_final.odb --work $(FLOW_BUILD)/reset_check --threads $(FLOW_THREADS)
+	python3 scripts/check_reset_x.py --odb $(FLOW_BUILD)/6_final.odb --work $(FLOW_BUILD)/reset_check \
+	  --threads $(FLOW_THREADS) $(RESET_LISTED_MISSES)
 
 # Insertion delay, skew, gate outputs, port-path registers and macro clocks, one corner a session
 clock-reports: $(FLOW_BUILD)/6_final.odb

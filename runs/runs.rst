@@ -90,3 +90,13 @@ synthesized from the working tree while the RTL was being edited.
      - open
      - 99,273
      - r07_placement.rst
+   * - r08
+     - b6ba99e
+     - clock tree and its repair; global route
+     - -303.7
+     - -24.7
+     - +7.0 ps (7,589 hold buffers)
+     - see r08
+     - not run
+     - 112,899
+     - r08_clock_tree.rst

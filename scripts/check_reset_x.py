@@ -6,6 +6,9 @@
 # release to the sixty-fourth, every control output must be 0 or 1 at each rising edge, sampled just ahead of it.
 # scan_en and scan_mode are low, s_axis_tvalid is low and m_lat_ready is high throughout.
 # --break PORT cuts the data input of the register that drives PORT, which must make the check fail.
+# --listed-miss PORT names an output whose unknown state is a known, listed miss: it is still reported as FAIL,
+# and the check passes only if the outputs found unknown are exactly the listed ones, so that a new unknown
+# output fails, and so does a listed one that has become known (its listing must then be removed).
 
 import argparse
 import re
@@ -40,9 +43,10 @@ def break_output(text, instances, drivers, port):
             result, count = pattern.subn(lambda m: m.group(1) + ".D(reset_check_cut)", text, count=1)
             if count != 1:
                 raise SystemExit(f"check_reset_x: cannot cut {name}/D")
-            header_end = result.index(");") + 2
+            # declare the cut net after the port declarations, ahead of the netlist's first wire
+            first_wire = re.search(r"^\s*wire\b", result, re.M).start()
             print(f"cut the data input of {cell} {name}, which drives {port}")
-            return result[:header_end] + "\n wire reset_check_cut;" + result[header_end:]
+            return result[:first_wire] + "\n wire reset_check_cut;" + result[first_wire:]
         raise SystemExit(f"check_reset_x: {port} is driven by {cell} {name}")
     raise SystemExit(f"check_reset_x: no register found behind {port}")
 
@@ -90,6 +94,8 @@ def main():
     parser.add_argument("--work", default="build/flow/reset_check")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--break", dest="broken", metavar="PORT", help="cut the register that drives PORT")
+    parser.add_argument("--listed-miss", dest="listed", metavar="PORT", action="append", default=[],
+                        help="an output whose unknown state is a listed miss")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
 
@@ -119,6 +125,10 @@ def main():
     missing = [name for name in CONTROL_OUTPUTS if name not in ports]
     if missing:
         print(f"FAIL  the netlist has no port {', '.join(missing)}")
+        return 1
+    not_control = [name for name in args.listed if name not in CONTROL_OUTPUTS]
+    if not_control:
+        print(f"FAIL  listed misses that are not control outputs: {', '.join(not_control)}")
         return 1
 
     check_scan.sim_netlist(text, instances, work / "sim_netlist.v")
@@ -150,13 +160,21 @@ def main():
                 unknown.setdefault(name, cycle)
     first_checked = RESET_CYCLES + SETTLE_CYCLES
     for name in CONTROL_OUTPUTS:
+        listed = " (a listed miss)" if name in args.listed else ""
         if name in unknown:
-            print(f"FAIL  {name} is unknown at cycle {unknown[name]} (release at cycle {RESET_CYCLES})")
+            print(f"FAIL  {name} is unknown at cycle {unknown[name]} (release at cycle {RESET_CYCLES}){listed}")
         else:
             print(f"PASS  {name} known from cycle {first_checked} to {total - 1}")
-    if unknown:
-        print(f"reset check failed: {len(unknown)} control outputs unknown after reset")
+            if listed:
+                print(f"FAIL  {name} is listed as a miss but is known: remove it from the list")
+    if set(unknown) != set(args.listed):
+        new = sorted(set(unknown) - set(args.listed))
+        print(f"reset check failed: {len(unknown)} control outputs unknown after reset, "
+              f"{len(new)} of them not listed{': ' + ', '.join(new) if new else ''}")
         return 1
+    if unknown:
+        print(f"reset check: only the listed misses are unknown ({', '.join(sorted(unknown))}); they stay open")
+        return 0
     print("reset check passed")
     return 0
 

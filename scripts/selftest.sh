@@ -44,8 +44,13 @@ PY
   expect_fail scan python3 scripts/check_scan.py --netlist $work/cut_chain.v --work $work/scan
 fi
 
-# Reset check: the register that drives m_lat_valid loses its data input
-expect_fail reset python3 scripts/check_reset_x.py --netlist ${netlist} --work $work/reset --break m_lat_valid
+# Reset check: the register that drives m_lat_last loses its data input; with the listed miss given, the
+# failure must come from the cut (m_lat_valid leaves through a gate, so it has no register to cut)
+expect_fail reset python3 scripts/check_reset_x.py --netlist ${netlist} --work $work/reset --break m_lat_last \
+  --listed-miss stat_err
+# Reset check: a listed miss that is not unknown must fail too
+expect_fail reset_listed python3 scripts/check_reset_x.py --netlist ${netlist} --work $work/reset_listed \
+  --listed-miss stat_err --listed-miss stat_busy
 
 # Clock report: the scan-inserted database, which has no tree
 expect_fail clock env CLOCK_ODB=$build/3_4_scan.odb CLOCK_PARASITICS=placement CLOCK_REPORT=$work/clock.txt \
