@@ -39,17 +39,26 @@ Clock report of the same database from ``scripts/clock_report.tcl``
    clk_fab insertion mean   200.3 ps             102.2 ps
    clk_fab skew             31.9 ps              14.4 ps
    unit gate outputs        728 within 324.7 ps  728 within 167.6 ps   (limit 20 ps)
-   port-path registers      9 of 325 over 50 ps, worst 99.4 ps at the m_lat_last register
-   macro clocks             4 of 19 within 20 to 60 ps ahead of their registers
+   port-path registers      9 of 325 over 50 ps: worst 99.4 ps (SS), 62.8 ps (FF), at the m_lat_last register
+   macro clocks             4 of 19 (SS) and 3 of 19 (FF) within 20 to 60 ps ahead of their registers
 
 None of finding R8's clock targets is met: the tree is not balanced from the
 root (gate outputs spread over 325 ps), and its insertion delay is 2.6 times
 the 300 ps budget. Cloning the gates near their registers lengthened the
 enable paths instead of the clock paths, which is where the setup misses lie.
 
-Global route: the router's overflow removal ran its extra iterations for over
-an hour; see the row of this run in the table of runs for its outcome.
-Detailed routing, GDS and the whole sign-off run were not started.
+Global route (``flow/global_route.tcl``, M2 to M7, layer adjustment 0.25):
+the first route needed the router's extra overflow-removal iterations, about
+2.5 hours at eight threads, and took the non-default rule off one clock net
+to reduce congestion; it then ended without an overflow error and the stage
+went on to repair_design on the routed parasitics. The incremental route
+after that repair was again in overflow removal when the run was stopped, so
+the stage saved no database and no congestion map was drawn. Detailed
+routing, GDS and the whole sign-off run were not started.
+
+The congestion comes with 7,589 hold buffers and 112,899 cells in a core
+placed at 51.7% before the tree: the next runs should read the congestion
+map of the first route before adding cells there.
 
 The four-state reset check on the placed netlist of the continuous-integration
 run of commit b6ba99e found ``stat_err`` unknown after reset (listed in

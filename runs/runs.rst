@@ -96,7 +96,7 @@ synthesized from the working tree while the RTL was being edited.
      - -303.7
      - -24.7
      - +7.0 ps (7,589 hold buffers)
-     - see r08
+     - cleared once, back after repair (open)
      - not run
      - 112,899
      - r08_clock_tree.rst

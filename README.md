@@ -38,7 +38,7 @@ MAC array in the middle channel.
 | Four-state reset check | no control output unknown after reset | stat_err unknown (listed miss, open); the other four known | CI of b6ba99e |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
-| Global and detailed routing, GDS, clk_fab and shift timing after routing, power, IR drop, DRC, LVS | see the specification | open: global route of r08 did not clear its overflow in the time given to it; nothing after it was run | r08 |
+| Global and detailed routing, GDS, clk_fab and shift timing after routing, power, IR drop, DRC, LVS | see the specification | open: the first global route of r08 cleared its overflow after about 2.5 hours of extra iterations, the route after repair_design was still removing overflow when stopped; nothing after it was run | r08 |
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 
