@@ -143,7 +143,7 @@ power-sources: $(FLOW_BUILD)/2_5_pdn.odb
 
 # Each own check must fail on a bad input
 selftest: $(FLOW_BUILD)/6_final.odb
-	scripts/selftest.sh
+	RESET_LISTED_MISSES='$(RESET_LISTED_MISSES)' scripts/selftest.sh
 
 # Congestion map from the global route's guides
 $(FLOW_BUILD)/reports/congestion.png: $(FLOW_BUILD)/5_1_global_route.odb flow/congestion.py

@@ -5,6 +5,8 @@ build=build/flow
 work=$build/selftest
 mkdir -p $work
 failures=0
+# The reset check's listed misses, from RESET_LISTED_MISSES in flow/flow.mk, which make selftest passes
+listed_misses=${RESET_LISTED_MISSES?RESET_LISTED_MISSES is not set: run make selftest}
 
 expect_fail() {
   local name=$1; shift
@@ -44,13 +46,13 @@ PY
   expect_fail scan python3 scripts/check_scan.py --netlist $work/cut_chain.v --work $work/scan
 fi
 
-# Reset check: the register that drives m_lat_last loses its data input; with the listed miss given, the
+# Reset check, with the listed misses: the register that drives m_lat_last loses its data input, so the
 # failure must come from the cut (m_lat_valid leaves through a gate, so it has no register to cut)
 expect_fail reset python3 scripts/check_reset_x.py --netlist ${netlist} --work $work/reset --break m_lat_last \
-  --listed-miss stat_err
+  $listed_misses
 # Reset check: a listed miss that is not unknown must fail too
 expect_fail reset_listed python3 scripts/check_reset_x.py --netlist ${netlist} --work $work/reset_listed \
-  --listed-miss stat_err --listed-miss stat_busy
+  $listed_misses --listed-miss stat_busy
 
 # Clock report: the scan-inserted database, which has no tree
 expect_fail clock env CLOCK_ODB=$build/3_4_scan.odb CLOCK_PARASITICS=placement CLOCK_REPORT=$work/clock.txt \
