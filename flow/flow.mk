@@ -120,11 +120,9 @@ check-layout: $(FLOW_BUILD)/6_final.odb
 check-scan-final: $(FLOW_BUILD)/6_final.odb
 	python3 scripts/check_scan.py --odb $(FLOW_BUILD)/6_final.odb --work $(FLOW_BUILD)/scan_check_final --threads $(FLOW_THREADS)
 
-# Listed miss of the four-state reset check: stat_err reads unknown in Icarus after reset. Its register's next
-# state passes through a reconvergent pair of gates that take the received last flag (the ingress slice's
-# unreset out_data[64]) both true and inverted; for either value of the flag the result is 0, but a four-state
-# simulation carries the unknown through. Open in signoff/pending (reset_check_stat_err).
-RESET_LISTED_MISSES := --listed-miss stat_err
+# Listed misses of the four-state reset check (--listed-miss PORT for each): none. stat_err was one until the
+# ingress queue's last and cut flags were given a reset
+RESET_LISTED_MISSES :=
 
 check-reset: $(FLOW_BUILD)/6_final.odb
 	python3 scripts/check_reset_x.py --odb $(FLOW_BUILD)/6_final.odb --work $(FLOW_BUILD)/reset_check \

@@ -269,8 +269,23 @@ module hpd_ingress (
     for (int i = 0; i < 3; i++) begin
       if (capture && queue_tail[i]) begin
         queue_data[i] <= fifo_rdata;
-        queue_last[i] <= fetch_last;
-        queue_cut[i]  <= fetch_cut;
+      end
+    end
+  end
+
+  // The queue's flags are reset: the parser decodes the received last and cut flags in the same
+  // expressions as the valid bit, so an unknown flag in an empty queue would reach its error state
+  // in a four-state simulation
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_last <= '0;
+      queue_cut  <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (capture && queue_tail[i]) begin
+          queue_last[i] <= fetch_last;
+          queue_cut[i]  <= fetch_cut;
+        end
       end
     end
   end
