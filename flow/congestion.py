@@ -5,14 +5,15 @@
 # per cell, the higher of the horizontal and the vertical demand over capacity (M2, M4, M6 against M3, M5, M7).
 # Power straps, macro blockages and the router's layer adjustment are not counted, so the figures are a
 # picture of where the wiring crowds, not the router's own overflow, which the global route stage reports.
-# Run: klayout -zz -r flow/congestion.py (from the project's root)
+# Run: klayout -zz -r flow/congestion.py (from the project's root); -rd guides=FILE -rd output=PNG -rd summary=TXT
+# draw another route's guides
 
 import collections
 import pya
 
-GUIDES = "build/flow/reports/route.guide"
-OUTPUT = "build/flow/reports/congestion.png"
-SUMMARY = "build/flow/reports/congestion.txt"
+GUIDES = globals().get("guides", "build/flow/reports/route.guide")
+OUTPUT = globals().get("output", "build/flow/reports/congestion.png")
+SUMMARY = globals().get("summary", "build/flow/reports/congestion.txt")
 PITCH_NM = {"M2": 36, "M3": 36, "M4": 48, "M5": 48, "M6": 64, "M7": 64}
 HORIZONTAL = {"M2", "M4", "M6"}
 
