@@ -1,4 +1,4 @@
-# Global route, then repair on the routed parasitics
+# Global route, with the timing repair left to the ECO on the routed database
 
 source flow/load_tree.tcl
 load_tree_stage $build/4_2_cts_repair.odb 1
@@ -17,23 +17,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -allow_congestion -congestion_iterations 15 -congestion_report_file $build/reports/congestion.rpt -verbose
 
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
-
-estimate_parasitics -global_routing
-# Repair setup to a 20 ps margin, then hold to 10 ps over the uncertainty at both corners
-repair_timing -setup -setup_margin 20
-# HB delay cells for hold, as at the tree's repair
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 10
-apply_dont_use
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
+# Repair on the routed parasitics is left to the timing ECO on the routed database: at this size
+# repair_design after the route had not finished its first group of nets in 30 minutes (run r09)
 check_placement -verbose
 
 estimate_parasitics -global_routing
@@ -41,4 +26,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 write_guides $build/reports/route.guide
+# Tie the supply pins of the cells that the tree and its repairs added
+global_connect
 save_stage 5_1_global_route
