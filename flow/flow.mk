@@ -95,8 +95,9 @@ $(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(call stamp,4_2_cts
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_2_cts_repair.odb $(call stamp,5_1_global_route_odb,flow/global_route.tcl)
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_1_global_route.log flow/global_route.tcl
 
+ROUTE_END_ITER ?= 64
 $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(call stamp,5_2_detail_route_odb,flow/detail_route.tcl)
-	$(STAGE) -log $(FLOW_BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
+	ROUTE_END_ITER=$(ROUTE_END_ITER) $(STAGE) -log $(FLOW_BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(call stamp,6_final_odb,flow/finish.tcl)
 	$(STAGE) -log $(FLOW_BUILD)/logs/6_final.log flow/finish.tcl
