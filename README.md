@@ -11,44 +11,48 @@ valid/ready port to the synthesis-transform engine on its south edge, one
 latent per `clk_core` cycle. Revision A0 runs at 960 MHz; revision B0 is to
 reach 1.0 GHz by timing ECO rounds on A0's routed database.
 
-![Placed layout](runs/r07_place.png)
+![Globally routed layout](runs/r09_global_route.png)
 
-The picture shows the placed netlist of run r07: weight macros along the
-north edge in mirrored pairs, parameter-map macros on the south edge, the
-MAC array in the middle channel.
+The picture shows the globally routed database of run r09: weight macros
+along the north edge in mirrored pairs, parameter-map macros on the south
+edge, the MAC array in the middle channel; clock cells green, hold cells red.
+The congestion map of the same route is `runs/r09_congestion.png`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates, placement wires | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | +20.6 ps, TNS 0 at placement; -303.7 ps, TNS -24.7 ns after the clock tree (open) | r07, r08 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | +17.3 ps, TNS 0 at placement; -127.4 ps, TNS -16.7 ns after the tree and its repair (placement wires); -418.9 ps, TNS -267.5 ns on the global route's parasitics; sign-off: see Status (open) | r09 |
 | Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes 114.7 ps, CDF comparators 124.4 ps, thresholds 248.0 ps | r07 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
-| Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | 98,458 at synthesis, 99,273 placed, 112,899 after the tree and hold repair (open) | r07, r08 |
+| Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | 98,110 at synthesis, 98,957 placed, 109,013 after the tree and hold repair (open) | r09 |
 | MAC_COUNT | 32 planned, 24 to 40 by the cell-count rule | 32, the only value the schedule supports (open) | |
-| Utilization (cells + macros over core) | 52% | 51.7% placed | r07 |
+| Utilization (cells + macros over core) | 52% | 51.66% placed | r09 |
 | Outline | 4:1 strip | core 552.96 x 138.24 um, die 557.28 x 142.56 um (79,446 um2) | r07 |
 | Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes | r07 |
 | SLVT share | <= 20% (A0), <= 25% | 0% (RVT and LVT only) | r07 |
 | Scan | 12 chains within 5% | 12 chains, shift through each passes, in CI (`make placed-checks`) | r07 |
-| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | slow corner: 783.6 ps insertion, 289.7 ps skew, gate outputs over 324.7 ps, 9 of 325 port registers over 50 ps (open) | r08 |
-| Macro clocks (R10) | about 40 ps ahead of their registers | 4 of 19 within 20 to 60 ps ahead (open) | r08 |
-| Hold after the tree, both corners | >= 0 | +7.0 ps with placement wires; 7,589 hold buffers | r08 |
-| Four-state reset check | no control output unknown after reset | stat_err unknown (listed miss, open); the other four known | CI of b6ba99e |
+| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | slow corner, placement wires: 780.2 ps insertion, 287.2 ps skew, gate outputs over 292.5 ps, 10 of 325 port registers over 50 ps (open) | r09 |
+| Macro clocks (R10) | about 40 ps ahead of their registers | 6 of 20 within 20 to 60 ps ahead at SS, 3 at FF (open) | r09 |
+| Hold after the tree, both corners | >= 0 | +9.9 ps with placement wires, 3,924 hold cells (HB delay cells allowed); -186.9 ps on the global route's parasitics (open) | r09 |
+| Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r09 (placement) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
-| Global and detailed routing, GDS, clk_fab and shift timing after routing, power, IR drop, DRC, LVS | see the specification | open: the first global route of r08 cleared its overflow after about 2.5 hours of extra iterations, the route after repair_design was still removing overflow when stopped; nothing after it was run | r08 |
+| Global and detailed routing, GDS | no overflow; clean DRC | global route: 184 overflow, at the parameter-map pin channel (open); detailed route: not ended at this commit (open) | r09 |
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 
 ## Status
 
-The block is **not signed off**. No whole `signoff run` has been made:
-detailed routing, GDS, the final netlist's checks, timing on extracted
-parasitics, power, IR drop, DRC and LVS are open. RTL freeze is **not**
-declared, because the clock-gate enable paths and the reset check's open item
-may still call for RTL changes. What stands today:
+The block is **not signed off**. No whole `signoff run` on a routed layout is recorded yet: run r09's detailed routing had not ended at this commit, so the GDS, the final netlist's checks, timing on extracted parasitics, power, IR drop, DRC and LVS are open.
+
+RTL freeze is **not** declared. The RTL of record is commit 861e2e0. The
+clock-gate enable paths, which the tree clocks up to 370 ps before the
+registers that compute them, may still call for registered enables, and the
+sign-off run's open logic items are not yet explained (see `signoff/pending`).
+
+What stands today:
 
 - Closed: the specification, interface and review table; the reference model
   and its generated test streams; the full-size RTL (every unit and all 19
@@ -56,33 +60,30 @@ may still call for RTL changes. What stands today:
   mutants and coverage checks, both in CI; the hyper-synthesis rate test;
   constraints for both modes; the flow through synthesis, floorplan, power
   grid with the bump feed points, scan flop swap, placement and scan stitching
-  into 12 chains, with `signoff --early`, the floorplan check and the shift
-  simulation through every chain passing; the 10% margin of finding R9 on the
-  three replicated structures at 1.0 GHz (run r07).
-- Written and run up to global routing: the clock tree stage, its repair, and
-  global route (`flow/cts.tcl`, `flow/cts_repair.tcl`,
-  `flow/global_route.tcl`); the stages after it (`flow/detail_route.tcl`,
-  `flow/finish.tcl`, the GDS stream, `make signoff`) are written but have not
-  run on this netlist.
-- Open, each listed in `signoff/pending`: setup after the tree (-303.7 ps, on
-  the cloned clock gates' enables); the clock tree's balance, insertion delay,
-  port-register skew and macro clock schedule (finding R8 and R10); global
-  routing overflow; the reset check's `stat_err`; the block's size (about
-  twice the plan's 48,000 cells) and `MAC_COUNT`, which stays at 32 because
-  the schedule supports no other value.
-- The four-state reset check is X-pessimistic where a register's next state
-  passes through reconvergent gates on an unreset flag: `stat_err` is such a
-  case (see `signoff/pending`). It is kept as a listed miss that the check
-  still prints as FAIL; any other unknown output fails CI.
+  into 12 chains, with `signoff --early`, the floorplan check, the shift
+  simulation through every chain and the four-state reset check passing; the
+  10% margin of finding R9 on the three replicated structures at 1.0 GHz
+  (run r07).
+- Run up to detailed routing (run r09): the clock tree and its repair and
+  global routing with the overflow allowed; detailed routing with its
+  iterations cut short (`make route ROUTE_END_ITER=2`) was still running at
+  this commit. Timing repair on routed parasitics has not run.
+- Open, each listed in `signoff/pending`: setup and hold after the tree; the
+  clock tree's balance, insertion delay, port-register skew and macro clock
+  schedule (findings R8 and R10); the global-route overflow at the
+  parameter-map pin channel; the detailed router's violations; the block's
+  size (about twice the plan's 48,000 cells) and `MAC_COUNT`, which stays at
+  32 because the schedule supports no other value; and each failing item of
+  the sign-off run.
 
 The die outline that the plan's 52% utilization gives from the current
 netlist is 557.28 x 142.56 um (79,446 um2; core 552.96 x 138.24 um,
-76,441 um2, 51.7% placed, run r07).
+76,441 um2, 51.66% placed, run r09).
 
 The block is one flat level, so `signoff`'s timing is already flat. The
 figures in the table come from the runs named there: run r07 is at commit
-76cd35c, run r08 at commit b6ba99e; later commits change only records,
-documents and the project's own checks.
+76cd35c, run r08 at commit b6ba99e, run r09 at commit 2731048 (RTL of
+861e2e0); later commits change only records and documents.
 
 ## Layout of the repository
 
@@ -119,7 +120,7 @@ NumPy. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make scan` | stitches the 12 scan chains on the placed database |
 | `make check-scan` | traces the chains and shifts a pattern through each in Icarus |
 | `make placed-checks` | shift through every chain and the four-state reset check on the stitched placement |
-| `make route` | clock tree, its repair, global and detailed routing |
+| `make route` | clock tree, its repair, global and detailed routing (`ROUTE_END_ITER=N` ends the router's iterations early; default 64) |
 | `make gds` | fill, final database and the streamed GDS |
 | `make signoff` | GDS, pictures, timing views, the project's own checks, their self-test and the whole `signoff run` with `--record` |
 | `make own-checks` | floorplan and layer check on the final layout, shift and reset checks on the final netlist, clock reports at both corners |
