@@ -4,7 +4,8 @@ source flow/load.tcl
 load_stage $build/5_2_detail_route.odb
 
 # Fillers only: decap cells placed after routing can break spacing to the wires
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# RVT and LVT fillers: the rows take the Vt of their cells, and a row of LVT cells needs LVT fillers (DPL-0050)
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
