@@ -241,6 +241,8 @@ set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  # the chain's lockup latch is a latch, not a flop
+  if {[string match DLL* [$master getName]]} continue
   if {[string match SDF* [$master getName]]} {
     incr scan
   } elseif {[$inst findITerm RESETN] ne "NULL" && [[$inst findITerm RESETN] getNet] ne "NULL"} {
