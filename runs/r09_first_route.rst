@@ -101,11 +101,28 @@ capacity, power and blockages not counted) is hottest in the middle channel
 between the north and south macro rows, around the MAC array and above the
 parameter-map channel, while the east end of the core is lightly used.
 
-Detailed route
---------------
+Detailed route, fill and GDS
+----------------------------
 
-``make route ROUTE_END_ITER=2`` at fourteen threads. The router's first
-iteration took 28 minutes and left 48,698 violations (memory peak about
-41 GB); the second had 26,694 at 70%. A first attempt with the default 64
-iterations was stopped after its first iteration, since it could not end in
-the time left.
+``make route ROUTE_END_ITER=2`` at fourteen threads: the router's iterations
+0 to 2, 1 hour 39 minutes, memory peak 43 GB. A first attempt with the
+default 64 iterations was stopped after its first iteration, since it could
+not end in the time left.
+
+.. code-block:: text
+
+   violations after iteration 0   48,698   (28 minutes)
+   violations after iteration 1    8,413   (42 minutes)
+   violations after iteration 2    5,951   (29 minutes)
+     end-of-line keep-out 2,558, metal spacing 1,514, shorts 728,
+     end-of-line spacing 603, recheck 285, cut spacing 241, cut shorts 22
+   wirelength                    1,321,853 um, 1,441,947 vias
+
+``flow/finish.tcl`` then placed RVT and LVT fillers (it had stopped on the
+LVT rows with RVT fillers only), and ``make gds`` streamed the GDS with the
+flow scripts' KLayout merge (the macros have no layout and stay black boxes).
+
+.. image:: r09_final.png
+   :width: 100%
+
+The streamed GDS of run r09, in the platform's layer colours.

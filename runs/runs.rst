@@ -102,11 +102,11 @@ synthesized from the working tree while the RTL was being edited.
      - r08_clock_tree.rst
    * - r09
      - 2731048
-     - clock tree, global route, detailed route (running)
+     - clock tree, global route, detailed route (iterations 0 to 2), GDS
      - -127.4 (tree, placement wires); -418.9 (global route)
      - -16.7; -267.5
      - +9.9 ps (3,924 hold cells); -186.9 ps at global route
      - 184 (allowed)
-     - open
+     - 5,951 router violations
      - 109,013
      - r09_first_route.rst

@@ -39,13 +39,13 @@ The congestion map of the same route is `runs/r09_congestion.png`.
 | Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r09 (placement) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
-| Global and detailed routing, GDS | no overflow; clean DRC | global route: 184 overflow, at the parameter-map pin channel (open); detailed route: not ended at this commit (open) | r09 |
+| Global and detailed routing, GDS | no overflow; clean DRC | global route: 184 overflow, at the parameter-map pin channel (open); detailed route stopped after three iterations with 5,951 violations (open); GDS streamed | r09 |
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 
 ## Status
 
-The block is **not signed off**. No whole `signoff run` on a routed layout is recorded yet: run r09's detailed routing had not ended at this commit, so the GDS, the final netlist's checks, timing on extracted parasitics, power, IR drop, DRC and LVS are open.
+The block is **not signed off**. The whole `signoff run` on run r09's routed GDS was still running at this commit; its verdict is not recorded yet. The router left 5,951 violations, so DRC is open in any case.
 
 RTL freeze is **not** declared. The RTL of record is commit 861e2e0. The
 clock-gate enable paths, which the tree clocks up to 370 ps before the
@@ -64,10 +64,10 @@ What stands today:
   simulation through every chain and the four-state reset check passing; the
   10% margin of finding R9 on the three replicated structures at 1.0 GHz
   (run r07).
-- Run up to detailed routing (run r09): the clock tree and its repair and
-  global routing with the overflow allowed; detailed routing with its
-  iterations cut short (`make route ROUTE_END_ITER=2`) was still running at
-  this commit. Timing repair on routed parasitics has not run.
+- Run once to a streamed GDS (run r09): the clock tree and its repair,
+  global routing with the overflow allowed, detailed routing stopped after
+  its iterations 0 to 2 (`make route ROUTE_END_ITER=2`, 5,951 violations
+  left), fill and the GDS. Timing repair on routed parasitics has not run.
 - Open, each listed in `signoff/pending`: setup and hold after the tree; the
   clock tree's balance, insertion delay, port-register skew and macro clock
   schedule (findings R8 and R10); the global-route overflow at the
