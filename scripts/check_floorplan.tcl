@@ -216,15 +216,25 @@ set high [$block getMaxRoutingLayer]
 set low_name [expr {$low > 0 ? [[$tech findRoutingLayer $low] getName] : "unset"}]
 set high_name [expr {$high > 0 ? [[$tech findRoutingLayer $high] getName] : "unset"}]
 verdict [expr {$low_name eq "M2" && $high_name eq "M7"}] "signal routing layers" "$low_name to $high_name"
+# Signal wires are read from the final DEF's NETS section (the database's wire shapes have no Tcl accessor);
+# before routing no signal net has a wire
 set above {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getName] in {M8 M9}} { lappend above [$net getName] ; break }
+if {$stage eq "final"} {
+  set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/results/asap7/moissanite_hpd/base/6_final.def"}]
+  if {![file exists $def]} {
+    verdict 0 "no signal wire on M8 or M9" "no final DEF at $def"
   }
+  set handle [open $def r]
+  set in_nets 0
+  set net ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1 ; continue }
+    if {[regexp {^END NETS} $line]} break
+    if {!$in_nets} continue
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} { set net $name }
+    if {[regexp {\m(M8|M9)\M} $line] && ($net ni $above)} { lappend above $net }
+  }
+  close $handle
 }
 verdict [expr {![llength $above]}] "no signal wire on M8 or M9" "[llength $above] nets [lrange $above 0 4]"
 if {$stage eq "final"} {

@@ -30,6 +30,12 @@ TCL
 openroad -no_init -exit $work/bad_floorplan.tcl > $work/bad_floorplan_make.log 2>&1
 expect_fail floorplan env CHECK_ODB=$work/bad_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Layer check: the final DEF with one signal wire moved from M7 to M8
+awk 'BEGIN{n=0} /^NETS /{f=1} f && n==0 && / M7 \(/ {sub(/ M7 \(/," M8 ("); n=1} {print}' \
+  $build/results/asap7/moissanite_hpd/base/6_final.def > $work/bad_m8.def
+expect_fail layers env CHECK_DEF=$work/bad_m8.def CHECK_ODB=$build/6_final.odb CHECK_STAGE=final \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+
 # Scan check: the final netlist with one chain cut, its first scan input tied low
 netlist=$build/scan_check_final/netlist.v
 if [ ! -f $netlist ]; then
