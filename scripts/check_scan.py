@@ -83,7 +83,7 @@ def source_port(net, instances, drivers, ports):
         cell, pins = instances[drivers[net][0]]
         if cell.startswith("ICG"):
             net = pins["CLK"]
-        elif cell.startswith("BUF") or cell == "assign":
+        elif cell.startswith(("BUF", "HB")) or cell == "assign":
             net = pins["A"]
         else:
             return None
@@ -106,7 +106,7 @@ def trace_chain(index, instances, drivers):
         elif cell.startswith("DLL") and pin == "Q":
             cells.append(name)
             follow = "D"
-        elif (cell.startswith("BUF") and pin == "Y") or cell == "assign":
+        elif (cell.startswith(("BUF", "HB")) and pin == "Y") or cell == "assign":
             follow = "A"
         else:
             return list(reversed(cells)), f"net {net} is driven by {cell} {name}/{pin}"
