@@ -1,10 +1,11 @@
 First routed layout of the full pass
 ====================================
 
-Run r09: the flow from synthesis on an empty build folder at commit 32171aa
+Run r09: the flow from synthesis on an empty build folder at commit 2731048
 (RTL of commit 861e2e0, which resets the ingress queue's last and cut flags),
-eight threads to the clock tree's repair, twelve for global routing and
-fourteen for detailed routing.
+six threads to placement and scan stitching, eight for the clock tree and
+its repair, twelve for global routing and fourteen for detailed routing; the
+fill stage at commit d26d96d.
 
 Synthesis and placement
 -----------------------

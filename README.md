@@ -83,7 +83,8 @@ netlist is 557.28 x 142.56 um (79,446 um2; core 552.96 x 138.24 um,
 The block is one flat level, so `signoff`'s timing is already flat. The
 figures in the table come from the runs named there: run r07 is at commit
 76cd35c, run r08 at commit b6ba99e, run r09 at commit 2731048 (RTL of
-861e2e0); later commits change only records and documents.
+861e2e0; its fill stage at d26d96d); later commits change records, documents and
+the project's own checks.
 
 ## Layout of the repository
 
