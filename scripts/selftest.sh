@@ -18,17 +18,28 @@ expect_fail() {
   fi
 }
 
-# Floorplan check: a macro turned by 90 degrees and a west pin moved to M5
+# Floorplan check: a macro turned by 90 degrees (unlocked to turn it, locked again)
+rm -f $work/bad_floorplan.odb
 cat > $work/bad_floorplan.tcl <<TCL
 read_db $build/3_4_scan.odb
 set block [ord::get_db_block]
 foreach inst [\$block getInsts] {
-  if {[[\$inst getMaster] isBlock]} { \$inst setOrient R90 ; break }
+  if {[[\$inst getMaster] isBlock]} {
+    \$inst setPlacementStatus PLACED
+    \$inst setOrient R90
+    \$inst setPlacementStatus LOCKED
+    break
+  }
 }
 write_db $work/bad_floorplan.odb
 TCL
 openroad -no_init -exit $work/bad_floorplan.tcl > $work/bad_floorplan_make.log 2>&1
-expect_fail floorplan env CHECK_ODB=$work/bad_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl
+if [ ! -f $work/bad_floorplan.odb ]; then
+  echo "FAIL  floorplan: the bad database was not made (log $work/bad_floorplan_make.log)"
+  failures=$((failures + 1))
+else
+  expect_fail floorplan env CHECK_ODB=$work/bad_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl
+fi
 
 # Layer check: the final DEF with one signal wire moved from M7 to M8
 awk 'BEGIN{n=0} /^NETS /{f=1} f && n==0 && / M7 \(/ {sub(/ M7 \(/," M8 ("); n=1} {print}' \
