@@ -39,13 +39,21 @@ The congestion map of the same route is `runs/r09_congestion.png`.
 | Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r09 (placement) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
-| Global and detailed routing, GDS | no overflow; clean DRC | global route: 184 overflow, at the parameter-map pin channel (open); detailed route stopped after three iterations with 5,951 violations (open); GDS streamed | r09 |
+| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | global route: 184 overflow, at the parameter-map pin channel (open); detailed route stopped after three iterations with 5,951 violations (open); GDS streamed; whole sign-off run: SIGNOFF FAIL, 10 checks open | r09 |
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 
 ## Status
 
-The block is **not signed off**. The whole `signoff run` on run r09's routed GDS was still running at this commit; its verdict is not recorded yet. The router left 5,951 violations, so DRC is open in any case.
+The block is **not signed off**. The whole `signoff run signoff/moissanite_hpd.toml --record` on run r09's routed
+and streamed GDS, in both modes (func and shift) at every corner, ended **SIGNOFF FAIL**: 18 checks
+passed (lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
+placement, macros, grid, parasitics, corners, power, exceptions, goals); rtl, routing, ir, drc,
+lvs, slack, clocks, electrical, sdc and constrained failed, each now a row in
+`signoff/pending` with its figure and cause. The main figures: setup -561.4 ps at SS, hold
+-878.3 ps in shift mode and -338.0 ps in func mode, 132.5 mW, 1,321,853 um of wire
+(`runs/signoff.csv`, `runs/r09_signoff_summary.txt`). The run was made before those rows
+were added, so its verdict was FAIL and not OPEN.
 
 RTL freeze is **not** declared. The RTL of record is commit 861e2e0. The
 clock-gate enable paths, which the tree clocks up to 370 ps before the
