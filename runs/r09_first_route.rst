@@ -127,3 +127,34 @@ flow scripts' KLayout merge (the macros have no layout and stay black boxes).
    :width: 100%
 
 The streamed GDS of run r09, in the platform's layer colours.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/moissanite_hpd.toml --record`` on the routed database
+and the streamed GDS, both modes at every corner, about 75 minutes:
+**SIGNOFF FAIL**. Passed: lock, design, bench, coverage, mutants, gatesim,
+size, equiv, structure, crossings, placement, macros, grid, parasitics,
+corners, power, exceptions, goals. Failed: rtl, routing, ir, drc, lvs,
+slack, clocks, electrical, sdc, constrained (verdict lines in
+``r09_signoff_summary.txt``, figures in ``signoff.csv``, each failure a row
+of ``signoff/pending``).
+
+.. code-block:: text
+
+   setup, func, SS     -561.4 ps   2,157 of 36,047 endpoints
+   hold, func, FF      -162.8 ps   1,289 endpoints
+   hold, shift, SS     -878.3 ps   11,385 of 52,770 endpoints
+   port skew, func SS  232.5 ps    (limit 52.1 ps)
+   IR drop, VSS        3.36 %      (limit 3 %)
+   power               132.5 mW
+   wire                1,321,853 um
+
+The project's own checks on the final layout (``make own-checks``,
+``make selftest``): floorplan, layers, utilization (51.8%), SLVT share (0%),
+the shift through all twelve chains and the four-state reset check pass;
+the clock report fails at both corners (final layout, extracted wires:
+clk_core insertion 498.6 ps mean and 245.6 ps skew at SS, 274.8 and
+130.2 ps at FF; gate outputs over 238.9 and 121.1 ps; 5 and 8 of 20 macro
+clocks within 20 to 60 ps ahead; port-path registers 9 over 50 ps at SS,
+none at FF). Every self-test case fails on its bad input.
