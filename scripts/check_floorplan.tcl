@@ -223,20 +223,23 @@ if {$stage eq "final"} {
   set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/results/asap7/moissanite_hpd/base/6_final.def"}]
   if {![file exists $def]} {
     verdict 0 "no signal wire on M8 or M9" "no final DEF at $def"
+  } else {
+    set handle [open $def r]
+    set in_nets 0
+    set net ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^NETS } $line]} { set in_nets 1 ; continue }
+      if {[regexp {^END NETS} $line]} break
+      if {!$in_nets} continue
+      if {[regexp {^\s*-\s+(\S+)} $line -> name]} { set net $name }
+      if {[regexp {\m(M8|M9)\M} $line] && ($net ni $above)} { lappend above $net }
+    }
+    close $handle
+    verdict [expr {![llength $above]}] "no signal wire on M8 or M9" "[llength $above] nets [lrange $above 0 4]"
   }
-  set handle [open $def r]
-  set in_nets 0
-  set net ""
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^NETS } $line]} { set in_nets 1 ; continue }
-    if {[regexp {^END NETS} $line]} break
-    if {!$in_nets} continue
-    if {[regexp {^\s*-\s+(\S+)} $line -> name]} { set net $name }
-    if {[regexp {\m(M8|M9)\M} $line] && ($net ni $above)} { lappend above $net }
-  }
-  close $handle
+} else {
+  verdict 1 "no signal wire on M8 or M9" "0 nets (no signal wires before routing)"
 }
-verdict [expr {![llength $above]}] "no signal wire on M8 or M9" "[llength $above] nets [lrange $above 0 4]"
 if {$stage eq "final"} {
   set routed 0
   foreach net [$block getNets] {

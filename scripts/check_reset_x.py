@@ -35,7 +35,7 @@ def break_output(text, instances, drivers, port):
             raise SystemExit(f"check_reset_x: no driver for {net}")
         name, pin = drivers[net]
         cell, pins = instances[name]
-        if cell.startswith(("BUF", "HB", "INV")) or cell == "assign":
+        if cell.startswith(check_scan.BUFFERS + ("INV",)) or cell == "assign":
             net = pins["A"]
             continue
         if cell.startswith(("SDF", "DFF")):

@@ -12,6 +12,9 @@ CHAIN_COUNT = 12
 BALANCE = 0.05
 PERIOD_NS = 5.0
 CLOCK_TO_OUTPUT_NS = 0.05
+# Cells that pass their input A to Y unchanged: buffers and the HB delay cells that hold repair uses
+BUFFERS = ("BUF", "HB")
+
 KIT_MODELS = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -83,7 +86,7 @@ def source_port(net, instances, drivers, ports):
         cell, pins = instances[drivers[net][0]]
         if cell.startswith("ICG"):
             net = pins["CLK"]
-        elif cell.startswith(("BUF", "HB")) or cell == "assign":
+        elif cell.startswith(BUFFERS) or cell == "assign":
             net = pins["A"]
         else:
             return None
@@ -106,7 +109,7 @@ def trace_chain(index, instances, drivers):
         elif cell.startswith("DLL") and pin == "Q":
             cells.append(name)
             follow = "D"
-        elif (cell.startswith(("BUF", "HB")) and pin == "Y") or cell == "assign":
+        elif (cell.startswith(BUFFERS) and pin == "Y") or cell == "assign":
             follow = "A"
         else:
             return list(reversed(cells)), f"net {net} is driven by {cell} {name}/{pin}"
