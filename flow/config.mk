@@ -15,6 +15,9 @@ export VERILOG_FILES      = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
+# Register arrays are mapped to flip-flops word by word, so that they keep the RTL's names
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
+
 # Slow corner, RVT first so that flops and clock buffers are RVT
 export CORNER        = WC
 export ASAP7_USE_VT  = RVT LVT
