@@ -17,11 +17,13 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
   NUM_CORES=$(FLOW_THREADS) 'DONT_USE_CELLS=$(SYNTH_CELLS)'
 STAGE = mkdir -p $(FLOW_BUILD)/logs && openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place scan check_floorplan check-scan whatif_1ghz route gds pictures views
+.PHONY: synth floorplan place scan check_floorplan check-scan whatif_1ghz route eco gds pictures views
 
 synth: $(FLOW_BUILD)/reports/synth_cells.txt
 
-$(SYNTH_DIR)/1_2_yosys.v: $(call stamp,1_2_yosys_v,$(RTL_FILES) flow/config.mk constraints/func.sdc)
+# The flow's own make sees only the RTL's dates: take its outputs away so that a changed stamp resynthesizes
+$(SYNTH_DIR)/1_2_yosys.v: $(call stamp,1_2_yosys_v,$(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc)
+	rm -f $(SYNTH_DIR)/1_1_yosys_canonicalize.rtlil $(SYNTH_DIR)/1_2_yosys.v
 	$(ORFS) synth
 
 $(FLOW_BUILD)/reports/synth_cells.txt: $(SYNTH_DIR)/1_2_yosys.v $(call stamp,synth_cells_txt,flow/synth_report.tcl $(FLOW_TCL))
@@ -99,7 +101,12 @@ ROUTE_END_ITER ?= 64
 $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(call stamp,5_2_detail_route_odb,flow/detail_route.tcl)
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(STAGE) -log $(FLOW_BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(call stamp,6_final_odb,flow/finish.tcl)
+# Timing ECO on the routed database (ECO_ROUNDS=N rounds, default 1)
+ECO_ROUNDS ?= 1
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(call stamp,5_3_eco_odb,flow/eco.tcl $(TREE_TCL))
+	ECO_ROUNDS=$(ECO_ROUNDS) $(STAGE) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,6_final_odb,flow/finish.tcl)
 	$(STAGE) -log $(FLOW_BUILD)/logs/6_final.log flow/finish.tcl
 
 # Stream the GDS from the final DEF with the flow scripts' KLayout merge
@@ -108,6 +115,7 @@ $(SYNTH_DIR)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	$(ORFS) do-gds
 
 route: $(FLOW_BUILD)/5_2_detail_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 gds: $(SYNTH_DIR)/6_final.gds
 
 # The project's own checks on the final layout, beside sign-off
