@@ -1,7 +1,7 @@
 # Fill, supply connection and the final database, DEF and netlist
 
 source flow/load.tcl
-load_stage $build/5_2_detail_route.odb
+load_stage $build/5_3_eco.odb
 
 # Fillers only: decap cells placed after routing can break spacing to the wires
 # RVT and LVT fillers: the rows take the Vt of their cells, and a row of LVT cells needs LVT fillers (DPL-0050)
