@@ -80,3 +80,14 @@ set side_bits [get_pins {u_ingress/fetch_last*/D u_ingress/fetch_cut*/D}]
 set_max_delay -ignore_clock_latency 1041.7 -from [get_clocks clk_fab] -to $side_bits
 # Drop hold on the side bits: they stand still for as long as the core side may read them
 set_false_path -hold -from [get_clocks clk_fab] -to $side_bits
+
+# Scan ports, idle in this mode since scan_en is held low; budgeted like the stream ports of their
+# chain's clock so that every port is constrained. The first chain starts on clk_fab flops; every
+# chain ends on a clk_core flop
+set_input_delay {*}$fabric -max 625 [get_ports {scan_in[0]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[0]}]
+set scan_core_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay {*}$core -max $egress_budget $scan_core_inputs
+set_input_delay {*}$core -min 0 $scan_core_inputs
+set_output_delay {*}$core -max $egress_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

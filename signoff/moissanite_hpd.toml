@@ -18,10 +18,23 @@ sdc = ["constraints/shift.sdc"]
 
 # Shift-mode port budgets: the locked limits give port budgets for func only
 [[timing.port]]
-name = ["s_axis_*", "m_lat_*", "stat_*", "scan_en"]
+name = ["s_axis_*", "m_lat_*", "stat_*", "scan_en", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
+
+# Scan ports in func, where they are idle (scan_en held low): the first chain's input is budgeted
+# like the fabric stream, the other inputs and every output like the engine ports
+[[timing.port]]
+name = ["scan_in[0]"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 [[macro]]
 name = "fakeram7_64x256"
