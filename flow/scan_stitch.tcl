@@ -241,6 +241,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 puts $report "\nlockup latch scan_lockup (DLLx1_ASAP7_75t_R) on chain 0 after [string map {\\ ""} [$fabric_last getName]]"
 close $report
 
+# An input buffer beside each scan_in pin, as every other input port has from the placement stage, so that
+# no port meets a flop's pin directly
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port_net [$block findNet "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  set pin_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 # Drive scan_en through a buffer tree built by location. repair_design strings buffers one after another
 # on a net of this fanout (over 100 in series, 5 ns from the port), so it only tidies the tree below.
 proc buffer_level {loads tile fanout level} {
