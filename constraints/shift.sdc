@@ -36,6 +36,12 @@ set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max $scan_budget [get_ports scan_en] -add_delay
 set_input_delay {*}$fabric -min 0 [get_ports scan_en] -add_delay
+# Each domain's registers take scan_en against their own clock's mean arrival, as the port budget counts it:
+# the other domain's reference is dropped for them. The clk_core tree is longer than the clk_fab one, so the
+# fabric reference would otherwise ask hold of the clk_core registers against an edge that comes to them
+# several hundred ps later than the one the tester aligns scan_en to
+set_false_path -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
 
 # Chain inputs: chain 0 starts in the fabric domain, the others in the core domain
 set_input_delay {*}$fabric -max $scan_budget [get_ports {scan_in[0]}]
@@ -66,3 +72,18 @@ set reset_ports [get_ports {rst_core_n rst_fab_n}]
 set_max_delay -ignore_clock_latency 5000 -from $reset_ports
 # Drop hold on the resets: the tester changes them only while the clocks stand still
 set_false_path -hold -from $reset_ports
+
+# Ingress FIFO crossings: their data inputs are sampled only in functional cycles (in shift every scan flop
+# takes SI), and the two trees differ by several hundred ps, so hold is dropped on them as in the functional mode
+set write_pointer_sync [get_pins u_ingress/u_write_sync/meta*/D]
+# Drop hold on the write pointer's synchronizer inputs
+set_false_path -hold -from [get_clocks clk_fab] -to $write_pointer_sync
+set side_bits [get_pins {u_ingress/fetch_last*/D u_ingress/fetch_cut*/D}]
+# Drop hold on the side bits, which the core side reads only after the pointer is synchronized
+set_false_path -hold -from [get_clocks clk_fab] -to $side_bits
+set read_pointer_sync [get_pins u_ingress/u_read_sync/meta*/D]
+# Drop hold on the read pointer's synchronizer inputs
+set_false_path -hold -from [get_clocks clk_core] -to $read_pointer_sync
+set core_up_sync [get_pins u_ingress/u_core_up_sync/meta*/D]
+# Drop hold on the core-side reset flag's synchronizer input
+set_false_path -hold -from [get_clocks clk_core] -to $core_up_sync
