@@ -52,14 +52,20 @@ set macro_rows {
   }
 }
 
-# Channels: 12 um between facing pin sides, 6 um at a lone pin side, 2 um halos elsewhere
+# Channels: 12 um between facing pin sides, 6 um at a lone pin side, 2 um halos elsewhere.
+# The parameter-map pairs share a 30 um channel: each pair brings about 1,040 signal pins to it, whose
+# read data leave the channel to the north only (the die edge is below), and a 12 um channel overflowed
+# the global route there (184 overflows, 180 of them on these read-data nets, in run r09)
 set halo 2.0
 set lone_channel 6.0
 set shared_channel 12.0
-proc gap_between {left_orient right_orient} {
-  global halo lone_channel shared_channel
+set wide_channel 30.0
+set wide_channel_macros {u_pmap/u_pmap_ram_1 u_pmap/u_pmap_ram_3}
+proc gap_between {left_orient right_orient {right_path ""}} {
+  global halo lone_channel shared_channel wide_channel wide_channel_macros
   set east_pins [expr {$left_orient eq "MY"}]
   set west_pins [expr {$right_orient eq "R0"}]
+  if {$east_pins && $west_pins && $right_path in $wide_channel_macros} { return $wide_channel }
   if {$east_pins && $west_pins} { return $shared_channel }
   if {$east_pins || $west_pins} { return [expr {$lone_channel + $halo}] }
   return [expr {2 * $halo}]
@@ -84,7 +90,7 @@ foreach {edge start macros} $macro_rows {
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     if {$previous ne ""} {
       lassign $previous previous_end previous_orient
-      set x [expr {max($x, $previous_end + [gap_between $previous_orient $orient])}]
+      set x [expr {max($x, $previous_end + [gap_between $previous_orient $orient $path])}]
     }
     set y [expr {$edge eq "north" ? $core_top - $height : $core_bottom}]
     place_macro -macro_name $path/u_mem -location [list $x $y] -orientation $orient

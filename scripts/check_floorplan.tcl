@@ -101,7 +101,7 @@ proc pin_side {inst} {
   return none
 }
 
-# Gaps between macros on one edge: 12 um where pin sides face, 6 um and a halo at a lone pin side, halos elsewhere
+# Gaps between macros on one edge: 12 um where pin sides face (30 um at the parameter-map pairs), 6 um and a halo at a lone pin side, halos elsewhere
 set rows [dict create]
 foreach inst $macros {
   set box [$inst getBBox]
@@ -117,8 +117,9 @@ dict for {edge entries} $rows {
     set left_pins [expr {[pin_side $left] eq "east"}]
     set right_pins [expr {[pin_side $right] eq "west"}]
     if {$left_pins && $right_pins} {
-      set need 12.0
-      set pass [expr {abs($gap - 12.0) < 0.1}]
+      # the parameter-map pairs share 30 um, since their read data overflowed a 12 um channel
+      set need [expr {[string match u_pmap/* [$left getName]] ? 30.0 : 12.0}]
+      set pass [expr {abs($gap - $need) < 0.1}]
     } elseif {$left_pins || $right_pins} {
       set need 8.0
       set pass [expr {$gap >= 8.0 - 0.01}]
