@@ -28,6 +28,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros: the M5 straps pass over them and take their M4 rails
+# The ingress FIFO's register file is 8.4 um wide, so the core grid's M5 pairs at 5.4 um cross its M4 supply
+# rails once or twice, and its VSS read 7 mV more than the cells beside it (3.36% in all, run r09): over it, M5
+# pairs come every 1.08 um and join M6
+define_pdn_grid -name fifo_macro -voltage_domains CORE -macro -instances u_ingress/u_fifo_ram/u_mem \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid fifo_macro -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid fifo_macro -layers {M4 M5}
+add_pdn_connect -grid fifo_macro -layers {M5 M6}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0} \
   -orient {R0 R180 MX MY}
 add_pdn_connect -grid macros -layers {M4 M5}
