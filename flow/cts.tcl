@@ -231,7 +231,7 @@ proc tree_taps {start_nets} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[string match BUF* $master]} {
-          if {![string match clkmacro_* [$inst getName]]} { lappend taps $iterm }
+          if {![string match clkmacro_* [$inst getName]] && ![string match clkport_* [$inst getName]]} { lappend taps $iterm }
           # the tree builder's dummy loads drive nothing
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL"} { lappend next $out }
@@ -358,6 +358,9 @@ foreach entry $macros {
     [expr {$mean - $arrival}]]
 }
 close $report
+
+# Registers on port paths, fed near their clock's mean arrival
+source flow/port_clocks.tcl
 
 check_placement -verbose
 
