@@ -177,12 +177,14 @@ verdict [expr {$spread <= $gate_window}] "clk_core unit gate outputs" \
   [format "%d gates within %.1f ps (at most %.0f)" [llength $gate_arrivals] $spread $gate_window]
 
 # Registers on port paths
+# The database names of the instances at one end of each path (the timer's names escape brackets differently, so
+# the instance is found through the pin); a port at that end is skipped
 proc path_registers {paths side} {
   set names {}
   foreach path $paths {
-    set pin [get_property $path $side]
-    set inst [get_property $pin full_name]
-    lappend names [file dirname $inst]
+    set iterm [sta::sta_to_db_pin [get_property $path $side]]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    lappend names [[$iterm getInst] getName]
   }
   return [lsort -unique $names]
 }
@@ -211,7 +213,10 @@ foreach entry $port_registers {
   if {[dict exists $seen $register]} continue
   dict set seen $register 1
   set inst [$block findInst $register]
-  if {$inst eq "NULL"} continue
+  if {$inst eq "NULL"} {
+    verdict 0 "port-path register $register" "not found in the database"
+    continue
+  }
   foreach pin [clock_pins $inst] {
     set clock [clock_of [[$inst findITerm $pin] getNet]]
     set offset [expr {[pin_arrival $register/$pin] - [dict get $means $clock]}]
