@@ -36,12 +36,12 @@ set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max $scan_budget [get_ports scan_en] -add_delay
 set_input_delay {*}$fabric -min 0 [get_ports scan_en] -add_delay
-# Each domain's registers take scan_en against their own clock's mean arrival, as the port budget counts it:
-# the other domain's reference is dropped for them. The clk_core tree is longer than the clk_fab one, so the
-# fabric reference would otherwise ask hold of the clk_core registers against an edge that comes to them
-# several hundred ps later than the one the tester aligns scan_en to
-set_false_path -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
+# Each domain's registers take scan_en's hold against their own clock's mean arrival, as the port budget
+# counts it: the other domain's reference is dropped for hold, and its setup bound stays. The clk_core tree is
+# longer than the clk_fab one, so the fabric reference would otherwise ask hold of the clk_core registers
+# against an edge that comes to them several hundred ps later than the one the tester aligns scan_en to
+set_false_path -hold -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
 
 # Chain inputs: chain 0 starts in the fabric domain, the others in the core domain
 set_input_delay {*}$fabric -max $scan_budget [get_ports {scan_in[0]}]

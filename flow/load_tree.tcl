@@ -37,12 +37,13 @@ proc load_tree_stage {odb tree_built} {
   set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
   # scan_en as the shift mode budgets it, from 0 after each clock's mean arrival, so that hold repair delays it
-  # where a register's clock comes later than the mean; its late edge is left at 0, since the functional
-  # period is shorter than the shift one
+  # where a register's clock comes later than the mean. Its setup belongs to the 5 ns shift period, not to the
+  # functional one that the flow times, so its setup paths are left out here (flow-only, like the above)
   foreach clock {clk_core clk_fab} add {{} -add_delay} {
     set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_en] {*}$add
     set_input_delay {*}[at_mean_arrival $clock] -max 0 [get_ports scan_en] -add_delay
   }
+  set_false_path -setup -from [get_ports scan_en]
   apply_dont_use
   set_wire_rc -clock -layer M5
 }
