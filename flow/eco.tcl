@@ -7,6 +7,7 @@ source flow/replicated.tcl
 apply_replicated_targets
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+if {![grt::have_routes]} { error "the routed database holds no global route guides" }
 set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 
@@ -83,7 +84,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   puts "round $round: [dict size $nets] nets to route again"
-  global_route -end_incremental -congestion_report_file $build/reports/eco_congestion_$round.rpt
+  global_route -end_incremental
   global_connect
   detailed_route -output_drc $build/reports/eco_drc_$round.rpt -verbose 1
 }
