@@ -110,3 +110,13 @@ synthesized from the working tree while the RTL was being edited.
      - 5,951 router violations
      - 109,013
      - r09_first_route.rst
+   * - r10
+     - 62e9c64
+     - clock tree with port-register feeds, global route, detailed route
+     - -144.0 (tree, placement wires); -239.8 (global route)
+     - -20.2; -181.8
+     - -14.2 ps (placement wires); -98.4 ps at global route
+     - 0
+     - see record
+     - 108,291
+     - r10_second_route.rst

@@ -11,35 +11,37 @@ valid/ready port to the synthesis-transform engine on its south edge, one
 latent per `clk_core` cycle. Revision A0 runs at 960 MHz; revision B0 is to
 reach 1.0 GHz by timing ECO rounds on A0's routed database.
 
-![Globally routed layout](runs/r09_global_route.png)
+![Placed layout](runs/r10_place.png)
 
-The picture shows the globally routed database of run r09: weight macros
-along the north edge in mirrored pairs, parameter-map macros on the south
-edge, the MAC array in the middle channel; clock cells green, hold cells red.
-The congestion map of the same route is `runs/r09_congestion.png`.
+The picture shows the placed database of run r10: weight macros along the
+north edge in mirrored pairs, parameter-map macros on the south edge with
+30 um shared pin channels, the MAC array in the middle channel, pin channels
+(soft blockages) orange. The congestion map of its global route is
+`runs/r10_congestion.png`; run r09's routed pictures are
+`runs/r09_global_route.png` and `runs/r09_final.png`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | +17.3 ps, TNS 0 at placement; -127.4 ps, TNS -16.7 ns after the tree and its repair (placement wires); -418.9 ps, TNS -267.5 ns on the global route's parasitics; sign-off: see Status (open) | r09 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | +17.8 ps, TNS 0 at placement; -144.0 ps, TNS -20.2 ns after the tree and its repair (placement wires); -239.8 ps, TNS -181.8 ns on the global route's parasitics (r09: -418.9 ps); sign-off of r09: see Status (open) | r10 |
 | Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes 114.7 ps, CDF comparators 124.4 ps, thresholds 248.0 ps | r07 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
-| Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | 98,110 at synthesis, 98,957 placed, 109,013 after the tree and hold repair (open) | r09 |
+| Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | 98,396 at synthesis, 98,409 placed, 108,291 after the tree and its repair (open) | r10 |
 | MAC_COUNT | 32 planned, 24 to 40 by the cell-count rule | 32, the only value the schedule supports (open) | |
-| Utilization (cells + macros over core) | 52% | 51.66% placed | r09 |
-| Outline | 4:1 strip | core 552.96 x 138.24 um, die 557.28 x 142.56 um (79,446 um2) | r07 |
-| Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes | r07 |
+| Utilization (cells + macros over core) | 52% | 51.60% placed | r10 |
+| Outline | 4:1 strip | core 552.96 x 138.24 um, die 557.28 x 142.56 um (79,446 um2), declared at RTL freeze | r10 |
+| Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes (parameter-map pairs share a 30 um channel, see Status) | r10 |
 | SLVT share | <= 20% (A0), <= 25% | 0% (RVT and LVT only) | r07 |
-| Scan | 12 chains within 5% | 12 chains, shift through each passes, in CI (`make placed-checks`) | r07 |
-| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | slow corner, placement wires: 780.2 ps insertion, 287.2 ps skew, gate outputs over 292.5 ps, 10 of 325 port registers over 50 ps (open) | r09 |
-| Macro clocks (R10) | about 40 ps ahead of their registers | 6 of 20 within 20 to 60 ps ahead at SS, 3 at FF (open) | r09 |
-| Hold after the tree, both corners | >= 0 | +9.9 ps with placement wires, 3,924 hold cells (HB delay cells allowed); -186.9 ps on the global route's parasitics (open) | r09 |
-| Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r09 (placement) |
+| Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes, in CI (`make placed-checks`) | r10 |
+| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | slow corner, placement wires: 780.2 ps insertion, 287.2 ps skew, gate outputs over 292.5 ps (open, r09); port registers fed near the mean since r10: 36 of 46 groups within 52 ps, worst 79.5 ps (open) | r09, r10 |
+| Macro clocks (R10) | about 40 ps ahead of their registers | 5 of 20 within 20 to 60 ps ahead at SS, placement wires (open) | r10 |
+| Hold after the tree, both corners | >= 0 | -14.2 ps with placement wires after repair (3,546 endpoints from -183.8 ps); -98.4 ps on the global route's parasitics (open) | r10 |
+| Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r10 (placement) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
-| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | global route: 184 overflow, at the parameter-map pin channel (open); detailed route stopped after three iterations with 5,951 violations (open); GDS streamed; whole sign-off run: SIGNOFF FAIL, 10 checks open | r09 |
+| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | global route: no overflow (r10; r09 had 184); detailed route: r09 stopped after three iterations with 5,951 violations, r10 see Status (open); whole sign-off run of r09: SIGNOFF FAIL, 10 checks open | r09, r10 |
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 
@@ -55,44 +57,57 @@ lvs, slack, clocks, electrical, sdc and constrained failed, each now a row in
 (`runs/signoff.csv`, `runs/r09_signoff_summary.txt`). The run was made before those rows
 were added, so its verdict was FAIL and not OPEN.
 
-RTL freeze is **not** declared. The RTL of record is commit 861e2e0. The
-clock-gate enable paths, which the tree clocks up to 370 ps before the
-registers that compute them, may still call for registered enables, and the
-sign-off run's open logic items are not yet explained (see `signoff/pending`).
+**RTL freeze** is declared at commit 861e2e0, the RTL of record: no report,
+review or failing test now calls for an RTL change, and a later one needs a
+reason from one of them. The die outline that the plan's 52% utilization
+gives from the frozen netlist, to be locked as the goal on `die_area_um2`,
+is **557.28 x 142.56 um, 79,446 um2** (core 552.96 x 138.24 um, 76,441 um2;
+51.60% placed in run r10). The sign-off rtl check is still open (see
+`signoff/pending`): after synthesis was made to keep the register arrays'
+names, a probe of that check on run r10's placement left 434 of 15,848
+registers unproved, where run r09 left 1,828; equiv and gatesim pass.
+
+Run r10 (flow at commit 62e9c64, same RTL) answers run r09's failures in the
+flow: synthesis keeps the register arrays' names; the parameter-map pairs
+share a 30 um pin channel, and the global route has no overflow (184 in
+r09); the ingress FIFO macro has a denser M5 grid (VSS drop); each scan_in
+port is buffered and the scan ports are constrained in func; scan_en is timed
+against each domain's own clock (shift hold); the registers on port paths are
+fed near their clock's mean arrival (port skew). Its detailed route was
+still running when these figures were written (iteration 2 left 4,119
+violations, against 5,951 in r09); run r10's sign-off run has not been made.
+`runs/r10_second_route.rst` holds its record.
 
 What stands today:
 
 - Closed: the specification, interface and review table; the reference model
   and its generated test streams; the full-size RTL (every unit and all 19
-  macros); the twelve-run testbench (all pass, 1.0 latents per cycle); the
-  mutants and coverage checks, both in CI; the hyper-synthesis rate test;
-  constraints for both modes; the flow through synthesis, floorplan, power
-  grid with the bump feed points, scan flop swap, placement and scan stitching
-  into 12 chains, with `signoff --early`, the floorplan check, the shift
-  simulation through every chain and the four-state reset check passing; the
-  10% margin of finding R9 on the three replicated structures at 1.0 GHz
-  (run r07).
-- Run once to a streamed GDS (run r09): the clock tree and its repair,
-  global routing with the overflow allowed, detailed routing stopped after
-  its iterations 0 to 2 (`make route ROUTE_END_ITER=2`, 5,951 violations
-  left), fill and the GDS. Timing repair on routed parasitics has not run.
-- Open, each listed in `signoff/pending`: setup and hold after the tree; the
-  clock tree's balance, insertion delay, port-register skew and macro clock
-  schedule (findings R8 and R10); the global-route overflow at the
-  parameter-map pin channel; the detailed router's violations; the block's
-  size (about twice the plan's 48,000 cells) and `MAC_COUNT`, which stays at
-  32 because the schedule supports no other value; and each failing item of
-  the sign-off run.
-
-The die outline that the plan's 52% utilization gives from the current
-netlist is 557.28 x 142.56 um (79,446 um2; core 552.96 x 138.24 um,
-76,441 um2, 51.66% placed, run r09).
+  macros), frozen; the twelve-run testbench (all pass, 1.0 latents per
+  cycle); the mutants and coverage checks, both in CI; the hyper-synthesis
+  rate test; constraints for both modes; the flow through synthesis,
+  floorplan, power grid with the bump feed points, scan flop swap, placement
+  and scan stitching into 12 chains, with `signoff --early`, the floorplan
+  check, the shift simulation through every chain and the four-state reset
+  check passing; the 10% margin of finding R9 on the three replicated
+  structures at 1.0 GHz (run r07); a global route with no overflow (r10).
+- Run once to a streamed GDS and a whole sign-off run (run r09): the clock
+  tree and its repair, global routing, detailed routing stopped after its
+  iterations 0 to 2, fill and the GDS.
+- Written, not yet run on a routed database: the timing ECO stage
+  (`flow/eco.tcl`: repair on the extracted wires, legalization of new and
+  resized cells only, incremental routing of their nets).
+- Open, each listed in `signoff/pending`: setup and hold after the tree and
+  on routed parasitics; the clock tree's balance, insertion delay,
+  port-register skew and macro clock schedule (findings R8 and R10); the
+  detailed router's violations; the block's size (about twice the plan's
+  48,000 cells) and `MAC_COUNT`, which stays at 32 because the schedule
+  supports no other value; and each failing item of the sign-off run.
 
 The block is one flat level, so `signoff`'s timing is already flat. The
 figures in the table come from the runs named there: run r07 is at commit
 76cd35c, run r08 at commit b6ba99e, run r09 at commit 2731048 (RTL of
-861e2e0; its fill stage at d26d96d); later commits change records, documents and
-the project's own checks.
+861e2e0; its fill stage at d26d96d), run r10 at commit 62e9c64 (RTL of
+861e2e0) to global routing.
 
 ## Layout of the repository
 
@@ -130,7 +145,8 @@ NumPy. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make check-scan` | traces the chains and shifts a pattern through each in Icarus |
 | `make placed-checks` | shift through every chain and the four-state reset check on the stitched placement |
 | `make route` | clock tree, its repair, global and detailed routing (`ROUTE_END_ITER=N` ends the router's iterations early; default 64) |
-| `make gds` | fill, final database and the streamed GDS |
+| `make eco` | timing ECO on the routed database (`ECO_ROUNDS=N`, default 1; 0 extracts and reports only) |
+| `make gds` | the ECO, fill, final database and the streamed GDS |
 | `make signoff` | GDS, pictures, timing views, the project's own checks, their self-test and the whole `signoff run` with `--record` |
 | `make own-checks` | floorplan and layer check on the final layout, shift and reset checks on the final netlist, clock reports at both corners |
 | `make selftest` | shows each own check failing on a bad input |
