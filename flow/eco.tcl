@@ -11,13 +11,14 @@ if {![grt::have_routes]} { error "the routed database holds no global route guid
 set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 
-# The routed wires' parasitics, extracted with the kit's rules and read for both corners
-proc extract_routed {name} {
-  global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/reports/$name.spef
-  read_spef -corner slow $build/reports/$name.spef
-  read_spef -corner fast $build/reports/$name.spef
+# The routed wires' parasitics of a saved database, extracted with the kit's rules in a session of its own
+# (flow/extract.tcl; OpenRCX drops the router's patches from the database it reads) and read for both corners
+proc extract_routed {name odb} {
+  global build
+  set spef $build/reports/$name.spef
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit -threads 4 flow/extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 }
 
 proc report_stage {label} {
@@ -28,8 +29,9 @@ proc report_stage {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+set current $build/5_2_detail_route.odb
 for {set round 1} {$round <= $rounds} {incr round} {
-  extract_routed eco_$round
+  extract_routed eco_$round $current
   report_stage "round $round, before repair"
 
   # Each cell's master before the repair, so that unchanged cells can be held in place
@@ -87,9 +89,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -end_incremental
   global_connect
   detailed_route -output_drc $build/reports/eco_drc_$round.rpt -verbose 1
+  save_stage 5_3_eco
+  set current $build/5_3_eco.odb
 }
 
-extract_routed eco_final
+# With no round, the routed database passes unchanged
+if {$rounds == 0} { save_stage 5_3_eco }
+extract_routed eco_final $build/5_3_eco.odb
 report_stage "after the ECO"
-
-save_stage 5_3_eco

@@ -83,3 +83,107 @@ after 15).
 
 The parameter-map channels are no longer hot; the hottest part of the map
 is now the middle channel above the second parameter-map pair.
+
+Detailed route
+--------------
+
+``make route`` with the default 64 iterations at fourteen threads: clean
+after iteration 7, in about 2 hours (memory peak 42.4 GB).
+
+.. code-block:: text
+
+   violations after iteration 0   41,529   (27 minutes; r09 48,698)
+   violations after iteration 1    6,027   (44 minutes; r09 8,413)
+   violations after iteration 2    4,119   (r09 5,951, where r09 stopped)
+   violations after iteration 3      147
+   violations after iteration 4        7
+   violations after iterations 5, 6    5
+   violations after iteration 7        0
+   wirelength                    1,217,122 um, 1,300,839 vias
+
+Timing ECO and the final layout
+-------------------------------
+
+The final layout of this run was made with ``make gds ECO_ROUNDS=0``: the ECO
+stage extracted the routed wires (OpenRCX, the kit's rules, read for both
+corners) and reported, with no repair, since a repair round needs the
+detailed router's 40 GB and could not run beside the sign-off run. On those
+wires:
+
+.. code-block:: text
+
+   worst setup slack   -263.9 ps, TNS -153.1 ns   (SS)
+   worst hold slack    -103.7 ps
+   slew violations     1,058 (u_pmap 373, u_hsyn 338, u_sq 129, u_parser 84,
+                       u_fdec 49, the cloned gates' test-enable trees 23, others 11)
+   capacitance         4
+
+A trial of one repair round (``ECO_ROUNDS=1``, in a scratch copy of the
+routed database, eight threads) brought setup to -94.7 ps (TNS -1.7 ns, 72
+endpoints) with 853 cells resized, 36 cloned and 3 buffers, and hold to
+-53.7 ps with 6 hold cells (445 endpoints at the start), then had 2,770
+nets to route again; its detailed route was ended by the kernel for want
+of memory while the sign-off run and a CI run shared the machine. So the
+repair's figures are estimates before routing, and the round has not yet
+completed.
+
+Fill, the final database and the GDS streamed as in run r09.
+
+.. image:: r10_final.png
+   :width: 100%
+
+The project's own checks on the final layout (``make own-checks``, the fast
+clock report run on its own after the slow one failed):
+
+.. code-block:: text
+
+   floorplan and layers      pass (utilization 51.8%, SLVT 0%, signals on M2 to M7)
+   shift through 12 chains   pass
+   four-state reset check    pass (all five known from cycle 24)
+                              slow (SS)               fast (FF)
+   clk_core insertion mean    492.0 ps                268.6 ps      (r09 498.6, 274.8)
+   clk_core skew              194.4 ps                104.4 ps      (r09 245.6, 130.2)
+   unit gate outputs          729 within 252.8 ps     within 124.9 ps   (limit 20 ps)
+   port-path registers        146 of 324 over 50 ps,  3 over, worst -50.9 ps
+                              worst -95.5 ps
+   macro clocks in 20-60 ps   14 of 20                13 of 20       (r09 5 and 8)
+
+The port-path registers were fed near the mean by placement-wire estimates;
+on the extracted wires the egress group comes 51 to 96 ps early at SS. The
+clock report now finds every port-path register through its pin (324,
+where the earlier version silently skipped the ones whose names have
+brackets).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/moissanite_hpd.toml --record`` on the final layout
+above (six cores, beside a CI run, 80 minutes): **SIGNOFF FAIL**. Passed:
+lock, size, design, structure, bench, coverage, equiv, grid, power,
+placement, gatesim, mutants, crossings, parasitics, corners, exceptions,
+macros, goals. ir, sdc and constrained failed only because their pending rows
+had nothing left under them (the rows are now removed): the VSS drop, the
+scan-port budgets and the scan-port constraints pass. Open: rtl, routing,
+drc, lvs, slack, clocks, electrical (verdict lines in
+``r10_signoff_summary.txt``, figures in ``signoff.csv``).
+
+.. code-block:: text
+
+                       run r10                         run r09
+   setup, func, SS     -263.9 ps, 1,914 endpoints      -561.4 ps, 2,157
+   setup, func, TT/FF  pass                            -215.3 / -3.8 ps
+   hold, func, FF      -130.9 ps, 318 endpoints        -162.8 ps, 1,289
+   hold, shift, SS     -80.6 ps, 52 endpoints          -878.3 ps, 11,385
+   port skew, func SS  226.6 ps, 95 of 262 over        232.5 ps, 239 of 239
+   IR drop             passes                          VSS 3.36%
+   LVS                 16 GDS shapes missing           376 shorts
+   power               131.2 mW                        132.5 mW
+   wire                1,217,122 um                    1,321,853 um
+
+The routing check's note names the cause of most of the layout items: no
+wire had a patch, since the ECO stage ran OpenRCX in the same session that
+saved the database, and OpenRCX drops the detailed router's patches from the
+database it reads. Min_Area (38,140 on M2), corner spacing, V1 enclosure in
+the deck and the 16 shapes missing from the GDS follow from that. The
+stage now extracts in a session of its own (``flow/extract.tcl``) on a
+saved database.
