@@ -41,21 +41,26 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 | Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r10 (placement) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
-| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | global route: no overflow (r10; r09 had 184); detailed route: r09 stopped after three iterations with 5,951 violations, r10 see Status (open); whole sign-off run of r09: SIGNOFF FAIL, 10 checks open | r09, r10 |
+| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | global route: no overflow (r09 had 184); detailed route clean after 7 iterations (r09 stopped at 5,951 violations); GDS streamed; whole sign-off run: SIGNOFF FAIL, 7 checks open and 3 failing only on emptied pending rows (see Status) | r10 |
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 
 ## Status
 
-The block is **not signed off**. The whole `signoff run signoff/moissanite_hpd.toml --record` on run r09's routed
-and streamed GDS, in both modes (func and shift) at every corner, ended **SIGNOFF FAIL**: 18 checks
-passed (lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
-placement, macros, grid, parasitics, corners, power, exceptions, goals); rtl, routing, ir, drc,
-lvs, slack, clocks, electrical, sdc and constrained failed, each now a row in
-`signoff/pending` with its figure and cause. The main figures: setup -561.4 ps at SS, hold
--878.3 ps in shift mode and -338.0 ps in func mode, 132.5 mW, 1,321,853 um of wire
-(`runs/signoff.csv`, `runs/r09_signoff_summary.txt`). The run was made before those rows
-were added, so its verdict was FAIL and not OPEN.
+The block is **not signed off**. The latest whole `signoff run signoff/moissanite_hpd.toml --record`,
+on run r10's routed and streamed GDS in both modes (func and shift) at every corner, ended
+**SIGNOFF FAIL**: 18 checks passed (lock, size, design, structure, bench, coverage, equiv, grid,
+power, placement, gatesim, mutants, crossings, parasitics, corners, exceptions, macros, goals);
+ir, sdc and constrained failed only because their pending rows had nothing left under them (the
+rows are now removed: the VSS drop, the scan-port budgets and their constraints pass); rtl,
+routing, drc, lvs, slack, clocks and electrical are open, each a row in `signoff/pending` with
+its figure and cause. The main figures: setup -263.9 ps at SS (TT and FF pass), hold -130.9 ps
+at FF in func and -80.6 ps at SS in shift, port skew 226.6 ps (95 of 262 registers over),
+131.2 mW, 1,217,122 um of wire (`runs/signoff.csv`, `runs/r10_signoff_summary.txt`). Run r09's
+run, the first, had setup -561.4 ps, shift hold -878.3 ps and 376 shorts. Most of run r10's
+routing, drc and lvs items come from the ECO stage, which extracted the routed wires in the
+session that saved the layout and so dropped the detailed router's patches; the stage now
+extracts in a session of its own, and the layout is to be rebuilt and judged again.
 
 **RTL freeze** is declared at commit 861e2e0, the RTL of record: no report,
 review or failing test now calls for an RTL change, and a later one needs a
@@ -73,10 +78,11 @@ share a 30 um pin channel, and the global route has no overflow (184 in
 r09); the ingress FIFO macro has a denser M5 grid (VSS drop); each scan_in
 port is buffered and the scan ports are constrained in func; scan_en is timed
 against each domain's own clock (shift hold); the registers on port paths are
-fed near their clock's mean arrival (port skew). Its detailed route was
-still running when these figures were written (iteration 2 left 4,119
-violations, against 5,951 in r09); run r10's sign-off run has not been made.
-`runs/r10_second_route.rst` holds its record.
+fed near their clock's mean arrival (port skew). Its detailed route ended
+clean after 7 iterations (2 hours at 14 threads). Its final layout passed
+the ECO stage with no repair round: a trial round reached -94.7 ps before its
+reroute, which the kernel ended for want of memory beside the sign-off and CI
+runs. `runs/r10_second_route.rst` holds its record.
 
 What stands today:
 
@@ -90,16 +96,16 @@ What stands today:
   check, the shift simulation through every chain and the four-state reset
   check passing; the 10% margin of finding R9 on the three replicated
   structures at 1.0 GHz (run r07); a global route with no overflow (r10).
-- Run once to a streamed GDS and a whole sign-off run (run r09): the clock
-  tree and its repair, global routing, detailed routing stopped after its
-  iterations 0 to 2, fill and the GDS.
-- Written, not yet run on a routed database: the timing ECO stage
+- Run to a streamed GDS and a whole sign-off run (runs r09 and r10): the
+  clock tree and its repair, global routing, detailed routing (clean in
+  r10), fill and the GDS.
+- Written, one round tried but not completed: the timing ECO stage
   (`flow/eco.tcl`: repair on the extracted wires, legalization of new and
   resized cells only, incremental routing of their nets).
 - Open, each listed in `signoff/pending`: setup and hold after the tree and
   on routed parasitics; the clock tree's balance, insertion delay,
   port-register skew and macro clock schedule (findings R8 and R10); the
-  detailed router's violations; the block's size (about twice the plan's
+  block's size (about twice the plan's
   48,000 cells) and `MAC_COUNT`, which stays at 32 because the schedule
   supports no other value; and each failing item of the sign-off run.
 
@@ -107,7 +113,8 @@ The block is one flat level, so `signoff`'s timing is already flat. The
 figures in the table come from the runs named there: run r07 is at commit
 76cd35c, run r08 at commit b6ba99e, run r09 at commit 2731048 (RTL of
 861e2e0; its fill stage at d26d96d), run r10 at commit 62e9c64 (RTL of
-861e2e0) to global routing.
+861e2e0) to detailed routing; the sign-off run above judged the layout of
+the ECO stage as at commit 196d858 (extraction in the saving session).
 
 ## Layout of the repository
 
