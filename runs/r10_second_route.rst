@@ -187,3 +187,13 @@ database it reads. Min_Area (38,140 on M2), corner spacing, V1 enclosure in
 the deck and the 16 shapes missing from the GDS follow from that. The
 stage now extracts in a session of its own (``flow/extract.tcl``) on a
 saved database.
+
+The layout was then rebuilt from the same routed database with that stage
+(``make gds ECO_ROUNDS=0`` at commit a65973f) and the whole sign-off run made
+again (twelve cores, 67 minutes): **SIGNOFF FAIL**, but only because the
+pending rows for routing, drc and lvs had nothing left under them; those
+three checks now pass (the deck on 168 of 840 windows, no shape missing from
+the GDS, no short), the rows are removed, and 21 checks pass outright. Open:
+rtl, slack, clocks and electrical, with the same figures as above, since the
+wires are the same. ``r10_signoff_summary.txt`` holds this second run's
+verdict lines; ``signoff.csv`` its figures.

@@ -41,7 +41,7 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 | Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r10 (placement) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
-| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | global route: no overflow (r09 had 184); detailed route clean after 7 iterations (r09 stopped at 5,951 violations); GDS streamed; whole sign-off run: SIGNOFF FAIL, 7 checks open and 3 failing only on emptied pending rows (see Status) | r10 |
+| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | global route: no overflow (r09 had 184); detailed route clean after 7 iterations (r09 stopped at 5,951 violations); GDS streamed; routing, drc and lvs checks pass; whole sign-off run: SIGNOFF FAIL on emptied pending rows, 4 checks open (see Status) | r10 |
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 
@@ -49,18 +49,16 @@ Figures that rest on the macros' typical-only Liberty views are estimates.
 
 The block is **not signed off**. The latest whole `signoff run signoff/moissanite_hpd.toml --record`,
 on run r10's routed and streamed GDS in both modes (func and shift) at every corner, ended
-**SIGNOFF FAIL**: 18 checks passed (lock, size, design, structure, bench, coverage, equiv, grid,
-power, placement, gatesim, mutants, crossings, parasitics, corners, exceptions, macros, goals);
-ir, sdc and constrained failed only because their pending rows had nothing left under them (the
-rows are now removed: the VSS drop, the scan-port budgets and their constraints pass); rtl,
-routing, drc, lvs, slack, clocks and electrical are open, each a row in `signoff/pending` with
-its figure and cause. The main figures: setup -263.9 ps at SS (TT and FF pass), hold -130.9 ps
-at FF in func and -80.6 ps at SS in shift, port skew 226.6 ps (95 of 262 registers over),
-131.2 mW, 1,217,122 um of wire (`runs/signoff.csv`, `runs/r10_signoff_summary.txt`). Run r09's
-run, the first, had setup -561.4 ps, shift hold -878.3 ps and 376 shorts. Most of run r10's
-routing, drc and lvs items come from the ECO stage, which extracted the routed wires in the
-session that saved the layout and so dropped the detailed router's patches; the stage now
-extracts in a session of its own, and the layout is to be rebuilt and judged again.
+**SIGNOFF FAIL** only because three pending rows had nothing left under them (now removed):
+21 checks passed (lock, size, design, structure, bench, coverage, mutants, equiv, placement,
+gatesim, grid, parasitics, corners, power, exceptions, constrained, sdc, crossings, macros, ir,
+goals), and routing, drc and lvs pass apart from those rows. Open, each a row in
+`signoff/pending` with its figure and cause: rtl, slack, clocks and electrical. The main
+figures: setup -263.9 ps at SS (TT and FF pass), hold -130.9 ps at FF in func and -80.6 ps at
+SS in shift, port skew 226.6 ps (95 of 262 registers over), 1,058 slew violations at SS (no
+repair after routing yet), 131.2 mW, 1,217,122 um of wire (`runs/signoff.csv`,
+`runs/r10_signoff_summary.txt`). Run r09's run, the first, had setup -561.4 ps, shift hold
+-878.3 ps, 376 shorts and a VSS drop of 3.36%.
 
 **RTL freeze** is declared at commit 861e2e0, the RTL of record: no report,
 review or failing test now calls for an RTL change, and a later one needs a
@@ -113,8 +111,8 @@ The block is one flat level, so `signoff`'s timing is already flat. The
 figures in the table come from the runs named there: run r07 is at commit
 76cd35c, run r08 at commit b6ba99e, run r09 at commit 2731048 (RTL of
 861e2e0; its fill stage at d26d96d), run r10 at commit 62e9c64 (RTL of
-861e2e0) to detailed routing; the sign-off run above judged the layout of
-the ECO stage as at commit 196d858 (extraction in the saving session).
+861e2e0) to detailed routing, its final layout made by the ECO stage (no
+repair round) of commit a65973f.
 
 ## Layout of the repository
 
