@@ -1,5 +1,7 @@
-# Repair after the clock tree: setup at the slow corner, hold at both corners. Slew and load were repaired at
-# placement and are repaired again on the global route's parasitics.
+# Repair after the clock tree: slew and load, setup at the slow corner, hold at both corners. The tree stage
+# adds the cloned gates' enable and test-enable buffer trees and the port-clock buffers after placement's
+# repair, and run r10, which had no repair_design after placement, ended with 1,058 slew violations at SS
+# (worst 1.09 ns on a cloned gates' test-enable tree).
 
 source flow/load_tree.tcl
 load_tree_stage $build/4_1_cts.odb 1
@@ -7,6 +9,7 @@ source flow/replicated.tcl
 apply_replicated_targets
 
 estimate_parasitics -placement
+repair_design
 # Repair setup to a 20 ps margin, for correlation with the sign-off extraction
 repair_timing -setup -setup_margin 20
 # Repair hold to a 10 ps margin over the 8 ps hold uncertainty, at both corners. The macros' inputs need

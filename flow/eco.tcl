@@ -17,6 +17,8 @@ proc extract_routed {name odb} {
   global build
   set spef $build/reports/$name.spef
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit -threads 4 flow/extract.tcl >@ stdout 2>@ stderr
+  # Placement estimates serve the nets that a repair changes; the extracted values stand for all others
+  estimate_parasitics -placement
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }

@@ -32,10 +32,9 @@ proc load_tree_stage {odb tree_built} {
   set ::clock_tree_built $tree_built
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
-  # With scan_en free, the chain's lockup latch shows a clk_fab to clk_core path, which the functional mode
-  # never uses and the shift mode times with one source; flow-only, so that hold repair leaves it alone
-  set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
+  # The chain's lockup latch (clk_fab) feeds the first clk_core scan flop's SI. Sign-off's functional mode times
+  # its hold between the two clocks (-314.2 ps at SS in run r10), so the flow times it the same way and hold
+  # repair delays it; a delay there only adds to the shift mode's hold margin on that path.
   # scan_en as the shift mode budgets it, from 0 after each clock's mean arrival, so that hold repair delays it
   # where a register's clock comes later than the mean. Its setup belongs to the 5 ns shift period, not to the
   # functional one that the flow times, so its setup paths are left out here (flow-only, like the above)
@@ -44,6 +43,9 @@ proc load_tree_stage {odb tree_built} {
     set_input_delay {*}[at_mean_arrival $clock] -max 0 [get_ports scan_en] -add_delay
   }
   set_false_path -setup -from [get_ports scan_en]
+  # As in the shift mode's SDC: each domain's registers take scan_en's hold against their own clock only
+  set_false_path -hold -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
   apply_dont_use
   set_wire_rc -clock -layer M5
 }
