@@ -81,6 +81,19 @@ set_max_delay -ignore_clock_latency 1041.7 -from [get_clocks clk_fab] -to $side_
 # Drop hold on the side bits: they stand still for as long as the core side may read them
 set_false_path -hold -from [get_clocks clk_fab] -to $side_bits
 
+# The scan chains' lockup latch (clk_fab), which the flow adds at scan stitching, feeds the SI pin of the first
+# clk_core flop of chain 0. In this mode scan_en is 0, so no scan flop takes SI and the path carries no data; it is
+# a crossing between the two clocks, whose edges come arbitrarily close, so neither its setup nor its hold can be met
+# by delay (hold repair stopped at -346 ps on it in run r11). It is bounded like the other crossings; the shift mode
+# times it with both clocks from the tester's one edge. Before scan stitching the latch does not exist.
+if {[llength [get_cells -quiet scan_lockup]]} {
+  set lockup_out [get_pins scan_lockup/Q]
+  # Bound the lockup latch's path to one core period, as for the other crossings
+  set_max_delay -ignore_clock_latency 1041.7 -from [get_clocks clk_fab] -through $lockup_out -to [get_clocks clk_core]
+  # Drop hold on it: in this mode SI is not selected
+  set_false_path -hold -from [get_clocks clk_fab] -through $lockup_out -to [get_clocks clk_core]
+}
+
 # Scan ports, idle in this mode since scan_en is held low; budgeted like the stream ports of their
 # chain's clock so that every port is constrained. The first chain starts on clk_fab flops; every
 # chain ends on a clk_core flop

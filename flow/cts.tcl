@@ -48,15 +48,19 @@ proc pin_center {iterm} {
 }
 
 # Split a list of {iterm x y} by the median of its longer extent until each part holds at most size entries
-proc split_groups {entries size} {
-  if {[llength $entries] <= $size} { return [list $entries] }
+proc split_groups {entries size {diameter 0}} {
   set xs [lmap e $entries {lindex $e 1}]
   set ys [lmap e $entries {lindex $e 2}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  # A group ends at the size and, where a diameter (DBU) is given, once it spans no more than that
+  if {[llength $entries] <= $size && ($diameter == 0 || [llength $entries] == 1 || ($dx <= $diameter && $dy <= $diameter))} {
+    return [list $entries]
+  }
   set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $entries]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $diameter] \
+    [split_groups [lrange $sorted $half end] $size $diameter]]
 }
 
 # Buffer a net's loads by tiles, level by level, until the net drives at most 16 loads

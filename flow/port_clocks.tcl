@@ -88,7 +88,9 @@ dict for {key members} $branches {
   set mean [expr {[dict get $clock_sum $clock] / [dict get $clock_count $clock]}]
   lassign [tree_taps $nets] taps registers
   if {![llength $taps]} continue
-  foreach group [split_groups $members 8] {
+  # Groups span at most 30 um: in run r11's first tree, one group of 7 registers spread over 416 x 64 um behind
+  # one BUFx4f (run r10: 596 ps clock slew and a pulse-width miss on the egress registers)
+  foreach group [split_groups $members 8 [expr {30 * $dbu}]] {
     set sx 0
     set sy 0
     foreach member $group {
