@@ -1,4 +1,4 @@
-# Global route, with the timing repair left to the ECO on the routed database
+# Global route, and two rounds of repair on its parasitics
 
 source flow/load_tree.tcl
 load_tree_stage $build/4_2_cts_repair.odb 1
@@ -19,64 +19,69 @@ global_route -allow_congestion -congestion_iterations 15 -congestion_report_file
 
 check_placement -verbose
 
-# The route's parasitics, written per corner as <name>_slow.spef and <name>_fast.spef
-set spef $build/reports/5_1_global_route
-estimate_parasitics -global_routing -spef_file $spef.spef
-puts "--- on the global route, before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-
 # Repair on the global route's parasitics before detailed routing. Run r10 left this to the ECO on the routed
 # database, and reached detailed routing at -239.8 ps; a trial repair round there took the extracted -263.9 ps
-# to -94.7 ps, but each such round costs a detailed route of about 40 GB. Here the route's parasitics are read
-# back as fixed values, and placement estimates serve only the nets that the repair changes (with the route's
-# own parasitics the resizer routes each change again: repair_design had not finished its first group of nets
-# in 30 minutes, run r09). On a small trial design routed globally, a far heavier wire RC set for the
-# estimates after the read left the slack and repair_design's work unchanged (nothing to repair), so the
-# unchanged nets keep the route's values.
+# to -94.7 ps, but each such round costs a detailed route of about 40 GB. Here the route's parasitics are
+# written per corner (<name>_slow.spef, <name>_fast.spef) and read back as fixed values, and placement
+# estimates serve only the nets that the repair changes (with the route's own parasitics the resizer routes
+# each change again: repair_design had not finished its first group of nets in 30 minutes, run r09). On a
+# small trial design routed globally, a far heavier wire RC set for the estimates after the read left the
+# slack and repair_design's work unchanged (nothing to repair), so the unchanged nets keep the route's
+# values. The changed nets' routes come out longer than their estimates (run r11's first global route: -70.8
+# ps estimated after the repair, -231.1 ps once routed), so a second round repairs on the route as it then
+# stands.
 set block [ord::get_db_block]
-estimate_parasitics -placement
-read_spef -corner slow ${spef}_slow.spef
-read_spef -corner fast ${spef}_fast.spef
-puts "--- the route's parasitics read back"
-report_worst_slack -max
-report_worst_slack -min
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 20
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 10
-apply_dont_use
+proc repair_round {round} {
+  global build block
+  set spef $build/reports/5_1_global_route_$round
+  estimate_parasitics -global_routing -spef_file $spef.spef
+  puts "--- on the global route, before repair round $round"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+  estimate_parasitics -placement
+  read_spef -corner slow ${spef}_slow.spef
+  read_spef -corner fast ${spef}_fast.spef
 
-# Only new and resized cells move: every other cell is locked while the placer legalizes
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    incr changed
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 20
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin 10
+  apply_dont_use
+
+  # Only new and resized cells move: every other cell is locked while the placer legalizes
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr changed
+    }
+  }
+  puts "repair round $round on the global route: $changed cells new or resized"
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_$round.rpt
 }
-puts "repair on the global route: $changed cells new or resized"
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+repair_round 1
+repair_round 2
 
 estimate_parasitics -global_routing
 puts "--- on the global route, after repair"

@@ -75,6 +75,18 @@ dict for {name inst} $port_register_names {
   dict lappend branches [list [$root_net getName] $clock] [list $iterm $x $y]
 }
 
+# The tree nets that already feed a port buffer, but for the one given
+proc port_feed_nets {{except ""}} {
+  global port_buffers
+  set nets {}
+  foreach entry $port_buffers {
+    set buffer [lindex $entry 0]
+    if {$buffer eq $except} continue
+    lappend nets [[[$buffer findITerm A] getNet] getName]
+  }
+  return $nets
+}
+
 set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set port_buffer_delay 25.0
 set port_buffers {}
@@ -99,7 +111,12 @@ dict for {key members} $branches {
     }
     set cx [expr {$sx / [llength $group]}]
     set cy [expr {$sy / [llength $group]}]
-    lassign [best_feed $taps [expr {$mean - $port_buffer_delay}] $cx $cy] feed arrival distance
+    # One port buffer a tree net: in run r11's first global route, up to eight port buffers hung on one upper
+    # tree net gave it a 600 ps slew, which made the leaf buffers on it late as well (egress hold -106 ps at FF)
+    lassign [best_feed $taps [expr {$mean - $port_buffer_delay}] $cx $cy [port_feed_nets]] feed arrival distance
+    if {$feed eq ""} {
+      lassign [best_feed $taps [expr {$mean - $port_buffer_delay}] $cx $cy] feed arrival distance
+    }
     if {$feed eq ""} continue
     set buffer [odb::dbInst_create $block $port_buffer_master clkport_$index]
     set out [odb::dbNet_create $block clkport_net_$index]
@@ -140,7 +157,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lassign [branch_root $input_net] root_net gate
     set nets [expr {$gate eq "" ? [list $root_net] : [unit_nets $root_net [$gate getName]]}]
     lassign [tree_taps $nets] taps registers
-    lassign [best_feed $taps [expr {[iterm_arrival $input] - $error}] $bx $by] feed arrival distance
+    lassign [best_feed $taps [expr {[iterm_arrival $input] - $error}] $bx $by [port_feed_nets $buffer]] \
+      feed arrival distance
     if {$feed eq "" || $feed eq $input_net} continue
     $input disconnect
     $input connect $feed
