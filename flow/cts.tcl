@@ -270,7 +270,7 @@ set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 
 # The tap, among a tree's, whose arrival with a branch wire to (x, y) comes closest to the wanted arrival, with
 # 1 ps for every 10 um of branch
-proc best_feed {taps want x y {busy {}}} {
+proc best_feed {taps want x y {busy {}} {reach 0}} {
   global dbu wire_ps_per_um
   set best {}
   set best_score 1e9
@@ -278,6 +278,8 @@ proc best_feed {taps want x y {busy {}}} {
     if {[[$tap getNet] getName] in $busy} continue
     lassign [iterm_center $tap] tx ty
     set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
+    # Where a reach (um) is given, taps farther away are left out
+    if {$reach > 0 && $distance > $reach} continue
     set arrival [iterm_arrival $tap]
     set score [expr {abs($arrival + $wire_ps_per_um * $distance - $want) + 0.1 * $distance}]
     if {$score < $best_score} {

@@ -46,6 +46,19 @@ foreach port [get_ports *] {
   }
 }
 
+# The synchronizers' first stages and the ingress side bits end crossings that count from the clock's edge
+# with no latency (set_max_delay -ignore_clock_latency in the functional SDC), as port paths do, and sign-off's
+# port-skew check takes them as port registers (the worst in run r10 was u_ingress/u_write_sync/meta[5], and in
+# run r11's second global route the write-pointer synchronizer came 420 ps after the mean)
+foreach pattern {u_ingress/u_write_sync/meta* u_ingress/u_read_sync/meta* u_ingress/u_core_up_sync/meta*
+                 u_ingress/fetch_last* u_ingress/fetch_cut*} {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      dict set port_register_names [$inst getName] $inst
+    }
+  }
+}
+
 # Each clock's mean register arrival
 set clock_sum [dict create]
 set clock_count [dict create]
@@ -111,11 +124,16 @@ dict for {key members} $branches {
     }
     set cx [expr {$sx / [llength $group]}]
     set cy [expr {$sy / [llength $group]}]
-    # One port buffer a tree net: in run r11's first global route, up to eight port buffers hung on one upper
-    # tree net gave it a 600 ps slew, which made the leaf buffers on it late as well (egress hold -106 ps at FF)
-    lassign [best_feed $taps [expr {$mean - $port_buffer_delay}] $cx $cy [port_feed_nets]] feed arrival distance
-    if {$feed eq ""} {
-      lassign [best_feed $taps [expr {$mean - $port_buffer_delay}] $cx $cy] feed arrival distance
+    # One port buffer a tree net, within 40 um of the group: in run r11's first global route, up to eight port
+    # buffers hung on one upper tree net gave it a 600 ps slew, which made the leaf buffers on it late as well
+    # (egress hold -106 ps at FF); with one a net but feeds chosen by arrival alone, the long wires to the
+    # buffers still gave 580 to 680 ps at their inputs (second global route). Farther or shared feeds serve
+    # only where none is found.
+    set want [expr {$mean - $port_buffer_delay}]
+    set feed ""
+    foreach {busy reach} [list [port_feed_nets] 40 {} 40 {} 80 {} 0] {
+      lassign [best_feed $taps $want $cx $cy $busy $reach] feed arrival distance
+      if {$feed ne ""} break
     }
     if {$feed eq ""} continue
     set buffer [odb::dbInst_create $block $port_buffer_master clkport_$index]
@@ -157,7 +175,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lassign [branch_root $input_net] root_net gate
     set nets [expr {$gate eq "" ? [list $root_net] : [unit_nets $root_net [$gate getName]]}]
     lassign [tree_taps $nets] taps registers
-    lassign [best_feed $taps [expr {[iterm_arrival $input] - $error}] $bx $by [port_feed_nets $buffer]] \
+    lassign [best_feed $taps [expr {[iterm_arrival $input] - $error}] $bx $by [port_feed_nets $buffer] 40] \
       feed arrival distance
     if {$feed eq "" || $feed eq $input_net} continue
     $input disconnect
