@@ -100,6 +100,34 @@ proc port_feed_nets {{except ""}} {
   return $nets
 }
 
+# A port buffer's feed: the first, by reach (40, 80 and 160 um from the group) and then by whether its tree net
+# feeds no other port buffer, whose arrival comes within 30 ps of the one wanted; else the nearest to it within
+# 160 um; else the best anywhere. In run r11's first global route, up to eight port buffers hung on one upper
+# tree net gave it a 600 ps slew, which made the leaf buffers on it late as well (egress hold -106 ps at FF);
+# with one buffer a net and feeds chosen by arrival alone, the long wires to the buffers still gave 580 to 680
+# ps at their inputs (second global route); with every feed within 40 um, the egress groups could only be fed
+# up to 337 ps early (third tree, placement wires).
+proc choose_feed {taps want x y {except ""}} {
+  global wire_ps_per_um
+  set nearest {}
+  set nearest_error 1e9
+  foreach reach {40 80 160} {
+    foreach busy [list [port_feed_nets $except] {}] {
+      set candidate [best_feed $taps $want $x $y $busy $reach]
+      if {$candidate eq ""} continue
+      lassign $candidate net arrival distance
+      set error [expr {abs($arrival + $wire_ps_per_um * $distance - $want)}]
+      if {$error <= 30.0} { return $candidate }
+      if {$error < $nearest_error} {
+        set nearest $candidate
+        set nearest_error $error
+      }
+    }
+  }
+  if {$nearest ne ""} { return $nearest }
+  return [best_feed $taps $want $x $y]
+}
+
 set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set port_buffer_delay 25.0
 set port_buffers {}
@@ -124,17 +152,8 @@ dict for {key members} $branches {
     }
     set cx [expr {$sx / [llength $group]}]
     set cy [expr {$sy / [llength $group]}]
-    # One port buffer a tree net, within 40 um of the group: in run r11's first global route, up to eight port
-    # buffers hung on one upper tree net gave it a 600 ps slew, which made the leaf buffers on it late as well
-    # (egress hold -106 ps at FF); with one a net but feeds chosen by arrival alone, the long wires to the
-    # buffers still gave 580 to 680 ps at their inputs (second global route). Farther or shared feeds serve
-    # only where none is found.
     set want [expr {$mean - $port_buffer_delay}]
-    set feed ""
-    foreach {busy reach} [list [port_feed_nets] 40 {} 40 {} 80 {} 0] {
-      lassign [best_feed $taps $want $cx $cy $busy $reach] feed arrival distance
-      if {$feed ne ""} break
-    }
+    lassign [choose_feed $taps $want $cx $cy] feed arrival distance
     if {$feed eq ""} continue
     set buffer [odb::dbInst_create $block $port_buffer_master clkport_$index]
     set out [odb::dbNet_create $block clkport_net_$index]
@@ -175,8 +194,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lassign [branch_root $input_net] root_net gate
     set nets [expr {$gate eq "" ? [list $root_net] : [unit_nets $root_net [$gate getName]]}]
     lassign [tree_taps $nets] taps registers
-    lassign [best_feed $taps [expr {[iterm_arrival $input] - $error}] $bx $by [port_feed_nets $buffer] 40] \
-      feed arrival distance
+    lassign [choose_feed $taps [expr {[iterm_arrival $input] - $error}] $bx $by $buffer] feed arrival distance
     if {$feed eq "" || $feed eq $input_net} continue
     $input disconnect
     $input connect $feed
