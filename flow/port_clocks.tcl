@@ -106,7 +106,7 @@ proc port_feed_nets {{except ""}} {
 # tree net gave it a 600 ps slew, which made the leaf buffers on it late as well (egress hold -106 ps at FF);
 # with one buffer a net and feeds chosen by arrival alone, the long wires to the buffers still gave 580 to 680
 # ps at their inputs (second global route); with every feed within 40 um, the egress groups could only be fed
-# up to 337 ps early (third tree, placement wires).
+# up to 337 ps early (fourth tree, placement wires).
 proc choose_feed {taps want x y {except ""}} {
   global wire_ps_per_um
   set nearest {}
