@@ -120,3 +120,13 @@ synthesized from the working tree while the RTL was being edited.
      - see record
      - 108,291
      - r10_second_route.rst
+   * - r11
+     - 8f75953 to scan; 3dc2296 to 53908e0 for the five trees
+     - clock tree and its repair, global route with two repair rounds (fifth tree); no detailed route
+     - -80.5 (tree, placement wires); -142.6 (global route, after repair)
+     - -5.2; -12.3
+     - -9.8 ps (placement wires); -72.9 ps at global route
+     - 0
+     - not run
+     - 108,289 (after the tree's repair)
+     - r11_global_route_repair.rst

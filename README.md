@@ -24,7 +24,7 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | +17.8 ps, TNS 0 at placement; -144.0 ps, TNS -20.2 ns after the tree and its repair (placement wires); -239.8 ps, TNS -181.8 ns on the global route's parasitics (r09: -418.9 ps); sign-off of r09: see Status (open) | r10 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | +17.8 ps, TNS 0 at placement (r11: +20.05 ps); -80.5 ps, TNS -5.2 ns after the tree and its repair (placement wires, r11); -142.6 ps, TNS -12.3 ns on the global route's parasitics after two repair rounds there (r11; r10 without them: -239.8 ps); sign-off of r10: -263.9 ps, see Status (open) | r10, r11 |
 | Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes 114.7 ps, CDF comparators 124.4 ps, thresholds 248.0 ps | r07 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
@@ -35,9 +35,9 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 | Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes (parameter-map pairs share a 30 um channel, see Status) | r10 |
 | SLVT share | <= 20% (A0), <= 25% | 0% (RVT and LVT only) | r07 |
 | Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes, in CI (`make placed-checks`) | r10 |
-| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | slow corner, placement wires: 780.2 ps insertion, 287.2 ps skew, gate outputs over 292.5 ps (open, r09); port registers fed near the mean since r10: 36 of 46 groups within 52 ps, worst 79.5 ps (open) | r09, r10 |
+| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | slow corner, placement wires: 780.2 ps insertion, 287.2 ps skew, gate outputs over 292.5 ps (open, r09); port registers fed near the mean since r10 (r11: 340 registers in 53 groups, each from a tree net of its own near it, 13 groups over 50 ps by estimate; open); on r11's global route the clk_core registers arrive from 736.8 to 1,077.1 ps (open) | r09, r10, r11 |
 | Macro clocks (R10) | about 40 ps ahead of their registers | 5 of 20 within 20 to 60 ps ahead at SS, placement wires (open) | r10 |
-| Hold after the tree, both corners | >= 0 | -14.2 ps with placement wires after repair (3,546 endpoints from -183.8 ps); -98.4 ps on the global route's parasitics (open) | r10 |
+| Hold after the tree, both corners | >= 0 | -9.8 ps with placement wires after repair; -72.9 ps on the global route's parasitics after its repair, from m_lat_ready into the egress unit (open; r10: -98.4 ps) | r11 |
 | Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r10 (placement) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
@@ -59,6 +59,21 @@ SS in shift, port skew 226.6 ps (95 of 262 registers over), 1,058 slew violation
 repair after routing yet), 131.2 mW, 1,217,122 um of wire (`runs/signoff.csv`,
 `runs/r10_signoff_summary.txt`). Run r09's run, the first, had setup -561.4 ps, shift hold
 -878.3 ps, 376 shorts and a VSS drop of 3.36%.
+
+Run r11 (no detailed route, `runs/r11_global_route_repair.rst`) took the
+flow from the stitched placement through five clock trees to global route,
+each judged there: the functional SDC now bounds the scan lockup latch's
+path into the first clk_core flop as a crossing (sign-off's func hold
+failed on it by 314.2 ps, and no delay can mend it); repair_design runs
+after the tree and on the global route; the global route stage repairs
+slew, setup and hold in two rounds on its own parasitics; the port-clock
+buffers take feeds of their own near their groups. The fifth tree reaches
+-142.6 ps setup and -72.9 ps hold on the global route (r10: -239.8 and
+-98.4 ps), with no overflow. Detailed routing waits, since timing is not
+nearly met: the clock tree's balance (finding R8: the 274 ungated
+registers sit behind 20 to 26 levels of the tree builder's delay buffers)
+and the egress paths from m_lat_ready are the next changes. The sign-off
+figures above are still run r10's.
 
 **RTL freeze** is declared at commit 861e2e0, the RTL of record: no report,
 review or failing test now calls for an RTL change, and a later one needs a
@@ -97,6 +112,8 @@ What stands today:
 - Run to a streamed GDS and a whole sign-off run (runs r09 and r10): the
   clock tree and its repair, global routing, detailed routing (clean in
   r10), fill and the GDS.
+- Written and judged at global route (run r11): repair on the global
+  route's parasitics, two rounds, before detailed routing.
 - Written, one round tried but not completed: the timing ECO stage
   (`flow/eco.tcl`: repair on the extracted wires, legalization of new and
   resized cells only, incremental routing of their nets).
@@ -112,7 +129,9 @@ figures in the table come from the runs named there: run r07 is at commit
 76cd35c, run r08 at commit b6ba99e, run r09 at commit 2731048 (RTL of
 861e2e0; its fill stage at d26d96d), run r10 at commit 62e9c64 (RTL of
 861e2e0) to detailed routing, its final layout made by the ECO stage (no
-repair round) of commit a65973f.
+repair round) of commit a65973f. Run r11 is at commit 8f75953 to scan
+stitching and at commits 3dc2296 to 53908e0 for its five trees (the fifth,
+whose figures the table gives, at 53908e0).
 
 ## Layout of the repository
 
