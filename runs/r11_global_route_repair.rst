@@ -145,7 +145,12 @@ So the setup and hold left at the third tree's global route follow mostly
 from the clock tree's balance (finding R8: about 300 ps of insertion and
 gate outputs within 20 ps, against a spread of several hundred ps here),
 which the port-register feeds only patch. On the fifth tree both the worst
-setup and the worst hold paths start at m_lat_ready; whether the egress
-unit's logic or its registers' clocks take the time has not been read yet.
+setup and the worst hold paths start at m_lat_ready. The worst setup path
+(to u_ldec/u_egress/zero_beats[5], captured 110 ps after the mean) holds six
+hold cells, two of them HB4xp67 of 169 and 200 ps, about 560 ps in all,
+placed on the stems that fan m_lat_ready out to the egress registers: the
+hold repair delayed the shared stems for the registers whose clocks come
+late (remaining[11], tiles[2]), and so delayed the setup-critical branches
+too.
 The tree's balance and those egress paths are the next changes; detailed
 routing waits for them.
