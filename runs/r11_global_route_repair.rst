@@ -147,7 +147,7 @@ gate outputs within 20 ps, against a spread of several hundred ps here),
 which the port-register feeds only patch. On the fifth tree both the worst
 setup and the worst hold paths start at m_lat_ready. The worst setup path
 (to u_ldec/u_egress/zero_beats[5], captured 110 ps after the mean) holds six
-hold cells, two of them HB4xp67 of 169 and 200 ps, about 560 ps in all,
+hold cells, two of them HB4xp67 of 169 and 200 ps, 597 ps in all,
 placed on the stems that fan m_lat_ready out to the egress registers: the
 hold repair delayed the shared stems for the registers whose clocks come
 late (remaining[11], tiles[2]), and so delayed the setup-critical branches
