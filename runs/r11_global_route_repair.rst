@@ -151,6 +151,8 @@ hold cells, two of them HB4xp67 of 169 and 200 ps, 597 ps in all,
 placed on the stems that fan m_lat_ready out to the egress registers: the
 hold repair delayed the shared stems for the registers whose clocks come
 late (remaining[11], tiles[2]), and so delayed the setup-critical branches
-too.
+too. Two of the six (BUFx2) were added by the tree's repair, the other four,
+both HB4xp67 among them, by the global route's repair rounds (read from
+the two stages' databases).
 The tree's balance and those egress paths are the next changes; detailed
 routing waits for them.
