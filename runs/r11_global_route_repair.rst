@@ -154,5 +154,10 @@ late (remaining[11], tiles[2]), and so delayed the setup-critical branches
 too. Two of the six (BUFx2) were added by the tree's repair, the other four,
 both HB4xp67 among them, by the global route's repair rounds (read from
 the two stages' databases).
+A trial of the global route stage from the fifth tree's repaired database,
+with ``-setup_margin 20`` given to the hold repair (six threads, in a
+scratch copy), ended worse: -154.3 ps setup (TNS -14.8 ns) and -91.5 ps
+hold. The flow keeps the hold repair without it.
+
 The tree's balance and those egress paths are the next changes; detailed
 routing waits for them.
