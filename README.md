@@ -74,8 +74,9 @@ nearly met: the clock tree's balance (finding R8: the 274 ungated
 registers sit behind 20 to 26 levels of the tree builder's delay buffers)
 and the egress paths from m_lat_ready are the next changes. The sign-off
 figures above are still run r10's. `.ci/run` on a clean clone of commit
-e72de6d (the last to change a file on its path), with an empty HOME,
-passed in 37 minutes.
+e72de6d, with an empty HOME, passed in 37 minutes; the commits after it
+change run records, this README and the pending list, with which
+`signoff --early` on the placement passes.
 
 **RTL freeze** is declared at commit 861e2e0, the RTL of record: no report,
 review or failing test now calls for an RTL change, and a later one needs a
