@@ -36,6 +36,18 @@ Synthesis, placement and scan
 sdc, exceptions) with the functional SDC of commit 9dd85b3, whose lockup
 exception applies only once the latch exists.
 
+``signoff --early`` on the fifth tree's global route database, where the
+latch exists, fails exceptions: "2 of 23 exceptions match no path in any
+mode", the lockup latch's set_max_delay and set_false_path -hold. Its audit
+finds no endpoint behind them in func, while OpenSTA in the flow, with the
+same SDC and scan_en at 0, reports the one path from scan_lockup to
+u_fdec/product_save[20]'s SI under the set_max_delay (953.2 ps of slack at
+SS) and no hold path; and sign-off's own slack check timed that path's hold
+in run r10 (-314.2 ps at SS). Which of the two readings holds has not been
+settled: the exceptions check will fail on it at the next sign-off run of a
+routed layout, and the item stays open (a 'tool:' row in the pending list
+if sign-off's two checks are found to disagree).
+
 The five trees
 --------------
 

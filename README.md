@@ -73,7 +73,11 @@ buffers take feeds of their own near their groups. The fifth tree reaches
 nearly met: the clock tree's balance (finding R8: the 274 ungated
 registers sit behind 20 to 26 levels of the tree builder's delay buffers)
 and the egress paths from m_lat_ready are the next changes. The sign-off
-figures above are still run r10's. `.ci/run` on a clean clone of commit
+figures above are still run r10's. Open from this run: `signoff --early`
+on the global route database fails exceptions, since its audit finds no
+path behind the two lockup-latch exceptions in func, while the flow's
+OpenSTA and run r10's sign-off slack check both time that path (see the
+run r11 record); not yet settled. `.ci/run` on a clean clone of commit
 e72de6d, with an empty HOME, passed in 37 minutes; the commits after it
 change run records, this README and the pending list, with which
 `signoff --early` on the placement passes.
