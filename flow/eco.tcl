@@ -23,55 +23,19 @@ proc extract_routed {name odb} {
   read_spef -corner fast $spef
 }
 
-proc report_stage {label} {
-  puts "--- $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance -violators
-}
+source flow/incremental.tcl
 
 set current $build/5_2_detail_route.odb
 for {set round 1} {$round <= $rounds} {incr round} {
   extract_routed eco_$round $current
   report_stage "round $round, before repair"
 
-  # Each cell's master before the repair, so that unchanged cells can be held in place
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-
+  set before [cell_masters]
   global_route -start_incremental
-  # Slew and load first, then setup to the sign-off limit, then hold over the 8 ps uncertainty with the delay
-  # cells freed as at the tree stage
-  repair_design
-  repair_timing -setup -setup_margin 0
-  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-  repair_timing -hold -hold_margin 5
-  apply_dont_use
-
-  # Only new and resized cells move: every other cell is locked while the placer legalizes
-  set locked {}
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      lappend changed $inst
-    }
-  }
+  # Setup to the sign-off limit, hold over the 8 ps uncertainty
+  repair_stage 0 5
+  set changed [legalize_changed $before]
   puts "round $round: [llength $changed] cells new or resized"
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
 
   # Route again every net on a new or resized cell: destroy its wires, so that the incremental global route
   # gives it guides and the detailed router routes it

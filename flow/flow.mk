@@ -94,7 +94,7 @@ $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_scan.odb $(call stamp,4_1_cts_odb,f
 $(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(call stamp,4_2_cts_repair_odb,flow/cts_repair.tcl)
 	$(STAGE) -log $(FLOW_BUILD)/logs/4_2_cts_repair.log flow/cts_repair.tcl
 
-$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_2_cts_repair.odb $(call stamp,5_1_global_route_odb,flow/global_route.tcl)
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_2_cts_repair.odb $(call stamp,5_1_global_route_odb,flow/global_route.tcl flow/incremental.tcl)
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_1_global_route.log flow/global_route.tcl
 
 ROUTE_END_ITER ?= 64
@@ -103,7 +103,7 @@ $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(call st
 
 # Timing ECO on the routed database (ECO_ROUNDS=N rounds, default 1)
 ECO_ROUNDS ?= 1
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(call stamp,5_3_eco_odb,flow/eco.tcl $(TREE_TCL))
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(call stamp,5_3_eco_odb,flow/eco.tcl flow/incremental.tcl $(TREE_TCL))
 	ECO_ROUNDS=$(ECO_ROUNDS) $(STAGE) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,6_final_odb,flow/finish.tcl)

@@ -30,53 +30,22 @@ check_placement -verbose
 # values. The changed nets' routes come out longer than their estimates (run r11's first global route: -70.8
 # ps estimated after the repair, -231.1 ps once routed), so a second round repairs on the route as it then
 # stands.
-set block [ord::get_db_block]
+source flow/incremental.tcl
 
 proc repair_round {round} {
-  global build block
+  global build
   set spef $build/reports/5_1_global_route_$round
   estimate_parasitics -global_routing -spef_file $spef.spef
-  puts "--- on the global route, before repair round $round"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance -violators
+  report_stage "on the global route, before repair round $round"
   estimate_parasitics -placement
   read_spef -corner slow ${spef}_slow.spef
   read_spef -corner fast ${spef}_fast.spef
 
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
+  set before [cell_masters]
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 20
-  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-  repair_timing -hold -hold_margin 10
-  apply_dont_use
-
-  # Only new and resized cells move: every other cell is locked while the placer legalizes
-  set locked {}
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      incr changed
-    }
-  }
-  puts "repair round $round on the global route: $changed cells new or resized"
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  repair_stage 20 10
+  set changed [legalize_changed $before]
+  puts "repair round $round on the global route: [llength $changed] cells new or resized"
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_$round.rpt
 }
 
@@ -84,11 +53,7 @@ repair_round 1
 repair_round 2
 
 estimate_parasitics -global_routing
-puts "--- on the global route, after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+report_stage "on the global route, after repair"
 write_guides $build/reports/route.guide
 # Tie the supply pins of the cells that the tree and its repairs added
 global_connect
