@@ -58,3 +58,8 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_latents_per_cycle"
 min = 0.99
+
+# Outline at RTL freeze: 52% utilization of the frozen netlist, 557.28 x 142.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 79446
