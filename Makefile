@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 CONFIG      := signoff/moissanite_hpd.toml
 
-.PHONY: all model-test cases bench mutants early ci signoff signoff-run clean hsyn-rate placed-checks
+.PHONY: all model-test cases bench mutants early ci signoff signoff-run clean hsyn-rate hsyn-lanes placed-checks
 all: place
 
 include flow/flow.mk
@@ -19,6 +19,10 @@ cases:
 # Hyper-synthesis cycles per bank on the unit testbench
 hsyn-rate:
 	scripts/hsyn_rate.sh
+
+# Cycles per bank derived for other lane counts
+hsyn-lanes:
+	scripts/hsyn_lanes.py
 
 # Specification checks on the RTL and testbench
 bench:

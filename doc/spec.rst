@@ -153,6 +153,81 @@ written for 32 lanes only, and any other value stops elaboration, so the lane
 count cannot be used to adjust the size. This is a deviation from the plan and
 is listed in the design review. Every lane does useful work at 32.
 
+Lane count and rate
+~~~~~~~~~~~~~~~~~~~
+
+What 24 or 28 lanes would take is derived from the measured 32-lane schedule
+(``make hsyn-rate``: full 4 x 8 tiles, 63 banks after the refill, 1,956 cycles
+per bank at most and 1,599 on average). ``scripts/hsyn_lanes.py`` binds a
+probe into the same testbench, splits each bank's cycles by sequencer state,
+checks that the split gives back every measured bank and generates the table
+below. A cycle either issues one weight word, which is 32 MACs on the 32
+lanes, or does work that does not depend on the lane count: the 2 spare cycles
+and 12 parameter words after each layer-1 position, the 8 parameter words and
+the 9-cycle gap of each layer-2 pass, the drain before the passes, and the
+waits that keep the layer-2 positions at least 8 cycles apart, so that the
+hold register drains through the four requantizers.
+The worst bank issues 1,488 words in its 1,956 cycles: 624 in layer 1 (13 taps
+of 48 words, because the layer-1 rows run ahead of the passes and the schedule
+puts most of them into a few banks) and 864 in layer 2 (8 passes of 108
+words). Its other 468 cycles do not scale, and 248 of them are spacing waits.
+The mean bank issues 1,125 words (315 and 810) in its 1,599 cycles.
+
+With L lanes a layer-1 triplet (two input channels by 48 outputs) and a
+layer-2 tap (three inputs by the pass's 32 outputs) are each 96 MACs, so they
+take 96/L cycles instead of 3: 4 at 24 lanes, and 3.43 at 28 lanes if the
+weight words could be repacked without loss or 4 if each group of 96 MACs
+takes whole cycles. A layer-2 position of one or two taps still fits its 8
+spaced cycles, so in layer 2 only the four-tap positions (12 cycles, 16 at 24
+lanes) and the first position of each pass grow. Each bank keeps the layer-1
+work that the 32-lane schedule gives it.
+
+.. list-table:: Hyper-synthesis cycles per bank by lane count, full 4 x 8 tiles
+   :header-rows: 1
+   :widths: 10 16 16 16 16 26
+
+   * - Lanes
+     - Cycles per layer-1 tap
+     - Cycles per layer-2 tap
+     - Cycles per bank, max
+     - Cycles per bank, mean
+     - Against 2,048
+   * - 32
+     - 48
+     - 3
+     - 1,956
+     - 1,599
+     - holds (measured)
+   * - 28
+     - 54.9 (64)
+     - 3.43 (4)
+     - 2,103 (2,300)
+     - 1,692 (1,817)
+     - max over by 55 (252)
+   * - 24
+     - 64
+     - 4
+     - 2,300
+     - 1,817
+     - max over by 252
+
+Figures in parentheses take whole cycles per group of 96 MACs. For the worst
+bank at 24 lanes: 1,956 + 624 x 16/48 (layer 1, +208) + 32 four-tap
+positions x 4 (+128) + 8 first positions x 1 (+8) = 2,300. At 28 lanes without
+packing loss: 1,956 + 624 x 4/28 (+89.1) + 32 x 1.71 (+54.9) + 8 x 0.43 (+3.4)
+= 2,103. Over a stream of full tiles, where each tile's last row works ahead on
+the next tile's layer-1 rows as the first tile's does in the bench, the means
+are 1,674 (32 lanes), 1,777 (1,914) at 28 and 1,914 at 24 lanes.
+
+Neither 24 nor 28 lanes holds the rate: the worst bank exceeds the 2,048
+cycles by 55 to 252 cycles, and the hyper-synthesis runs at most one bank
+ahead of the latent decoder. Only the mean would fit, which would take a
+schedule that spreads the layer-1 work evenly over the banks, not the frozen
+one. 32 is therefore the value from 24 to 40 nearest the planned size at the
+same rate. Fewer lanes would not bring the size near 48,000 anyway: a lane has
+392 cells in the frozen netlist, so 24 lanes would save about 3,100 cells
+(3%); the accumulator rings and requantizers do not depend on the lane count.
+
 Memories
 --------
 
