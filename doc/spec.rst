@@ -81,9 +81,9 @@ the interface, section Stream order.
 Units
 -----
 
-Cell counts are estimates for the synthesized netlist at ``MAC_COUNT`` = 32.
-You will find the counts of the first synthesis in section Measured results
-once they exist.
+The cell counts in this table are the plan's estimates for the synthesized
+netlist at ``MAC_COUNT`` = 32. The frozen netlist's counts, which set the
+planned size, are given in section Size below.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +146,88 @@ cells. Hold buffers, the clock tree and timing repair therefore count too. The
 macros have 3,568 data and control inputs, and the budget holds one hold buffer
 for each, which with the clock tree and repair brings the estimate to about
 50,000.
+
+Size
+~~~~
+
+The planned size is that of the frozen netlist: 98,396 standard cells at
+synthesis, 98,409 placed and 108,291 after the clock tree and its repair
+(run r10). This is about twice the target of about 48,000, which the block
+does not meet. The table counts the standard cells under each top-level
+instance of the synthesized netlist of the frozen RTL (commit 861e2e0,
+``build/flow/results/asap7/moissanite_hpd/base/1_2_yosys.v``, with the
+98,396 cells of run r10's synthesis), without the 19 macros. It is generated
+by ``scripts/cells_by_unit.py``.
+
+.. list-table:: Standard cells by unit, frozen netlist at synthesis
+   :header-rows: 1
+   :widths: 12 8 8 72
+
+   * - Instance
+     - Estimate
+     - Netlist
+     - Main cause of the difference
+   * - ``u_ingress``
+     - 700
+     - 2,259
+     - A queue of three 64-bit beats ahead of the FIFO, the registered FIFO
+       write word and the 64-entry ``tlast`` and cut-marker flop arrays with
+       their write decode and read selection (443 flops)
+   * - ``u_parser``
+     - 2,000
+     - 3,965
+     - Three 64-bit register slices (1,723 cells), the input slice and the
+       near and far slices of the latent path, and the 128-bit
+       initial-state register
+   * - ``u_fdec``
+     - 3,500
+     - 8,670
+     - 2,360 flops: the 16 buffer entries hold 1,184, the registered tile
+       word 256, the two registered CDF halves 384 and the collect register
+       192. The 12 x 20 bit rANS product adds 1,174 cells
+   * - ``u_hsyn``
+     - 24,500
+     - 61,186
+     - The 16 accumulator rings take 17,760 cells (three 23-bit sums with
+       their adders, 1,110 a ring), the four requantizers 12,684 (a
+       five-stage product with 310 flops each) and the 32 lanes 12,603 (392
+       a lane, with the 16-bit product register and the lane's own copies of
+       the digits and weight byte). The unit's own 16,589 cells hold 4,992
+       flops: the 48-sum hold register (1,104), the pass's biases and pairs
+       (1,696), the weight-word pipeline (640), the result shift register
+       (384) and the hyper-latent word (256), each with its load selection
+   * - ``u_pmap``
+     - 500
+     - 1,570
+     - The registered 256-bit read word, selected from four macros
+   * - ``u_sq``
+     - 2,500
+     - 7,918
+     - 1,525 flops: the CDF row held next to the macros (768) and the 63
+       thresholds (504), each loaded from the macros or the configuration
+       bus, ahead of the 63 comparators
+   * - ``u_ldec``
+     - 9,500
+     - 12,687
+     - The 32-word stream buffer with its two-word read (3,655 cells, 512
+       flops) and the 12 x 20 bit product (1,174)
+   * - top
+     - 300
+     - 141
+     - Clock gates, reset synchronizers and some glue logic. The scan
+       multiplexers come with the scan flop swap after synthesis
+   * - Total
+     - 43,500
+     - 98,396
+     -
+
+Most of the growth is in registers and the selection in front of them. The
+netlist has 15,920 flops. In the hyper-synthesis the hold register and the
+pass's biases and pairs alone take 2,800 flops, and the copies added for the
+1.0 GHz margin (each lane's own digits and weight byte, one recoded activation
+a group of four lanes, six control flops a ring) about 830. A register with a
+load enable needs a multiplexer at each flop, because the ASAP7 library has no
+enable flop.
 
 The plan sets ``MAC_COUNT`` after the first synthesis and placement to the
 value from 24 to 40 that comes nearest 48,000. The hyper-synthesis schedule is
@@ -1120,11 +1202,11 @@ Each figure names the run that made it, as recorded in the runs table.
      - 32, the only value the schedule supports
      - design
    * - Standard-cell instances, final netlist
-     - about 48,000
-     - about 50,000
-     - open (98,458 at synthesis, 99,273 placed, 112,899 after the clock
-       tree and hold repair)
-     - runs r07, r08
+     - about 48,000, not met
+     - 98,396 at synthesis (frozen netlist, section Size)
+     - 98,396 at synthesis, 98,409 placed, 108,291 after the clock tree and
+       its repair
+     - run r10
    * - Outline (um)
      - 4:1
      - 480 x 120
