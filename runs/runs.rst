@@ -5,7 +5,9 @@ Each row is one run that decided something. Slack is setup at the slow
 corner (SS 0.63 V, 100 C) with 5% derates and placement-estimated wires, at
 960 MHz. Hold, overflow and DRC stay open until the clock tree and routing
 exist. A commit marked with * is the nearest commit to a netlist that was
-synthesized from the working tree while the RTL was being edited.
+synthesized from the working tree while the RTL was being edited. Area is the
+die area where the run's record gives it, and otherwise the outline or area
+that the record gives.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +21,7 @@ synthesized from the working tree while the RTL was being edited.
      - Overflow
      - DRC
      - Standard cells
+     - Area
      - Record
    * - r01
      - fae74d4
@@ -29,6 +32,7 @@ synthesized from the working tree while the RTL was being edited.
      - n/a
      - n/a
      - 174,124
+     - cells 20,854.4 um2 at synthesis (no floorplan)
      - r01_first_synthesis.rst
    * - r02
      - 0e5a882*
@@ -39,6 +43,7 @@ synthesized from the working tree while the RTL was being edited.
      - open
      - open
      - 129,223
+     - core 544.32 x 136.08 um
      - r02_first_placement.rst
    * - r03
      - b520c18
@@ -49,6 +54,7 @@ synthesized from the working tree while the RTL was being edited.
      - open
      - open
      - 100,206
+     - die 548.64 x 140.40 um (core 74,071.1 um2)
      - r03_placement.rst
    * - r04
      - 7b31216
@@ -59,6 +65,7 @@ synthesized from the working tree while the RTL was being edited.
      - open
      - open
      - 98,653
+     - core 76,441.2 um2 (552.96 x 138.24 um)
      - r04_ci_placement.rst
    * - r05
      - 606724d
@@ -69,6 +76,7 @@ synthesized from the working tree while the RTL was being edited.
      - open
      - open
      - 98,844
+     - core 552.96 x 138.24 um
      - r05_margin_fixes.rst
    * - r06
      - 557e111
@@ -79,6 +87,7 @@ synthesized from the working tree while the RTL was being edited.
      - open
      - open
      - 99,240
+     - die 557.28 x 142.56 um (79,446 um2)
      - r06_placement.rst
    * - r07
      - 76cd35c
@@ -89,6 +98,7 @@ synthesized from the working tree while the RTL was being edited.
      - open
      - open
      - 99,273
+     - core 76,441.2 um2
      - r07_placement.rst
    * - r08
      - b6ba99e
@@ -99,6 +109,7 @@ synthesized from the working tree while the RTL was being edited.
      - cleared once, back after repair (open)
      - not run
      - 112,899
+     - not recorded (floorplan of run r07 repeated)
      - r08_clock_tree.rst
    * - r09
      - 2731048
@@ -109,6 +120,7 @@ synthesized from the working tree while the RTL was being edited.
      - 184 (allowed)
      - 5,951 router violations
      - 109,013
+     - die 79,446 um2 (sign-off figures)
      - r09_first_route.rst
    * - r10
      - 62e9c64
@@ -119,6 +131,7 @@ synthesized from the working tree while the RTL was being edited.
      - 0
      - see record
      - 108,291
+     - die 79,446 um2 (sign-off figures)
      - r10_second_route.rst
    * - r11
      - 8f75953 to scan; 3dc2296 to 53908e0 for the five trees
@@ -129,4 +142,5 @@ synthesized from the working tree while the RTL was being edited.
      - 0
      - not run
      - 108,289 (after the tree's repair)
+     - not recorded (flow of run r10 to scan stitching)
      - r11_global_route_repair.rst
