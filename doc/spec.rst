@@ -240,20 +240,20 @@ Lane count and rate
 
 What 24 or 28 lanes would take is derived from the measured 32-lane schedule
 (``make hsyn-rate``: full 4 x 8 tiles, 63 banks after the refill, 1,956 cycles
-per bank at most and 1,599 on average). ``scripts/hsyn_lanes.py`` binds a
-probe into the same testbench, splits each bank's cycles by sequencer state,
-checks that the split gives back every measured bank and generates the table
-below. A cycle either issues one weight word, which is 32 MACs on the 32
-lanes, or does work that does not depend on the lane count: the 2 spare cycles
-and 12 parameter words after each layer-1 position, the 8 parameter words and
-the 9-cycle gap of each layer-2 pass, the drain before the passes, and the
-waits that keep the layer-2 positions at least 8 cycles apart, so that the
-hold register drains through the four requantizers.
-The worst bank issues 1,488 words in its 1,956 cycles: 624 in layer 1 (13 taps
-of 48 words, because the layer-1 rows run ahead of the passes and the schedule
-puts most of them into a few banks) and 864 in layer 2 (8 passes of 108
-words). Its other 468 cycles do not scale, and 248 of them are spacing waits.
-The mean bank issues 1,125 words (315 and 810) in its 1,599 cycles.
+per bank at most and 1,599 on average). ``scripts/hsyn_lanes.py`` binds a probe
+into the same testbench, splits each bank's cycles by sequencer state, checks
+that the split gives back every measured bank and generates the table below. A
+cycle either issues one weight word, which is 32 MACs on the 32 lanes, or does
+work that does not depend on the lane count: the cycle that picks each layer-1
+position and the 2 spare cycles and 12 parameter words after it, the 8
+parameter words and the 9-cycle gap of each layer-2 pass, the drain before the
+passes, and the waits that keep the layer-2 positions at least 8 cycles apart,
+so that the hold register drains through the four requantizers. The worst bank
+issues 1,488 words in its 1,956 cycles: 624 in layer 1 (13 taps of 48 words,
+since the layer-1 rows run ahead of the passes and are not spread evenly over
+the banks) and 864 in layer 2 (8 passes of 108 words). Its other 468 cycles do
+not scale, and 248 of them are spacing waits. The mean bank issues 1,125 words
+(315 and 810) in its 1,599 cycles.
 
 With L lanes a layer-1 triplet (two input channels by 48 outputs) and a
 layer-2 tap (three inputs by the pass's 32 outputs) are each 96 MACs, so they
