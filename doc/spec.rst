@@ -81,9 +81,9 @@ the interface, section Stream order.
 Units
 -----
 
-Cell counts are estimates for the synthesized netlist at ``MAC_COUNT`` = 32.
-You will find the counts of the first synthesis in section Measured results
-once they exist.
+The cell counts in this table are the plan's estimates for the synthesized
+netlist at ``MAC_COUNT`` = 32. The frozen netlist's counts, which set the
+planned size, are given in section Size below.
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +147,168 @@ macros have 3,568 data and control inputs, and the budget holds one hold buffer
 for each, which with the clock tree and repair brings the estimate to about
 50,000.
 
+Size
+~~~~
+
+The planned size is that of the frozen netlist: 98,396 standard cells at
+synthesis, 98,409 placed and 108,291 after the clock tree and its repair
+(run r10). This is about twice the target of about 48,000, which the block
+does not meet. The table counts the standard cells under each top-level
+instance of the synthesized netlist of the frozen RTL (commit 861e2e0,
+``build/flow/results/asap7/moissanite_hpd/base/1_2_yosys.v``, with the
+98,396 cells of run r10's synthesis), without the 19 macros. It is generated
+by ``scripts/cells_by_unit.py``.
+
+.. list-table:: Standard cells by unit, frozen netlist at synthesis
+   :header-rows: 1
+   :widths: 12 8 8 72
+
+   * - Instance
+     - Estimate
+     - Netlist
+     - Main cause of the difference
+   * - ``u_ingress``
+     - 700
+     - 2,259
+     - A queue of three 64-bit beats ahead of the FIFO, the registered FIFO
+       write word and the 64-entry ``tlast`` and cut-marker flop arrays with
+       their write decode and read selection (443 flops)
+   * - ``u_parser``
+     - 2,000
+     - 3,965
+     - Three 64-bit register slices (1,723 cells), the input slice and the
+       near and far slices of the latent path, and the 128-bit
+       initial-state register
+   * - ``u_fdec``
+     - 3,500
+     - 8,670
+     - 2,360 flops: the 16 buffer entries hold 1,184, the registered tile
+       word 256, the two registered CDF halves 384 and the collect register
+       192. The 12 x 20 bit rANS product adds 1,174 cells
+   * - ``u_hsyn``
+     - 24,500
+     - 61,186
+     - The 16 accumulator rings take 17,760 cells (three 23-bit sums with
+       their adders, 1,110 a ring), the four requantizers 12,684 (a
+       five-stage product with 310 flops each) and the 32 lanes 12,603 (392
+       a lane, with the 16-bit product register and the lane's own copies of
+       the digits and weight byte). The unit's own 16,589 cells hold 4,992
+       flops: the 48-sum hold register (1,104), the pass's biases and pairs
+       (1,696), the weight-word pipeline (640), the result shift register
+       (384) and the hyper-latent word (256), each with its load selection
+   * - ``u_pmap``
+     - 500
+     - 1,570
+     - The registered 256-bit read word, selected from four macros
+   * - ``u_sq``
+     - 2,500
+     - 7,918
+     - 1,525 flops: the CDF row held next to the macros (768) and the 63
+       thresholds (504), each loaded from the macros or the configuration
+       bus, ahead of the 63 comparators
+   * - ``u_ldec``
+     - 9,500
+     - 12,687
+     - The 32-word stream buffer with its two-word read (3,655 cells, 512
+       flops) and the 12 x 20 bit product (1,174)
+   * - top
+     - 300
+     - 141
+     - Clock gates, reset synchronizers and some glue logic. The scan
+       multiplexers come with the scan flop swap after synthesis
+   * - Total
+     - 43,500
+     - 98,396
+     -
+
+Most of the growth is in registers and the selection in front of them. The
+netlist has 15,920 flops. In the hyper-synthesis the hold register and the
+pass's biases and pairs alone take 2,800 flops, and the copies added for the
+1.0 GHz margin (each lane's own digits and weight byte, one recoded activation
+a group of four lanes, six control flops a ring) about 830. A register with a
+load enable needs a multiplexer at each flop, because the ASAP7 library has no
+enable flop.
+
 The plan sets ``MAC_COUNT`` after the first synthesis and placement to the
 value from 24 to 40 that comes nearest 48,000. The hyper-synthesis schedule is
 written for 32 lanes only, and any other value stops elaboration, so the lane
 count cannot be used to adjust the size. This is a deviation from the plan and
 is listed in the design review. Every lane does useful work at 32.
+
+Lane count and rate
+~~~~~~~~~~~~~~~~~~~
+
+What 24 or 28 lanes would take is derived from the measured 32-lane schedule
+(``make hsyn-rate``: full 4 x 8 tiles, 63 banks after the refill, 1,956 cycles
+per bank at most and 1,599 on average). ``scripts/hsyn_lanes.py`` binds a probe
+into the same testbench, splits each bank's cycles by sequencer state, checks
+that the split gives back every measured bank and generates the table below. A
+cycle either issues one weight word, which is 32 MACs on the 32 lanes, or does
+work that does not depend on the lane count: the cycle that picks each layer-1
+position and the 2 spare cycles and 12 parameter words after it, the 8
+parameter words and the 9-cycle gap of each layer-2 pass, the drain before the
+passes, and the waits that keep the layer-2 positions at least 8 cycles apart,
+so that the hold register drains through the four requantizers. The worst bank
+issues 1,488 words in its 1,956 cycles: 624 in layer 1 (13 taps of 48 words,
+since the layer-1 rows run ahead of the passes and are not spread evenly over
+the banks) and 864 in layer 2 (8 passes of 108 words). Its other 468 cycles do
+not scale, and 248 of them are spacing waits. The mean bank issues 1,125 words
+(315 and 810) in its 1,599 cycles.
+
+With L lanes a layer-1 triplet (two input channels by 48 outputs) and a
+layer-2 tap (three inputs by the pass's 32 outputs) are each 96 MACs, so they
+take 96/L cycles instead of 3: 4 at 24 lanes, and 3.43 at 28 lanes if the
+weight words could be repacked without loss or 4 if each group of 96 MACs
+takes whole cycles. A layer-2 position of one or two taps still fits its 8
+spaced cycles, so in layer 2 only the four-tap positions (12 cycles, 16 at 24
+lanes) and the first position of each pass grow. Each bank keeps the layer-1
+work that the 32-lane schedule gives it.
+
+.. list-table:: Hyper-synthesis cycles per bank by lane count, full 4 x 8 tiles
+   :header-rows: 1
+   :widths: 10 16 16 16 16 26
+
+   * - Lanes
+     - Cycles per layer-1 tap
+     - Cycles per layer-2 tap
+     - Cycles per bank, max
+     - Cycles per bank, mean
+     - Against 2,048
+   * - 32
+     - 48
+     - 3
+     - 1,956
+     - 1,599
+     - holds (measured)
+   * - 28
+     - 54.9 (64)
+     - 3.43 (4)
+     - 2,103 (2,300)
+     - 1,692 (1,817)
+     - max over by 55 (252)
+   * - 24
+     - 64
+     - 4
+     - 2,300
+     - 1,817
+     - max over by 252
+
+Figures in parentheses take whole cycles per group of 96 MACs. For the worst
+bank at 24 lanes: 1,956 + 624 x 16/48 (layer 1, +208) + 32 four-tap
+positions x 4 (+128) + 8 first positions x 1 (+8) = 2,300. At 28 lanes without
+packing loss: 1,956 + 624 x 4/28 (+89.1) + 32 x 1.71 (+54.9) + 8 x 0.43 (+3.4)
+= 2,103. Over a stream of full tiles, where each tile's last row works ahead on
+the next tile's layer-1 rows as the first tile's does in the bench, the means
+are 1,674 (32 lanes), 1,777 (1,914) at 28 and 1,914 at 24 lanes.
+
+Neither 24 nor 28 lanes holds the rate: the worst bank exceeds the 2,048
+cycles by 55 to 252 cycles, and the hyper-synthesis runs at most one bank
+ahead of the latent decoder. Only the mean would fit, which would take a
+schedule that spreads the layer-1 work evenly over the banks, not the frozen
+one. 32 is therefore the value from 24 to 40 nearest the planned size at the
+same rate. Fewer lanes would not bring the size near 48,000 anyway: a lane has
+392 cells in the frozen netlist, so 24 lanes would save about 3,100 cells
+(3%); the accumulator rings and requantizers do not depend on the lane count.
 
 Memories
 --------
@@ -1045,11 +1202,11 @@ Each figure names the run that made it, as recorded in the runs table.
      - 32, the only value the schedule supports
      - design
    * - Standard-cell instances, final netlist
-     - about 48,000
-     - about 50,000
-     - open (98,458 at synthesis, 99,273 placed, 112,899 after the clock
-       tree and hold repair)
-     - runs r07, r08
+     - about 48,000, not met
+     - 98,396 at synthesis (frozen netlist, section Size)
+     - 98,396 at synthesis, 98,409 placed, 108,291 after the clock tree and
+       its repair
+     - run r10
    * - Outline (um)
      - 4:1
      - 480 x 120
