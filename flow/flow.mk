@@ -162,8 +162,29 @@ $(FLOW_BUILD)/reports/final.png: $(SYNTH_DIR)/6_final.gds flow/final_image.py
 
 pictures: $(FLOW_BUILD)/reports/final.png $(FLOW_BUILD)/reports/congestion.png
 
-# Hand-off views: Liberty and SPEF for each corner, one session a corner; LEF, netlist and SDC once
-views: $(FLOW_BUILD)/6_final.odb
-	VIEW_CORNER=slow openroad -no_init -exit -threads $(FLOW_THREADS) flow/views.tcl
-	VIEW_CORNER=fast openroad -no_init -exit -threads $(FLOW_THREADS) flow/views.tcl
-	cp constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/views/
+# Hand-off views of one level: GDS, abstract LEF, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of
+# each mode. For B0, give VIEWS_LEVEL=B0 with its database, GDS and constraints.
+VIEWS_LEVEL     ?= A0
+VIEWS_ODB       ?= $(FLOW_BUILD)/6_final.odb
+VIEWS_GDS       ?= $(SYNTH_DIR)/6_final.gds
+VIEWS_DIR       ?= build/views/$(VIEWS_LEVEL)
+VIEWS_FUNC_SDC  ?= constraints/func.sdc
+VIEWS_SHIFT_SDC ?= constraints/shift.sdc
+VIEWS_DONE      := $(VIEWS_DIR)/views.done
+VIEW_SESSION = VIEW_ODB=$(VIEWS_ODB) VIEW_LEVEL=$(VIEWS_LEVEL) VIEW_DIR=$(VIEWS_DIR) \
+  openroad -no_init -exit -threads $(FLOW_THREADS)
+
+# One session a corner, then one a mode on the SS wires
+$(VIEWS_DONE): $(VIEWS_ODB) $(VIEWS_GDS) \
+  $(call stamp,views_$(VIEWS_LEVEL),flow/views.tcl $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC))
+	rm -f $@
+	mkdir -p $(VIEWS_DIR)/logs
+	VIEW_CORNER=SS VIEW_SDC=$(VIEWS_FUNC_SDC) $(VIEW_SESSION) -log $(VIEWS_DIR)/logs/SS.log flow/views.tcl
+	VIEW_CORNER=TT VIEW_SDC=$(VIEWS_FUNC_SDC) $(VIEW_SESSION) -log $(VIEWS_DIR)/logs/TT.log flow/views.tcl
+	VIEW_CORNER=FF VIEW_SDC=$(VIEWS_FUNC_SDC) $(VIEW_SESSION) -log $(VIEWS_DIR)/logs/FF.log flow/views.tcl
+	VIEW_MODE=func VIEW_SDC=$(VIEWS_FUNC_SDC) $(VIEW_SESSION) -log $(VIEWS_DIR)/logs/func.log flow/views.tcl
+	VIEW_MODE=shift VIEW_SDC=$(VIEWS_SHIFT_SDC) $(VIEW_SESSION) -log $(VIEWS_DIR)/logs/shift.log flow/views.tcl
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/moissanite_hpd_$(VIEWS_LEVEL).gds
+	touch $@
+
+views: $(VIEWS_DONE)
