@@ -142,7 +142,7 @@ clock-reports: $(FLOW_BUILD)/6_final.odb
 	CLOCK_CORNER=slow openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl
 	CLOCK_CORNER=fast openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl
 
-own-checks: check-layout check-scan-final check-reset clock-reports
+own-checks: check-layout check-scan-final check-reset clock-reports check-views
 
 # Regenerate the committed bump feed points from the power grid
 power-sources: $(FLOW_BUILD)/2_5_pdn.odb
@@ -173,6 +173,7 @@ VIEWS_SHIFT_SDC ?= constraints/shift.sdc
 VIEWS_DONE      := $(VIEWS_DIR)/views.done
 VIEW_SESSION = VIEW_ODB=$(VIEWS_ODB) VIEW_LEVEL=$(VIEWS_LEVEL) VIEW_DIR=$(VIEWS_DIR) \
   openroad -no_init -exit -threads $(FLOW_THREADS)
+.PHONY: check-views views-selftest
 
 # One session a corner, then one a mode on the SS wires
 $(VIEWS_DONE): $(VIEWS_ODB) $(VIEWS_GDS) \
@@ -187,4 +188,15 @@ $(VIEWS_DONE): $(VIEWS_ODB) $(VIEWS_GDS) \
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/moissanite_hpd_$(VIEWS_LEVEL).gds
 	touch $@
 
-views: $(VIEWS_DONE)
+# Each LEF and Liberty view read back, its pins against the database's ports
+CHECK_VIEWS = python3 scripts/check_views.py --odb $(VIEWS_ODB) --level $(VIEWS_LEVEL) --dir $(VIEWS_DIR) \
+  --threads $(FLOW_THREADS)
+
+check-views: $(VIEWS_DONE)
+	$(CHECK_VIEWS)
+
+views: check-views
+
+# The check must fail on damaged copies of the views
+views-selftest: $(VIEWS_DONE)
+	$(CHECK_VIEWS) --selftest $(VIEWS_DIR)/selftest
