@@ -144,7 +144,7 @@ whose figures the table gives, at 53908e0).
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review table (`design_review.rst`) |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review table (`design_review.rst`), integration notes for the chip team (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file; macros, clock gates and synchronizers behind wrappers |
 | `sim/` | the project's simulation models of the four macro types |
 | `model/` | Python reference model, packet builder and test-stream generator |
