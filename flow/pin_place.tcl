@@ -36,14 +36,18 @@ set_io_pin_constraint -pin_names $west_pins -region left:$west_bottom-$west_top
 
 # South edge, zone D, beside the synthesis engine (385 to 470 um of the 480 um planning strip)
 set scale [expr {$core_width / 480.0}]
-set south_pins {}
-foreach pattern {m_lat_* stat_*} {
-  foreach port [get_ports $pattern] { lappend south_pins [get_full_name $port] }
+# South pins in bit order, as one group; the west stream's 67 pins do not fit one layer's slots in order
+proc bits {name width} {
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} { lappend names "$name\[$bit\]" }
+  return $names
 }
-set_io_pin_constraint -pin_names $south_pins \
+set south_pins [concat [bits m_lat_data 64] m_lat_valid m_lat_last m_lat_ready stat_busy stat_err]
+set_io_pin_constraint -pin_names $south_pins -group -order \
   -region bottom:[expr {$core_left + 385 * $scale}]-[expr {$core_left + 470 * $scale}]
 
-# West pins on M4 and M6, south pins on M5 and M7
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# West pins on M4 and M6, south pins on M5 and M7, at least 1 um apart: the placer otherwise packs them at
+# the minimum track spacing (the south pins took 6.5 um in run r11)
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1.0
 
 save_stage 2_3_pin_place
