@@ -8,6 +8,7 @@ CONFIG      := signoff/moissanite_hpd.toml
 all: place
 
 include flow/flow.mk
+include eco/b0.mk
 
 # Reference model and generated test streams
 model-test:
@@ -41,8 +42,8 @@ placed-checks: check-scan
 # scan and reset checks
 ci: model-test bench mutants hsyn-rate place early placed-checks
 
-# Whole sign-off run on the routed layout and streamed GDS, with the project's own checks
-signoff: gds pictures views own-checks selftest signoff-run
+# Whole sign-off runs on A0's routed layout and streamed GDS, with the project's own checks, and on B0's
+signoff: gds pictures views own-checks selftest signoff-run b0-signoff-run
 
 signoff-run: gds
 	signoff run $(CONFIG) --record --out build/signoff/moissanite_hpd

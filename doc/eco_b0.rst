@@ -1,0 +1,83 @@
+B0 timing ECO
+=============
+
+Revision B0 is A0's final layout with ``clk_core`` raised from 960 MHz to
+1.0 GHz. It is built by timing ECO rounds on A0's routed database, from the
+same frozen netlist. RTL, macros, pins, the power grid and the clock tree stay
+as they are. A round may swap Vt, resize cells, insert buffers and move cells,
+and all rounds together may touch at most 2,000 instances.
+
+Building B0
+-----------
+
+You build B0 with ``make b0``. It starts from ``build/flow/6_final.odb``, so
+it first builds A0 if A0 is out of date, and then applies the rounds
+``eco/round1.tcl``, ``eco/round2.tcl`` and so on in order. Each round is
+followed by its GDS, the SLVT and touched-instance checks and a whole sign-off
+run in both modes. The last round's layout is copied to ``build/b0/6_final.*``.
+``make b0-signoff-run`` signs that layout off with ``--record``, and
+``make signoff`` does so after A0's run.
+
+.. list-table:: Files of a round
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``build/b0/roundN.odb``, ``.def``, ``.v``, ``.gds``
+     - The round's layout, netlist and stream
+   * - ``build/b0/logs/roundN.log``
+     - The round's log, with the slack after each repair step
+   * - ``build/signoff/moissanite_hpd_b0_roundN/``
+     - The round's sign-off run, whose parasitics the next round reads
+
+``make b0-dry-run-roundN`` runs a round's repairs and legalization and stops
+before routing, so that you can see what the round would touch before the
+detailed router runs. It needs the round's start and leaves no database.
+
+What a round does
+-----------------
+
+A round reads its start database at the slow and the fast corner with B0's
+functional constraints (``constraints/func_b0.sdc``) and the SLVT cells added.
+It takes the start's parasitics from the sign-off run on that start, or, where
+no finished run is newer than the database, extracts them with
+``flow/extract.tcl``. The repairs then run in this order:
+
+#. Vt swaps on the failing setup paths. A swap keeps the footprint, the place
+   and the wires of the cell.
+#. Slew and capacitance repair, then upsizing, pin swaps and buffering on the
+   setup paths that remain.
+#. Hold repair, with the HB delay cells allowed.
+
+The new and resized cells are legalized in their own rows. Each goes to the
+free sites of its row that are nearest to where the repair left it, and no
+other cell moves. A cell that finds no room within 10 um is left to the
+detailed placer with every other cell locked. Only the nets on new, resized,
+reconnected or moved cells are routed again. The round then fills the rows and
+writes its database.
+
+A round stops before routing when the rounds together would touch more than
+2,000 instances, counted against A0's final layout as sign-off counts them.
+
+Checks
+------
+
+Sign-off judges B0 with ``signoff/moissanite_hpd_b0.toml``, which holds the
+same locked limits as A0 and B0's own targets (``period_ns`` at most 1.0 and
+at most 2,000 instances added, removed, resized or moved). Its ``[frozen]``
+table compares the layout with A0's final database.
+
+Two targets are measured by ``scripts/check_eco.py`` after every round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Limit
+   * - SLVT share of the standard cells, fill and taps aside
+     - ``python3 scripts/check_eco.py slvt --odb build/b0/roundN.odb``
+     - 25%
+   * - Instances touched since A0
+     - ``python3 scripts/check_eco.py touched --odb build/b0/roundN.odb``
+     - 2,000

@@ -1,0 +1,68 @@
+# B0 timing ECO, round 1
+
+source eco/rounds.tcl
+
+set start $::env(ROUND_START)
+load_round $start
+read_start_parasitics $start $::env(ROUND_SIGNOFF) round1
+report_stage "round 1, start"
+
+# Take out the fillers so that repaired cells find room in their rows
+remove_fillers
+set before [instance_states]
+global_route -start_incremental
+
+# Swap Vt first on the failing paths: footprint, place and wires stay
+repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
+  -skip_buffering -skip_buffer_removal -skip_last_gasp
+report_stage "round 1, after Vt swaps"
+
+# Size up, swap pins and buffer where the swaps fell short
+repair_design
+repair_timing -setup -setup_margin 10 -sequence sizeup,swap,buffer,split -skip_gate_cloning -skip_buffer_removal
+report_stage "round 1, after sizing and buffering"
+
+# Repair hold with the HB delay cells freed for it alone, as the tree stage does
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 5
+apply_dont_use
+report_stage "round 1, after hold repair"
+
+# Legalize the repaired cells in their own rows, and what finds no room there with the detailed placer
+set repaired [repaired_instances $before]
+set crowded [legalize_in_rows $repaired 10]
+puts "round 1: [llength $repaired] cells new, resized or reconnected, [llength $crowded] without room in their row"
+if {[llength $crowded]} {
+  legalize_rest $crowded 5
+}
+check_placement -verbose
+
+# Stop before routing if the rounds so far touch more than 2,000 instances
+set touched [touched_since $::env(ROUND_A0_CELLS)]
+set total [tcl::mathop::+ {*}[dict values $touched]]
+puts "round 1: since A0 [join [lmap {word count} $touched {list $count $word}] {, }], $total in all"
+if {$total > 2000} {
+  error "round 1 brings the touched instances to $total, over 2,000"
+}
+if {[info exists ::env(ROUND_DRY_RUN)]} {
+  puts "round 1: dry run, stopping before routing"
+  exit
+}
+
+# Route again the nets of the repaired cells
+puts "round 1: [unroute_repaired $repaired $before] nets to route again"
+global_route -end_incremental
+global_connect
+detailed_route -output_drc $b0_build/reports/round1_drc.rpt -verbose 1
+
+# Fill, with SLVT fillers for rows that hold SLVT cells, and connect the supplies
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+set out $::env(ROUND_OUT)
+write_db $out.odb
+write_def $out.def
+write_verilog $out.v
+puts "saved $out.odb, .def and .v"
