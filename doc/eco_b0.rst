@@ -67,6 +67,9 @@ same locked limits as A0 and B0's own targets (``period_ns`` at most 1.0 and
 at most 2,000 instances added, removed, resized or moved). Its ``[frozen]``
 table compares the layout with A0's final database.
 
+``make b0-early`` holds B0's constraints to the limits on A0's placed database,
+as the early run does for A0.
+
 Two targets are measured by ``scripts/check_eco.py`` after every round:
 
 .. list-table::

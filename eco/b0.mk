@@ -14,7 +14,7 @@ B0_STAGE    := openroad -no_init -exit -threads $(FLOW_THREADS)
 B0_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(B0_BUILD) \
   NUM_CORES=$(FLOW_THREADS) 'ASAP7_USE_VT=RVT LVT SLVT'
 
-.PHONY: b0 b0-checks b0-signoff-run clean-b0
+.PHONY: b0 b0-early b0-checks b0-signoff-run clean-b0
 
 # The frozen netlist, for sign-off's equivalence checks
 $(B0_BUILD)/1_2_yosys.v: $(SYNTH_DIR)/1_2_yosys.v
@@ -75,6 +75,10 @@ b0: $(B0_BUILD)/6_final.odb
 b0-checks: $(B0_BUILD)/6_final.odb
 	python3 scripts/check_eco.py slvt --odb $(B0_BUILD)/6_final.odb
 	python3 scripts/check_eco.py touched --start $(FLOW_BUILD)/6_final.odb --odb $(B0_BUILD)/6_final.odb
+
+# B0's constraints and taps on A0's placed database, as A0's early target checks A0's
+b0-early: $(FLOW_BUILD)/3_3_place.odb
+	signoff run $(B0_CONFIG) --early $(FLOW_BUILD)/3_3_place.odb --out $(B0_SIGNOFF).early
 
 b0-signoff-run: b0 b0-checks
 	signoff run $(B0_CONFIG) --record --out $(B0_SIGNOFF)
