@@ -30,7 +30,7 @@ report_stage "round 1, after hold repair"
 
 # Legalize the repaired cells in their own rows, and what finds no room there with the detailed placer
 set repaired [repaired_instances $before]
-set crowded [legalize_in_rows $repaired 10]
+set crowded [legalize_in_rows $repaired $before 10]
 puts "round 1: [llength $repaired] cells new, resized or reconnected, [llength $crowded] without room in their row"
 if {[llength $crowded]} {
   legalize_rest $crowded 5

@@ -125,8 +125,10 @@ proc free_stretches {x0 x1 occupied} {
 # free sites of the row nearest to it that are nearest to where the repair left it; no other cell moves. This is
 # the greedy legalization of the lecture "Detailed Placement" (legalization and detailed placement, chapter 6),
 # section "Greedy Method – Tetris", with the search held to the cell's own row and a bound on the displacement.
+# Cells that stood in the start (in before) go ahead of new ones, so that they keep their sites where they still
+# fit: a move of theirs counts against the touched instances, a new cell counts once wherever it lands.
 # Returns the cells that found no room in their row within max_um.
-proc legalize_in_rows {cells max_um} {
+proc legalize_in_rows {cells before max_um} {
   set block [ord::get_db_block]
   set max_move [expr {round($max_um * [$block getDbUnitsPerMicron])}]
 
@@ -183,7 +185,8 @@ proc legalize_in_rows {cells max_um} {
   set left {}
   set moved 0
   set largest 0
-  set order [lsort -integer -index 1 [lmap cell $cells {list $cell [lindex [$cell getLocation] 0]}]]
+  set order [lmap cell $cells {list $cell [lindex [$cell getLocation] 0] [expr {![dict exists $before [$cell getName]]}]}]
+  set order [lsort -integer -index 2 [lsort -integer -index 1 $order]]
   foreach entry $order {
     lassign $entry cell wanted
     set width [[$cell getMaster] getWidth]
