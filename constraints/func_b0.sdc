@@ -89,12 +89,16 @@ set_false_path -hold -from [get_clocks clk_fab] -to $side_bits
 # a crossing between the two clocks, whose edges come arbitrarily close, so neither its setup nor its hold can be met
 # by delay (hold repair stopped at -346 ps on it in run r11). It is bounded like the other crossings; the shift mode
 # times it with both clocks from the tester's one edge. Before scan stitching the latch does not exist.
+# SI keeps its setup and hold checks with scan_en at 0 (the cell's unconditional ones), so the path is timed.
+# Every path through the latch's output starts at clk_fab (the latch and the flop at its D are clk_fab's), so
+# the exceptions name no start clock: the timer's path search finds no path for -from a clock together with
+# -through a latch output, although the exception applies (run record on the lockup latch's exceptions).
 if {[llength [get_cells -quiet scan_lockup]]} {
   set lockup_out [get_pins scan_lockup/Q]
   # Bound the lockup latch's path to one core period, as for the other crossings
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_fab] -through $lockup_out -to [get_clocks clk_core]
+  set_max_delay -ignore_clock_latency $core_period -through $lockup_out -to [get_clocks clk_core]
   # Drop hold on it: in this mode SI is not selected
-  set_false_path -hold -from [get_clocks clk_fab] -through $lockup_out -to [get_clocks clk_core]
+  set_false_path -hold -through $lockup_out -to [get_clocks clk_core]
 }
 
 # Scan ports, idle in this mode since scan_en is held low; budgeted like the stream ports of their
