@@ -995,43 +995,42 @@ Known limits
 
 Four mutations of the RTL survive the testbench: the last two below among the
 30 that the mutants check draws over all modules, and the first two among the
-20 in control logic, so that it catches 28 of 30 and 18 of 20. Two change
-nothing at the ports for any input with ``scan_en`` low, and two change them
-only for input that the interface leaves unspecified, so no test within the
-interface can catch them:
+20 in control logic, where it catches 28 of 30 and 18 of 20. Two change nothing
+at the ports for any input with ``scan_en`` low, and two change them only for
+input that the interface leaves unspecified. No test within the interface can
+catch them:
 
 - The case match of the factorized decoder's INIT_HIGH state held true in the
-  logic of its error report (``hpd_fdec.sv``). In IDLE the report then takes
-  INIT_HIGH's value, which is low there since IDLE wants no word, so words that
-  belong to no tile are dropped without an error. Such a word reaches IDLE with
-  ``stat_err`` low only in a hyper-latent packet without bit 8 while no tile
-  stream is open, which the interface leaves unspecified. In every specified
-  stream a tile's late words wait in DISCARD up to its end mark, and a word-less
-  end mark that the decoder asked for has already raised an error, which no
-  ERROR_CLEAR can clear before the decoder is idle.
+  logic of its error report. In IDLE the report then takes INIT_HIGH's value,
+  which is low there because IDLE wants no word, and words that belong to no
+  tile are dropped without an error. Such a word reaches IDLE with ``stat_err``
+  low only in a hyper-latent packet without bit 8 while no tile stream is open,
+  which the interface leaves unspecified. In every specified stream a tile's
+  late words wait in DISCARD up to its end mark, and a word-less end mark that
+  the decoder asked for has already raised an error, which no ERROR_CLEAR can
+  clear before the decoder is idle.
 - The parser's wait for the initial-state register held false in the logic of
-  its next state alone (``hpd_parser.sv``). A first latent packet that is its
-  header alone, with bit 9, then passes through the padding state while it waits
-  and sends an empty hyper-latent beat, which the factorized decoder drops with
-  an error, so ``stat_err`` rises before the wait ends instead of after it. Such
-  a packet ends inside its initial states, which the interface leaves
-  unspecified.
-- The ingress FIFO's write enable held high (``hpd_fifo_ram_64x64.sv``). The
-  FIFO's write clock is gated, and runs only for a push, a change of
-  ``s_axis_tready``, the cut-packet marker or a reset. For the first three the
-  entry under the write pointer is free, since ``s_axis_tready`` and the marker
-  need room, and it is written again before it is read. A full FIFO, which every
-  run holds for thousands of cycles, has its oldest unread beat under the write
-  pointer, but the gate is then closed. With the FIFO full it opens only for a
-  reset, as in ``fabric_reset`` and ``bank_reset``, and the reset empties the
-  FIFO before that beat can reach the parser. Only ``scan_en`` could open the
-  gate otherwise, and it stays low in functional operation.
+  its next state alone. A first latent packet that is its header alone, with
+  bit 9, then passes through the padding state while it waits and sends an
+  empty hyper-latent beat, which the factorized decoder drops with an error, so
+  ``stat_err`` rises before the wait ends instead of after it. Such a packet
+  ends inside its initial states, which the interface leaves unspecified.
+- The ingress FIFO's write enable held high. The FIFO's write clock is gated,
+  and runs only for a push, a change of ``s_axis_tready``, the cut-packet
+  marker or a reset. For the first three the entry under the write pointer is
+  free, since ``s_axis_tready`` and the marker need room, and it is written
+  again before it is read. A full FIFO, which every run holds for thousands of
+  cycles, has its oldest unread beat under the write pointer, but the gate is
+  then closed. With the FIFO full it opens only for a reset, as in
+  ``fabric_reset`` and ``bank_reset``, and the reset empties the FIFO before
+  that beat can reach the parser. Only ``scan_en`` could open the gate
+  otherwise, and it stays low in functional operation.
 - A constant bit inverted in the parser's test for its padding state, which
-  turns ``state != PAD`` into ``state != CONFIG`` (``hpd_parser.sv``). It
-  differs only when the cut-packet marker meets the parser in its padding or
-  configuration state. The marker is always the first beat that the FIFO takes
-  after the core reset that cut the packet, and that reset has put the parser in
-  its header state, so it always meets the parser there.
+  turns ``state != PAD`` into ``state != CONFIG``. It differs only when the
+  cut-packet marker meets the parser in its padding or configuration state. The
+  marker is always the first beat that the FIFO takes after the core reset that
+  cut the packet, and that reset has already put the parser in its header
+  state.
 
 Four cases of the interface's section Malformed packets are not sent by any
 run: a configuration packet with no payload, THRESHOLDS with fewer than eight
