@@ -426,8 +426,8 @@ Tiles
 Each tile has a hyper-latent stream and a latent stream, and each stream is one
 or more payload packets. Bit 8 marks the first packet of a tile's stream and
 bit 9 its last. A packet can carry both. The last word of the packet with bit 9
-is the tile's end mark. The block relies on bits 8 and 9 and does not check
-their sequence (section Malformed packets).
+is the tile's end mark. The block relies on bits 8 and 9 and checks their
+sequence only as section Malformed packets describes.
 
 For the first tile of a stream you send its hyper-latent packets first and then
 its latent packets. For every later tile ``t+1`` you send its hyper-latent
@@ -818,15 +818,35 @@ is discarded, the parser drops beats up to and including the packet's
        received. If bit 9 is set, the last word received is the end mark
    * - Payload packet longer than its word count
      - Beats past the count are discarded
+   * - HYPER_PAYLOAD without bit 8 while no hyper-latent stream is open, that
+       is before the first tile or after the end mark of the last
+     - Its words belong to no tile and are discarded. ``stat_err`` is set
+       before the factorized decoder starts the next tile, so before the first
+       beat of that tile, which decodes correctly
+   * - First LATENT_PAYLOAD packet of a tile that ends inside its initial
+       states, with its header alone or one payload beat
+     - The states it carries are taken and the missing ones are zero. With
+       bit 9 the tile's latent stream is one zero word, its end mark, and
+       without it the following packets carry the words. The tile decodes on
+       these states to its full count of beats. ``stat_err`` is set as
+       described below the table
+
+The parser takes a first latent packet that ends inside its initial states
+only when the states can go into the holding register (section Where requests
+meet), and it sets ``stat_err`` then. The states of the tile before wait in
+the parser until the latent decoder starts the tile two before, so ``stat_err``
+never rises before that start. It is still low when the fourth-last beat of the
+tile three before the damaged one is first presented, because at most three
+beats of a tile remain to be presented when the latent decoder starts the next
+tile.
 
 The outcome of the following is not specified, so you must not send them. A
 core reset brings the block back to a known state.
 
 - A payload word count of zero, or above 32 for HYPER_PAYLOAD.
-- A first latent packet that ends inside its initial states.
-- Payload flags out of sequence, such as a packet without bit 8 when no tile
-  stream is open, or a new tile's first packet before the end mark of the
-  last.
+- Payload flags out of sequence other than the HYPER_PAYLOAD case above, such
+  as a LATENT_PAYLOAD packet without bit 8 when no latent stream is open, or a
+  new tile's first packet before the end mark of the last.
 - A tile's first latent packet before the end mark of its hyper-latent stream.
 - A latent or hyper-latent CDF that does not start at 0 or is not strictly
   increasing (section Configuration map).
