@@ -63,6 +63,10 @@ THRESHOLD_BEATS = 8
 
 DEFAULT_GEOMETRY = (4, 8)
 
+# A first latent packet cut inside its states leaves stat_err low until the last beats of the tile three before
+STATES_ERROR_TILES = 3
+LOW_UNTIL_LAST_BEATS = "low until the last beats"
+
 Beat = namedtuple("Beat", "data last")
 
 
@@ -716,7 +720,10 @@ class Decoder:
             self.hyper_tile = TileRecord(len(self.tiles), hz, wz, self.configuration)
             self.tiles.append(self.hyper_tile)
         elif self.hyper_tile is None:
-            raise UnspecifiedInput("hyper payload without a first packet")
+            # the factorized decoder drops words that belong to no tile
+            self.payload_words(payload, count, "hyper payload")
+            self.error("hyper payload without a first packet")
+            return
         tile = self.hyper_tile
         tile.hyper_words.extend(self.payload_words(payload, count, "hyper payload"))
         if header & LAST_FLAG:
@@ -726,6 +733,7 @@ class Decoder:
 
     def latent_packet(self, header, payload):
         count = (header >> 16) & 0xFFFF
+        cut = False
         if count == 0:
             raise UnspecifiedInput("latent payload word count 0")
         if header & FIRST_FLAG:
@@ -733,17 +741,23 @@ class Decoder:
                 raise UnspecifiedInput("latent payload of a new tile before the end mark of the last")
             if not self.waiting:
                 raise UnspecifiedInput("latent payload ahead of the tile's hyper-latent end mark")
-            if len(payload) < 2:
-                raise UnspecifiedInput("first latent packet cut inside its initial states")
             self.latent_tile = self.waiting.pop(0)
             self.latent_tile.first_latent_packet = self.packet_number
+            cut = len(payload) < 2
+            if cut:
+                # the missing initial states are zero, and a packet with bit 9 leaves one zero word as end mark
+                self.error("first latent packet cut inside its initial states", "states", self.latent_tile.number)
+                if header & LAST_FLAG:
+                    self.latent_tile.latent_words.append(0)
+                payload = payload + [0] * (2 - len(payload))
             beat1, beat2 = payload[0], payload[1]
             self.latent_tile.states = [beat1 & 0xFFFFFFFF, beat1 >> 32, beat2 & 0xFFFFFFFF, beat2 >> 32]
-            payload = payload[2:]
+            payload = [] if cut else payload[2:]
         elif self.latent_tile is None:
             raise UnspecifiedInput("latent payload without a first packet")
         tile = self.latent_tile
-        tile.latent_words.extend(self.payload_words(payload, count, "latent payload"))
+        if not cut:
+            tile.latent_words.extend(self.payload_words(payload, count, "latent payload"))
         if header & LAST_FLAG:
             tile.latent_ended = True
             tile.last_latent_packet = self.packet_number
@@ -787,11 +801,23 @@ class Decoder:
             # Parser errors ahead of the first latent packet and decoder errors of this and earlier tiles
             # come before the tile's first beat. Anything else up to the next held packet may or may not.
             certain = any((source == "packet" and packet < first) or
-                          (source == "hyper" and number <= tile.number) or
-                          (source == "latent" and number <= tile.number)
+                          (source in ("hyper", "latent", "states") and number <= tile.number)
                           for packet, source, number in entries if source != "clear")
-            possible = any(packet < next_held for packet, source, _ in entries if source != "clear")
-            expected.append(1 if certain else (0 if not possible else None))
+            possible = [(source, number) for packet, source, number in entries
+                        if source != "clear" and packet < next_held]
+
+            # The parser takes a first latent packet cut inside its states only once the latent decoder has
+            # started the tile two before it, and the latent decoder reports a tile's errors later still.
+            early = [(source, number) for source, number in possible
+                     if source not in ("states", "latent") or number < tile.number + STATES_ERROR_TILES]
+            if certain:
+                expected.append(1)
+            elif early:
+                expected.append(None)
+            elif ("states", tile.number + STATES_ERROR_TILES) in possible:
+                expected.append(LOW_UNTIL_LAST_BEATS)
+            else:
+                expected.append(0)
         return expected
 
 

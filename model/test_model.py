@@ -279,6 +279,48 @@ def check_tile_end_errors():
     assert decoder.tile_end_errors() == [None, 1, 1, 0], decoder.tile_end_errors()
 
 
+def check_payload_flag_rules():
+    configuration = SETUP.configuration
+
+    # hyper-latent packet without bit 8 ahead of the first tile: words dropped, the tile intact
+    tile = SETUP.tile(1, 1)
+    builder = packets.StreamBuilder(np.random.default_rng(6))
+    builder.add_packets(packets.configuration_packets(configuration))
+    builder.add_packet(packets.packet(packets.payload_header(model.HYPER_PAYLOAD, 3, False, True), [0x000300020001]))
+    builder.add_tile(tile, latent_beats=(8, 32), force_geometry=True)
+    decoder = model.Decoder()
+    decoder.run(builder.beats())
+    assert decoder.stat_err and not decoder.tiles[0].errors
+    assert np.array_equal(decoder.tiles[0].latents, tile.latents)
+    assert decoder.tile_end_errors() == [1]
+
+    # first latent packets cut inside their states: the last tile's is its header alone with bit 9, the one
+    # before it keeps one state beat and takes its words from the next packet
+    tiles = [SETUP.tile(1, 1) for _ in range(5)]
+
+    def one_state_beat(latent):
+        first = latent[0].beats
+        words = tiles[3].latent.words
+        header = packets.payload_header(model.LATENT_PAYLOAD, len(words), False, True)
+        latent[:] = [packets.PayloadPacket(packets.packet(first[0].data & ~model.LAST_FLAG, [first[1].data]), 0, 0),
+                     packets.PayloadPacket(packets.packet(header, packets.words_to_beats(words)), 0, len(words))]
+
+    builder = packets.StreamBuilder(np.random.default_rng(8))
+    builder.add_packets(packets.configuration_packets(configuration))
+    for index, tile in enumerate(tiles):
+        damage = {3: one_state_beat, 4: gen_cases.header_only_first_packet}.get(index)
+        builder.add_tile(tile, latent_beats=(8, 32), force_geometry=(index == 0), interleaved=False, damage=damage)
+    decoder = model.Decoder()
+    decoder.run(builder.beats())
+    states = tiles[3].latent.states
+    assert decoder.tiles[3].states == [states[0], states[1], 0, 0]
+    assert decoder.tiles[4].states == [0, 0, 0, 0] and decoder.tiles[4].latent_words == [0]
+    parameters = decoder.tiles[4].parameters
+    assert np.array_equal(decoder.tiles[4].latents, parameters.rounded - model.RESIDUAL_OFFSET)
+    assert np.array_equal(decoder.tiles[2].latents, tiles[2].latents)
+    assert decoder.tile_end_errors() == [model.LOW_UNTIL_LAST_BEATS, None, None, 1, 1], decoder.tile_end_errors()
+
+
 def check_interfaces():
     rng = np.random.default_rng(5)
     hz, wz = 2, 3
@@ -345,6 +387,7 @@ CHECKS = [
     check_order_rules_fail,
     check_malformed_rules,
     check_tile_end_errors,
+    check_payload_flag_rules,
     check_interfaces,
     check_case_files,
 ]
