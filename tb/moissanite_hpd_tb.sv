@@ -9,6 +9,8 @@ module moissanite_hpd_tb;
   localparam int MetaDepth = 64;
   localparam int TileMetaBase = 7;
   localparam int ErrorNotFixed = 2;
+  localparam int ErrorLowUntilEnd = 3;
+  localparam int LowUntilBeatsLeft = 4;
   localparam int ErrorLimit = 8;
   localparam int WatchdogCycles = 20000;
   localparam int CycleLimit = 4000000;
@@ -168,6 +170,8 @@ module moissanite_hpd_tb;
   logic [63:0] previous_data = '0;
   bit  beat_err_at_first = 1'b0;
   bit  beat_err_before_first = 1'b0;
+  int  low_checks_due = 0;
+  int  low_checks_done = 0;
 
   // Rate measurement
   int  rate_first_cycle = -1;
@@ -299,7 +303,8 @@ module moissanite_hpd_tb;
       $finish;
     end
     for (int t = 0; t < tile_count; t++) begin
-      if (meta[TileMetaBase + t] > ErrorNotFixed) fail($sformatf("meta has no stat_err for the end of tile %0d", t));
+      if (meta[TileMetaBase + t] > ErrorLowUntilEnd) fail($sformatf("meta has no stat_err for the end of tile %0d", t));
+      if (meta[TileMetaBase + t] == ErrorLowUntilEnd) low_checks_due++;
     end
   endfunction
 
@@ -512,8 +517,19 @@ module moissanite_hpd_tb;
     int want;
     if (!tile_err_checks) return;
     want = int'(meta[TileMetaBase + tile]);
-    if (want != ErrorNotFixed && int'(sample_err) != want)
+    if (want != ErrorNotFixed && want != ErrorLowUntilEnd && int'(sample_err) != want)
       fail($sformatf("stat_err %0d at the last beat of tile %0d, expected %0d", sample_err, tile, want));
+  endfunction
+
+  // Check that stat_err is still low when a tile's fourth-last beat is first presented, where the case says so
+  function automatic void check_err_low(input bit err);
+    int tile;
+    if (!tile_err_checks || expected_tiles.size() == 0) return;
+    tile = expected_tiles[0];
+    if (int'(meta[TileMetaBase + tile]) != ErrorLowUntilEnd || beat_in_tile != tile_beats[tile] - LowUntilBeatsLeft) return;
+    low_checks_done++;
+    if (err) fail($sformatf("stat_err high when beat %0d of tile %0d was presented, expected low until its last %0d beats",
+                            beat_in_tile, tile, LowUntilBeatsLeft - 1));
   endfunction
 
   // Choose m_lat_ready for the coming edge
@@ -610,6 +626,7 @@ module moissanite_hpd_tb;
       if (m_lat_valid && !(previous_valid && !previous_ready)) begin
         beat_err_at_first = stat_err;
         beat_err_before_first = previous_err;
+        if (!in_reset) check_err_low(stat_err);
       end
 
       busy_must_fall = 1'b0;
@@ -814,6 +831,8 @@ module moissanite_hpd_tb;
     tile_err_checks = 1'b1;
     release_reset();
     wait_idle();
+    if (low_checks_done != low_checks_due)
+      fail($sformatf("stat_err checked low in %0d of %0d tiles that the case marks", low_checks_done, low_checks_due));
     if (test_name == "workload") begin
       real rate;
       if (rate_first_cycle < 0 || rate_last_cycle <= rate_first_cycle) begin
