@@ -421,7 +421,33 @@ def malformed_case():
     case.add_tile(tile, errors=errors, **small)
     case.builder.add_packet(packets.error_clear_packet())
     case.add_tile(setup.tile(1, 2), **small)
+
+    # Two tiles of one latent word each, whose states wait in the parser and the latent decoder while the
+    # larger tile before them decodes, then a tile whose first latent packet is only its header
+    configuration.thresholds = np.full(model.THRESHOLD_COUNT, 255, dtype=np.int64)
+    configuration.latent_cdf[model.BINS - 1] = configuration.latent_cdf[0]
+    case.builder.add_packet(packets.thresholds_packet(configuration))
+    case.builder.add_packet(packets.latent_cdf_packet(configuration, model.BINS - 1, 1))
+    case.add_tile(setup.tile(1, 2), **small)
+    for _ in range(2):
+        tile = setup.tile(1, 1, zero_residuals=True)
+        assert tile.latent.words == [0]
+        case.add_tile(tile, **small)
+    case.add_tile(setup.tile(1, 1), valid=False, damage=header_only_first_packet, **small)
+
+    # hyper-latent packet without bit 8 after the last end mark, then a valid tile
+    case.builder.add_packet(packets.error_clear_packet())
+    words = [0x1234, 0xFEDC, 0x0F0F, 0x8001, 0x7FFE]
+    case.builder.add_packet(packets.packet(packets.payload_header(model.HYPER_PAYLOAD, len(words), False, True),
+                                           packets.words_to_beats(words)))
+    case.add_tile(setup.tile(1, 1), **small)
     return case
+
+
+def header_only_first_packet(latent):
+    # the tile's latent stream becomes its first header alone, with bit 9 added
+    header = latent[0].beats[0].data | model.LAST_FLAG
+    latent[:] = [packets.PayloadPacket(packets.packet(header), 0, 0)]
 
 
 def flip_word(word, bit):
@@ -448,7 +474,8 @@ def reset_base_case():
 # output files
 
 def tile_end_meta(decoder):
-    return [2 if value is None else value for value in decoder.tile_end_errors()]
+    codes = {None: 2, model.LOW_UNTIL_LAST_BEATS: 3}
+    return [codes.get(value, value) for value in decoder.tile_end_errors()]
 
 
 def write_hex(path, lines):
