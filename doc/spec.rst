@@ -919,7 +919,12 @@ checks, in every run:
        payload beat, a last latent packet cut short so that the decoder reads
        past the end mark, a flipped word followed by a valid tile, and a
        hyper-latent stream with a wrong final state and one short of its last
-       words, with ERROR_CLEAR packets between them
+       words, with ERROR_CLEAR packets between them. Then two one-word tiles
+       whose states wait while a larger tile decodes, followed by a tile whose
+       first latent packet is its header alone with bit 9. ``stat_err`` must
+       still be low at the fourth-last beat of the larger tile. Last, a
+       hyper-latent packet without bit 8 after the last end mark, which must
+       set ``stat_err`` before the next tile's last beat
    * - ``stalls``, seed 1
      - The ``config`` case with ``m_lat_ready`` low at random and random gaps
        between ingress beats
@@ -988,33 +993,17 @@ first line is a comment that names the generator.
      - Output beats of the first tile
    * - ``7 + t``
      - ``stat_err`` at the last beat of tile ``t``: 0 or 1, or 2 where the
-       stream does not fix it
+       stream does not fix it. 3 means that ``stat_err`` must be low when the
+       tile's fourth-last beat is first presented and is not fixed at its last
 
 Known limits
 ~~~~~~~~~~~~
 
-Four mutations of the RTL survive the testbench: the last two below among the
-30 that the mutants check draws over all modules, and the first two among the
-20 in control logic, where it catches 28 of 30 and 18 of 20. Two change nothing
-at the ports for any input with ``scan_en`` low, and two change them only for
-input that the interface leaves unspecified. No test within the interface can
-catch them:
+Two mutations of the RTL survive the testbench, both among the 30 that the
+mutants check draws over all modules in its default draw, where it catches 28
+of 30 and 20 of 20 in control logic. Neither changes anything at the ports for any input with
+``scan_en`` low, so no test can catch them:
 
-- The case match of the factorized decoder's INIT_HIGH state held true in the
-  logic of its error report. In IDLE the report then takes INIT_HIGH's value,
-  which is low there because IDLE wants no word, and words that belong to no
-  tile are dropped without an error. Such a word reaches IDLE with ``stat_err``
-  low only in a hyper-latent packet without bit 8 while no tile stream is open,
-  which the interface leaves unspecified. In every specified stream a tile's
-  late words wait in DISCARD up to its end mark, and a word-less end mark that
-  the decoder asked for has already raised an error, which no ERROR_CLEAR can
-  clear before the decoder is idle.
-- The parser's wait for the initial-state register held false in the logic of
-  its next state alone. A first latent packet that is its header alone, with
-  bit 9, then passes through the padding state while it waits and sends an
-  empty hyper-latent beat, which the factorized decoder drops with an error, so
-  ``stat_err`` rises before the wait ends instead of after it. Such a packet
-  ends inside its initial states, which the interface leaves unspecified.
 - The ingress FIFO's write enable held high. The FIFO's write clock is gated,
   and runs only for a push, a change of ``s_axis_tready``, the cut-packet
   marker or a reset. For the first three the entry under the write pointer is
@@ -1032,10 +1021,17 @@ catch them:
   cut the packet, and that reset has already put the parser in its header
   state.
 
-Four cases of the interface's section Malformed packets are not sent by any
+The mutation that lets the parser leave its wait for the initial-state
+register is caught by a narrow margin. With it, ``stat_err`` rises only 25 to
+33 cycles, three to four beats, before it does in the RTL, and the check at the
+fourth-last beat of the tile three before sees it at exactly that beat, in
+both runs that send the ``malformed`` case.
+
+Six cases of the interface's section Malformed packets are not sent by any
 run: a configuration packet with no payload, THRESHOLDS with fewer than eight
-payload beats, ERROR_CLEAR with payload beats, and a payload packet longer than
-its word count.
+payload beats, ERROR_CLEAR with payload beats, a payload packet longer than
+its word count, a first latent packet that ends after one state beat, and a
+hyper-latent packet without bit 8 before the first tile.
 
 The workload stream keeps the hyper-latent spacing rule with a stricter
 spacing, measured between consecutive packets, so no run sends packets at the
