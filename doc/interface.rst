@@ -833,12 +833,12 @@ is discarded, the parser drops beats up to and including the packet's
 
 The parser takes a first latent packet that ends inside its initial states
 only when the states can go into the holding register (section Where requests
-meet), and it sets ``stat_err`` then. The states of the tile before wait in
-the parser until the latent decoder starts the tile two before, so ``stat_err``
-never rises before that start. It is still low when the fourth-last beat of the
-tile three before the damaged one is first presented, because at most three
-beats of a tile remain to be presented when the latent decoder starts the next
-tile.
+meet), and it sets ``stat_err`` then. The parser and the holding register keep
+the states of at most two tiles that the latent decoder has not started, so
+``stat_err`` never rises before the latent decoder starts the tile two before
+the damaged one. It is still low when the fourth-last beat of the tile three
+before the damaged one is first presented, because at most three beats of a
+tile remain to be presented when the latent decoder starts the next tile.
 
 The outcome of the following is not specified, so you must not send them. A
 core reset brings the block back to a known state.
