@@ -39,7 +39,7 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 | Macro clocks (R10) | about 40 ps ahead of their registers | 5 of 20 within 20 to 60 ps ahead at SS, placement wires (open) | r10 |
 | Hold after the tree, both corners | >= 0 | -9.8 ps with placement wires after repair; -72.9 ps on the global route's parasitics after its repair, from m_lat_ready into the egress unit (open; r10: -98.4 ps) | r11 |
 | Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r10 (placement) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, CI |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw; survivors: the FIFO write enable held high and a constant in the parser's `state != PAD`, see the specification, section Known limits) | signoff mutants on cec4304, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
 | Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | global route: no overflow (r09 had 184); detailed route clean after 7 iterations (r09 stopped at 5,951 violations); GDS streamed; routing, drc and lvs checks pass; whole sign-off run: SIGNOFF FAIL on emptied pending rows, 4 checks open (see Status) | r10 |
 
