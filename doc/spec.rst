@@ -1076,7 +1076,12 @@ checks, in every run:
        payload beat, a last latent packet cut short so that the decoder reads
        past the end mark, a flipped word followed by a valid tile, and a
        hyper-latent stream with a wrong final state and one short of its last
-       words, with ERROR_CLEAR packets between them
+       words, with ERROR_CLEAR packets between them. Then two one-word tiles
+       whose states wait while a larger tile decodes, followed by a tile whose
+       first latent packet is its header alone with bit 9. ``stat_err`` must
+       still be low at the fourth-last beat of the larger tile. Last, a
+       hyper-latent packet without bit 8 after the last end mark, which must
+       set ``stat_err`` before the next tile's last beat
    * - ``stalls``, seed 1
      - The ``config`` case with ``m_lat_ready`` low at random and random gaps
        between ingress beats
@@ -1145,32 +1150,45 @@ first line is a comment that names the generator.
      - Output beats of the first tile
    * - ``7 + t``
      - ``stat_err`` at the last beat of tile ``t``: 0 or 1, or 2 where the
-       stream does not fix it
+       stream does not fix it. 3 means that ``stat_err`` must be low when the
+       tile's fourth-last beat is first presented and is not fixed at its last
 
 Known limits
 ~~~~~~~~~~~~
 
-Four mutations of the RTL survive the testbench. None can be caught through
-behaviour that the interface specifies:
+Two mutations of the RTL survive the testbench, both among the 30 that the
+mutants check draws over all modules in its default draw, where it catches 28
+of 30 and 20 of 20 in control logic. Neither changes anything at the ports for any input with
+``scan_en`` low, so no test can catch them:
 
-- The error report of the factorized decoder while it takes the upper half of
-  the initial state. A change there shows only for a hyper-latent packet
-  without bit 8 while no tile stream is open, which the interface leaves
-  unspecified.
-- The parser's wait for the initial-state register. It matters only for a
-  first latent packet that ends inside its initial states, which is also
-  unspecified.
-- The ingress FIFO's write enable held high. The stray write lands in a free
-  entry that is written again before it is read, so nothing changes at the
-  ports.
-- A changed constant in the parser's test for its padding state. It differs
-  only when the cut-packet marker meets the parser outside its header state,
-  and the marker can only arrive in the header state.
+- The ingress FIFO's write enable held high. The FIFO's write clock is gated,
+  and runs only for a push, a change of ``s_axis_tready``, the cut-packet
+  marker or a reset. For the first three the entry under the write pointer is
+  free, since ``s_axis_tready`` and the marker need room, and it is written
+  again before it is read. A full FIFO, which every run holds for thousands of
+  cycles, has its oldest unread beat under the write pointer, but the gate is
+  then closed. With the FIFO full it opens only for a reset, as in
+  ``fabric_reset`` and ``bank_reset``, and the reset empties the FIFO before
+  that beat can reach the parser. Only ``scan_en`` could open the gate
+  otherwise, and it stays low in functional operation.
+- A constant bit inverted in the parser's test for its padding state, which
+  turns ``state != PAD`` into ``state != CONFIG``. It differs only when the
+  cut-packet marker meets the parser in its padding or configuration state. The
+  marker is always the first beat that the FIFO takes after the core reset that
+  cut the packet, and that reset has already put the parser in its header
+  state.
 
-Four cases of the interface's section Malformed packets are not sent by any
+The mutation that lets the parser leave its wait for the initial-state
+register is caught by a narrow margin. With it, ``stat_err`` rises only 25 to
+33 cycles, three to four beats, before it does in the RTL, and the check at the
+fourth-last beat of the tile three before sees it at exactly that beat, in
+both runs that send the ``malformed`` case.
+
+Six cases of the interface's section Malformed packets are not sent by any
 run: a configuration packet with no payload, THRESHOLDS with fewer than eight
-payload beats, ERROR_CLEAR with payload beats, and a payload packet longer than
-its word count.
+payload beats, ERROR_CLEAR with payload beats, a payload packet longer than
+its word count, a first latent packet that ends after one state beat, and a
+hyper-latent packet without bit 8 before the first tile.
 
 The workload stream keeps the hyper-latent spacing rule with a stricter
 spacing, measured between consecutive packets, so no run sends packets at the
