@@ -10,8 +10,7 @@ database exists, so ``build/flow/6_final.odb`` pointed in turn at these
 databases, each read only:
 
 A. ``5_1_global_route.odb``: run r11's fifth tree and its global route, with
-   scan, lockup latch, clock tree and hold cells. This is the database that
-   the task named.
+   scan, lockup latch, clock tree and hold cells.
 B. ``3_4_scan.odb``: run r11's stitched placement, with no clock tree.
 C. ``1_synth.odb`` of the synthesis that runs r10 and r11 used
    (``1_2_yosys.v``, 98,396 cells, 15,891 flip-flops). It has no scan and no
@@ -20,8 +19,7 @@ D. ``1_synth.odb`` of a synthesis in scratch with a first version of the
    proposed hook (see "Proposal" below). No layout was made from it.
 
 ``files.synth`` was the netlist of runs r10 and r11. Each run took 683 to
-809 s. The scripts of the proofs below are in
-``/var/cache/moissanite/helpers/rtlcheck/fv/``.
+809 s.
 
 The check's own lines
 ---------------------
@@ -237,8 +235,8 @@ Proposal
 Stop synthesis from merging flip-flops, so that no RTL register depends on
 the search to find its partner: ``flow/synth_canonicalize.tcl`` runs
 ``proc`` and ``opt_clean`` and then sets ``keep`` on every flip-flop cell
-(``/var/cache/moissanite/helpers/rtlcheck/proposal.patch``; not committed,
-since it changes the netlist). Tested in scratch: a first version without
+(a patch kept outside the repository, since it changes the
+netlist). Tested in scratch: a first version without
 the ``opt_clean`` (D) gave 15,984 flip-flops and 97,765 cells (now 15,891 and
 98,396): the 23 merged registers of the table came back as flip-flops of
 their own, but so did 64 that nothing reads (u_seq's bank_count,
@@ -249,8 +247,7 @@ runs. The patch as proposed (with ``opt_clean``) gave 15,926 flip-flops and
 97,336 cells: the 23 merged registers and 12 unnamed ones come back, no
 flip-flop of the present netlist is missing, and the 1,060 fewer cells were
 not traced (timing was not looked at). The check on it was started with
-one thread and had not finished when this record was written
-(``/var/cache/moissanite/helpers/rtlcheck/rtl_prop2``). Since the present
+one thread and had not finished when this record was written. Since the present
 synthesis already passes (C), the patch can only help on a layout. Not
 shown: that the check then passes on a layout (B or A), which needs the
 flow rebuilt from synthesis;
