@@ -246,8 +246,9 @@ proves every register and macro input but 162 points, which pass the random
 runs. The patch as proposed (with ``opt_clean``) gave 15,926 flip-flops and
 97,336 cells: the 23 merged registers and 12 unnamed ones come back, no
 flip-flop of the present netlist is missing, and the 1,060 fewer cells were
-not traced (timing was not looked at). The check on it was started with
-one thread and had not finished when this record was written. Since the present
+not traced (timing was not looked at). The check on its synthesis database
+(776 s) proves every register and macro input but 155 of 51,172 points,
+which pass 64 random runs of 20,000 cycles. Since the present
 synthesis already passes (C), the patch can only help on a layout. Not
 shown: that the check then passes on a layout (B or A), which needs the
 flow rebuilt from synthesis;
