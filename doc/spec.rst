@@ -927,7 +927,8 @@ Pins and layers
      - M5, M7
      - ``m_lat_`` (67) and ``stat_`` (2), between x = 385 and 470 um
 
-The south pins have about 1.2 um each, which is 25 M5 tracks. Signals route on
+The pins stand at least 1 um apart. The south pins are placed in bit order
+(``m_lat_data[0]`` at the west end) about 1 um apart on M7. Signals route on
 M2 to M7, and M8 and M9 carry only power.
 
 Power grid

@@ -88,7 +88,7 @@ whatif_1ghz: $(FLOW_BUILD)/3_3_place.odb
 # Clock tree, routing and the final layout, each stage from the database before it
 TREE_TCL := flow/load.tcl flow/load_tree.tcl flow/replicated.tcl constraints/func.sdc
 
-$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_scan.odb $(call stamp,4_1_cts_odb,flow/cts.tcl flow/port_clocks.tcl $(TREE_TCL))
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_scan.odb $(call stamp,4_1_cts_odb,flow/cts.tcl $(TREE_TCL))
 	$(STAGE) -log $(FLOW_BUILD)/logs/4_1_cts.log flow/cts.tcl
 
 $(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(call stamp,4_2_cts_repair_odb,flow/cts_repair.tcl)
@@ -140,6 +140,7 @@ check-reset: $(FLOW_BUILD)/6_final.odb
 # Insertion delay, skew, gate outputs, port-path registers and macro clocks, one corner a session
 clock-reports: $(FLOW_BUILD)/6_final.odb
 	CLOCK_CORNER=slow openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl
+	CLOCK_CORNER=typical openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl
 	CLOCK_CORNER=fast openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl
 
 own-checks: check-layout check-scan-final check-reset clock-reports check-views

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     continue
   } elseif {[string match hold* $name]} {
     set kind hold
-  } elseif {[string match clkbuf* $name] || [string match clkmacro* $name] || [string match ICG* [$master getName]]} {
+  } elseif {[string match clkbuf* $name] || [string match *_macro_* $name] || [string match clktop_* $name] || [string match clkfree_* $name] || [string match ICG* [$master getName]]} {
     set kind clock
   } else {
     set kind cell

@@ -1,9 +1,10 @@
 # Clock tree report and check at one corner
 #
-# Environment: CLOCK_ODB (database, default the final one), CLOCK_CORNER (slow or fast), CLOCK_PARASITICS
+# Environment: CLOCK_ODB (database, default the final one), CLOCK_CORNER (slow, typical or fast), CLOCK_PARASITICS
 # (placement for a database before routing, rcx for a routed one), CLOCK_REPORT (output file).
 # Measures every register clock pin, flops and macros, across all levels of gating, and checks:
-#   - every clk_core unit clock gate's output within 20 ps of the others
+#   - every clk_core clock gate output that clocks registers within 20 ps of the others
+#   - clock-pin slew at most 60 ps at the typical corner
 #   - every register on a port path within 50 ps (5% of B0's 1.0 ns period) of its clock's mean arrival
 #   - every macro clock pin between 20 and 60 ps ahead of the mean of the registers on its own gated clock
 # Exits 1 on a failed check, 2 when it cannot measure.
@@ -17,9 +18,10 @@ set output [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "bu
 set gate_window 20.0
 set port_window 50.0
 set macro_early_range {20.0 60.0}
+set clock_slew_limit 60.0
 
 set macro_names {fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {R L} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib*]] {
     # The platform's corner lists name the 211120 SIMPLE library; the 250407 file beside it is not used
@@ -87,7 +89,7 @@ proc clock_of {net} {
     if {$driver eq "NULL"} { return "" }
     switch -glob [[$driver getMaster] getName] {
       ICG* { set net [[$driver findITerm CLK] getNet] }
-      BUF* { set net [[$driver findITerm A] getNet] }
+      BUF* - HB* { set net [[$driver findITerm A] getNet] }
       INV* { set net [[$driver findITerm A] getNet] }
       default { return "" }
     }
@@ -144,28 +146,34 @@ dict for {clock entries} $register_pins {
     $clock [llength $values] $mean [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
 }
 
-# Unit clock gate outputs of clk_core, nested gates aside
+# Slew at the register clock pins; the limit holds at the typical corner
+dict for {clock entries} $register_pins {
+  set worst 0.0
+  set worst_pin ""
+  foreach entry $entries {
+    set slew [get_property [get_pins [lindex $entry 0]] slew_max_rise]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [lindex $entry 0]
+    }
+  }
+  if {$corner eq "typical"} {
+    verdict [expr {$worst <= $clock_slew_limit}] "$clock clock-pin slew" [format "worst %.1f ps at %s (at most %.0f)" $worst $worst_pin $clock_slew_limit]
+  } else {
+    note [format "%s clock-pin slew: worst %.1f ps at %s" $clock $worst $worst_pin]
+  }
+}
+
+# Outputs of the clk_core clock gates that clock registers, nested or not; a gate that clocks only other gates or a
+# macro is fed early on purpose
 set gate_arrivals {}
 foreach pin [dict get $gate_outputs clk_core] {
   set inst [$block findInst [file dirname $pin]]
-  set source [clock_of [[$inst findITerm CLK] getNet]]
-  set upstream [[[$inst findITerm CLK] getNet] getITerms]
-  set nested 0
-  foreach iterm $upstream {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set nested 1 }
+  set clocks_registers 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { set clocks_registers 1 }
   }
-  # A gate behind another gate is a unit's own stage gate, not a unit clock
-  set up_net [[$inst findITerm CLK] getNet]
-  while {!$nested && [llength [$up_net getBTerms]] == 0} {
-    set driver NULL
-    foreach iterm [$up_net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL"} break
-    if {[string match ICG* [[$driver getMaster] getName]]} { set nested 1 ; break }
-    set up_net [[$driver findITerm A] getNet]
-  }
-  if {$nested} continue
+  if {!$clocks_registers} continue
   lappend gate_arrivals [list $pin [pin_arrival $pin]]
 }
 set values [lmap entry $gate_arrivals {lindex $entry 1}]
@@ -250,7 +258,7 @@ foreach entry $macro_pins {
     if {![$iterm isOutputSignal]} continue
     set gate_name [$iterm getInst]
     if {![string match ICG* [[$gate_name getMaster] getName]]} continue
-    regsub {_clone_[0-9]+$} [$gate_name getName] {} base
+    regsub {_(clone|macro)_[0-9]+$} [$gate_name getName] {} base
     set nets {}
     foreach inst [$block getInsts] {
       if {[$inst getName] eq $base || [string match "${base}_clone_*" [$inst getName]]} {
