@@ -465,16 +465,12 @@ proc mean_arrival {iterms} {
 }
 
 # Each tap's tree: the input pins of its buffers, with their arrivals, for feeding gates early
-# The tap net above a cell's clock input, through buffers only; empty where there is none
 proc tap_of {inst} {
   set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
   while {![string match clktop_l3_* [$net getName]]} {
-    set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isOutputSignal]} { set net [[[$iterm getInst] findITerm A] getNet] }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return "" }
-    set net [[$driver findITerm A] getNet]
   }
   return $net
 }
@@ -496,7 +492,7 @@ proc tree_points {net} {
           # the tree builder's dummy loads drive nothing
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL" && ![string match clkfree_* [$inst getName]]} { lappend next $out }
-        } elseif {[string match ICG* $master] && ![regexp {_macro_|_nest_|_early_} [$inst getName]]} {
+        } elseif {[string match ICG* $master] && ![regexp {_macro_|_nest_} [$inst getName]]} {
           lappend points $iterm
         }
       }
@@ -800,92 +796,6 @@ foreach entry $macros {
     [expr {$mean - $arrival}]]
 }
 close $report
-
-# Clock the registers that start the failing paths into the gates' enables about 100 ps early. A gate's clock
-# pin comes a gate and a leaf (about 100 ps at SS) before the registers it clocks, so a path from a register to
-# a gate's enable has that much less than a period. Each such register's clock driver (a clone or an ungated
-# group's buffer) gets a copy beside it that clocks only these registers, fed from the point of its tap's tree
-# that puts them 100 ps ahead of where they were.
-set enable_early 100.0
-set sources [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
-  set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
-  if {$endpoint eq "" || $endpoint eq "NULL" || [[$endpoint getMTerm] getName] ne "ENA"} continue
-  set start [sta::sta_to_db_pin [get_property $path startpoint]]
-  if {$start eq "" || $start eq "NULL"} continue
-  set register [$start getInst]
-  if {![regexp {^(SDF|DFF)} [[$register getMaster] getName]]} continue
-  set clock_pin [$register findITerm CLK]
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {[string match clktop_* [$driver getName]] || [tap_of $driver] eq ""} continue
-  dict set sources [$driver getName] [$register getName] [mean_arrival [list $clock_pin]]
-}
-set early_copies {}
-set index 0
-dict for {driver_name registers} $sources {
-  set driver [$block findInst $driver_name]
-  set gated [string match ICG* [[$driver getMaster] getName]]
-  set input_pin [expr {$gated ? "CLK" : "A"}]
-  set output_pin [expr {$gated ? "GCLK" : "Y"}]
-  set copy [odb::dbInst_create $block [$driver getMaster] "${driver_name}_early_$index"]
-  set out [odb::dbNet_create $block "${driver_name}_early_${index}_clk"]
-  $out setSigType CLOCK
-  [$copy findITerm $input_pin] connect [[$driver findITerm $input_pin] getNet]
-  [$copy findITerm $output_pin] connect $out
-  if {$gated} {
-    [$copy findITerm ENA] connect [[$driver findITerm ENA] getNet]
-    [$copy findITerm SE] connect [[$driver findITerm SE] getNet]
-  }
-  set sx 0
-  set sy 0
-  set wanted 0.0
-  dict for {name arrival} $registers {
-    set clock_pin [[$block findInst $name] findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $out
-    lassign [pin_center $clock_pin] x y
-    incr sx $x
-    incr sy $y
-    set wanted [expr {$wanted + $arrival - $enable_early}]
-  }
-  set count [dict size $registers]
-  $copy setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-  $copy setPlacementStatus PLACED
-  lappend early_copies [list $copy $input_pin [expr {$wanted / $count}] [dict keys $registers]]
-  incr index
-}
-global_connect
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-puts "enable sources: [dict size $sources] clock drivers copied for [tcl::mathop::+ 0 {*}[lmap {k v} $sources {dict size $v}]] registers"
-
-# Feed each copy where its registers arrive as wanted, twice, since a copy's delay changes with its feed
-for {set pass 0} {$pass < 2} {incr pass} {
-  estimate_parasitics -placement
-  set moved 0
-  foreach entry $early_copies {
-    lassign $entry copy input_pin wanted names
-    set registers [lmap name $names {[$block findInst $name] findITerm CLK}]
-    set error [expr {[mean_arrival $registers] - $wanted}]
-    if {abs($error) <= 10.0} continue
-    set input [$copy findITerm $input_pin]
-    lassign [iterm_center $input] x y
-    set feed [nearest_feed [tree_points [tap_of $copy]] [expr {[iterm_arrival $input] - $error}] $x $y]
-    if {$feed eq "" || $feed eq [$input getNet]} continue
-    $input disconnect
-    $input connect $feed
-    incr moved
-  }
-  puts "enable sources, pass $pass: $moved copies fed elsewhere"
-}
-estimate_parasitics -placement
-foreach entry $early_copies {
-  lassign $entry copy input_pin wanted names
-  set registers [lmap name $names {[$block findInst $name] findITerm CLK}]
-  puts [format "enable source copy %s: %d registers at %.1f ps, wanted %.1f" [$copy getName] [llength $names] [mean_arrival $registers] $wanted]
-}
 
 check_placement -verbose
 

@@ -2,12 +2,13 @@ A designed clk_core distribution
 ================================
 
 Run r12: the clock tree rebuilt as a distribution of the project's own, at
-the RTL of commit 861e2e0 (unchanged). Four trees were built, each from a
+the RTL of commit 861e2e0 (unchanged). Five trees were built, each from a
 stitched placement, each followed by the project's clock report at SS, TT
 and FF with placement wires. The first two trees were built on run r11's
 placement; the pins were then spread (commit e30fc07), the flow was rerun
-from pin placement to scan stitching at eight threads, and the last two
-trees were built on that placement. The tree stage ran at ten threads, its
+from pin placement to scan stitching at eight threads (worst setup slack
++21.2 ps after placement's repair), and the last three trees were built on
+that placement. The tree stage ran at ten threads, its
 repair at eight and the global route at twelve.
 
 Why
@@ -59,7 +60,7 @@ The distribution
   (``flow/port_clocks.tcl``) are removed: every port-path register now lies
   within 50 ps of its clock's mean at every corner without them.
 
-The four trees
+The five trees
 --------------
 
 The tree named r12a was the first version: a five-stage trunk, ICGx4 gates,
@@ -85,7 +86,10 @@ sink clustering is off again.
 
 r12d is the committed script (commit 644f39e): the clones within 30 um, one
 parent copy for up to 8 nested gates (32 copies instead of 100), no sink
-clustering.
+clustering. The run used that script in two forms that give the same
+database: the channel's height written as 52.7 um, which the committed query
+returns on this placement, and one extra write of the tree's database for
+inspection.
 
 Tap means at SS before and after padding (r12d, from the tree stage's log):
 
@@ -185,6 +189,27 @@ gate and a leaf ahead of the registers it clocks. Four registers start every
 enable path within 10 ps of failing at the tree stage:
 ``u_pmap/pm_bank_ready[0]`` (75 endpoints), ``u_fdec/buffer_count[0]`` (39),
 ``u_pmap/pm_bank_ready[1]`` (6) and ``u_hsyn/l1_first`` (3).
+
+A fifth tree, r12e (commit fd6256a), clocked those source registers early:
+each source register's clock driver (a clone or an ungated group's buffer)
+got a copy beside it, clocking only the source registers and fed from its
+tap's tree so that they arrive 100 ps ahead. The tree stage found 7 such
+registers (those starting enable paths with negative slack at that stage)
+and placed them within 11 ps of the wanted arrival. The clock report was
+otherwise unchanged (SS: mean 665.9 ps, gate outputs over 156.2 ps, port
+registers within 28.4 ps). After the tree's repair it was worse than r12d:
+
+.. code-block:: text
+
+   worst setup slack             -96.25 ps, TNS -11,329.9 ps (r12d: -37.19 ps, TNS -1,093.2 ps)
+   worst hold slack              -66.29 ps, repair stopped after 206 hold buffers (r12d: +7.61 ps, 538 buffers)
+   worst setup endpoints         u_pmap/pm_bank_ready to the hyper-synthesis clones' enables (-96.3 ps),
+                                 m_lat_ready into the egress unit (43 endpoints, -93.3 ps)
+
+The early copies took only the registers failing at the tree stage, and the
+enables still fail from ``u_pmap/pm_bank_ready``; the paths into the early
+registers lose what their enables gain. The step was taken out again (the
+committed tree is r12d's), and its global route was not run.
 
 What is open
 ------------

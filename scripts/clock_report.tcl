@@ -165,11 +165,10 @@ dict for {clock entries} $register_pins {
 }
 
 # Outputs of the clk_core clock gates that clock registers, nested or not; a gate that clocks only other gates or a
-# macro, and the copies that clock the enables' source registers, are fed early on purpose
+# macro is fed early on purpose
 set gate_arrivals {}
 foreach pin [dict get $gate_outputs clk_core] {
   set inst [$block findInst [file dirname $pin]]
-  if {[string match *_early_* [$inst getName]]} continue
   set clocks_registers 0
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { set clocks_registers 1 }
