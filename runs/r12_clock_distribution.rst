@@ -177,6 +177,11 @@ overflow on any layer, 1,435,266 um of wire before repair (run r11:
    after repair                           setup -175.48 ps, TNS -71,942.8 ps, hold -5.55 ps
    run r11, after repair                  setup -142.6 ps, TNS -12,286 ps, hold -72.9 ps
 
+The congestion map of this global route is ``runs/r12_congestion.png``
+(465 global-routing cells above their capacity by the guides' count,
+highest 1.56, around the hyper-synthesis and the parameter-map channels;
+the router itself reports no overflow). No picture of the tree was drawn.
+
 Hold is nearly met on the route, but setup is not: on the route the repair
 stops at 952 violating endpoints, most of them clock gates' enables, with
 ``u_gate_hsyn/u_icg_clone_43/ENA`` the worst. That path (tree stage, placement

@@ -144,3 +144,14 @@ that the record gives.
      - 108,289 (after the tree's repair)
      - not recorded (flow of run r10 to scan stitching)
      - r11_global_route_repair.rst
+   * - r12
+     - e30fc07 to scan; 644f39e for tree r12d; fd6256a for r12e
+     - clock tree (designed distribution) and its repair, global route with two repair rounds (r12d); no detailed route
+     - +21.2 (placement); -37.2 (tree, placement wires); -175.5 (global route, after repair)
+     - -1.09; -71.9
+     - +7.6 ps (placement wires); -5.6 ps at global route
+     - 0
+     - not run
+     - 104,747 (after the tree's repair)
+     - die 557.28 x 142.56 um (79,446 um2), the floorplan of run r10
+     - r12_clock_distribution.rst

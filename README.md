@@ -24,7 +24,7 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | +17.8 ps, TNS 0 at placement (r11: +20.05 ps); -80.5 ps, TNS -5.2 ns after the tree and its repair (placement wires, r11); -142.6 ps, TNS -12.3 ns on the global route's parasitics after two repair rounds there (r11; r10 without them: -239.8 ps); sign-off of r10: -263.9 ps, see Status (open) | r10, r11 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | +21.2 ps at placement (r12, pins spread); -37.2 ps, TNS -1.09 ns after the designed tree and its repair (placement wires, r12d; r11: -80.5 ps); -175.5 ps, TNS -71.9 ns on the global route after two repair rounds there, mostly clock-gate enables (r12d; r11: -142.6 ps, TNS -12.3 ns); sign-off of r10: -263.9 ps, see Status (open) | r10, r12 |
 | Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes 114.7 ps, CDF comparators 124.4 ps, thresholds 248.0 ps | r07 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
@@ -32,12 +32,12 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 | MAC_COUNT | 32 planned, 24 to 40 by the cell-count rule | 32, the only value the schedule supports; derived from it, the worst bank would take 2,103 cycles at 28 lanes and 2,300 at 24 against 2,048, so 32 is the value nearest the planned size at the rate | make hsyn-lanes |
 | Utilization (cells + macros over core) | 52% | 51.60% placed | r10 |
 | Outline | 4:1 strip | core 552.96 x 138.24 um, die 557.28 x 142.56 um (79,446 um2), declared at RTL freeze | r10 |
-| Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes (parameter-map pairs share a 30 um channel, see Status) | r10 |
+| Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes (parameter-map pairs share a 30 um channel, see Status); pins at least 1 um apart, the south pins on M7 in bit order (commit e30fc07; r11 had them packed into 6.5 um) | r10, r12 |
 | SLVT share | <= 20% (A0), <= 25% | 0% (RVT and LVT only) | r07 |
 | Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes, in CI (`make placed-checks`) | r10 |
-| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | slow corner, placement wires: 780.2 ps insertion, 287.2 ps skew, gate outputs over 292.5 ps (open, r09); port registers fed near the mean since r10 (r11: 340 registers in 53 groups, each from a tree net of its own near it, 13 groups over 50 ps by estimate; open); on r11's global route the clk_core registers arrive from 736.8 to 1,077.1 ps (open) | r09, r10, r11 |
-| Macro clocks (R10) | about 40 ps ahead of their registers | 5 of 20 within 20 to 60 ps ahead at SS, placement wires (open) | r10 |
-| Hold after the tree, both corners | >= 0 | -9.8 ps with placement wires after repair; -72.9 ps on the global route's parasitics after its repair, from m_lat_ready into the egress unit (open; r10: -98.4 ps) | r11 |
+| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps, builder below the taps only), after the tree with placement wires at SS: 663.7 ps mean insertion (open), all clock pins within 152.5 ps (r11's global route: 340 ps), gate outputs over 150.8 ps (open), all 326 port-path registers within 29.4 ps at SS, TT and FF with no per-group feeds; clock-pin slew 99.0 ps worst at TT against 60 (open) | r12d |
+| Macro clocks (R10) | about 40 ps ahead of their registers | 3 of 20 within 20 to 60 ps ahead at SS, 12 at TT, 7 at FF, placement wires (open) | r12d |
+| Hold after the tree, both corners | >= 0 | +7.6 ps with placement wires after repair, 538 hold buffers (R10; r08: 7,589); -5.6 ps on the global route after its repair (open; r11: -72.9 ps) | r12d |
 | Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r10 (placement) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw; survivors: the FIFO write enable held high and a constant in the parser's `state != PAD`, see the specification, section Known limits) | signoff mutants on cec4304, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
@@ -60,27 +60,44 @@ repair after routing yet), 131.2 mW, 1,217,122 um of wire (`runs/signoff.csv`,
 `runs/r10_signoff_summary.txt`). Run r09's run, the first, had setup -561.4 ps, shift hold
 -878.3 ps, 376 shorts and a VSS drop of 3.36%.
 
-Run r11 (no detailed route, `runs/r11_global_route_repair.rst`) took the
-flow from the stitched placement through five clock trees to global route,
-each judged there: the functional SDC now bounds the scan lockup latch's
-path into the first clk_core flop as a crossing (sign-off's func hold
-failed on it by 314.2 ps, and no delay can mend it); repair_design runs
-after the tree and on the global route; the global route stage repairs
-slew, setup and hold in two rounds on its own parasitics; the port-clock
-buffers take feeds of their own near their groups. The fifth tree reaches
--142.6 ps setup and -72.9 ps hold on the global route (r10: -239.8 and
--98.4 ps), with no overflow. Detailed routing waits, since timing is not
-nearly met: the clock tree's balance (finding R8: the 274 ungated
-registers sit behind 20 to 26 levels of the tree builder's delay buffers)
-and the egress paths from m_lat_ready are the next changes. The sign-off
-figures above are still run r10's. Open from this run: `signoff --early`
-on the global route database fails exceptions, since its audit finds no
-path behind the two lockup-latch exceptions in func, while the flow's
-OpenSTA and run r10's sign-off slack check both time that path (see the
-run r11 record); not yet settled. `.ci/run` on a clean clone of commit
-e72de6d, with an empty HOME, passed in 37 minutes; the commits after it
-change run records, this README and the pending list, with which
-`signoff --early` on the placement passes.
+Run r12 (no detailed route, `runs/r12_clock_distribution.rst`) replaced
+the tree builder's clk_core tree with a designed distribution
+(`flow/cts.tcl`): a trunk from the west pin along the middle channel and a
+binary tree of equal branches to eight taps, the builder only below each
+tap, the unit gates and their clones (within 30 um) driving their registers
+directly, the ungated registers behind one matched buffer per group, nested
+gates behind early-fed parent copies, and the taps padded to the latest. The
+per-group port-register feeds are gone: every port-path register lies within
+29.4 ps of the mean at each corner without them. The pins were spread at
+least 1 um apart (the south pins were packed into 6.5 um). After the tree's
+repair the block reaches -37.2 ps setup and +7.6 ps hold with placement
+wires (r11: -80.5 and -9.8 ps), with 538 hold buffers; on the global route,
+with no overflow, -175.5 ps setup (TNS -71.9 ns) and -5.6 ps hold after two
+repair rounds. The setup that remains is mostly the clock gates' enables: a
+gate's clock pin comes about 190 ps ahead of the registers that start its
+enable, and clocking those registers early (run r12e) made it worse, so it
+was taken out. Detailed routing waits for that. Insertion (663.7 ps at SS),
+gate-output spread (150.8 ps) and macro clock timing stay open. The sign-off
+figures above are still run r10's.
+
+Settled in this round: the lockup latch's two exceptions are written
+`-through` the latch's output `-to clk_core`, which the exceptions check
+matches (its path search finds no path for `-from` a clock with `-through` a
+latch output; `runs/lockup_exception.rst`), and `signoff --early` passes
+exceptions on the global route as on the placement. The rtl check's
+misses were diagnosed (`runs/rtl_check_diagnosis.rst`): no register differs
+in function, and the three registers reported as differing outright were
+proved equal to the RTL by the project's own miter; the check proves every
+register up to the placement and fails from scan stitching on, for a reason
+not yet found. The size and `MAC_COUNT` rows are settled in the
+specification (sections Size and Lane count and rate). The two surviving
+control mutants are killed by specified outcomes for two malformed inputs.
+B0's configuration, SDC and ECO round scripts exist (`make b0`) but have not
+run on a routed database, and `make views` writes the hand-off views at
+three corners with a check that reads them back. `.ci/run` on a clean clone
+of commit a45f565, with an empty HOME, passed in 40 minutes; the commits
+after it change the clock tree stage, the clock report, run records, the
+documents and the pending list, none of which CI runs.
 
 **RTL freeze** is declared at commit 861e2e0, the RTL of record: no report,
 review or failing test now calls for an RTL change, and a later one needs a
@@ -119,8 +136,12 @@ What stands today:
 - Run to a streamed GDS and a whole sign-off run (runs r09 and r10): the
   clock tree and its repair, global routing, detailed routing (clean in
   r10), fill and the GDS.
-- Written and judged at global route (run r11): repair on the global
-  route's parasitics, two rounds, before detailed routing.
+- Written and judged at global route (runs r11 and r12): repair on the
+  global route's parasitics, two rounds, before detailed routing; the
+  designed clk_core distribution (r12).
+- Written, tested only on a global route database: B0's sign-off
+  configuration and ECO rounds (`signoff/moissanite_hpd_b0.toml`, `eco/`),
+  and the hand-off views and their check (`make views`).
 - Written, one round tried but not completed: the timing ECO stage
   (`flow/eco.tcl`: repair on the extracted wires, legalization of new and
   resized cells only, incremental routing of their nets).
@@ -137,8 +158,9 @@ figures in the table come from the runs named there: run r07 is at commit
 861e2e0; its fill stage at d26d96d), run r10 at commit 62e9c64 (RTL of
 861e2e0) to detailed routing, its final layout made by the ECO stage (no
 repair round) of commit a65973f. Run r11 is at commit 8f75953 to scan
-stitching and at commits 3dc2296 to 53908e0 for its five trees (the fifth,
-whose figures the table gives, at 53908e0).
+stitching and at commits 3dc2296 to 53908e0 for its five trees (the fifth
+at 53908e0). Run r12 is at commit e30fc07 to scan stitching and at commit
+644f39e for its tree r12d, whose figures the table gives (r12e at fd6256a).
 
 ## Layout of the repository
 
