@@ -216,6 +216,15 @@ enables still fail from ``u_pmap/pm_bank_ready``; the paths into the early
 registers lose what their enables gain. The step was taken out again (the
 committed tree is r12d's), and its global route was not run.
 
+``signoff run signoff/moissanite_hpd.toml --early`` on r12d's global route
+database (two threads) passes lock, placement, constrained, sdc and
+exceptions (3 of 3, with the lockup latch's exceptions in their new form):
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 186 s
+   figures: timed_endpoints=89587 exceptions=23 excepted_endpoints=17154 max_delays_ns=6.0417
+
 What is open
 ------------
 
@@ -236,5 +245,9 @@ What is open
   number of pins over 60 ps was counted only on r12b (86 of 15,891 at TT,
   all behind clones spread over up to 227 um, which the 30 um bound now
   prevents).
+- The clock gates' enables limit setup on the global route. Neither the tree
+  nor early clocking of their sources mends them; the next step is to
+  register the enables near their gates, an RTL change with this record as
+  its reason, checked by the bench, mutants and coverage.
 - A tree named r12 without a letter was started and is not reported: its
   script was edited while the run read it.
