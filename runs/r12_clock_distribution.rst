@@ -247,7 +247,8 @@ What is open
   prevents).
 - The clock gates' enables limit setup on the global route. Neither the tree
   nor early clocking of their sources mends them; the next step is to
-  register the enables near their gates, an RTL change with this record as
-  its reason, checked by the bench, mutants and coverage.
+  compute each unit's enable a cycle ahead and register it beside its gates,
+  an RTL change with this record as its reason, checked by the bench,
+  mutants and coverage.
 - A tree named r12 without a letter was started and is not reported: its
   script was edited while the run read it.
