@@ -7,7 +7,7 @@ mode" (the lockup latch's set_max_delay and set_false_path -hold in
 constraints/func.sdc), while the flow's OpenSTA timed the path under them.
 
 Everything below was read on one database, the fifth tree's global route
-of run r11 (``/var/cache/moissanite/build/flow/5_1_global_route.odb``, read
+of run r11 (``build/flow/5_1_global_route.odb`` of that run, read
 only), with the functional SDC of commit cfc2e62 and then with the rewrite
 of this commit; signoff 1.6d, OpenROAD's OpenSTA at SS and FF, no
 parasitics.
