@@ -95,9 +95,8 @@ control mutants are killed by specified outcomes for two malformed inputs.
 B0's configuration, SDC and ECO round scripts exist (`make b0`) but have not
 run on a routed database, and `make views` writes the hand-off views at
 three corners with a check that reads them back. `.ci/run` on a clean clone
-of commit a45f565, with an empty HOME, passed in 40 minutes; the commits
-after it change the clock tree stage, the clock report, run records, the
-documents and the pending list, none of which CI runs.
+of commit bb962b9, with an empty HOME, passed in 35 minutes; the commits
+after it change only run records and this README.
 
 **RTL freeze** is declared at commit 861e2e0, the RTL of record: no report,
 review or failing test now calls for an RTL change, and a later one needs a
