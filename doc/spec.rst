@@ -783,8 +783,8 @@ SLVT
 ~~~~
 
 A0 keeps SLVT to at most 20% of cells. The limit is 25% in both revisions, and
-B0 may touch 2,000 instances, which is 4.2% of 48,000, so at most 4.2 points can
-be added by Vt swaps.
+B0 may touch 2,000 instances, which is 2.0% of the frozen netlist's 98,396
+cells, so Vt swaps can add at most 2.0 points.
 
 Floorplan
 ---------

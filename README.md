@@ -202,6 +202,9 @@ NumPy. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make signoff` | GDS, pictures, timing views, the project's own checks, their self-test and the whole `signoff run` with `--record` |
 | `make own-checks` | floorplan and layer check on the final layout, shift and reset checks on the final netlist, clock reports at both corners |
 | `make selftest` | shows each own check failing on a bad input |
+| `make views` | hand-off views of A0: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist and each mode's SDC, read back against the ports |
+| `make b0` | B0 from A0's final database by the ECO rounds under `eco/` |
+| `make hsyn-lanes` | cycles per bank derived for 24 and 28 lanes |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 Every stage writes its database under `build/flow` and restarts from the stage
