@@ -43,7 +43,7 @@ placed-checks: check-scan
 	  --threads $(FLOW_THREADS) $(RESET_LISTED_MISSES)
 
 # Continuous integration: model, bench, mutants and coverage, flow through placement, early sign-off, floorplan,
-# scan and reset checks
+# scan and reset checks. The parts share no output, so make -j runs them side by side.
 ci: model-test bench mutants hsyn-rate place early placed-checks
 
 # Whole sign-off runs on A0's routed layout and streamed GDS, with the project's own checks, and on B0's

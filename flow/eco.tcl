@@ -32,8 +32,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   set before [cell_masters]
   global_route -start_incremental
-  # Setup to the sign-off limit, hold over the 8 ps uncertainty
-  repair_stage 0 5
+  # Keep 20 ps of setup for B0's rounds, and hold 5 ps over the 8 ps uncertainty
+  repair_stage 20 5
   set changed [legalize_changed $before]
   puts "round $round: [llength $changed] cells new or resized"
 
