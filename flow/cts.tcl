@@ -49,6 +49,17 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The mean position of a list of {iterm x y}
+proc group_center {entries} {
+  set sx 0
+  set sy 0
+  foreach entry $entries {
+    incr sx [lindex $entry 1]
+    incr sy [lindex $entry 2]
+  }
+  return [list [expr {$sx / max(1, [llength $entries])}] [expr {$sy / max(1, [llength $entries])}]]
+}
+
 # Split a list of {iterm x y} by the median of its longer extent until each part holds at most size entries
 proc split_groups {entries size {diameter 0}} {
   set xs [lmap e $entries {lindex $e 1}]
@@ -85,17 +96,12 @@ proc fanout_tree {net loads prefix} {
         set out [odb::dbNet_create $block "${prefix}_${level}_$index"]
         incr index
         [$buffer findITerm Y] connect $out
-        set sx 0
-        set sy 0
         foreach load $group {
-          lassign $load iterm x y
+          set iterm [lindex $load 0]
           $iterm disconnect
           $iterm connect $out
-          incr sx $x
-          incr sy $y
         }
-        set cx [expr {$sx / [llength $group]}]
-        set cy [expr {$sy / [llength $group]}]
+        lassign [group_center $group] cx cy
         $buffer setLocation $cx $cy
         $buffer setPlacementStatus PLACED
         lappend drivers [list [$buffer findITerm A] $cx $cy]
@@ -146,14 +152,7 @@ proc clone_gate {gate {extra {}}} {
   set test_loads {}
   set index 0
   foreach group $groups {
-    set sx 0
-    set sy 0
-    foreach entry $group {
-      incr sx [lindex $entry 1]
-      incr sy [lindex $entry 2]
-    }
-    set cx [expr {$sx / max(1, [llength $group])}]
-    set cy [expr {$sy / max(1, [llength $group])}]
+    lassign [group_center $group] cx cy
     if {$index == 0} {
       # the original gate keeps the first group
       set member $gate
@@ -219,14 +218,7 @@ dict for {parent_name gates} $nested {
   # One parent copy for up to 8 nested gates within 30 um, to keep the parent's enable tree small
   set index 0
   foreach group [split_groups $members 8 [expr {30 * $dbu}]] {
-    set sx 0
-    set sy 0
-    foreach entry $group {
-      incr sx [lindex $entry 1]
-      incr sy [lindex $entry 2]
-    }
-    set x [expr {$sx / [llength $group]}]
-    set y [expr {$sy / [llength $group]}]
+    lassign [group_center $group] x y
     set copy [odb::dbInst_create $block [$parent getMaster] "${parent_name}_nest_$index"]
     set out [odb::dbNet_create $block "${parent_name}_nest_${index}_gclk"]
     $out setSigType CLOCK
@@ -277,16 +269,12 @@ foreach group [split_groups $ungated 32 [expr {30 * $dbu}]] {
   $out setSigType CLOCK
   [$buffer findITerm A] connect $core_net
   [$buffer findITerm Y] connect $out
-  set sx 0
-  set sy 0
   foreach entry $group {
-    lassign $entry iterm x y
+    set iterm [lindex $entry 0]
     $iterm disconnect
     $iterm connect $out
-    incr sx $x
-    incr sy $y
   }
-  $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+  $buffer setLocation {*}[group_center $group]
   $buffer setPlacementStatus PLACED
   lappend ungated_buffers $buffer
   incr index
@@ -468,9 +456,12 @@ proc mean_arrival {iterms} {
 proc tap_of {inst} {
   set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
   while {![string match clktop_l3_* [$net getName]]} {
+    set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set net [[[$iterm getInst] findITerm A] getNet] }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} { error "[$inst getName] is not below a tap of the clk_core tree" }
+    set net [[$driver findITerm A] getNet]
   }
   return $net
 }
@@ -593,6 +584,10 @@ choose_masters $ungated_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7
 
 # Pad the early taps up to the latest with a delay cell ahead of the tap's branch buffer, since the local
 # trees differ in depth and reach with the gates under each tap; a second pass adds one more where needed
+proc pad_error {pad} {
+  global pad_tap latest
+  return [expr {[mean_arrival [registers_below [dict get $pad_tap [$pad getName]]]] - $latest}]
+}
 set pads {}
 set pad_count 0
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -627,10 +622,6 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   if {![llength $new_pads]} break
   global_connect
-  proc pad_error {pad} {
-    global pad_tap latest
-    return [expr {[mean_arrival [registers_below [dict get $pad_tap [$pad getName]]]] - $latest}]
-  }
   choose_masters $new_pads {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} pad_error
   # Take out a pad that leaves its tap further from the latest than it was
   set removed 0
@@ -679,34 +670,6 @@ proc unit_nets {gate_name} {
   return $nets
 }
 
-proc tree_taps {start_nets} {
-  # Input pins of the tree's buffers below the nets, each a point of a tree net with a known arrival, and the
-  # registers' clock pins below them; a clock gate below the nets is neither
-  set taps {}
-  set registers {}
-  set nets $start_nets
-  while {[llength $nets]} {
-    set next {}
-    foreach n $nets {
-      foreach iterm [$n getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-          lappend taps $iterm
-          # the tree builder's dummy loads drive nothing
-          set out [[$inst findITerm Y] getNet]
-          if {$out ne "NULL"} { lappend next $out }
-        } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend registers $iterm
-        }
-      }
-    }
-    set nets $next
-  }
-  return [list $taps $registers]
-}
-
 set early 40.0
 # A gate's delay into one macro clock pin, for the first choice
 set gate_delay 30.0
@@ -718,13 +681,9 @@ foreach entry $macro_clocks {
   lassign $entry inst_name pin net_name gate_name
   set inst [$block findInst $inst_name]
   set gate [$block findInst $gate_name]
-  lassign [tree_taps [unit_nets $gate_name]] unused registers
+  set registers [concat {*}[lmap net [unit_nets $gate_name] {registers_below $net}]]
   if {![llength $registers]} { error "clock gate $gate_name of $inst_name/$pin reaches no register" }
-  set sum 0.0
-  foreach register $registers {
-    set sum [expr {$sum + [iterm_arrival $register]}]
-  }
-  set mean [expr {$sum / [llength $registers]}]
+  set mean [mean_arrival $registers]
   set target [expr {$mean - $early}]
   set iterm [$inst findITerm $pin]
   lassign [iterm_center $iterm] pin_x pin_y
