@@ -4,11 +4,12 @@ source eco/rounds.tcl
 
 set start $::env(ROUND_START)
 load_round $start
+
+# Take out the fillers so that repaired cells find room in their rows. Do it before the parasitics are read,
+# since the repair stops on an inconsistent parasitics state (EST-0104) when cells go after the read.
+remove_fillers
 read_start_parasitics $start $::env(ROUND_SIGNOFF) round1
 report_stage "round 1, start"
-
-# Take out the fillers so that repaired cells find room in their rows
-remove_fillers
 set before [instance_states]
 global_route -start_incremental
 

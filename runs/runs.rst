@@ -155,3 +155,14 @@ that the record gives.
      - 104,747 (after the tree's repair)
      - die 557.28 x 142.56 um (79,446 um2), the floorplan of run r10
      - r12_clock_distribution.rst
+   * - r13
+     - 26ff109 (RTL of 861e2e0)
+     - the r12d flow rebuilt from synthesis, detailed route, one ECO round, GDS, whole sign-off run
+     - -175.5 (global route); -195.3 (extracted, before the ECO); -175.2 (after the ECO; sign-off -175.2)
+     - -71.9; -83.2; -71.2
+     - -1.7 ps after the ECO; sign-off -4.0 ps at FF (one endpoint)
+     - 0
+     - router clean after 4 iterations (ECO: 6); sign-off drc passes
+     - 99,302 (sign-off's count)
+     - die 557.28 x 142.56 um (79,446 um2)
+     - r13_first_eco_round.rst

@@ -1,0 +1,177 @@
+A routed r12d layout, its first ECO round and a sign-off run
+============================================================
+
+Run r13: the flow of run r12d rebuilt from synthesis on a new machine,
+routed, repaired once by the ECO stage on its extracted wires, streamed, and
+signed off whole. The RTL is that of commit 861e2e0; the scripts are those of
+commit 26ff109 (the tree script's clean-up there gives a byte-identical tree
+database, checked by building the tree with both scripts at ten threads on
+the same placement), with the ECO stage's setup margin at 20 ps (commit
+05c065b). Thread counts: eight to scan stitching, ten for the tree and its
+repair, twelve for the global route, fourteen for detailed routing and the
+ECO stage.
+
+Reproduction
+------------
+
+Every figure up to the global route equals run r12d's: +21.20 ps after
+placement's repair; -37.19 ps (TNS -1,093.2 ps) and +7.61 ps with 538 hold
+buffers after the tree's repair; on the global route -185.09 ps before and
+-175.48 ps (TNS -71,942.8 ps), hold -5.55 ps, after two repair rounds. The
+flow is therefore deterministic at a fixed thread count across machines.
+
+Detailed route
+--------------
+
+``flow/detail_route.tcl`` at fourteen threads: clean after iteration 4, in
+49 minutes (run r10: 7 iterations, about 2 hours), with a memory peak of
+about 41.5 GB.
+
+.. code-block:: text
+
+   violations after iterations 0 to 4   39,152   5,730   3,948   166   0
+   wirelength                          1,207,839 um, 1,278,490 vias
+
+The timing ECO stage
+--------------------
+
+``flow/eco.tcl`` with one round, the first that has completed. It extracts
+the routed wires with the kit's rules in a session of its own, repairs slew,
+then setup to a 20 ps margin, then hold, legalizes only the new and resized
+cells, routes their nets again, and extracts once more.
+
+.. code-block:: text
+
+   on the extracted wires, before repair   setup -195.29 ps, TNS -83,192.4 ps, hold -12.16 ps
+   repair_design                           308 slew violations: 46 buffers, 18 resized
+   setup repair                            1,352 endpoints: 43 buffers, 315 resized (129 by Vt), 37 pin swaps, 3 clones
+   hold repair                             44 endpoints: 36 hold buffers
+   cells new or resized                    330; 711 nets routed again
+   incremental detailed route              clean after iteration 6 (5,377, 337, 197, 9, 1, 1, 0), about 40 minutes
+   after the ECO                           setup -175.19 ps, TNS -71,224.7 ps, hold -1.65 ps
+
+Setup stays limited by the clock gates' enables, as on the global route; the
+repair stopped at -175 ps. About 320 pins still break the slew limit, 271 of
+them in u_pmap.
+
+While the ECO stage routed, a trial on another netlist ran beside it and was
+ended by the kernel for want of memory (as intended, its processes had the
+higher OOM score); the ECO stage needs about 42 GB and must run alone.
+
+Final layout
+------------
+
+.. image:: r13_final.png
+   :width: 100%
+
+The project's own checks on the final layout (``make own-checks``, four
+threads): the floorplan and layer check passes (utilization 51.8%, SLVT 0%),
+the shift through all 12 chains and the four-state reset check pass, and the
+views are written and read back against the ports at SS, TT and FF. The
+clock report (extracted wires, one corner a session; the TT and FF reports
+were run by hand after the SS report failed and stopped the make target):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core
+     - SS
+     - TT
+     - FF
+     - Target
+   * - Insertion, mean (min to max)
+     - 340.7 ps (271.4 to 407.8)
+     - 238.8 ps (192.6 to 283.2)
+     - 181.6 ps (148.4 to 213.3)
+     - about 300 ps at SS
+   * - All clock pins, spread
+     - 136.3 ps
+     - 90.5 ps
+     - 64.8 ps
+     - reported
+   * - Gate outputs that clock registers, spread
+     - 123.4 ps
+     - 85.5 ps
+     - 64.2 ps
+     - 20 ps
+   * - Port-path registers, worst from the mean
+     - 24.8 ps
+     - 14.3 ps
+     - 8.6 ps
+     - 50 ps
+   * - Macro clock pins 20 to 60 ps ahead
+     - 9 of 20
+     - 17 of 20
+     - 14 of 20
+     - 20 of 20
+   * - Worst clock-pin slew
+     - 91.2 ps
+     - 59.5 ps
+     - 43.9 ps
+     - 60 ps at TT
+
+Several of these own figures do not agree with sign-off's on the same
+layout: sign-off puts the port registers' mean arrival at 599 ps at SS and
+finds 65 of 262 port registers more than 52.1 ps from it (worst 68.8 ps),
+where the clock report finds a mean insertion of 340.7 ps and every port-path
+register within 24.8 ps; sign-off finds 9 clock pins over 60 ps of slew at TT
+(worst 100.05 ps at an egress register), the clock report 59.5 ps. The cause
+of the difference (the clock port's input transition, the arrival reference
+or the set of registers counted) was not traced, so the clock report's
+figures are not taken as evidence for the clocks check.
+
+Sign-off
+--------
+
+``make signoff-run`` (``signoff run signoff/moissanite_hpd.toml --record``,
+both modes at every corner, all cores, 81 minutes, 15.3 GB peak):
+**SIGNOFF OPEN**, not signed off. 24 checks pass (lock, size, design,
+structure, bench, coverage, crossings, mutants, equiv, placement, grid,
+gatesim, lvs, power, parasitics, corners, drc, exceptions, constrained, sdc,
+macros, ir, routing, goals); rtl, slack, clocks and electrical stay open on
+their pending rows.
+
+.. code-block:: text
+
+   setup, func, SS       -175.2 ps, 784 of 36,248 endpoints, 61.68 ns in all
+                         (worst u_pmap/pm_bank_ready[0] to u_gate_hsyn/u_icg_clone_43/ENA); TT and FF pass
+   hold, func and shift  -3.97 ps at FF, one endpoint (scan_in[1] to u_hsyn/z_q[71]/SI)
+   port-register skew    68.8 ps at SS (65 of 262 over 52.1 ps), 54.1 ps at TT (2 over); FF passes
+   clock-pin slew        100.05 ps at TT on 9 of 15,892 pins (limit 60)
+   slew                  322 pins over 0.32 ns at SS, 89 at TT, 45 at FF (worst 0.548 ns in u_pmap)
+   rtl                   434 of 15,863 registers and 26 macro inputs not proved (as diagnosed before)
+   power                 120.5 mW; wire 1,204,400 um
+
+Against run r10's sign-off run, setup improved from -263.9 to -175.2 ps,
+func hold from -314.2 to -4.0 ps, shift hold from -80.6 to -4.0 ps, port
+skew from 226.6 to 68.8 ps and the clock-pin slew from 596 to 100 ps, and
+the pulse-width misses are gone. The figures are in ``runs/signoff.csv``.
+
+B0's first round on this layout
+-------------------------------
+
+``eco/round1.tcl`` was run by hand on this final database (eight threads;
+A0's sign-off run had not yet written its report, so the round extracted the
+layout itself). At 1.0 GHz the layout starts at -216.89 ps (TNS -103.2 ns).
+The Vt swaps alone (649 cells swapped to a faster Vt; the target Vt of each was not counted) brought it to -113.60 ps (TNS
+-17.4 ns). Two faults stopped it:
+
+- With the fillers taken out after the parasitics were read, the repair
+  stopped at once with an inconsistent parasitics state (EST-0104). The
+  round now takes the fillers out first; the Vt swaps above ran that way.
+- The following repair_design stopped with RSZ-0074 (no global route to one
+  of the two pins of ``u_parser/_1082_``), after ``global_route
+  -start_incremental``. The ECO stage of A0 makes the same calls on the
+  same kind of database without this fault; the cause is not yet found, and
+  the round did not reach legalization, routing or its sign-off run.
+
+What is open
+------------
+
+- Setup on the routed layout is still the clock gates' enables; run r14
+  takes them through the RTL.
+- The ECO round leaves about 320 slew violations (271 in u_pmap) that its
+  repair_design does not remove.
+- B0's round 1 stops in repair_design (above).
+- The own clock report and sign-off disagree on the port registers' arrival
+  and on the clock-pin slew (above).
