@@ -28,6 +28,7 @@ module hpd_fdec (
 
   // decoded tiles toward the hyper-synthesis
   output logic         zt_tile_valid,
+  output logic         zt_tile_valid_next,
   output logic         zt_tile_half,
   output logic [2:0]   zt_tile_hz,
   output logic [3:0]   zt_tile_wz,
@@ -229,6 +230,28 @@ module hpd_fdec (
       end
     end
   end
+
+  // The value zt_tile_valid takes at the next edge, for the receiver's registered clock enable
+  logic [1:0] half_ready_next;
+  logic       show_half_next;
+
+  always_comb begin
+    half_ready_next = half_ready;
+    show_half_next  = show_half;
+    if (tile_done) begin
+      half_ready_next[fill_half] = 1'b1;
+    end
+    if (zt_tile_take) begin
+      half_ready_next[show_half] = 1'b0;
+      show_half_next             = ~show_half;
+    end
+    if (rst || flush) begin
+      half_ready_next = '0;
+      show_half_next  = 1'b0;
+    end
+  end
+
+  assign zt_tile_valid_next = half_ready_next[show_half_next];
 
   // CDF fetch, two words per channel
   logic [191:0] cdf_low;

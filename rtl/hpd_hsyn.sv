@@ -27,10 +27,12 @@ module hpd_hsyn #(
   output logic         zt_release_half,
   output logic         zt_rd_en,
   output logic [5:0]   zt_rd_addr,
+  output logic         zt_wake,
   input  logic [255:0] zt_rd_data,
 
   // parameter-map writes and bank handshake
   output logic         pm_wr_en,
+  output logic         pm_wr_en_next,
   output logic [7:0]   pm_wr_addr,
   output logic [255:0] pm_wr_data,
   input  logic [1:0]   pm_bank_free,
@@ -205,7 +207,8 @@ module hpd_hsyn #(
     .position_bank_end  (stage0.bank_end),
     .position_bank_last (stage0.bank_last),
     .idle               (seq_idle),
-    .wake               (seq_wake)
+    .wake               (seq_wake),
+    .zt_wake            (zt_wake)
   );
 
   assign stage0.pair = weight_address[9:8];
@@ -748,6 +751,9 @@ module hpd_hsyn #(
       pm_bank_last    <= write_bank_last;
     end
   end
+
+  // The value pm_wr_en takes at the next edge, for the parameter maps' registered clock enable
+  assign pm_wr_en_next = ~(rst | flush) & result_tag.valid & ~result_tag.layer1 & result_tag.last;
 
   // status
   logic requant_busy;

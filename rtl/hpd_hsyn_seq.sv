@@ -45,7 +45,8 @@ module hpd_hsyn_seq #(
   output logic       position_bank_last,
 
   output logic       idle,
-  output logic       wake
+  output logic       wake,
+  output logic       zt_wake
 );
 
   localparam logic [1:0] PARAM_L1_BIAS = 2'd0;
@@ -586,6 +587,12 @@ module hpd_hsyn_seq #(
   end
 
   assign idle = (state == S_IDLE) && (drain_count == 5'd0) && !zt_release && !zt_tile_take;
+
+  // High in every cycle after which zt_tile_take, zt_release or zt_rd_en may be high: the states that set
+  // them, for the factorized decoder's registered clock enable
+  assign zt_wake = (state == S_IDLE && zt_tile_valid) || state == S_L1 ||
+                   (state == S_L1_RUN && l1_triplet == 4'd0 && l1_phase == 2'd0) ||
+                   (state == S_L1_PARAM && param_count == 4'd13) || state == S_FLUSH;
 
   always_comb begin
     wake = (drain_count != 5'd0) || zt_tile_take || zt_release || issue_any;

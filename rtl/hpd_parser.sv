@@ -19,6 +19,7 @@ module hpd_parser (
 
   // configuration bus
   output logic         cfg_valid,
+  output logic         cfg_valid_next,
   output logic [2:0]   cfg_target,
   output logic [9:0]   cfg_addr,
   output logic [3:0]   cfg_beat,
@@ -27,6 +28,7 @@ module hpd_parser (
 
   // hyper-latent payload
   output logic         hyp_valid,
+  output logic         hyp_valid_next,
   input  logic         hyp_ready,
   output logic [63:0]  hyp_data,
   output logic [2:0]   hyp_words,
@@ -565,6 +567,9 @@ module hpd_parser (
     end
   end
 
+  // The value hyp_valid takes at the next edge, for the receiver's registered clock enable
+  assign hyp_valid_next = ~(rst | flush) & (hyp_free ? hyp_load : hyp_valid);
+
   always_ff @(posedge clk) begin
     if (hyp_free && hyp_load) begin
       hyp_data    <= hyp_next_data;
@@ -656,6 +661,9 @@ module hpd_parser (
       cfg_valid      <= cfg_near_valid;
     end
   end
+
+  // The value cfg_valid takes at the next edge, for the receivers' registered clock enables
+  assign cfg_valid_next = ~rst & cfg_near_valid;
 
   // Pass the fields on every edge without enable; receivers look at them only with cfg_valid
   always_ff @(posedge clk) begin

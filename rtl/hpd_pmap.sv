@@ -22,6 +22,7 @@ module hpd_pmap (
   input  logic [7:0]   pm_rd_addr,
   output logic [255:0] pm_rd_data,
   output logic [1:0]   pm_bank_ready,
+  output logic [1:0]   pm_bank_ready_next,
   output logic [1:0]   pm_bank_is_last,
   input  logic         pm_bank_release,
   input  logic         pm_bank_release_id
@@ -54,6 +55,21 @@ module hpd_pmap (
           bank_last[b] <= 1'b0;
         end
       end
+    end
+  end
+
+  // The value bank_full takes at the next edge, for the receivers' registered clock enables
+  always_comb begin
+    pm_bank_ready_next = bank_full;
+    for (int b = 0; b < 2; b++) begin
+      if (pm_bank_done && pm_bank_done_id == b[0]) begin
+        pm_bank_ready_next[b] = 1'b1;
+      end else if (pm_bank_release && pm_bank_release_id == b[0]) begin
+        pm_bank_ready_next[b] = 1'b0;
+      end
+    end
+    if (rst || flush) begin
+      pm_bank_ready_next = 2'b00;
     end
   end
 

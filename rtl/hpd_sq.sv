@@ -18,6 +18,7 @@ module hpd_sq (
 
   // parameter-map reads and bank handshake
   output logic         pm_rd_en,
+  output logic         pm_rd_wake,
   output logic [7:0]   pm_rd_addr,
   input  logic [255:0] pm_rd_data,
   input  logic [1:0]   pm_bank_ready,
@@ -169,6 +170,11 @@ module hpd_sq (
   assign pm_rd_addr         = {bank, read_word};
   assign pm_bank_release    = fetch_valid && fetch_end;
   assign pm_bank_release_id = fetch_bank;
+
+  // High in every cycle after which pm_rd_en may rise, for the parameter maps' registered clock enable: a
+  // bank starts, or an issued entry brings the word to its last two entries or ends it. A read that ends a
+  // fetch wait (fetch_valid falling) follows a read, which the parameter maps see themselves.
+  assign pm_rd_wake = (!reading && pm_bank_ready[bank]) || (issue && entry >= 4'd13);
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin

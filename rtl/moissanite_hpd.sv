@@ -165,6 +165,21 @@ module moissanite_hpd #(
   logic sq_clk_en;
   logic ldec_clk_en;
 
+  // Gate enables of the units with a registered enable (see Registered enables below)
+  logic fdec_gate_en;
+  logic hsyn_gate_en;
+  logic pmap_gate_en;
+  logic sq_gate_en;
+
+  // Next values and wake terms of the units' outputs, for the registered enables
+  logic         cfg_valid_next;
+  logic         hyp_valid_next;
+  logic         zt_tile_valid_next;
+  logic         zt_wake;
+  logic         pm_wr_en_next;
+  logic [1:0]   pm_bank_ready_next;
+  logic         pm_rd_wake;
+
   hpd_clock_gate u_gate_ingress_fab (
     .clk         (clk_fab),
     .enable      (ingress_clk_en_fab | rst_fab_fifo | rst_fab_flag),
@@ -188,28 +203,28 @@ module moissanite_hpd #(
 
   hpd_clock_gate u_gate_fdec (
     .clk         (clk_core),
-    .enable      (fdec_clk_en | rst_fdec | flush_fdec),
+    .enable      (fdec_gate_en),
     .test_enable (scan_en),
     .gclk        (clk_fdec)
   );
 
   hpd_clock_gate u_gate_hsyn (
     .clk         (clk_core),
-    .enable      (hsyn_clk_en | rst_hsyn | flush_hsyn),
+    .enable      (hsyn_gate_en),
     .test_enable (scan_en),
     .gclk        (clk_hsyn)
   );
 
   hpd_clock_gate u_gate_pmap (
     .clk         (clk_core),
-    .enable      (pmap_clk_en | rst_pmap | flush_pmap),
+    .enable      (pmap_gate_en),
     .test_enable (scan_en),
     .gclk        (clk_pmap)
   );
 
   hpd_clock_gate u_gate_sq (
     .clk         (clk_core),
-    .enable      (sq_clk_en | rst_sq | flush_sq),
+    .enable      (sq_gate_en),
     .test_enable (scan_en),
     .gclk        (clk_sq)
   );
@@ -282,43 +297,45 @@ module moissanite_hpd #(
   logic [3:0]   init_geom_wz;
 
   hpd_parser u_parser (
-    .clk          (clk_parser),
-    .rst          (rst_parser),
-    .flush        (flush_parser),
-    .idle         (parser_idle),
-    .clk_en       (parser_clk_en),
-    .err          (parser_err),
-    .units_idle   (units_idle),
-    .tile_start   (tile_start),
-    .rx_valid     (rx_valid),
-    .rx_ready     (rx_ready),
-    .rx_data      (rx_data),
-    .rx_last      (rx_last),
-    .rx_cut       (rx_cut),
-    .cfg_valid    (cfg_valid),
-    .cfg_target   (cfg_target),
-    .cfg_addr     (cfg_addr),
-    .cfg_beat     (cfg_beat),
-    .cfg_data     (cfg_data),
-    .err_clear    (err_clear),
-    .hyp_valid    (hyp_valid),
-    .hyp_ready    (hyp_ready),
-    .hyp_data     (hyp_data),
-    .hyp_words    (hyp_words),
-    .hyp_first    (hyp_first),
-    .hyp_end      (hyp_end),
-    .hyp_geom_hz  (hyp_geom_hz),
-    .hyp_geom_wz  (hyp_geom_wz),
-    .lat_valid    (lat_valid),
-    .lat_ready    (lat_ready),
-    .lat_data     (lat_data),
-    .lat_words    (lat_words),
-    .lat_end      (lat_end),
-    .init_valid   (init_valid),
-    .init_ready   (init_ready),
-    .init_states  (init_states),
-    .init_geom_hz (init_geom_hz),
-    .init_geom_wz (init_geom_wz)
+    .clk            (clk_parser),
+    .rst            (rst_parser),
+    .flush          (flush_parser),
+    .idle           (parser_idle),
+    .clk_en         (parser_clk_en),
+    .err            (parser_err),
+    .units_idle     (units_idle),
+    .tile_start     (tile_start),
+    .rx_valid       (rx_valid),
+    .rx_ready       (rx_ready),
+    .rx_data        (rx_data),
+    .rx_last        (rx_last),
+    .rx_cut         (rx_cut),
+    .cfg_valid      (cfg_valid),
+    .cfg_valid_next (cfg_valid_next),
+    .cfg_target     (cfg_target),
+    .cfg_addr       (cfg_addr),
+    .cfg_beat       (cfg_beat),
+    .cfg_data       (cfg_data),
+    .err_clear      (err_clear),
+    .hyp_valid      (hyp_valid),
+    .hyp_valid_next (hyp_valid_next),
+    .hyp_ready      (hyp_ready),
+    .hyp_data       (hyp_data),
+    .hyp_words      (hyp_words),
+    .hyp_first      (hyp_first),
+    .hyp_end        (hyp_end),
+    .hyp_geom_hz    (hyp_geom_hz),
+    .hyp_geom_wz    (hyp_geom_wz),
+    .lat_valid      (lat_valid),
+    .lat_ready      (lat_ready),
+    .lat_data       (lat_data),
+    .lat_words      (lat_words),
+    .lat_end        (lat_end),
+    .init_valid     (init_valid),
+    .init_ready     (init_ready),
+    .init_states    (init_states),
+    .init_geom_hz   (init_geom_hz),
+    .init_geom_wz   (init_geom_wz)
   );
 
   // Factorized decoder
@@ -336,36 +353,37 @@ module moissanite_hpd #(
   logic [255:0] zt_rd_data;
 
   hpd_fdec u_fdec (
-    .clk             (clk_fdec),
-    .rst             (rst_fdec),
-    .flush           (flush_fdec),
-    .idle            (fdec_idle),
-    .clk_en          (fdec_clk_en),
-    .err             (fdec_err),
-    .scan_en         (scan_en),
-    .cfg_valid       (cfg_valid),
-    .cfg_target      (cfg_target),
-    .cfg_addr        (cfg_addr),
-    .cfg_beat        (cfg_beat),
-    .cfg_data        (cfg_data),
-    .hyp_valid       (hyp_valid),
-    .hyp_ready       (hyp_ready),
-    .hyp_data        (hyp_data),
-    .hyp_words       (hyp_words),
-    .hyp_first       (hyp_first),
-    .hyp_end         (hyp_end),
-    .hyp_geom_hz     (hyp_geom_hz),
-    .hyp_geom_wz     (hyp_geom_wz),
-    .zt_tile_valid   (zt_tile_valid),
-    .zt_tile_half    (zt_tile_half),
-    .zt_tile_hz      (zt_tile_hz),
-    .zt_tile_wz      (zt_tile_wz),
-    .zt_tile_take    (zt_tile_take),
-    .zt_release      (zt_release),
-    .zt_release_half (zt_release_half),
-    .zt_rd_en        (zt_rd_en),
-    .zt_rd_addr      (zt_rd_addr),
-    .zt_rd_data      (zt_rd_data)
+    .clk                (clk_fdec),
+    .rst                (rst_fdec),
+    .flush              (flush_fdec),
+    .idle               (fdec_idle),
+    .clk_en             (fdec_clk_en),
+    .err                (fdec_err),
+    .scan_en            (scan_en),
+    .cfg_valid          (cfg_valid),
+    .cfg_target         (cfg_target),
+    .cfg_addr           (cfg_addr),
+    .cfg_beat           (cfg_beat),
+    .cfg_data           (cfg_data),
+    .hyp_valid          (hyp_valid),
+    .hyp_ready          (hyp_ready),
+    .hyp_data           (hyp_data),
+    .hyp_words          (hyp_words),
+    .hyp_first          (hyp_first),
+    .hyp_end            (hyp_end),
+    .hyp_geom_hz        (hyp_geom_hz),
+    .hyp_geom_wz        (hyp_geom_wz),
+    .zt_tile_valid      (zt_tile_valid),
+    .zt_tile_valid_next (zt_tile_valid_next),
+    .zt_tile_half       (zt_tile_half),
+    .zt_tile_hz         (zt_tile_hz),
+    .zt_tile_wz         (zt_tile_wz),
+    .zt_tile_take       (zt_tile_take),
+    .zt_release         (zt_release),
+    .zt_release_half    (zt_release_half),
+    .zt_rd_en           (zt_rd_en),
+    .zt_rd_addr         (zt_rd_addr),
+    .zt_rd_data         (zt_rd_data)
   );
 
   // Hyper-synthesis
@@ -380,7 +398,6 @@ module moissanite_hpd #(
   logic         pm_bank_last;
 
   hpd_hsyn #(
-    .MAC_COUNT (MAC_COUNT)
   ) u_hsyn (
     .clk             (clk_hsyn),
     .rst             (rst_hsyn),
@@ -402,8 +419,10 @@ module moissanite_hpd #(
     .zt_release_half (zt_release_half),
     .zt_rd_en        (zt_rd_en),
     .zt_rd_addr      (zt_rd_addr),
+    .zt_wake         (zt_wake),
     .zt_rd_data      (zt_rd_data),
     .pm_wr_en        (pm_wr_en),
+    .pm_wr_en_next   (pm_wr_en_next),
     .pm_wr_addr      (pm_wr_addr),
     .pm_wr_data      (pm_wr_data),
     .pm_bank_free    (pm_bank_free),
@@ -441,6 +460,7 @@ module moissanite_hpd #(
     .pm_rd_addr         (pm_rd_addr),
     .pm_rd_data         (pm_rd_data),
     .pm_bank_ready      (pm_bank_ready),
+    .pm_bank_ready_next (pm_bank_ready_next),
     .pm_bank_is_last    (pm_bank_is_last),
     .pm_bank_release    (pm_bank_release),
     .pm_bank_release_id (pm_bank_release_id)
@@ -475,6 +495,7 @@ module moissanite_hpd #(
     .cfg_beat           (cfg_beat),
     .cfg_data           (cfg_data),
     .pm_rd_en           (pm_rd_en),
+    .pm_rd_wake         (pm_rd_wake),
     .pm_rd_addr         (pm_rd_addr),
     .pm_rd_data         (pm_rd_data),
     .pm_bank_ready      (pm_bank_ready),
@@ -536,6 +557,60 @@ module moissanite_hpd #(
     .m_lat_ready    (m_lat_ready),
     .lat_tile_done  (lat_tile_done)
   );
+
+  // Registered enables
+  // The gates of the factorized decoder, the hyper-synthesis, the parameter maps and the scale quantizer take
+  // their enables from flops, so that an enable's path to the gate clones starts at a register. Each flop
+  // loads the unit's clk_en, its reset and flush copies, and a wake term that is high in every cycle before
+  // one in which an input of the unit's clk_en may rise: the next value of that input from its sender, or a
+  // term of the sender's that is high before every edge at which the input may rise. A unit whose clk_en is
+  // low keeps its registers, so the terms of its clk_en that come from its own registers cannot rise at the
+  // next edge, and the flop is high in every cycle in which clk_en is high.
+  logic fdec_wake;
+  logic hsyn_wake;
+  logic pmap_wake;
+  logic sq_wake;
+  logic fdec_en_q;
+  logic hsyn_en_q;
+  logic pmap_en_q;
+  logic sq_en_q;
+
+  // The factorized decoder takes hyper-latent beats and configuration from the parser, and the tile
+  // handshake and reads that the hyper-synthesis sequencer issues
+  assign fdec_wake = hyp_valid_next | cfg_valid_next | zt_wake;
+
+  // The hyper-synthesis takes configuration, a tile that becomes ready, and a bank that becomes free
+  assign hsyn_wake = cfg_valid_next | (zt_tile_valid_next & ~zt_tile_valid)
+                   | (|(pm_bank_ready & ~pm_bank_ready_next));
+
+  // The parameter maps take writes from the hyper-synthesis and reads from the scale quantizer; a bank's
+  // done pulse and release follow a write and a read, which they see themselves
+  assign pmap_wake = pm_wr_en_next | pm_rd_wake;
+
+  // The scale quantizer takes configuration and full banks
+  assign sq_wake = cfg_valid_next | (|pm_bank_ready_next);
+
+  always_ff @(posedge clk_core) begin
+    fdec_en_q <= fdec_clk_en | fdec_wake | rst_fdec | flush_fdec;
+    hsyn_en_q <= hsyn_clk_en | hsyn_wake | rst_hsyn | flush_hsyn;
+    pmap_en_q <= pmap_clk_en | pmap_wake | rst_pmap | flush_pmap;
+    sq_en_q   <= sq_clk_en | sq_wake | rst_sq | flush_sq;
+  end
+
+  assign fdec_gate_en = fdec_en_q | rst_fdec | flush_fdec;
+  assign hsyn_gate_en = hsyn_en_q | rst_hsyn | flush_hsyn;
+  assign pmap_gate_en = pmap_en_q | rst_pmap | flush_pmap;
+  assign sq_gate_en   = sq_en_q | rst_sq | flush_sq;
+
+  // Check that each registered enable covers the unit's own
+  assert property (@(posedge clk_core) disable iff (rst_core) fdec_clk_en |-> fdec_gate_en)
+    else $error("fdec_clk_en high while its gate enable is low");
+  assert property (@(posedge clk_core) disable iff (rst_core) hsyn_clk_en |-> hsyn_gate_en)
+    else $error("hsyn_clk_en high while its gate enable is low");
+  assert property (@(posedge clk_core) disable iff (rst_core) pmap_clk_en |-> pmap_gate_en)
+    else $error("pmap_clk_en high while its gate enable is low");
+  assert property (@(posedge clk_core) disable iff (rst_core) sq_clk_en |-> sq_gate_en)
+    else $error("sq_clk_en high while its gate enable is low");
 
   // Drop m_lat_valid in the first cycle of a core reset; the latent decoder's copy asserts one edge later
   assign m_lat_valid = egress_valid & ~rst_core;
