@@ -8,6 +8,7 @@ module hpd_ldec (
   input  logic         scan_en,
   output logic         idle,
   output logic         clk_en,
+  output logic         wake,
   output logic         err,
 
   // latent word stream from the parser
@@ -60,9 +61,11 @@ module hpd_ldec (
   logic         take;
   logic         fill_ok;
   logic         stream_ready;
+  logic         lat_ready_next;
   logic         stream_empty;
   logic         stream_draining;
   logic         egress_full;
+  logic         egress_full_next;
   logic         egress_idle;
   logic         loop_active;
 
@@ -375,23 +378,24 @@ module hpd_ldec (
                                            s4_low == 16'd0 && s4_upper_one;
 
   hpd_ldec_stream u_stream (
-    .clk           (clk),
-    .rst           (rst),
-    .flush         (flush),
-    .empty         (stream_empty),
-    .lat_valid     (lat_valid),
-    .lat_ready     (lat_ready),
-    .lat_data      (lat_data),
-    .lat_words     (lat_words),
-    .lat_end       (lat_end),
-    .step_ready    (stream_ready),
-    .step          (s4_step),
-    .step_words    (s4_words),
-    .step_tile_end (s4_final && s4_lane == 3'd7),
-    .word_first    (s4_word_first),
-    .word_second   (s4_word_second),
-    .overrun       (s4_overrun),
-    .draining      (stream_draining)
+    .clk            (clk),
+    .rst            (rst),
+    .flush          (flush),
+    .empty          (stream_empty),
+    .lat_valid      (lat_valid),
+    .lat_ready      (lat_ready),
+    .lat_ready_next (lat_ready_next),
+    .lat_data       (lat_data),
+    .lat_words      (lat_words),
+    .lat_end        (lat_end),
+    .step_ready     (stream_ready),
+    .step           (s4_step),
+    .step_words     (s4_words),
+    .step_tile_end  (s4_final && s4_lane == 3'd7),
+    .word_first     (s4_word_first),
+    .word_second    (s4_word_second),
+    .overrun        (s4_overrun),
+    .draining       (stream_draining)
   );
 
   always_ff @(posedge clk) begin
@@ -465,6 +469,7 @@ module hpd_ldec (
     .push_first  (pack_beat_first),
     .tile_beats  ({tile_banks, 8'd0}),
     .full        (egress_full),
+    .full_next   (egress_full_next),
     .m_lat_valid (m_lat_valid),
     .m_lat_data  (m_lat_data),
     .m_lat_last  (m_lat_last),
@@ -491,5 +496,10 @@ module hpd_ldec (
                        stream_draining || error_seen || (s4_valid && !stream_ready) ||
                        (take && loop_active);
   assign idle        = !(loop_active || pack_open || hold_valid || !stream_empty) && egress_idle;
+
+  // Terms of clk_en that may rise at the next edge without clk_en high now, for the registered clock enable:
+  // the egress runs on the ungated clock, so a queue that drains may restart the loop, and the stream's ready
+  // flag follows its count a cycle late
+  assign wake = (egress_full & ~egress_full_next) | (lat_ready_next & ~lat_ready);
 
 endmodule

@@ -13,6 +13,7 @@ module hpd_ldec_egress (
   input  logic        push_first,
   input  logic [13:0] tile_beats,
   output logic        full,
+  output logic        full_next,
 
   // latent stream
   output logic        m_lat_valid,
@@ -143,6 +144,9 @@ module hpd_ldec_egress (
       started   <= !load_last;
     end
   end
+
+  // The value full takes at the next edge, for the latent decoder's registered clock enable
+  assign full_next = ~(rst | flush) & (queue_count_next == 2'd2);
 
   assign idle      = !m_lat_valid && queue_count == 2'd0 && !zero_active;
   assign tile_done = m_lat_valid && m_lat_ready && m_lat_last;

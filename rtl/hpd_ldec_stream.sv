@@ -9,6 +9,7 @@ module hpd_ldec_stream (
   // words from the parser
   input  logic        lat_valid,
   output logic        lat_ready,
+  output logic        lat_ready_next,
   input  logic [63:0] lat_data,
   input  logic [2:0]  lat_words,
   input  logic        lat_end,
@@ -210,6 +211,10 @@ module hpd_ldec_stream (
       end
     end
   end
+
+  // The value lat_ready takes at the next edge. It follows the count a cycle late, so it may still rise in a
+  // cycle whose clk_en is low; the latent decoder's registered enable wakes for that.
+  assign lat_ready_next = rst || flush || count_pushed <= 6'(DEPTH - 4);
 
   assign empty = count == 6'd0 && !draining;
 

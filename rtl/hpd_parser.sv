@@ -39,11 +39,13 @@ module hpd_parser (
 
   // latent payload and initial states
   output logic         lat_valid,
+  output logic         lat_valid_next,
   input  logic         lat_ready,
   output logic [63:0]  lat_data,
   output logic [2:0]   lat_words,
   output logic         lat_end,
   output logic         init_valid,
+  output logic         init_valid_next,
   input  logic         init_ready,
   output logic [127:0] init_states,
   output logic [2:0]   init_geom_hz,
@@ -618,6 +620,11 @@ module hpd_parser (
   assign lat_words      = lat_far_data[66:64];
   assign lat_data       = lat_far_data[63:0];
 
+  // The value the far slice's valid takes at the next edge, for the receiver's registered clock enable; the
+  // slice's skid entry is full exactly when its input is not ready
+  assign lat_valid_next = ~(rst | flush) & ((lat_ready | ~lat_far_valid) ? (lat_far_skid | lat_mid_valid)
+                                                                         : lat_far_valid);
+
   // Initial states toward the latent decoder's holding register
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -631,6 +638,10 @@ module hpd_parser (
       end
     end
   end
+
+  // The value init_valid takes at the next edge, for the receiver's registered clock enable
+  assign init_valid_next = ~(rst | flush) & ((init_valid & ~init_ready) | states_zero_high | states_zero_all
+                                            | states_high);
 
   always_ff @(posedge clk) begin
     if (states_done) begin

@@ -34,6 +34,7 @@ module hpd_sq (
   output logic         row_first,
   output logic         row_final,
   output logic         row_next_valid,
+  output logic         row_next_valid_next,
   output logic         row_next_first,
   output logic [1:0]   row_next_state,
   input  logic         row_take,
@@ -390,6 +391,9 @@ module hpd_sq (
   assign row_cdf = ~row_inverted;
 
   assign row_next_valid = d_valid;
+
+  // The value d_valid takes at the next edge, for the latent decoder's registered clock enable
+  assign row_next_valid_next = ~(rst | flush) & (row_fill ? bin_valid : d_valid);
   assign row_next_first = d_first;
   assign row_next_state = d_lane[1:0];
 

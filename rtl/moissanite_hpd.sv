@@ -170,6 +170,7 @@ module moissanite_hpd #(
   logic hsyn_gate_en;
   logic pmap_gate_en;
   logic sq_gate_en;
+  logic ldec_gate_en;
 
   // Next values and wake terms of the units' outputs, for the registered enables
   logic         cfg_valid_next;
@@ -179,6 +180,10 @@ module moissanite_hpd #(
   logic         pm_wr_en_next;
   logic [1:0]   pm_bank_ready_next;
   logic         pm_rd_wake;
+  logic         lat_valid_next;
+  logic         init_valid_next;
+  logic         row_next_valid_next;
+  logic         ldec_unit_wake;
 
   hpd_clock_gate u_gate_ingress_fab (
     .clk         (clk_fab),
@@ -231,7 +236,7 @@ module moissanite_hpd #(
 
   hpd_clock_gate u_gate_ldec (
     .clk         (clk_core),
-    .enable      (ldec_clk_en | rst_ldec | flush_ldec),
+    .enable      (ldec_gate_en),
     .test_enable (scan_en),
     .gclk        (clk_ldec)
   );
@@ -297,45 +302,47 @@ module moissanite_hpd #(
   logic [3:0]   init_geom_wz;
 
   hpd_parser u_parser (
-    .clk            (clk_parser),
-    .rst            (rst_parser),
-    .flush          (flush_parser),
-    .idle           (parser_idle),
-    .clk_en         (parser_clk_en),
-    .err            (parser_err),
-    .units_idle     (units_idle),
-    .tile_start     (tile_start),
-    .rx_valid       (rx_valid),
-    .rx_ready       (rx_ready),
-    .rx_data        (rx_data),
-    .rx_last        (rx_last),
-    .rx_cut         (rx_cut),
-    .cfg_valid      (cfg_valid),
-    .cfg_valid_next (cfg_valid_next),
-    .cfg_target     (cfg_target),
-    .cfg_addr       (cfg_addr),
-    .cfg_beat       (cfg_beat),
-    .cfg_data       (cfg_data),
-    .err_clear      (err_clear),
-    .hyp_valid      (hyp_valid),
-    .hyp_valid_next (hyp_valid_next),
-    .hyp_ready      (hyp_ready),
-    .hyp_data       (hyp_data),
-    .hyp_words      (hyp_words),
-    .hyp_first      (hyp_first),
-    .hyp_end        (hyp_end),
-    .hyp_geom_hz    (hyp_geom_hz),
-    .hyp_geom_wz    (hyp_geom_wz),
-    .lat_valid      (lat_valid),
-    .lat_ready      (lat_ready),
-    .lat_data       (lat_data),
-    .lat_words      (lat_words),
-    .lat_end        (lat_end),
-    .init_valid     (init_valid),
-    .init_ready     (init_ready),
-    .init_states    (init_states),
-    .init_geom_hz   (init_geom_hz),
-    .init_geom_wz   (init_geom_wz)
+    .clk             (clk_parser),
+    .rst             (rst_parser),
+    .flush           (flush_parser),
+    .idle            (parser_idle),
+    .clk_en          (parser_clk_en),
+    .err             (parser_err),
+    .units_idle      (units_idle),
+    .tile_start      (tile_start),
+    .rx_valid        (rx_valid),
+    .rx_ready        (rx_ready),
+    .rx_data         (rx_data),
+    .rx_last         (rx_last),
+    .rx_cut          (rx_cut),
+    .cfg_valid       (cfg_valid),
+    .cfg_valid_next  (cfg_valid_next),
+    .cfg_target      (cfg_target),
+    .cfg_addr        (cfg_addr),
+    .cfg_beat        (cfg_beat),
+    .cfg_data        (cfg_data),
+    .err_clear       (err_clear),
+    .hyp_valid       (hyp_valid),
+    .hyp_valid_next  (hyp_valid_next),
+    .hyp_ready       (hyp_ready),
+    .hyp_data        (hyp_data),
+    .hyp_words       (hyp_words),
+    .hyp_first       (hyp_first),
+    .hyp_end         (hyp_end),
+    .hyp_geom_hz     (hyp_geom_hz),
+    .hyp_geom_wz     (hyp_geom_wz),
+    .lat_valid       (lat_valid),
+    .lat_valid_next  (lat_valid_next),
+    .lat_ready       (lat_ready),
+    .lat_data        (lat_data),
+    .lat_words       (lat_words),
+    .lat_end         (lat_end),
+    .init_valid      (init_valid),
+    .init_valid_next (init_valid_next),
+    .init_ready      (init_ready),
+    .init_states     (init_states),
+    .init_geom_hz    (init_geom_hz),
+    .init_geom_wz    (init_geom_wz)
   );
 
   // Factorized decoder
@@ -482,37 +489,38 @@ module moissanite_hpd #(
   logic         row_fill;
 
   hpd_sq u_sq (
-    .clk                (clk_sq),
-    .rst                (rst_sq),
-    .flush              (flush_sq),
-    .scan_en            (scan_en),
-    .idle               (sq_idle),
-    .clk_en             (sq_clk_en),
-    .err                (sq_err),
-    .cfg_valid          (cfg_valid),
-    .cfg_target         (cfg_target),
-    .cfg_addr           (cfg_addr),
-    .cfg_beat           (cfg_beat),
-    .cfg_data           (cfg_data),
-    .pm_rd_en           (pm_rd_en),
-    .pm_rd_wake         (pm_rd_wake),
-    .pm_rd_addr         (pm_rd_addr),
-    .pm_rd_data         (pm_rd_data),
-    .pm_bank_ready      (pm_bank_ready),
-    .pm_bank_is_last    (pm_bank_is_last),
-    .pm_bank_release    (pm_bank_release),
-    .pm_bank_release_id (pm_bank_release_id),
-    .row_valid          (row_valid),
-    .row_cdf            (row_cdf),
-    .row_mean           (row_mean),
-    .row_lane           (row_lane),
-    .row_first          (row_first),
-    .row_final          (row_final),
-    .row_next_valid     (row_next_valid),
-    .row_next_first     (row_next_first),
-    .row_next_state     (row_next_state),
-    .row_take           (row_take),
-    .row_fill           (row_fill)
+    .clk                 (clk_sq),
+    .rst                 (rst_sq),
+    .flush               (flush_sq),
+    .scan_en             (scan_en),
+    .idle                (sq_idle),
+    .clk_en              (sq_clk_en),
+    .err                 (sq_err),
+    .cfg_valid           (cfg_valid),
+    .cfg_target          (cfg_target),
+    .cfg_addr            (cfg_addr),
+    .cfg_beat            (cfg_beat),
+    .cfg_data            (cfg_data),
+    .pm_rd_en            (pm_rd_en),
+    .pm_rd_wake          (pm_rd_wake),
+    .pm_rd_addr          (pm_rd_addr),
+    .pm_rd_data          (pm_rd_data),
+    .pm_bank_ready       (pm_bank_ready),
+    .pm_bank_is_last     (pm_bank_is_last),
+    .pm_bank_release     (pm_bank_release),
+    .pm_bank_release_id  (pm_bank_release_id),
+    .row_valid           (row_valid),
+    .row_cdf             (row_cdf),
+    .row_mean            (row_mean),
+    .row_lane            (row_lane),
+    .row_first           (row_first),
+    .row_final           (row_final),
+    .row_next_valid      (row_next_valid),
+    .row_next_valid_next (row_next_valid_next),
+    .row_next_first      (row_next_first),
+    .row_next_state      (row_next_state),
+    .row_take            (row_take),
+    .row_fill            (row_fill)
   );
 
   // Latent decoder
@@ -529,6 +537,7 @@ module moissanite_hpd #(
     .scan_en        (scan_en),
     .idle           (ldec_idle),
     .clk_en         (ldec_clk_en),
+    .wake           (ldec_unit_wake),
     .err            (ldec_err),
     .lat_valid      (lat_valid),
     .lat_ready      (lat_ready),
@@ -559,21 +568,23 @@ module moissanite_hpd #(
   );
 
   // Registered enables
-  // The gates of the factorized decoder, the hyper-synthesis, the parameter maps and the scale quantizer take
-  // their enables from flops, so that an enable's path to the gate clones starts at a register. Each flop
-  // loads the unit's clk_en, its reset and flush copies, and a wake term that is high in every cycle before
-  // one in which an input of the unit's clk_en may rise: the next value of that input from its sender, or a
-  // term of the sender's that is high before every edge at which the input may rise. A unit whose clk_en is
-  // low keeps its registers, so the terms of its clk_en that come from its own registers cannot rise at the
-  // next edge, and the flop is high in every cycle in which clk_en is high.
+  // The gates of the factorized decoder, the hyper-synthesis, the parameter maps, the scale quantizer and the
+  // latent decoder take their enables from flops, so that an enable's path to the gate clones starts at a
+  // register. Each flop loads the unit's clk_en, its reset and flush copies, and a wake term that is high in
+  // every cycle before one in which an input of the unit's clk_en may rise: the next value of that input from
+  // its sender, or a term of the sender's that is high before every edge at which the input may rise. A unit
+  // whose clk_en is low keeps its registers, so the terms of its clk_en that come from its own registers
+  // cannot rise at the next edge, and the flop is high in every cycle in which clk_en is high.
   logic fdec_wake;
   logic hsyn_wake;
   logic pmap_wake;
   logic sq_wake;
+  logic ldec_wake;
   logic fdec_en_q;
   logic hsyn_en_q;
   logic pmap_en_q;
   logic sq_en_q;
+  logic ldec_en_q;
 
   // The factorized decoder takes hyper-latent beats and configuration from the parser, and the tile
   // handshake and reads that the hyper-synthesis sequencer issues
@@ -590,17 +601,25 @@ module moissanite_hpd #(
   // The scale quantizer takes configuration and full banks
   assign sq_wake = cfg_valid_next | (|pm_bank_ready_next);
 
+  // The latent decoder takes latent words and initial states from the parser, rows from the scale quantizer
+  // (a row follows row_next_valid and a fill, which it sees itself), room in its ungated egress, and its
+  // stream's ready flag
+  assign ldec_wake = (lat_valid_next & ~lat_valid) | (init_valid_next & ~init_valid)
+                   | (row_next_valid_next & ~row_next_valid) | ldec_unit_wake;
+
   always_ff @(posedge clk_core) begin
     fdec_en_q <= fdec_clk_en | fdec_wake | rst_fdec | flush_fdec;
     hsyn_en_q <= hsyn_clk_en | hsyn_wake | rst_hsyn | flush_hsyn;
     pmap_en_q <= pmap_clk_en | pmap_wake | rst_pmap | flush_pmap;
     sq_en_q   <= sq_clk_en | sq_wake | rst_sq | flush_sq;
+    ldec_en_q <= ldec_clk_en | ldec_wake | rst_ldec | flush_ldec;
   end
 
   assign fdec_gate_en = fdec_en_q | rst_fdec | flush_fdec;
   assign hsyn_gate_en = hsyn_en_q | rst_hsyn | flush_hsyn;
   assign pmap_gate_en = pmap_en_q | rst_pmap | flush_pmap;
   assign sq_gate_en   = sq_en_q | rst_sq | flush_sq;
+  assign ldec_gate_en = ldec_en_q | rst_ldec | flush_ldec;
 
   // Check that each registered enable covers the unit's own
   assert property (@(posedge clk_core) disable iff (rst_core) fdec_clk_en |-> fdec_gate_en)
@@ -611,6 +630,8 @@ module moissanite_hpd #(
     else $error("pmap_clk_en high while its gate enable is low");
   assert property (@(posedge clk_core) disable iff (rst_core) sq_clk_en |-> sq_gate_en)
     else $error("sq_clk_en high while its gate enable is low");
+  assert property (@(posedge clk_core) disable iff (rst_core) ldec_clk_en |-> ldec_gate_en)
+    else $error("ldec_clk_en high while its gate enable is low");
 
   // Drop m_lat_valid in the first cycle of a core reset; the latent decoder's copy asserts one edge later
   assign m_lat_valid = egress_valid & ~rst_core;
