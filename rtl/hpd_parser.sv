@@ -39,7 +39,7 @@ module hpd_parser (
 
   // latent payload and initial states
   output logic         lat_valid,
-  output logic         lat_valid_next,
+  output logic         lat_valid_rise,
   input  logic         lat_ready,
   output logic [63:0]  lat_data,
   output logic [2:0]   lat_words,
@@ -620,10 +620,9 @@ module hpd_parser (
   assign lat_words      = lat_far_data[66:64];
   assign lat_data       = lat_far_data[63:0];
 
-  // The value the far slice's valid takes at the next edge, for the receiver's registered clock enable; the
-  // slice's skid entry is full exactly when its input is not ready
-  assign lat_valid_next = ~(rst | flush) & ((lat_ready | ~lat_far_valid) ? (lat_far_skid | lat_mid_valid)
-                                                                         : lat_far_valid);
+  // High before every edge at which lat_valid may rise, for the receiver's registered clock enable: an empty
+  // far slice takes the middle beat (its skid entry fills only while it holds a beat)
+  assign lat_valid_rise = ~lat_far_valid & lat_mid_valid;
 
   // Initial states toward the latent decoder's holding register
   always_ff @(posedge clk) begin

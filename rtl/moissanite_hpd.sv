@@ -180,7 +180,7 @@ module moissanite_hpd #(
   logic         pm_wr_en_next;
   logic [1:0]   pm_bank_ready_next;
   logic         pm_rd_wake;
-  logic         lat_valid_next;
+  logic         lat_valid_rise;
   logic         init_valid_next;
   logic         row_next_valid_next;
   logic         ldec_unit_wake;
@@ -332,7 +332,7 @@ module moissanite_hpd #(
     .hyp_geom_hz     (hyp_geom_hz),
     .hyp_geom_wz     (hyp_geom_wz),
     .lat_valid       (lat_valid),
-    .lat_valid_next  (lat_valid_next),
+    .lat_valid_rise  (lat_valid_rise),
     .lat_ready       (lat_ready),
     .lat_data        (lat_data),
     .lat_words       (lat_words),
@@ -604,7 +604,7 @@ module moissanite_hpd #(
   // The latent decoder takes latent words and initial states from the parser, rows from the scale quantizer
   // (a row follows row_next_valid and a fill, which it sees itself), room in its ungated egress, and its
   // stream's ready flag
-  assign ldec_wake = (lat_valid_next & ~lat_valid) | (init_valid_next & ~init_valid)
+  assign ldec_wake = lat_valid_rise | (init_valid_next & ~init_valid)
                    | (row_next_valid_next & ~row_next_valid) | ldec_unit_wake;
 
   always_ff @(posedge clk_core) begin
