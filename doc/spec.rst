@@ -640,19 +640,19 @@ The gates of the factorized decoder, the hyper-synthesis, the parameter maps,
 the scale quantizer and the latent decoder take a registered enable in place of
 ``clk_en``, so that the enable's path to the gate's clones starts at a flop. The
 flop loads the unit's ``clk_en``, its reset and flush copies, and a wake term:
-for each input of ``clk_en`` from another unit, that input's value at the next
-edge, taken from the D side of the sender's register, or a term of the
-sender's that is high before every edge at which the input may rise. The flop
-is high in every cycle in which ``clk_en`` is: if ``clk_en`` was low in cycle
-``n - 1``, the unit's registers kept their values at the edge that ended it, so
-only an input can raise ``clk_en`` in cycle ``n``, and the wake term covers each
-input. The latent decoder's ``lat_ready`` follows its stream's count a cycle
-late and may rise on an edge whose ``clk_en`` was low, so its wake term covers
-that flag too. An assertion in the top checks in every cycle that no such
-``clk_en`` is high while its gate's enable is low. The extra cycles of clock
-cost only power. The ingress and the parser keep ``clk_en``, which on the
-fabric side depends on ``s_axis_tvalid`` and in the parser on the units' idle
-flags.
+for each input of ``clk_en`` from another unit or from the latent decoder's
+ungated egress, that input's value at the next edge, taken from the D side of
+the sender's register, or a term of the sender's that is high before every edge
+at which the input may rise. The flop is high in every cycle in which ``clk_en``
+is: if ``clk_en`` was low in cycle ``n - 1``, the unit's registers kept their
+values at the edge that ended it, so only an input can raise ``clk_en`` in cycle
+``n``, and the wake term covers each input. The latent decoder's ``lat_ready``
+follows its stream's count a cycle late and may rise on an edge whose ``clk_en``
+was low, so its wake term covers that flag too. An assertion in the top checks
+in every cycle that no such ``clk_en`` is high while its gate's enable is low.
+The extra cycles of clock cost only power. The ingress and the parser keep
+``clk_en``, which on the fabric side depends on ``s_axis_tvalid`` and in the
+parser on the units' idle flags.
 
 The configuration bus leaves the parser through two register stages, and the
 factorized decoder and the hyper-synthesis register it once more at their
