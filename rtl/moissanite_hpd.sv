@@ -405,6 +405,7 @@ module moissanite_hpd #(
   logic         pm_bank_last;
 
   hpd_hsyn #(
+    .MAC_COUNT (MAC_COUNT)
   ) u_hsyn (
     .clk             (clk_hsyn),
     .rst             (rst_hsyn),
