@@ -19,6 +19,7 @@ module hpd_parser (
 
   // configuration bus
   output logic         cfg_valid,
+  output logic         cfg_valid_next,
   output logic [2:0]   cfg_target,
   output logic [9:0]   cfg_addr,
   output logic [3:0]   cfg_beat,
@@ -27,6 +28,7 @@ module hpd_parser (
 
   // hyper-latent payload
   output logic         hyp_valid,
+  output logic         hyp_valid_next,
   input  logic         hyp_ready,
   output logic [63:0]  hyp_data,
   output logic [2:0]   hyp_words,
@@ -37,11 +39,13 @@ module hpd_parser (
 
   // latent payload and initial states
   output logic         lat_valid,
+  output logic         lat_valid_rise,
   input  logic         lat_ready,
   output logic [63:0]  lat_data,
   output logic [2:0]   lat_words,
   output logic         lat_end,
   output logic         init_valid,
+  output logic         init_valid_next,
   input  logic         init_ready,
   output logic [127:0] init_states,
   output logic [2:0]   init_geom_hz,
@@ -565,6 +569,9 @@ module hpd_parser (
     end
   end
 
+  // The value hyp_valid takes at the next edge, for the receiver's registered clock enable
+  assign hyp_valid_next = ~(rst | flush) & (hyp_free ? hyp_load : hyp_valid);
+
   always_ff @(posedge clk) begin
     if (hyp_free && hyp_load) begin
       hyp_data    <= hyp_next_data;
@@ -613,6 +620,10 @@ module hpd_parser (
   assign lat_words      = lat_far_data[66:64];
   assign lat_data       = lat_far_data[63:0];
 
+  // High before every edge at which lat_valid may rise, for the receiver's registered clock enable: an empty
+  // far slice takes the middle beat (its skid entry fills only while it holds a beat)
+  assign lat_valid_rise = ~lat_far_valid & lat_mid_valid;
+
   // Initial states toward the latent decoder's holding register
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -626,6 +637,10 @@ module hpd_parser (
       end
     end
   end
+
+  // The value init_valid takes at the next edge, for the receiver's registered clock enable
+  assign init_valid_next = ~(rst | flush) & ((init_valid & ~init_ready) | states_zero_high | states_zero_all
+                                            | states_high);
 
   always_ff @(posedge clk) begin
     if (states_done) begin
@@ -656,6 +671,9 @@ module hpd_parser (
       cfg_valid      <= cfg_near_valid;
     end
   end
+
+  // The value cfg_valid takes at the next edge, for the receivers' registered clock enables
+  assign cfg_valid_next = ~rst & cfg_near_valid;
 
   // Pass the fields on every edge without enable; receivers look at them only with cfg_valid
   always_ff @(posedge clk) begin

@@ -18,6 +18,7 @@ module hpd_sq (
 
   // parameter-map reads and bank handshake
   output logic         pm_rd_en,
+  output logic         pm_rd_wake,
   output logic [7:0]   pm_rd_addr,
   input  logic [255:0] pm_rd_data,
   input  logic [1:0]   pm_bank_ready,
@@ -33,6 +34,7 @@ module hpd_sq (
   output logic         row_first,
   output logic         row_final,
   output logic         row_next_valid,
+  output logic         row_next_valid_next,
   output logic         row_next_first,
   output logic [1:0]   row_next_state,
   input  logic         row_take,
@@ -169,6 +171,11 @@ module hpd_sq (
   assign pm_rd_addr         = {bank, read_word};
   assign pm_bank_release    = fetch_valid && fetch_end;
   assign pm_bank_release_id = fetch_bank;
+
+  // High in every cycle after which pm_rd_en may rise, for the parameter maps' registered clock enable: a
+  // bank starts, or an issued entry brings the word to its last two entries or ends it. A read that ends a
+  // fetch wait (fetch_valid falling) follows a read, which the parameter maps see themselves.
+  assign pm_rd_wake = (!reading && pm_bank_ready[bank]) || (issue && entry >= 4'd13);
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -384,6 +391,9 @@ module hpd_sq (
   assign row_cdf = ~row_inverted;
 
   assign row_next_valid = d_valid;
+
+  // The value d_valid takes at the next edge, for the latent decoder's registered clock enable
+  assign row_next_valid_next = ~(rst | flush) & (row_fill ? bin_valid : d_valid);
   assign row_next_first = d_first;
   assign row_next_state = d_lane[1:0];
 
