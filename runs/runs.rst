@@ -166,3 +166,14 @@ that the record gives.
      - 99,302 (sign-off's count)
      - die 557.28 x 142.56 um (79,446 um2)
      - r13_first_eco_round.rst
+   * - r14
+     - 5dd985a (RTL merge; scripts of 26ff109)
+     - placement, clock tree and its repair, global route with two repair rounds; no detailed route
+     - -2.75 (placement); -28.1 (tree, placement wires); -161.7 (global route, after repair; -113.1 timed in a fresh session)
+     - -0.26; -17.5
+     - +5.3 ps (placement wires, 24 hold buffers); -3.5 ps at global route
+     - 1 (M6)
+     - not run
+     - 104,016 (after the tree's repair)
+     - die 557.28 x 142.56 um (79,446 um2)
+     - r14_registered_enables.rst

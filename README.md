@@ -11,9 +11,9 @@ valid/ready port to the synthesis-transform engine on its south edge, one
 latent per `clk_core` cycle. Revision A0 runs at 960 MHz; revision B0 is to
 reach 1.0 GHz by timing ECO rounds on A0's routed database.
 
-![Placed layout](runs/r10_place.png)
+![Final layout](runs/r13_final.png)
 
-The picture shows the placed database of run r10: weight macros along the
+The picture shows run r13's final layout (RTL of 861e2e0): weight macros along the
 north edge in mirrored pairs, parameter-map macros on the south edge with
 30 um shared pin channels, the MAC array in the middle channel, pin channels
 (soft blockages) orange. The congestion map of its global route is
@@ -24,41 +24,56 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | +21.2 ps at placement (r12, pins spread); -37.2 ps, TNS -1.09 ns after the designed tree and its repair (placement wires, r12d; r11: -80.5 ps); -175.5 ps, TNS -71.9 ns on the global route after two repair rounds there, mostly clock-gate enables (r12d; r11: -142.6 ps, TNS -12.3 ns); sign-off of r10: -263.9 ps, see Status (open) | r10, r12 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | sign-off of r13's final layout (RTL of 861e2e0, one ECO round): -175.2 ps, 784 endpoints, mostly clock-gate enables (r10: -263.9 ps); with the registered enables of r14 (RTL of 5dd985a): -28.1 ps after the tree's repair and -161.7 ps, TNS -17.5 ns, on the global route after repair, no enable among the failing paths (r13: -175.5 ps, TNS -71.9 ns) (open) | r13, r14 |
 | Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes 114.7 ps, CDF comparators 124.4 ps, thresholds 248.0 ps | r07 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
-| Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | 98,396 at synthesis, 98,409 placed, 108,291 after the tree and its repair; the statement of work's estimate of about 48,000 is exceeded about twofold, mostly by registers and the selection in front of them (the hyper-synthesis alone has 61,186 cells); the specification now plans the frozen netlist's count, by unit in its section Size | r10 |
+| Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | 98,396 at synthesis (RTL of 861e2e0), 97,974 with the registered enables (5dd985a), 99,302 in r13's final layout by sign-off's count; the statement of work's estimate of about 48,000 is exceeded about twofold, mostly by registers and the selection in front of them (the hyper-synthesis alone has 61,186 cells); the specification plans the frozen netlist's count, by unit in its section Size | r10, r13, r14 |
 | MAC_COUNT | 32 planned, 24 to 40 by the cell-count rule | 32, the only value the schedule supports; derived from it, the worst bank would take 2,103 cycles at 28 lanes and 2,300 at 24 against 2,048, so 32 is the value nearest the planned size at the rate | make hsyn-lanes |
 | Utilization (cells + macros over core) | 52% | 51.60% placed | r10 |
 | Outline | 4:1 strip | core 552.96 x 138.24 um, die 557.28 x 142.56 um (79,446 um2), declared at RTL freeze | r10 |
 | Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes (parameter-map pairs share a 30 um channel, see Status); pins at least 1 um apart, the south pins on M7 in bit order (commit e30fc07; r11 had them packed into 6.5 um) | r10, r12 |
 | SLVT share | <= 20% (A0), <= 25% | 0% (RVT and LVT only) | r07 |
 | Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes, in CI (`make placed-checks`) | r10 |
-| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps, builder below the taps only), after the tree with placement wires at SS: 663.7 ps mean insertion (open), all clock pins within 152.5 ps (r11's global route: 340 ps), gate outputs over 150.8 ps (open), all 326 port-path registers within 29.4 ps at SS, TT and FF with no per-group feeds; clock-pin slew 99.0 ps worst at TT against 60 (open) | r12d |
-| Macro clocks (R10) | about 40 ps ahead of their registers | 3 of 20 within 20 to 60 ps ahead at SS, 12 at TT, 7 at FF, placement wires (open) | r12d |
-| Hold after the tree, both corners | >= 0 | +7.6 ps with placement wires after repair, 538 hold buffers (R10; r08: 7,589); -5.6 ps on the global route after its repair (open; r11: -72.9 ps) | r12d |
+| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps, builder below the taps only). On r13's final layout, the project's clock report at SS (TT, FF): mean insertion 340.7 ps (238.8, 181.6), all clock pins within 136.3 ps, gate outputs over 123.4 ps (open), port-path registers within 24.8 ps, worst clock-pin slew 59.5 ps at TT. Sign-off on the same layout: port skew 68.8 ps at SS with 65 of 262 over 52.1 ps, and 100.05 ps of clock-pin slew at TT on 9 pins (open); the two disagree, not traced | r13 |
+| Macro clocks (R10) | about 40 ps ahead of their registers | 9 of 20 within 20 to 60 ps ahead at SS, 17 at TT, 14 at FF, extracted wires (open) | r13 |
+| Hold, both corners, both modes | >= 0 | sign-off of r13: -4.0 ps at FF on one endpoint (scan_in[1] to an SI pin) in func and shift (r10: -314.2 ps func, -80.6 ps shift); 538 hold buffers at the tree stage (R10; r08: 7,589), 24 with the registered enables (r14) | r13, r14 |
 | Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r10 (placement) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw; survivors: the FIFO write enable held high and a constant in the parser's `state != PAD`, see the specification, section Known limits) | signoff mutants on cec4304, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
-| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | global route: no overflow (r09 had 184); detailed route clean after 7 iterations (r09 stopped at 5,951 violations); GDS streamed; routing, drc and lvs checks pass; whole sign-off run: SIGNOFF FAIL on emptied pending rows, 4 checks open (see Status) | r10 |
+| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | r13: global route without overflow, detailed route clean after 4 iterations in 49 minutes, one ECO round routed clean, GDS streamed; whole sign-off run: SIGNOFF OPEN, 24 checks pass, rtl, slack, clocks and electrical open (see Status); r14's global route has 1 overflow on M6 | r13, r14 |
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 
 ## Status
 
 The block is **not signed off**. The latest whole `signoff run signoff/moissanite_hpd.toml --record`,
-on run r10's routed and streamed GDS in both modes (func and shift) at every corner, ended
-**SIGNOFF FAIL** only because three pending rows had nothing left under them (now removed):
-21 checks passed (lock, size, design, structure, bench, coverage, mutants, equiv, placement,
-gatesim, grid, parasitics, corners, power, exceptions, constrained, sdc, crossings, macros, ir,
-goals), and routing, drc and lvs pass apart from those rows. Open, each a row in
-`signoff/pending` with its figure and cause: rtl, slack, clocks and electrical. The main
-figures: setup -263.9 ps at SS (TT and FF pass), hold -130.9 ps at FF in func and -80.6 ps at
-SS in shift, port skew 226.6 ps (95 of 262 registers over), 1,058 slew violations at SS (no
-repair after routing yet), 131.2 mW, 1,217,122 um of wire (`runs/signoff.csv`,
-`runs/r10_signoff_summary.txt`). Run r09's run, the first, had setup -561.4 ps, shift hold
--878.3 ps, 376 shorts and a VSS drop of 3.36%.
+on run r13's final layout (the r12d flow of commit 26ff109 on the RTL of 861e2e0, routed, with one
+round of the ECO stage), in both modes at every corner, ended **SIGNOFF OPEN**: 24 checks pass
+(lock, size, design, structure, bench, coverage, crossings, mutants, equiv, placement, grid,
+gatesim, lvs, power, parasitics, corners, drc, exceptions, constrained, sdc, macros, ir, routing,
+goals), and rtl, slack, clocks and electrical stay open, each on a row of `signoff/pending` with its
+figure and cause. The main figures: func setup -175.2 ps at SS (784 endpoints, mostly clock-gate
+enables; TT and FF pass), hold -4.0 ps at FF on one endpoint in func and shift, port skew 68.8 ps
+at SS (65 of 262 registers over 52.1 ps), 100.05 ps of clock-pin slew at TT on 9 pins, 322 slew
+violations at SS, 120.5 mW and 1,204,400 um of wire (`runs/signoff.csv`,
+`runs/r13_first_eco_round.rst`). Run r10's run had -263.9 ps setup, -314.2 ps func hold, -80.6 ps
+shift hold and 226.6 ps of port skew.
+
+Run r13 also gave the first completed ECO round (`flow/eco.tcl`: -195.3 ps on the extracted wires
+to -175.2 ps, 330 cells, 711 nets routed again, clean) and a detailed route clean after 4
+iterations in 49 minutes. B0's first round ran on that layout up to its Vt swaps (-216.9 to
+-113.6 ps at 1.0 GHz with 649 swaps) and then stopped in repair_design (RSZ-0074, not yet
+understood), so B0 has no layout and no sign-off run.
+
+The clock gates' enables are now registered in the RTL (commit 5dd985a, run r14,
+`runs/r14_registered_enables.rst`): each of five unit gates takes its enable from a flop that
+loads the unit's clk_en and a wake term from the senders' next states, with an assertion that the
+flop covers clk_en in every cycle. Bench, mutants, coverage and the hyper-synthesis rate are
+unchanged. On its global route (no detailed route yet) setup is -161.7 ps, TNS -17.5 ns (r13's
+flow: -175.5 ps, TNS -71.9 ns), and no enable is among the failing paths, which now start at the
+parser's receive slice, the factorized decoder's buffer control and the requantizers. The figures
+of runs r13 and earlier come from the RTL of 861e2e0.
 
 Run r12 (no detailed route, `runs/r12_clock_distribution.rst`) replaced
 the tree builder's clk_core tree with a designed distribution
@@ -76,9 +91,8 @@ with no overflow, -175.5 ps setup (TNS -71.9 ns) and -5.6 ps hold after two
 repair rounds. The setup that remains is mostly the clock gates' enables: a
 gate's clock pin comes about 190 ps ahead of the registers that start its
 enable, and clocking those registers early (run r12e) made it worse, so it
-was taken out. Detailed routing waits for that. Insertion (663.7 ps at SS),
-gate-output spread (150.8 ps) and macro clock timing stay open. The sign-off
-figures above are still run r10's.
+was taken out. Its insertion with placement wires (663.7 ps at SS) was an
+overestimate: on run r13's extracted wires the same tree has 340.7 ps.
 
 Settled in this round: the lockup latch's two exceptions are written
 `-through` the latch's output `-to clk_core`, which the exceptions check
@@ -92,15 +106,16 @@ register up to the placement and fails from scan stitching on, for a reason
 not yet found. The size and `MAC_COUNT` rows are settled in the
 specification (sections Size and Lane count and rate). The two surviving
 control mutants are killed by specified outcomes for two malformed inputs.
-B0's configuration, SDC and ECO round scripts exist (`make b0`) but have not
-run on a routed database, and `make views` writes the hand-off views at
-three corners with a check that reads them back. `.ci/run` on a clean clone
-of commit bb962b9, with an empty HOME, passed in 35 minutes; the commits
-after it change only run records and this README.
+`.ci/run` runs its independent parts side by side (`make -j 6`); on a clean
+clone of commit 05c065b, with an empty HOME and beside the flow runs, it
+passed in 2,074 s. Its critical path is synthesis (about 7 minutes) and the
+timing-driven global placement (about 21 minutes, mostly on one core), so it
+does not reach the 20 minutes aimed at.
 
-**RTL freeze** is declared at commit 861e2e0, the RTL of record: no report,
-review or failing test now calls for an RTL change, and a later one needs a
-reason from one of them. The die outline that the plan's 52% utilization
+**RTL freeze** was declared at commit 861e2e0. The one change since, the
+registered clock-gate enables of commit 5dd985a, has runs r12 and r13 as its
+reason and reran the bench, mutants and coverage; a later change again needs a
+reason from a report, a review or a failing test. The die outline that the plan's 52% utilization
 gives from the frozen netlist, to be locked as the goal on `die_area_um2`,
 is **557.28 x 142.56 um, 79,446 um2** (core 552.96 x 138.24 um, 76,441 um2;
 51.60% placed in run r10). The sign-off rtl check is still open (see
@@ -138,12 +153,13 @@ What stands today:
 - Written and judged at global route (runs r11 and r12): repair on the
   global route's parasitics, two rounds, before detailed routing; the
   designed clk_core distribution (r12).
-- Written, tested only on a global route database: B0's sign-off
-  configuration and ECO rounds (`signoff/moissanite_hpd_b0.toml`, `eco/`),
-  and the hand-off views and their check (`make views`).
-- Written, one round tried but not completed: the timing ECO stage
-  (`flow/eco.tcl`: repair on the extracted wires, legalization of new and
-  resized cells only, incremental routing of their nets).
+- Run on run r13's final layout: the timing ECO stage (`flow/eco.tcl`: repair
+  on the extracted wires, legalization of new and resized cells only,
+  incremental routing of their nets; one round), and the hand-off views and
+  their check (`make views`, read back at SS, TT and FF).
+- Written, run only up to its Vt swaps on a routed layout: B0's first ECO
+  round (`eco/round1.tcl`); B0's sign-off configuration
+  (`signoff/moissanite_hpd_b0.toml`) has not run.
 - Open, each listed in `signoff/pending`: setup and hold after the tree and
   on routed parasitics; the clock tree's balance, insertion delay,
   port-register skew and macro clock schedule (findings R8 and R10); and
@@ -159,7 +175,9 @@ figures in the table come from the runs named there: run r07 is at commit
 repair round) of commit a65973f. Run r11 is at commit 8f75953 to scan
 stitching and at commits 3dc2296 to 53908e0 for its five trees (the fifth
 at 53908e0). Run r12 is at commit e30fc07 to scan stitching and at commit
-644f39e for its tree r12d, whose figures the table gives (r12e at fd6256a).
+644f39e for its tree r12d (r12e at fd6256a). Run r13 is at commit 26ff109
+(RTL of 861e2e0, the ECO stage's margin of commit 05c065b) and run r14 at
+commit 5dd985a (scripts of 26ff109).
 
 ## Layout of the repository
 
