@@ -159,6 +159,11 @@ instance of the synthesized netlist of the frozen RTL (commit 861e2e0,
 98,396 cells of run r10's synthesis), without the 19 macros. It is generated
 by ``scripts/cells_by_unit.py``.
 
+The registered clock-gate enables (commit 5dd985a) bring synthesis to 97,974
+cells: 60,961 in ``u_hsyn``, 8,800 in ``u_fdec``, 7,630 in ``u_sq``, 12,636 in
+``u_ldec``, 3,952 in ``u_parser`` and 166 at the top level, the other units
+unchanged. The table below has not been regenerated for that netlist.
+
 .. list-table:: Standard cells by unit, frozen netlist at synthesis
    :header-rows: 1
    :widths: 12 8 8 72
