@@ -161,8 +161,8 @@ by ``scripts/cells_by_unit.py``.
 
 The registered clock-gate enables (commit 5dd985a) bring synthesis to 97,974
 cells: 60,961 in ``u_hsyn``, 8,800 in ``u_fdec``, 7,630 in ``u_sq``, 12,636 in
-``u_ldec``, 3,952 in ``u_parser`` and 166 at the top level, the other units
-unchanged. The table below has not been regenerated for that netlist.
+``u_ldec``, 3,952 in ``u_parser`` and 166 at the top level; the other units
+were not recounted. The table below has not been regenerated for that netlist.
 
 .. list-table:: Standard cells by unit, frozen netlist at synthesis
    :header-rows: 1
