@@ -106,7 +106,13 @@ What is open
 - The -2.75 ps after placement's repair (ideal clocks) was not traced to a
   path.
 - The parser's receive slice (``out_valid`` and ``out_data``) now heads the
-  failing paths; its fan-out into the factorized decoder's buffer is the
-  next class to read.
+  failing paths by count. The worst through ``u_fdec/fill_half`` (-107.1 ps,
+  to ``u_fdec/buffer_head[0]``) is launched at 844.9 ps and captured at
+  598.5 ps on the global-route estimate, so it fails on 246 ps of clock skew
+  between the factorized decoder's gates rather than on its logic. On run
+  r13's extracted wires the same tree's insertion was half the placement
+  estimate (340.7 against 663.7 ps at SS), so the flow's clock wire estimate
+  is the next thing to bring into line with the extraction before the skew
+  is repaired.
 - One overflow on M6 was left after the global route; detailed routing was
   not run.
