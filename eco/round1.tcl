@@ -18,6 +18,10 @@ repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gat
   -skip_buffering -skip_buffer_removal -skip_last_gasp
 report_stage "round 1, after Vt swaps"
 
+# Read the parasitics again: after the swaps repair_design stops on a net whose global route reaches only one of
+# its pins (RSZ-0074) unless the estimates and the extraction are read afresh
+read_start_parasitics $start $::env(ROUND_SIGNOFF) round1
+
 # Size up, swap pins and buffer where the swaps fell short
 repair_design
 repair_timing -setup -setup_margin 10 -sequence sizeup,swap,buffer,split -skip_gate_cloning -skip_buffer_removal

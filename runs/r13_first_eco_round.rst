@@ -150,20 +150,34 @@ the pulse-width misses are gone. The figures are in ``runs/signoff.csv``.
 B0's first round on this layout
 -------------------------------
 
-``eco/round1.tcl`` was run by hand on this final database (eight threads;
-A0's sign-off run had not yet written its report, so the round extracted the
-layout itself). At 1.0 GHz the layout starts at -216.89 ps (TNS -103.2 ns).
-The Vt swaps alone (649 cells swapped to a faster Vt; the target Vt of each was not counted) brought it to -113.60 ps (TNS
--17.4 ns). Two faults stopped it:
+``eco/round1.tcl`` was run by hand on this final database, reading A0's
+sign-off extraction. At 1.0 GHz the layout starts at -216.89 ps (TNS
+-103.2 ns).
+
+.. code-block:: text
+
+   start                          -216.89 ps, TNS -103.2 ns, hold -1.65 ps
+   after the Vt swaps (649)       -113.60 ps, TNS -17.4 ns
+   after sizing and buffering     -91.44 ps, TNS -17.0 ns
+   after hold repair              -91.44 ps, TNS -17.0 ns, hold -1.65 ps
+   legalized in their rows        263 cells new, resized or reconnected, 3 without room in their row
+   touched since A0               66 added, 674 resized, 9 moved: 749 of 2,000
+   nets to route again            819
+
+Two faults stopped the first tries and are mended in the script:
 
 - With the fillers taken out after the parasitics were read, the repair
   stopped at once with an inconsistent parasitics state (EST-0104). The
-  round now takes the fillers out first; the Vt swaps above ran that way.
-- The following repair_design stopped with RSZ-0074 (no global route to one
-  of the two pins of ``u_parser/_1082_``), after ``global_route
-  -start_incremental``. The ECO stage of A0 makes the same calls on the
-  same kind of database without this fault; the cause is not yet found, and
-  the round did not reach legalization, routing or its sign-off run.
+  round now takes the fillers out first.
+- After the Vt swaps, repair_design stopped with RSZ-0074 (a global route
+  that reaches only one of the two pins of ``u_parser/_1082_``). Read
+  afresh (placement estimates, then the extraction), the parasitics let it
+  run; a scratch session showed the fault and the cure on the same database,
+  and the round now reads them again after the swaps.
+
+The round's detailed route was then ended by the kernel for want of memory
+(44 GB, beside a CI run), so B0 has no routed layout, GDS or sign-off run
+yet. The figures above are the repair's estimates before routing.
 
 What is open
 ------------
@@ -172,6 +186,6 @@ What is open
   takes them through the RTL.
 - The ECO round leaves about 320 slew violations (271 in u_pmap) that its
   repair_design does not remove.
-- B0's round 1 stops in repair_design (above).
+- B0's round 1 has not been routed; it needs the machine to itself.
 - The own clock report and sign-off disagree on the port registers' arrival
   and on the clock-pin slew (above).
