@@ -62,9 +62,10 @@ shift hold and 226.6 ps of port skew.
 
 Run r13 also gave the first completed ECO round (`flow/eco.tcl`: -195.3 ps on the extracted wires
 to -175.2 ps, 330 cells, 711 nets routed again, clean) and a detailed route clean after 4
-iterations in 49 minutes. B0's first round ran on that layout up to its Vt swaps (-216.9 to
--113.6 ps at 1.0 GHz with 649 swaps) and then stopped in repair_design (RSZ-0074, not yet
-understood), so B0 has no layout and no sign-off run.
+iterations in 49 minutes. B0's first round ran on that layout to its routing: at 1.0 GHz from
+-216.9 ps to -91.4 ps (estimate before routing) with 749 of the 2,000 instances it may touch
+(649 Vt swaps first). Its detailed route was ended for want of memory beside a CI run, so B0 has no
+routed layout and no sign-off run yet.
 
 The clock gates' enables are now registered in the RTL (commit 5dd985a, run r14,
 `runs/r14_registered_enables.rst`): each of five unit gates takes its enable from a flop that
@@ -157,8 +158,8 @@ What stands today:
   on the extracted wires, legalization of new and resized cells only,
   incremental routing of their nets; one round), and the hand-off views and
   their check (`make views`, read back at SS, TT and FF).
-- Written, run only up to its Vt swaps on a routed layout: B0's first ECO
-  round (`eco/round1.tcl`); B0's sign-off configuration
+- Written, run on a routed layout up to its routing: B0's first ECO round
+  (`eco/round1.tcl`); B0's sign-off configuration
   (`signoff/moissanite_hpd_b0.toml`) has not run.
 - Open, each listed in `signoff/pending`: setup and hold after the tree and
   on routed parasitics; the clock tree's balance, insertion delay,
