@@ -108,8 +108,10 @@ not yet found. The size and `MAC_COUNT` rows are settled in the
 specification (sections Size and Lane count and rate). The two surviving
 control mutants are killed by specified outcomes for two malformed inputs.
 `.ci/run` runs its independent parts side by side (`make -j 6`); on a clean
-clone of commit 05c065b, with an empty HOME and beside the flow runs, it
-passed in 2,074 s. Its critical path is synthesis (about 7 minutes) and the
+clone with an empty HOME it passed at commit 05c065b in 2,074 s and at commit
+a5980e1 (the registered enables) in 2,858 s, both beside flow runs; the
+commits after a5980e1 change the run records, the documents and B0's round
+script, which CI does not run. Its critical path is synthesis (about 7 minutes) and the
 timing-driven global placement (about 21 minutes, mostly on one core), so it
 does not reach the 20 minutes aimed at.
 
