@@ -20,7 +20,7 @@ report_stage "round 1, after Vt swaps"
 
 # Read the parasitics again: after the swaps repair_design stops on a net whose global route reaches only one of
 # its pins (RSZ-0074) unless the estimates and the extraction are read afresh
-read_start_parasitics $start $::env(ROUND_SIGNOFF) round1
+reread_start_parasitics
 
 # Size up, swap pins and buffer where the swaps fell short
 repair_design

@@ -53,7 +53,14 @@ proc read_start_parasitics {odb signoff_out name} {
       >@ stdout 2>@ stderr
   }
 
-  # Placement estimates serve the nets that the repairs make; the extracted values stand for all others
+  set ::start_spef [list $slow $fast]
+  reread_start_parasitics
+}
+
+# Read the start's extraction again, from the files that read_start_parasitics chose or made. Placement estimates
+# serve the nets that the repairs make; the extracted values stand for all others.
+proc reread_start_parasitics {} {
+  lassign $::start_spef slow fast
   estimate_parasitics -placement
   read_spef -corner slow $slow
   read_spef -corner fast $fast
