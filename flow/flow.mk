@@ -17,6 +17,13 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
   NUM_CORES=$(FLOW_THREADS) 'DONT_USE_CELLS=$(SYNTH_CELLS)'
 STAGE = mkdir -p $(FLOW_BUILD)/logs && openroad -no_init -exit -threads $(FLOW_THREADS)
 
+# Thread counts of the stages from the tree on. A stage's result depends on its thread count, so these are
+# fixed rather than taken from the machine.
+TREE_THREADS   := 10
+GROUTE_THREADS := 12
+ROUTE_THREADS  := 14
+STAGE_AT = mkdir -p $(FLOW_BUILD)/logs && openroad -no_init -exit -threads $(1)
+
 .PHONY: synth floorplan place scan check_floorplan check-scan whatif_1ghz route eco gds pictures views
 
 synth: $(FLOW_BUILD)/reports/synth_cells.txt
@@ -89,25 +96,25 @@ whatif_1ghz: $(FLOW_BUILD)/3_3_place.odb
 TREE_TCL := flow/load.tcl flow/load_tree.tcl flow/replicated.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_scan.odb $(call stamp,4_1_cts_odb,flow/cts.tcl $(TREE_TCL))
-	$(STAGE) -log $(FLOW_BUILD)/logs/4_1_cts.log flow/cts.tcl
+	$(call STAGE_AT,$(TREE_THREADS)) -log $(FLOW_BUILD)/logs/4_1_cts.log flow/cts.tcl
 
 $(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(call stamp,4_2_cts_repair_odb,flow/cts_repair.tcl)
-	$(STAGE) -log $(FLOW_BUILD)/logs/4_2_cts_repair.log flow/cts_repair.tcl
+	$(call STAGE_AT,$(TREE_THREADS)) -log $(FLOW_BUILD)/logs/4_2_cts_repair.log flow/cts_repair.tcl
 
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_2_cts_repair.odb $(call stamp,5_1_global_route_odb,flow/global_route.tcl flow/incremental.tcl)
-	$(STAGE) -log $(FLOW_BUILD)/logs/5_1_global_route.log flow/global_route.tcl
+	$(call STAGE_AT,$(GROUTE_THREADS)) -log $(FLOW_BUILD)/logs/5_1_global_route.log flow/global_route.tcl
 
 ROUTE_END_ITER ?= 64
 $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(call stamp,5_2_detail_route_odb,flow/detail_route.tcl)
-	ROUTE_END_ITER=$(ROUTE_END_ITER) $(STAGE) -log $(FLOW_BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
+	ROUTE_END_ITER=$(ROUTE_END_ITER) $(call STAGE_AT,$(ROUTE_THREADS)) -log $(FLOW_BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
 
 # Timing ECO on the routed database (ECO_ROUNDS=N rounds, default 1)
 ECO_ROUNDS ?= 1
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(call stamp,5_3_eco_odb,flow/eco.tcl flow/incremental.tcl $(TREE_TCL))
-	ECO_ROUNDS=$(ECO_ROUNDS) $(STAGE) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
+	ECO_ROUNDS=$(ECO_ROUNDS) $(call STAGE_AT,$(ROUTE_THREADS)) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,6_final_odb,flow/finish.tcl)
-	$(STAGE) -log $(FLOW_BUILD)/logs/6_final.log flow/finish.tcl
+	$(call STAGE_AT,$(ROUTE_THREADS)) -log $(FLOW_BUILD)/logs/6_final.log flow/finish.tcl
 
 # Stream the GDS from the final DEF with the flow scripts' KLayout merge
 $(SYNTH_DIR)/6_final.gds: $(FLOW_BUILD)/6_final.odb
