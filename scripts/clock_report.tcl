@@ -43,10 +43,31 @@ switch $parasitics {
     estimate_parasitics -placement
   }
   rcx {
+    # Write the extraction out and read it back, because extract_parasitics alone leaves the timer with no wire
+    # parasitics at all
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file rootname $output].spef
+    write_spef $spef
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef $spef
+    sta::set_path_divider /
+    file delete $spef
   }
   default {
     puts "clock_report: unknown parasitics '$parasitics'"
+    exit 2
+  }
+}
+
+# Stop when a routed clock net at a register has no wire load in the timer
+if {$parasitics eq "rcx"} {
+  set bare [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [$net wire_capacitance [sta::cmd_scene] max] <= 0.0} { dict set bare [get_full_name $net] 1 }
+  }
+  if {[dict size $bare]} {
+    puts "clock_report: [dict size $bare] register clock nets without wire parasitics, such as [lindex [dict keys $bare] 0]"
     exit 2
   }
 }
