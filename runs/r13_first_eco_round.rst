@@ -110,15 +110,77 @@ were run by hand after the SS report failed and stopped the make target):
      - 43.9 ps
      - 60 ps at TT
 
-Several of these own figures do not agree with sign-off's on the same
-layout: sign-off puts the port registers' mean arrival at 599 ps at SS and
-finds 65 of 262 port registers more than 52.1 ps from it (worst 68.8 ps),
-where the clock report finds a mean insertion of 340.7 ps and every port-path
-register within 24.8 ps; sign-off finds 9 clock pins over 60 ps of slew at TT
-(worst 100.05 ps at an egress register), the clock report 59.5 ps. The cause
-of the difference (the clock port's input transition, the arrival reference
-or the set of registers counted) was not traced, so the clock report's
-figures are not taken as evidence for the clocks check.
+These figures were measured without wires. ``extract_parasitics`` fills the
+database but does not annotate the timer, so the report timed every net with
+its pin loads only: 110,418 drivers were unannotated, and the 1,221 clock-tree
+nets carried 0 fF of wire where sign-off's SPEF gives them 5,508 fF. Sign-off
+put the port registers' mean arrival at 599 ps at SS and found 65 of 262 port
+registers more than 52.1 ps from it, and 100.05 ps of clock-pin slew at TT, so
+the two seemed to disagree.
+
+The clock report now writes the extraction to a SPEF and reads it back, and it
+exits with code 2 when a register clock net still has no wire load (1,029 nets
+in the old order). Run again on this database, its SS and TT reports are line
+for line those obtained by reading sign-off's own SPEF instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core, wires read back
+     - SS
+     - TT
+     - FF
+     - Target
+   * - Insertion, mean (min to max)
+     - 652.3 ps (534.8 to 828.0)
+     - 500.6 ps (414.4 to 644.4)
+     - 412.3 ps (345.4 to 540.1)
+     - about 300 ps at SS
+   * - All clock pins, spread
+     - 293.2 ps
+     - 230.1 ps
+     - 194.7 ps
+     - reported
+   * - Gate outputs that clock registers, spread
+     - 290.1 ps
+     - 228.2 ps
+     - 192.9 ps
+     - 20 ps
+   * - Port-path registers, worst from the mean
+     - 63.7 ps (66 outside)
+     - 55.9 ps (51 outside)
+     - 50.7 ps (13 outside)
+     - 50 ps
+   * - Macro clock pins 20 to 60 ps ahead
+     - 4 of 20
+     - 11 of 20
+     - 9 of 20
+     - 20 of 20
+   * - Worst clock-pin slew
+     - 156.2 ps
+     - 100.0 ps
+     - 71.3 ps
+     - 60 ps at TT
+
+The slew now matches sign-off's at the same pin
+(``u_ldec/u_egress/queue_data[0][17]``). The midway between the early and the
+late arrival of each register equals sign-off's latency at every one of the
+15,652 clk_core pins, at SS and at TT.
+
+The port figures that still differ do so by definition. The report takes the
+late rising arrival, which carries the SDC's late derate of 1.05, where
+sign-off takes the midway of early and late (mean 652.3 against 599.1 ps at
+SS). The report leaves the scan ports out, where sign-off also counts the 23
+registers at the ends of the scan chains. Sign-off's worst port register at SS
+and TT (``u_ingress/queue_data[2][46]``, at ``scan_out[4]``) is one of them.
+The report's window is B0's 50 ps, sign-off's 5% of the 1,041.7 ps period
+(52.1 ps). With sign-off's measure, the report's 239 clk_core registers are
+54.2 ps from the mean at SS (50 over 52.1 ps) and 47.5 ps at TT (none over).
+
+The report's register set was listed in its TT session only (326 registers,
+325 at SS) and serves for both corners above. FF was not compared pin by pin. Sign-off's copy of the SEQ library, which it reads in place of the
+kit's, was not opened; the per-pin match shows that it does not change the
+clock arrivals.
 
 Sign-off
 --------
@@ -187,5 +249,5 @@ What is open
 - The ECO round leaves about 320 slew violations (271 in u_pmap) that its
   repair_design does not remove.
 - B0's round 1 has not been routed; it needs the machine to itself.
-- The own clock report and sign-off disagree on the port registers' arrival
-  and on the clock-pin slew (above).
+- With its wires read back, the own clock report fails on the port-path
+  registers and on the clock-pin slew, as sign-off does (above).

@@ -35,7 +35,7 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 | Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes (parameter-map pairs share a 30 um channel, see Status); pins at least 1 um apart, the south pins on M7 in bit order (commit e30fc07; r11 had them packed into 6.5 um) | r10, r12 |
 | SLVT share | <= 20% (A0), <= 25% | 0% (RVT and LVT only) | r07 |
 | Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes, in CI (`make placed-checks`) | r10 |
-| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps, builder below the taps only). On r13's final layout, the project's clock report at SS (TT, FF): mean insertion 340.7 ps (238.8, 181.6), all clock pins within 136.3 ps, gate outputs over 123.4 ps (open), port-path registers within 24.8 ps, worst clock-pin slew 59.5 ps at TT. Sign-off on the same layout: port skew 68.8 ps at SS with 65 of 262 over 52.1 ps, and 100.05 ps of clock-pin slew at TT on 9 pins (open); the two disagree, not traced | r13 |
+| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps, builder below the taps only). On r13's final layout, the project's clock report with its extraction read back, at SS (TT, FF): mean insertion 652.3 ps (500.6, 412.3), all clock pins within 293.2 ps, gate outputs over 290.1 ps (open), port-path registers 63.7 ps from the mean with 66 outside 50 ps (open), worst clock-pin slew 100.0 ps at TT (open). Sign-off on the same layout: port skew 68.8 ps at SS with 65 of 262 over 52.1 ps, and 100.05 ps of clock-pin slew at TT on 9 pins (open). The report's earlier figures had no wires in the timer | r13 |
 | Macro clocks (R10) | about 40 ps ahead of their registers | 9 of 20 within 20 to 60 ps ahead at SS, 17 at TT, 14 at FF, extracted wires (open) | r13 |
 | Hold, both corners, both modes | >= 0 | sign-off of r13: -4.0 ps at FF on one endpoint (scan_in[1] to an SI pin) in func and shift (r10: -314.2 ps func, -80.6 ps shift); 538 hold buffers at the tree stage (R10; r08: 7,589), 24 with the registered enables (r14) | r13, r14 |
 | Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r10 (placement) |
