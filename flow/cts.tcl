@@ -303,9 +303,10 @@ set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 set middle_x [expr {$core_left + $core_width / 2}]
 set top_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set top_buffers {}
+set top_places [dict create]
 
 proc top_buffer {name input x y} {
-  global block dbu top_master top_buffers
+  global block dbu top_master top_buffers top_places
   set buffer [odb::dbInst_create $block $top_master $name]
   set out [odb::dbNet_create $block ${name}_net]
   $out setSigType CLOCK
@@ -314,6 +315,7 @@ proc top_buffer {name input x y} {
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   lappend top_buffers $buffer
+  dict set top_places $name [$buffer getLocation]
   return $out
 }
 
@@ -386,6 +388,19 @@ repair_clock_inverters
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] clk_fab] \
   -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -repair_clock_nets
+
+# Put the top tree's buffers back where the tree placed them. The builder moves each tap's driver to the
+# middle of its region, which left the level above with unequal branches out of the channel (run r14: one tap
+# 200 ps late at global route on a detoured 48 fF branch).
+set restored 0
+foreach buffer $top_buffers {
+  lassign [dict get $top_places [$buffer getName]] x y
+  lassign [$buffer getLocation] now_x now_y
+  if {$now_x == $x && $now_y == $y} continue
+  $buffer setLocation $x $y
+  incr restored
+}
+puts "top tree buffers put back in place: $restored"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
