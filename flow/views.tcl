@@ -42,8 +42,16 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }
 
+# Read the extraction back through its SPEF, because extract_parasitics alone leaves the timer without wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${name}_$corner.spef
+set spef $views/${name}_$corner.spef
+write_spef $spef
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+if {[[get_nets clk_core] wire_capacitance [sta::cmd_scene] max] <= 0.0} {
+  error "no wire parasitics on clk_core after reading $spef"
+}
 
 # Drop set_driving_cell from the functional constraints: write_timing_model would count the port's driving
 # cell into every arc, the clock port's too
