@@ -177,3 +177,14 @@ that the record gives.
      - 104,016 (after the tree's repair)
      - die 557.28 x 142.56 um (79,446 um2)
      - r14_registered_enables.rst
+   * - r15
+     - ef50c7e (RTL of 5dd985a)
+     - tree with the tap drivers held, global route, detailed route, ECO round stopped by DRT-1231, final layout and GDS without an ECO round; no sign-off run
+     - -2.75 (placement); -8.51 (tree, placement wires); -92.75 (global route, after repair); -126.38 (extracted, routed)
+     - -0.01; -5.5; -17.5
+     - +2.2 ps (placement wires, 37 hold buffers); -9.4 ps at global route; -18.4 ps extracted
+     - 5 in the first global route
+     - router clean after 8 iterations
+     - 104,026 (after the tree's repair)
+     - die 557.28 x 142.56 um (79,446 um2)
+     - r15_tap_drivers.rst
