@@ -47,6 +47,12 @@ Figures that rest on the macros' typical-only Liberty views are estimates.
 
 ## Status
 
+Run r15 (commit ef50c7e, the registered-enable RTL of 5dd985a) is the latest layout. With the clock
+tree's tap drivers held where the top tree places them, it routes clean and extracts at -126.4 ps
+setup, TNS -17.5 ns and -18.4 ps hold at the flow's own corners (r13: -195.3 ps, -83.2 ns). Its ECO
+round stopped on DRT-1231 in detailed routing, and no sign-off run was made on it, so the sign-off
+figures below are still run r13's (`runs/r15_tap_drivers.rst`).
+
 The block is **not signed off**. The latest whole `signoff run signoff/moissanite_hpd.toml --record`,
 on run r13's final layout (the r12d flow of commit 26ff109 on the RTL of 861e2e0, routed, with one
 round of the ECO stage), in both modes at every corner, ended **SIGNOFF OPEN**: 24 checks pass
