@@ -46,9 +46,7 @@ if {$corner eq "SS"} {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef $views/${name}_$corner.spef
 write_spef $spef
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
-sta::set_path_divider /
 if {[[get_nets clk_core] wire_capacitance [sta::cmd_scene] max] <= 0.0} {
   error "no wire parasitics on clk_core after reading $spef"
 }

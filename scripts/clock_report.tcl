@@ -48,9 +48,7 @@ switch $parasitics {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef [file rootname $output].spef
     write_spef $spef
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
     read_spef $spef
-    sta::set_path_divider /
     file delete $spef
   }
   default {
