@@ -55,7 +55,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "round $round: [dict size $nets] nets to route again"
   global_route -end_incremental
   global_connect
-  route_incremental $build/reports/eco_drc_$round.rpt 4
+  route_incremental $build/reports/eco_drc_$round.rpt
   save_stage 5_3_eco
   set current $build/5_3_eco.odb
 }
