@@ -13,6 +13,9 @@ STAMPS := $(FLOW_BUILD)/stamps
 stamp = $(shell mkdir -p $(STAMPS); f=$(STAMPS)/$(1).sha; h=$$(cat $(2) | sha256sum | cut -c1-64); \
   [ -f $$f ] && [ "$$(cat $$f)" = "$$h" ] || echo $$h > $$f; echo $$f)
 
+# The flow scripts' installation, where the environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
+
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
   NUM_CORES=$(FLOW_THREADS) 'DONT_USE_CELLS=$(SYNTH_CELLS)'
 STAGE = mkdir -p $(FLOW_BUILD)/logs && openroad -no_init -exit -threads $(FLOW_THREADS)
