@@ -13,8 +13,10 @@ STAMPS := $(FLOW_BUILD)/stamps
 stamp = $(shell mkdir -p $(STAMPS); f=$(STAMPS)/$(1).sha; h=$$(cat $(2) | sha256sum | cut -c1-64); \
   [ -f $$f ] && [ "$$(cat $$f)" = "$$h" ] || echo $$h > $$f; echo $$f)
 
-# The flow scripts' installation, where the environment does not name it
+# The flow scripts' installation, where the environment does not name it; the stage scripts and the scan and
+# reset checks read it from the environment
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
   NUM_CORES=$(FLOW_THREADS) 'DONT_USE_CELLS=$(SYNTH_CELLS)'
@@ -147,11 +149,12 @@ check-reset: $(FLOW_BUILD)/6_final.odb
 	python3 scripts/check_reset_x.py --odb $(FLOW_BUILD)/6_final.odb --work $(FLOW_BUILD)/reset_check \
 	  --threads $(FLOW_THREADS) $(RESET_LISTED_MISSES)
 
-# Insertion delay, skew, gate outputs, port-path registers and macro clocks, one corner a session
+# Insertion delay, skew, gate outputs, port-path registers and macro clocks, one corner a session. Every corner
+# is reported, and the target fails after the last if any corner failed.
 clock-reports: $(FLOW_BUILD)/6_final.odb
-	CLOCK_CORNER=slow openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl
-	CLOCK_CORNER=typical openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl
-	CLOCK_CORNER=fast openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl
+	status=0; for corner in slow typical fast; do \
+	  CLOCK_CORNER=$$corner openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl || status=1; \
+	done; exit $$status
 
 own-checks: check-layout check-scan-final check-reset clock-reports check-views
 
