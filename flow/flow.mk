@@ -33,10 +33,12 @@ STAGE_AT = mkdir -p $(FLOW_BUILD)/logs && openroad -no_init -exit -threads $(1)
 
 synth: $(FLOW_BUILD)/reports/synth_cells.txt
 
-# The flow's own make sees only the RTL's dates: take its outputs away so that a changed stamp resynthesizes
+# The flow's own make sees only the RTL's dates: take its outputs away so that a changed stamp resynthesizes.
+# It runs one job at a time: its rule for the netlist and the synthesis SDC names both as targets, so under make
+# -j it starts synthesis twice, and the two runs' memory dumps collide (seen in a clean-clone CI run)
 $(SYNTH_DIR)/1_2_yosys.v: $(call stamp,1_2_yosys_v,$(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc)
 	rm -f $(SYNTH_DIR)/1_1_yosys_canonicalize.rtlil $(SYNTH_DIR)/1_2_yosys.v
-	$(ORFS) synth
+	$(ORFS) -j1 synth
 
 $(FLOW_BUILD)/reports/synth_cells.txt: $(SYNTH_DIR)/1_2_yosys.v $(call stamp,synth_cells_txt,flow/synth_report.tcl $(FLOW_TCL))
 	$(STAGE) -log $(FLOW_BUILD)/logs/1_3_synth_report.log flow/synth_report.tcl
