@@ -100,29 +100,128 @@ Detailed route
 The ECO stage
 -------------
 
-The first round repaired on the extracted wires (423 slew violations: 55
-buffers, 38 resized; setup -126.4 to -83.4 ps, 352 resized, 213 of them by
-Vt, 17 buffers; 74 hold buffers, hold +5.1 ps), legalized 620 new and
-resized cells and destroyed the wires of 1,457 nets. Its detailed route then
-stopped in iteration 0 with DRT-1231 on ``u_fdec/buffer_beat[255]$_DFF_P_/SE``,
-a pin on a net that the round had not touched. The stage has no handling for
-this error. The next step is to destroy the wires of such pins' nets as well
-and route again; it was not written or run in this session.
+The round repairs on the extracted wires (``flow/eco.tcl``): 423 slew
+violations (55 buffers, 38 cells resized); setup from -126.4 ps at 905
+endpoints (352 cells resized, 138 up and 213 by Vt, 17 buffers inserted and
+15 removed, pins swapped on 84 cells, one clone); 74 hold buffers (166
+endpoints). It legalizes the 620 new and resized cells with all others
+locked and destroys the wires of the 1,457 nets on them, so that the
+incremental global route gives those nets guides. The same repair came out
+cell for cell in all three tries below.
 
-The layout was then finished without an ECO round (``ECO_ROUNDS=0``), and
-its GDS was streamed. No sign-off run was made on it: the whole run takes
-about 80 minutes and was started too late to end within the session, so it
-was stopped. The figures above are the flow's own (OpenRCX with the kit's
-rules, read back through SPEF), not sign-off's.
+Routing the round took three tries, all from the same repair:
+
+1. Only the 1,457 nets routed again: the detailed router stopped in
+   iteration 0, at 40%, with DRT-1231 on ``u_fdec/buffer_beat[255]$_DFF_P_/SE``,
+   a pin of the scan-enable net ``scan_en_0_339``, which the round had not
+   touched. The layout was then finished without an ECO round and streamed,
+   and no sign-off run was made on it.
+2. The same, with that net's wires destroyed as well and the router run
+   again in the same session on DRT-1231 (commit 4b53001): the second run
+   passed iteration 0 but ended with 7,082 violations after 64 iterations
+   (49,636 after iteration 0, then 13,369, 12,000, 7,306, 7,097 and 7,083
+   from iteration 5 on: 3,731 shorts, 2,321 end-of-line keep-outs, 443 metal
+   spacing, spread over the block and over nets the round had not touched).
+   Why the second run in one session stalls was not found. A sign-off run and
+   B0's first round were started on that layout and stopped once its
+   violations were read.
+3. Every signal net's wires destroyed after the incremental global route,
+   and the whole block routed again on its guides (commit 150f946), as the
+   first detailed route was: clean after iteration 5, in 49 minutes at
+   fourteen threads, memory peak 44.4 GB.
+
+.. code-block:: text
+
+   violations after iterations 0 to 5   42,815   6,581   4,809   209   10   0
+   wirelength                          1,231,688 um, 1,331,799 vias (before the round: 1,234,737 um)
+   flow's extraction, after the round   setup -93.67 ps, TNS -13.02 ns, hold -5.16 ps
+                                        (before the round: -126.38 ps, -17.47 ns, -18.38 ps)
+
+These are the flow's own figures (OpenRCX with the kit's rules, read back
+through SPEF, both corners in one session), not sign-off's.
+
+Sign-off
+--------
+
+``make signoff-run`` (``signoff run signoff/moissanite_hpd.toml --record``)
+on the final layout of try 3 (GDS streamed after fill), whole, both modes,
+every corner, 5,090 s beside the project's own checks and a CI run:
+
+.. code-block:: text
+
+   SIGNOFF OPEN moissanite_hpd (not signed off): 24 passed; open: rtl, slack, clocks, electrical
+   fail setup/func/SS: -0.09367 ns, u_pmap/read_select[0]$_DFFE_PP_/QN to u_pmap/read_word_inverted[108]$_DFFE_PP_/D;
+        322 of 36199 endpoints miss, by 11.21 ns in all
+   fail hold/func/SS: -0.007483 ns, m_lat_ready to u_ldec/u_egress/queue_first[0]$_DFF_P_/D; 6 of 36194 endpoints
+   fail hold/func/TT: -0.008606 ns, m_lat_ready to u_ldec/u_egress/queue_first[0]$_DFF_P_/D; 11 of 36194 endpoints
+   fail hold/func/FF: -0.005983 ns, m_lat_ready to u_ldec/u_egress/queue_data[0][61]$_DFFE_PP_/D; 16 of 36194 endpoints
+        (shift: the same three hold figures)
+   fail port_skew/func/SS/clk_core: 0.072199 ns (at most 0.052085), u_ingress/read_bin[2]$_SDFFE_PP0P_/CLK at 0.6098,
+        mean 0.682; 9 of 263 port registers over
+   fail port_skew/func/TT/clk_core: 0.054129 ns, the same register; 3 of 263 over
+   fail slew/func/TT (clock pins): 66.468 ps (at most 60), u_ldec/u_egress/m_lat_data[62]$_SDFFCE_PP0P_/CLK; 70 of 15896 pins
+   fail slew/func/SS: 711 pins over; worst u_pmap/_2218_/B2 0.7218 ns (at most 0.32); TT 398, FF 330 (shift the same)
+   fail rtl registers: 1645 of 15882 registers' next states differ from the RTL (u_fdec.bus_beat[0], ...)
+   fail rtl macros: 50 of 3588 macro inputs differ from the RTL (u_sq.u_cdf_ram_2.u_mem/addr_in[0], ...)
+   figures: synth_cells=97974 placed_cells=105815 cell_area_um2=16188 utilisation_pct=53.9 wire_length_um=1.2317e+06
+            power_mw=121.97 (TT; estimate, macros typical only) ir_drop_pct=2.889 (20.2 mV)
+
+Against run r13's sign-off: setup -175.2 to -93.7 ps and 784 to 322
+failing endpoints (TNS 61.7 to 11.2 ns); hold -4.0 ps at FF on one endpoint
+to -8.6 ps on up to 16 endpoints, all from the ``m_lat_ready`` input to the
+egress queue; port skew 68.8 to 72.2 ps at SS but 65 to 9 registers over;
+clock-pin slew 100.05 ps on 9 pins to 66.5 ps on 70 pins; signal slew 322
+to 711 pins at SS (the routed detours above); rtl 434 to 1,645 registers
+unproved (not diagnosed on this layout). The setup figure equals the flow's
+own extraction after the round to the picosecond.
+
+The project's clock report on the final layout (``make clock-reports``,
+extraction read back through SPEF, late arrival at every register clock pin):
+
+.. code-block:: text
+
+   corner  clk_core mean (min to max)     gate outputs   port-path registers   macros in 20 to 60 ps   clock-pin slew
+   SS      740.4 ps (613.9 to 934.9)      291.0 ps       36.7 ps (0 over 50)   4 of 20                 102.9 ps
+   TT      566.3 ps (471.1 to 724.0)      231.4 ps       30.2 ps (0 over 50)   10 of 20                66.5 ps
+   FF      461.7 ps (383.7 to 600.2)      200.9 ps       25.5 ps (0 over 50)   12 of 20                60.4 ps
+
+The views' clock files (``make views``, mean of early and late arrival at
+the registers, as the port budgets count it) give clk_core 666.2, 512.8 and
+420.2 ps and clk_fab 104.3, 74.3 and 57.7 ps at SS, TT and FF. The clock
+report's port-path registers lie within 50 ps of its mean at every corner,
+while sign-off finds 9 of 263 port registers over 52.1 ps at SS: the two
+take different means (all register and macro clock pins against the port
+registers' own clock), and the difference was not worked out further.
+
+B0 round 1, dry run
+-------------------
+
+``make b0-dry-run-round1`` on this final layout, with the flow's own
+extraction (no sign-off extraction of it existed yet), at 1.0 GHz: setup
+-135.37 ps (TNS -33.8 ns) at the start, -106.10 ps after 497 Vt swaps,
+-93.81 ps (TNS -5.24 ns) after sizing and buffering (807 resized, 27
+buffers); hold -64.02 ps after the Vt swaps and +5.04 ps after 104 hold
+buffers; 905 instances touched since A0 (133 added, 759 resized, 13 moved)
+of the 2,000 allowed. These are placement-estimate figures before routing;
+the round was not routed and B0 has no sign-off run.
 
 What is open
 ------------
 
-- Setup -126.4 ps on the extracted wires before any ECO round, from the
-  parser's receive slice, the parameter maps' read select and the
-  factorized decoder's control registers.
-- The ECO stage's detailed route fails on DRT-1231 (above).
-- 436 slew violators after the global route's repair, on nets that the
-  router takes around the macro rows (above).
-- The unit gate outputs spread over 137.2 ps at SS at the tree stage.
-- No sign-off run on this layout.
+- Setup -93.7 ps at SS at sign-off, 322 endpoints, from the parameter
+  maps' read select (the worst), the parser's receive slice and the
+  factorized decoder's control registers; the round's repair ended there
+  (its best was -74.7 ps before routing). A second round was not run.
+- Hold -8.6 ps on the ``m_lat_ready`` input to the egress queue at every
+  corner (the flow's own extraction after the round read -5.16 ps). The
+  round repaired hold before routing, on estimates, and nothing repairs it
+  after the full reroute. Not repaired.
+- 711 slew violators at SS on nets that the router takes around the macro
+  rows (above); ``repair_design`` buffers on its Steiner estimate and leaves
+  them.
+- Clock targets: insertion 740 ps at SS against about 300, gate outputs
+  over 291 ps against 20, macro clocks 4 of 20 in their window at SS,
+  clock-pin slew 66.5 ps at TT on 70 pins, port skew 72.2 ps at SS on 9
+  registers.
+- rtl: 1,645 registers unproved on this layout, not diagnosed.
+- B0 round 1 not routed; no B0 sign-off run.

@@ -178,13 +178,13 @@ that the record gives.
      - die 557.28 x 142.56 um (79,446 um2)
      - r14_registered_enables.rst
    * - r15
-     - ef50c7e (RTL of 5dd985a)
-     - tree with the tap drivers held, global route, detailed route, ECO round stopped by DRT-1231, final layout and GDS without an ECO round; no sign-off run
-     - -2.75 (placement); -8.51 (tree, placement wires); -92.75 (global route, after repair); -126.38 (extracted, routed)
-     - -0.01; -5.5; -17.5
-     - +2.2 ps (placement wires, 37 hold buffers); -9.4 ps at global route; -18.4 ps extracted
+     - ef50c7e, ECO routing of 150f946 (RTL of 5dd985a)
+     - tree with the tap drivers held, global route, detailed route, one ECO round (third routing try: whole block routed again on its guides), final layout, GDS, whole sign-off run: SIGNOFF OPEN (rtl, slack, clocks, electrical)
+     - -2.75 (placement); -8.51 (tree, placement wires); -92.75 (global route, after repair); -126.38 (extracted, routed); -93.67 (after the ECO; sign-off -93.67)
+     - -0.01; -5.5; -17.5; -13.0 (sign-off -11.2)
+     - +2.2 ps (placement wires, 37 hold buffers); -9.4 ps at global route; -18.4 ps extracted; -5.2 ps after the ECO; sign-off -8.6 ps at TT (m_lat_ready to the egress queue)
      - 5 in the first global route
-     - router clean after 8 iterations
-     - 104,026 (after the tree's repair)
+     - router clean after 8 iterations (ECO: clean after 6); sign-off drc passes
+     - 105,815 placed (sign-off's count)
      - die 557.28 x 142.56 um (79,446 um2)
      - r15_tap_drivers.rst
