@@ -54,7 +54,7 @@ if {[info exists ::env(ROUND_DRY_RUN)]} {
   exit
 }
 
-# Route again the nets of the repaired cells
+# Give the nets of the repaired cells new guides, then route the whole block again on its guides
 puts "round 1: [unroute_repaired $repaired $before] nets to route again"
 global_route -end_incremental
 global_connect

@@ -1,5 +1,5 @@
-# Timing ECO on the routed database: repair on the extracted wires, legalize only what changed, and route
-# only the nets whose pins changed or moved
+# Timing ECO on the routed database: repair on the extracted wires, legalize only what changed, give the nets
+# whose pins changed or moved new guides, and route the whole block again on its guides
 
 source flow/load_tree.tcl
 load_tree_stage $build/5_2_detail_route.odb 1
