@@ -193,6 +193,17 @@ while sign-off finds 9 of 263 port registers over 52.1 ps at SS: the two
 take different means (all register and macro clock pins against the port
 registers' own clock), and the difference was not worked out further.
 
+Hold on the ``m_lat_ready`` input (read from sign-off's func TT hold report):
+the port's input delay is counted from the clock arrival at a reference
+register, here ``u_fdec/buffer_beat[891]`` at 479.0 ps, while the capturing
+egress register ``u_ldec/u_egress/queue_first[0]`` gets its clock at 562.6 ps
+through ``clkfree_24``, a BUFx2 with 17 loads and 65.1 ps of slew. The data arrive 99.5 ps after the reference edge, 8.6 ps short
+of the 108.1 ps that the later clock, 8 ps of uncertainty and 16.5 ps of
+hold time need. The miss is thus the egress registers' late, slow clock,
+of the kind that gives the worst clock-pin slew at TT (66.5 ps, at the
+egress register ``m_lat_data[62]``); a hold buffer on the input would mend
+the symptom, a stronger ``clkfree`` driver the cause. Neither was done.
+
 B0 round 1, dry run
 -------------------
 
@@ -213,9 +224,9 @@ What is open
   factorized decoder's control registers; the round's repair ended there
   (its best was -74.7 ps before routing). A second round was not run.
 - Hold -8.6 ps on the ``m_lat_ready`` input to the egress queue at every
-  corner (the flow's own extraction after the round read -5.16 ps). The
-  round repaired hold before routing, on estimates, and nothing repairs it
-  after the full reroute. Not repaired.
+  corner (the flow's own extraction after the round read -5.16 ps), from
+  the egress registers' late clock behind ``clkfree_24`` (above). Not
+  repaired.
 - 711 slew violators at SS on nets that the router takes around the macro
   rows (above); ``repair_design`` buffers on its Steiner estimate and leaves
   them.
