@@ -11,76 +11,75 @@ valid/ready port to the synthesis-transform engine on its south edge, one
 latent per `clk_core` cycle. Revision A0 runs at 960 MHz; revision B0 is to
 reach 1.0 GHz by timing ECO rounds on A0's routed database.
 
-![Final layout](runs/r13_final.png)
+![Final layout](runs/r15_final.png)
 
-The picture shows run r13's final layout (RTL of 861e2e0): weight macros along the
+The picture shows run r15's final layout (RTL of 5dd985a, commit 150f946): weight macros along the
 north edge in mirrored pairs, parameter-map macros on the south edge with
 30 um shared pin channels, the MAC array in the middle channel, pin channels
 (soft blockages) orange. The congestion map of its global route is
-`runs/r10_congestion.png`; run r09's routed pictures are
+`runs/r15_congestion.png`; run r09's routed pictures are
 `runs/r09_global_route.png` and `runs/r09_final.png`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | sign-off of r13's final layout (RTL of 861e2e0, one ECO round): -175.2 ps, 784 endpoints, mostly clock-gate enables (r10: -263.9 ps); with the registered enables of r14 (RTL of 5dd985a): -28.1 ps after the tree's repair and -161.7 ps, TNS -17.5 ns, on the global route after repair, no enable among the failing paths (r13: -175.5 ps, TNS -71.9 ns) (open) | r13, r14 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | sign-off of r15's final layout (registered-enable RTL of 5dd985a, one ECO round): -93.7 ps, 322 endpoints, TNS 11.2 ns, worst from u_pmap's read select, then the parser's receive slice and the factorized decoder's control (r13: -175.2 ps, 784 endpoints; r10: -263.9 ps) (open) | r15, r13 |
 | Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes 114.7 ps, CDF comparators 124.4 ps, thresholds 248.0 ps | r07 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
 | Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | 98,396 at synthesis (RTL of 861e2e0), 97,974 with the registered enables (5dd985a), 99,302 in r13's final layout by sign-off's count; the statement of work's estimate of about 48,000 is exceeded about twofold, mostly by registers and the selection in front of them (the hyper-synthesis alone has 61,186 cells); the specification plans the frozen netlist's count, by unit in its section Size | r10, r13, r14 |
 | MAC_COUNT | 32 planned, 24 to 40 by the cell-count rule | 32, the only value the schedule supports; derived from it, the worst bank would take 2,103 cycles at 28 lanes and 2,300 at 24 against 2,048, so 32 is the value nearest the planned size at the rate | make hsyn-lanes |
-| Utilization (cells + macros over core) | 52% | 51.60% placed | r10 |
+| Utilization (cells + macros over core) | 52% | 51.60% placed (r10); 53.9% on r15's final layout (sign-off) | r10, r15 |
 | Outline | 4:1 strip | core 552.96 x 138.24 um, die 557.28 x 142.56 um (79,446 um2), declared at RTL freeze | r10 |
 | Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes (parameter-map pairs share a 30 um channel, see Status); pins at least 1 um apart, the south pins on M7 in bit order (commit e30fc07; r11 had them packed into 6.5 um) | r10, r12 |
 | SLVT share | <= 20% (A0), <= 25% | 0% (RVT and LVT only) | r07 |
 | Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes, in CI (`make placed-checks`) | r10 |
-| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps, builder below the taps only). On r13's final layout, the project's clock report with its extraction read back, at SS (TT, FF): mean insertion 652.3 ps (500.6, 412.3), all clock pins within 293.2 ps, gate outputs over 290.1 ps (open), port-path registers 63.7 ps from the mean with 66 outside 50 ps (open), worst clock-pin slew 100.0 ps at TT (open). Sign-off on the same layout: port skew 68.8 ps at SS with 65 of 262 over 52.1 ps, and 100.05 ps of clock-pin slew at TT on 9 pins (open). The report's earlier figures had no wires in the timer | r13 |
-| Macro clocks (R10) | about 40 ps ahead of their registers | 9 of 20 within 20 to 60 ps ahead at SS, 17 at TT, 14 at FF, extracted wires (open) | r13 |
-| Hold, both corners, both modes | >= 0 | sign-off of r13: -4.0 ps at FF on one endpoint (scan_in[1] to an SI pin) in func and shift (r10: -314.2 ps func, -80.6 ps shift); 538 hold buffers at the tree stage (R10; r08: 7,589), 24 with the registered enables (r14) | r13, r14 |
+| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps, builder below the taps only). On r15's final layout, the project's clock report with its extraction read back, at SS (TT, FF): mean insertion 740.4 ps (566.3, 461.7), all clock pins within 320.9 ps, gate outputs over 291.0 ps (open), port-path registers within 36.7 ps of the report's mean (met), worst clock-pin slew 66.5 ps at TT (open). Sign-off on the same layout: port skew 72.2 ps at SS with 9 of 263 over 52.1 ps (open), 66.5 ps of clock-pin slew at TT on 70 pins (open) | r15 |
+| Macro clocks (R10) | about 40 ps ahead of their registers | 4 of 20 within 20 to 60 ps ahead at SS, 10 at TT, 12 at FF, extracted wires (open) | r15 |
+| Hold, both corners, both modes | >= 0 | sign-off of r15: -7.5, -8.6 and -6.0 ps at SS, TT and FF on 6 to 16 endpoints, all from the m_lat_ready input to the egress queue, in func and shift (r13: -4.0 ps on one endpoint; r10: -314.2 ps func, -80.6 ps shift); 37 hold buffers at the tree stage and 74 in the ECO round (r15) | r15 |
 | Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r10 (placement) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw; survivors: the FIFO write enable held high and a constant in the parser's `state != PAD`, see the specification, section Known limits) | signoff mutants on cec4304, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
-| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | r13: global route without overflow, detailed route clean after 4 iterations in 49 minutes, one ECO round routed clean, GDS streamed; whole sign-off run: SIGNOFF OPEN, 24 checks pass, rtl, slack, clocks and electrical open (see Status); r14's global route has 1 overflow on M6 | r13, r14 |
+| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | r15: 5 overflows in the first global route, detailed route clean after 8 iterations, one ECO round routed clean (the whole block routed again on its guides), GDS streamed; whole sign-off run: SIGNOFF OPEN, 24 checks pass (drc, lvs, ir at 2.89% among them), rtl, slack, clocks and electrical open (see Status) | r15 |
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 
 ## Status
 
-Run r15 (commit ef50c7e, the registered-enable RTL of 5dd985a) is the latest layout. With the clock
-tree's tap drivers held where the top tree places them, it routes clean and extracts at -126.4 ps
-setup, TNS -17.5 ns and -18.4 ps hold at the flow's own corners (r13: -195.3 ps, -83.2 ns). Its ECO
-round stopped on DRT-1231 in detailed routing, and no sign-off run was made on it, so the sign-off
-figures below are still run r13's (`runs/r15_tap_drivers.rst`).
-
-The block is **not signed off**. The latest whole `signoff run signoff/moissanite_hpd.toml --record`,
-on run r13's final layout (the r12d flow of commit 26ff109 on the RTL of 861e2e0, routed, with one
-round of the ECO stage), in both modes at every corner, ended **SIGNOFF OPEN**: 24 checks pass
-(lock, size, design, structure, bench, coverage, crossings, mutants, equiv, placement, grid,
-gatesim, lvs, power, parasitics, corners, drc, exceptions, constrained, sdc, macros, ir, routing,
+The block is **not signed off**. The latest whole `signoff run signoff/moissanite_hpd.toml --record`
+(`make signoff-run`), on run r15's final layout (flow of commit ef50c7e, ECO routing of commit 150f946,
+registered-enable RTL of 5dd985a; in both modes at every corner), ended **SIGNOFF OPEN**: 24 checks
+pass (lock, size, design, structure, bench, coverage, mutants, equiv, grid, gatesim, drc, lvs,
+crossings, power, parasitics, corners, placement, ir, macros, constrained, sdc, exceptions, routing,
 goals), and rtl, slack, clocks and electrical stay open, each on a row of `signoff/pending` with its
-figure and cause. The main figures: func setup -175.2 ps at SS (784 endpoints, mostly clock-gate
-enables; TT and FF pass), hold -4.0 ps at FF on one endpoint in func and shift, port skew 68.8 ps
-at SS (65 of 262 registers over 52.1 ps), 100.05 ps of clock-pin slew at TT on 9 pins, 322 slew
-violations at SS, 120.5 mW and 1,204,400 um of wire (`runs/signoff.csv`,
-`runs/r13_first_eco_round.rst`). Run r10's run had -263.9 ps setup, -314.2 ps func hold, -80.6 ps
-shift hold and 226.6 ps of port skew.
+figure and cause. The main figures: func setup -93.7 ps at SS (322 endpoints, TNS 11.2 ns; TT and
+FF pass), hold -8.6 ps at worst on up to 16 endpoints from the `m_lat_ready` input to the egress
+queue, port skew 72.2 ps at SS (9 of 263 registers over 52.1 ps), 66.5 ps of clock-pin slew at TT
+on 70 pins, 711 slew violations at SS, 1,645 registers not proved by the rtl check, 121.97 mW at
+TT (an estimate: the macros have typical-only views), a static drop of 2.89% (20.2 mV) and
+1,231,689 um of wire (`runs/signoff.csv`, `runs/r15_tap_drivers.rst`). Run r13's sign-off had -175.2
+ps setup on 784 endpoints.
 
-Run r13 also gave the first completed ECO round (`flow/eco.tcl`: -195.3 ps on the extracted wires
-to -175.2 ps, 330 cells, 711 nets routed again, clean) and a detailed route clean after 4
-iterations in 49 minutes. B0's first round ran on that layout to its routing: at 1.0 GHz from
--216.9 ps to -91.4 ps (estimate before routing) with 749 of the 2,000 instances it may touch
-(649 Vt swaps first). Its detailed route was ended for want of memory beside a CI run, so B0 has no
-routed layout and no sign-off run yet.
+Run r15 took the registered-enable RTL through the whole flow with the clock tree's tap drivers
+held where the top tree places them: placement -2.75 ps, the tree's repair -8.51 ps, the global
+route after repair -92.75 ps, detailed route clean after 8 iterations, -126.4 ps on the extracted
+wires, and one ECO round to -93.7 ps. The ECO round's routing needed three tries: routing only the
+touched nets stopped on DRT-1231 (a pin without access point on an untouched scan-enable net), and
+routing again in the same session after destroying that net stalled at 7,082 violations; the ECO
+stage now destroys every signal net's wires after the incremental global route and routes the whole
+block again on its guides, which was clean after 6 iterations in 49 minutes.
 
-The clock gates' enables are now registered in the RTL (commit 5dd985a, run r14,
+B0: the first round's dry run on run r15's final layout (own extraction, placement estimates, before
+routing) goes at 1.0 GHz from -135.4 ps to -93.8 ps with 905 of the 2,000 instances it may touch
+(497 Vt swaps first). The round was not routed, so B0 has no routed layout and no sign-off run; its
+configuration (`signoff/moissanite_hpd_b0.toml`) has not run whole. Release 1.0 is not tagged.
+
+The clock gates' enables are registered in the RTL (commit 5dd985a, run r14,
 `runs/r14_registered_enables.rst`): each of five unit gates takes its enable from a flop that
 loads the unit's clk_en and a wake term from the senders' next states, with an assertion that the
 flop covers clk_en in every cycle. Bench, mutants, coverage and the hyper-synthesis rate are
-unchanged. On its global route (no detailed route yet) setup is -161.7 ps, TNS -17.5 ns (r13's
-flow: -175.5 ps, TNS -71.9 ns), and no enable is among the failing paths, which now start at the
-parser's receive slice, the factorized decoder's buffer control and the requantizers. The figures
-of runs r13 and earlier come from the RTL of 861e2e0.
+unchanged. The figures of runs r13 and earlier come from the RTL of 861e2e0.
 
 Run r12 (no detailed route, `runs/r12_clock_distribution.rst`) replaced
 the tree builder's clk_core tree with a designed distribution
@@ -89,35 +88,29 @@ binary tree of equal branches to eight taps, the builder only below each
 tap, the unit gates and their clones (within 30 um) driving their registers
 directly, the ungated registers behind one matched buffer per group, nested
 gates behind early-fed parent copies, and the taps padded to the latest. The
-per-group port-register feeds are gone: every port-path register lies within
-29.4 ps of the mean at each corner without them. The pins were spread at
-least 1 um apart (the south pins were packed into 6.5 um). After the tree's
-repair the block reaches -37.2 ps setup and +7.6 ps hold with placement
-wires (r11: -80.5 and -9.8 ps), with 538 hold buffers; on the global route,
-with no overflow, -175.5 ps setup (TNS -71.9 ns) and -5.6 ps hold after two
-repair rounds. The setup that remains is mostly the clock gates' enables: a
-gate's clock pin comes about 190 ps ahead of the registers that start its
-enable, and clocking those registers early (run r12e) made it worse, so it
-was taken out. Its insertion with placement wires (663.7 ps at SS) was an
-overestimate: on run r13's extracted wires the same tree has 340.7 ps.
+per-group port-register feeds are gone. The pins were spread at
+least 1 um apart (the south pins were packed into 6.5 um). Its insertion
+with placement wires was 663.7 ps at SS; on run r15's extracted wires the
+same kind of tree has 740.4 ps.
 
 Settled in this round: the lockup latch's two exceptions are written
 `-through` the latch's output `-to clk_core`, which the exceptions check
 matches (its path search finds no path for `-from` a clock with `-through` a
 latch output; `runs/lockup_exception.rst`), and `signoff --early` passes
 exceptions on the global route as on the placement. The rtl check's
-misses were diagnosed (`runs/rtl_check_diagnosis.rst`): no register differs
+misses were diagnosed on run r13 (`runs/rtl_check_diagnosis.rst`): no register differs
 in function, and the three registers reported as differing outright were
 proved equal to the RTL by the project's own miter; the check proves every
 register up to the placement and fails from scan stitching on, for a reason
-not yet found. The size and `MAC_COUNT` rows are settled in the
+not yet found (run r15's 1,645 were not diagnosed). The size and `MAC_COUNT` rows are settled in the
 specification (sections Size and Lane count and rate). The two surviving
 control mutants are killed by specified outcomes for two malformed inputs.
-`.ci/run` runs its independent parts side by side (`make -j 6`); on a clean
-clone with an empty HOME it passed at commit 05c065b in 2,074 s and at commit
-a5980e1 (the registered enables) in 2,858 s, both beside flow runs; the
-commits after a5980e1 change the run records, the documents and B0's round
-script, which CI does not run. Its critical path is synthesis (about 7 minutes) and the
+`.ci/run` runs its independent parts side by side (`make -j 6`). On a clean
+clone under `env -i` with an empty HOME it passed at commit d0275f1 in 3,230 s, beside the project's
+own checks on run r15; the commits after d0275f1 change run records, documents and comments that CI
+does not run. At commits before 7049949 it stopped there without FLOW_HOME in the environment, and
+once (at a324456) on two synthesis runs started together under `make -j`, now run with one job.
+Its critical path is synthesis (about 7 minutes) and the
 timing-driven global placement (about 21 minutes, mostly on one core), so it
 does not reach the 20 minutes aimed at.
 
@@ -162,13 +155,14 @@ What stands today:
 - Written and judged at global route (runs r11 and r12): repair on the
   global route's parasitics, two rounds, before detailed routing; the
   designed clk_core distribution (r12).
-- Run on run r13's final layout: the timing ECO stage (`flow/eco.tcl`: repair
-  on the extracted wires, legalization of new and resized cells only,
-  incremental routing of their nets; one round), and the hand-off views and
-  their check (`make views`, read back at SS, TT and FF).
-- Written, run on a routed layout up to its routing: B0's first ECO round
-  (`eco/round1.tcl`); B0's sign-off configuration
-  (`signoff/moissanite_hpd_b0.toml`) has not run.
+- Run on run r15's final layout: the timing ECO stage (`flow/eco.tcl`: repair
+  on the extracted wires, legalization of new and resized cells only, the
+  whole block routed again on its guides; one round), the hand-off views
+  and their check (`make views`, one session a corner), the project's own
+  checks and their self-test.
+- Written, run on run r15's final layout up to its routing (dry run): B0's
+  first ECO round (`eco/round1.tcl`); B0's sign-off configuration
+  (`signoff/moissanite_hpd_b0.toml`) has not run whole.
 - Open, each listed in `signoff/pending`: setup and hold after the tree and
   on routed parasitics; the clock tree's balance, insertion delay,
   port-register skew and macro clock schedule (findings R8 and R10); and
@@ -185,8 +179,9 @@ repair round) of commit a65973f. Run r11 is at commit 8f75953 to scan
 stitching and at commits 3dc2296 to 53908e0 for its five trees (the fifth
 at 53908e0). Run r12 is at commit e30fc07 to scan stitching and at commit
 644f39e for its tree r12d (r12e at fd6256a). Run r13 is at commit 26ff109
-(RTL of 861e2e0, the ECO stage's margin of commit 05c065b) and run r14 at
-commit 5dd985a (scripts of 26ff109).
+(RTL of 861e2e0, the ECO stage's margin of commit 05c065b), run r14 at
+commit 5dd985a (scripts of 26ff109) and run r15 at commit ef50c7e to
+detailed routing (RTL of 5dd985a), its ECO round routed by commit 150f946.
 
 ## Layout of the repository
 
