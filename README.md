@@ -108,8 +108,9 @@ control mutants are killed by specified outcomes for two malformed inputs.
 `.ci/run` runs its independent parts side by side (`make -j 6`). On a clean
 clone under `env -i` with an empty HOME it passed at commit d0275f1 in 3,230 s, beside the project's
 own checks on run r15; the commits after d0275f1 change run records, documents and comments that CI
-does not run. At commits before 7049949 it stopped there without FLOW_HOME in the environment, and
-once (at a324456) on two synthesis runs started together under `make -j`, now run with one job.
+does not run. Under `env -i`, the commits before a324456 stopped at synthesis or the floorplan for
+want of FLOW_HOME, which `flow/flow.mk` now sets and exports, and one run at a324456 stopped on two
+synthesis runs started together under `make -j`, which now runs with one job.
 Its critical path is synthesis (about 7 minutes) and the
 timing-driven global placement (about 21 minutes, mostly on one core), so it
 does not reach the 20 minutes aimed at.
