@@ -58,7 +58,7 @@ if {[info exists ::env(ROUND_DRY_RUN)]} {
 puts "round 1: [unroute_repaired $repaired $before] nets to route again"
 global_route -end_incremental
 global_connect
-route_incremental $b0_build/reports/round1_drc.rpt
+reroute_on_guides $b0_build/reports/round1_drc.rpt
 
 # Fill, with SLVT fillers for rows that hold SLVT cells, and connect the supplies
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \

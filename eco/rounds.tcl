@@ -2,7 +2,7 @@
 
 source flow/load_tree.tcl
 source flow/incremental.tcl
-source flow/route_incremental.tcl
+source flow/reroute.tcl
 
 set b0_build build/b0
 file mkdir $b0_build/reports

@@ -24,7 +24,7 @@ proc extract_routed {name odb} {
 }
 
 source flow/incremental.tcl
-source flow/route_incremental.tcl
+source flow/reroute.tcl
 
 set current $build/5_2_detail_route.odb
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -55,7 +55,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "round $round: [dict size $nets] nets to route again"
   global_route -end_incremental
   global_connect
-  route_incremental $build/reports/eco_drc_$round.rpt
+  reroute_on_guides $build/reports/eco_drc_$round.rpt
   save_stage 5_3_eco
   set current $build/5_3_eco.odb
 }

@@ -5,7 +5,7 @@
 # Routing only the touched nets stopped in run r15 with DRT-1231 (a pin without an access point) on a net that
 # the change did not touch, u_fdec/buffer_beat[255]'s scan enable; destroying that net's wires and routing again
 # in the same session then ended with 7,082 violations that 64 iterations did not reduce.
-proc route_incremental {drc_report} {
+proc reroute_on_guides {drc_report} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
