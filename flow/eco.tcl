@@ -24,6 +24,7 @@ proc extract_routed {name odb} {
 }
 
 source flow/incremental.tcl
+source flow/eco_fixes.tcl
 source flow/reroute.tcl
 
 set current $build/5_2_detail_route.odb
@@ -33,8 +34,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   set before [cell_masters]
   global_route -start_incremental
-  # Keep 20 ps of setup for B0's rounds, and hold 5 ps over the 8 ps uncertainty
-  repair_stage 20 5
+
+  # Mend the clock edges and the detoured wires on the extraction, ahead of the timing repair: slow clock pins
+  # (80 ps at SS is about 52 ps at TT), chain ends more than 30 ps early, and nets within 15% of the slew limit
+  upsize_slow_clock_buffers 80 6
+  delay_early_chain_ends 30 BUFx2_ASAP7_75t_R
+  split_slow_nets 272 BUFx4_ASAP7_75t_R
+  report_stage "round $round, after the clock and wire fixes"
+
+  # Hold the split buffers through the timing repair, whose buffer removal judges them on Steiner wires
+  set splits [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] eco_split*]
+  foreach name $splits { [$block findInst $name] setDoNotTouch 1 }
+
+  # Keep 20 ps of setup for B0's rounds. Hold is repaired to 10 ps over the 8 ps uncertainty, because the whole
+  # block's reroute took the m_lat_ready paths from 5 ps to -8.6 ps at sign-off in run r15.
+  repair_stage 20 10
+  foreach name $splits { [$block findInst $name] setDoNotTouch 0 }
   set changed [legalize_changed $before]
   puts "round $round: [llength $changed] cells new or resized"
 

@@ -117,7 +117,7 @@ $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(call st
 
 # Timing ECO on the routed database (ECO_ROUNDS=N rounds, default 1)
 ECO_ROUNDS ?= 1
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(call stamp,5_3_eco_odb,flow/eco.tcl flow/incremental.tcl flow/reroute.tcl $(TREE_TCL))
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(call stamp,5_3_eco_odb,flow/eco.tcl flow/eco_fixes.tcl flow/incremental.tcl flow/reroute.tcl $(TREE_TCL))
 	ECO_ROUNDS=$(ECO_ROUNDS) $(call STAGE_AT,$(ROUTE_THREADS)) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,6_final_odb,flow/finish.tcl)

@@ -1,0 +1,209 @@
+# Clock and wire fixes of the A0 timing ECO
+
+# Port of the clock that reaches a net, up through buffers and clock gates
+proc clock_port_of {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} { return "" }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc clock_pin {inst} {
+  return [sta::find_pin [$inst getName]/CLK]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# Mean clock arrival over each clock's register clock pins, at the slow corner (late, rising)
+proc mean_clock_arrivals {} {
+  set sums [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set clock [clock_port_of $net]
+    if {$clock eq ""} continue
+    dict lappend sums $clock [get_property [clock_pin $inst] arrival_max_rise]
+  }
+  set means [dict create]
+  dict for {clock values} $sums {
+    dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# Upsize the buffers that drive register clock pins slower than limit_ps at the slow corner. In run r15 the
+# ungated groups behind BUFx2 and BUFx3 cells reached 66.5 ps at TT (limit 60 ps), and their late edge took the
+# m_lat_ready hold paths below zero.
+proc upsize_slow_clock_buffers {limit_ps drive} {
+  set drivers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst]} continue
+    if {[get_property [clock_pin $inst] slew_max_rise] <= $limit_ps} continue
+    set driver [driver_iterm [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set count 0
+  dict for {name driver} $drivers {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_([A-Z]+)$} $master - strength vt] || $strength >= $drive} {
+      puts "clock buffer $name ($master) left as it is"
+      continue
+    }
+    replace_cell $name BUFx${drive}f_ASAP7_75t_$vt
+    puts "clock buffer $name: $master to BUFx${drive}f_ASAP7_75t_$vt"
+    incr count
+  }
+  puts "upsized $count clock buffers behind clock pins over $limit_ps ps"
+}
+
+# Registers at the ends of the scan chains: the first flop behind each scan_in and the last before each scan_out.
+# Their clock pins count as port registers in the functional mode's port skew.
+proc chain_end_registers {} {
+  set ends [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    if {[string match scan_in* [$bterm getName]]} {
+      set nets [list $net]
+      while {[llength $nets]} {
+        set next {}
+        foreach n $nets {
+          foreach iterm [$n getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+              dict set ends [$inst getName] $inst
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+              lappend next [[output_iterm $inst] getNet]
+            }
+          }
+        }
+        set nets $next
+      }
+    } elseif {[string match scan_out* [$bterm getName]]} {
+      while {$net ne "NULL"} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[is_register $inst]} {
+          dict set ends [$inst getName] $inst
+          break
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  return [dict values $ends]
+}
+
+# Delay the clock of each chain-end register that arrives more than window_ps ahead of its clock's mean, with
+# buffers in front of its clock pin, up to three. In run r15 these registers stood up to 72.2 ps early at SS, where
+# sign-off allows 52.1 ps.
+proc delay_early_chain_ends {window_ps buffer} {
+  set means [mean_clock_arrivals]
+  set count 0
+  foreach inst [chain_end_registers] {
+    set clock [clock_port_of [[$inst findITerm CLK] getNet]]
+    if {![dict exists $means $clock]} continue
+    set mean [dict get $means $clock]
+    for {set step 0} {$step < 3} {incr step} {
+      set offset [expr {[get_property [clock_pin $inst] arrival_max_rise] - $mean}]
+      if {$offset >= -$window_ps} break
+      lassign [[$inst findITerm CLK] getAvgXY] - x y
+      set micron [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $buffer -load_pins [clock_pin $inst] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+      incr count
+    }
+    set offset [expr {[get_property [clock_pin $inst] arrival_max_rise] - $mean}]
+    puts [format "chain end %s on %s: %.1f ps from the mean after %d buffers" [$inst getName] $clock $offset $step]
+  }
+  puts "inserted $count clock delay buffers at chain ends"
+}
+
+# Split each net whose extracted slew at a load exceeds limit_ps at the slow corner with a buffer halfway between
+# its driver and its loads. The router takes such nets around the macro rows at two to three times their Steiner
+# length, which repair_design does not see, since it buffers on its own Steiner estimate. Clock nets, ports and the
+# hold cells' nets are left to repair_design.
+proc split_slow_nets {limit_ps buffer} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE BLOCK}} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit_ps} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  dict for {name net} $nets {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
+    if {[regexp {^(HB|TIE)} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] - dx dy
+    set sx 0.0
+    set sy 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] - x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr loads
+    }
+    if {$loads == 0} continue
+    set x [expr {($dx + $sx / $loads) / 2.0 / $micron}]
+    set y [expr {($dy + $sy / $loads) / 2.0 / $micron}]
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL"} {
+      puts "split_slow_nets: no timing net for $name"
+      continue
+    }
+    insert_buffer -buffer_cell $buffer -net $sta_net -location [list $x $y] \
+      -buffer_name eco_split -net_name eco_split_net
+    incr count
+  }
+  puts "split $count nets whose slew exceeds $limit_ps ps"
+}
