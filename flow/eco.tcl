@@ -17,10 +17,15 @@ proc extract_routed {name odb} {
   global build
   set spef $build/reports/$name.spef
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit -threads 4 flow/extract.tcl >@ stdout 2>@ stderr
-  # Placement estimates serve the nets that a repair changes; the extracted values stand for all others
+  read_routed $name
+}
+
+# Placement estimates serve the nets that a repair changes; the extracted values stand for all others
+proc read_routed {name} {
+  global build
   estimate_parasitics -placement
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  read_spef -corner slow $build/reports/$name.spef
+  read_spef -corner fast $build/reports/$name.spef
 }
 
 source flow/incremental.tcl
@@ -38,6 +43,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Mend the clock edges and the detoured wires on the extraction, ahead of the timing repair: slow clock pins
   # (80 ps at SS is about 52 ps at TT), chain ends more than 30 ps early, and nets within 15% of the slew limit
   upsize_slow_clock_buffers 80 6
+  # Read the parasitics again, since the timer stops on the swapped masters otherwise (EST-0104)
+  read_routed eco_$round
   delay_early_chain_ends 30 BUFx2_ASAP7_75t_R
   split_slow_nets 272 BUFx4_ASAP7_75t_R
   report_stage "round $round, after the clock and wire fixes"
