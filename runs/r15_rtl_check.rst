@@ -5,20 +5,20 @@ Run r15 takes the registered-enable RTL of commit 5dd985a through the whole
 flow (see the run record "Tap drivers held in place, routed and signed off").
 Its sign-off run left the rtl check open with 1,645 of 15,882 registers and
 50 of 3,588 macro inputs unproved, against 434 registers on run r13's final
-layout and on the stitched placement. This record sorts the unproved points
-of run r15, finds where in the flow the new ones appear, and traces them in
-the netlists. Read it beside the record "Diagnosis of the rtl check's
-unproved registers", whose section "How to read points.txt" explains the
-verdicts (differs, unmatched, undecided, only in) used below.
+layout and on the stitched placement. Read this record beside the record
+"Diagnosis of the rtl check's unproved registers", whose section "How to
+read points.txt" explains the verdicts (differs, unmatched, undecided, only
+in) used below.
 
 The result in short: the points added since run r13, 1,215 registers and 24
 macro inputs, are the check's own failed guess. Every one of them reads the
 parser's ``cfg_beat`` register, their logic is the same on every database
 from the stitched placement to the final layout, and the check proves them
-on some of those databases and not on others. No register differs from the
-RTL. The net rise is 1,211 registers, because ``u_parser.beat`` turns from
-four unmatched bits into one unmatched coding and ``u_parser.tile_hz`` moves
-to undecided.
+on some of those databases and not on others. On the final layout itself
+they are proved when the check is run with ``--seed 2``. No register
+differs from the RTL. The net rise is 1,211 registers, because
+``u_parser.beat`` turns from four unmatched bits into one unmatched coding
+and ``u_parser.tile_hz`` moves to undecided.
 
 What was run
 ------------
@@ -58,6 +58,12 @@ time, and ``files.synth`` and ``files.gds`` were links to run r15's own
    * - ``5_3_eco.odb``
      - after the ECO round
      - 600
+   * - ``6_final.odb``
+     - final layout, default seed
+     - 564
+   * - ``6_final.odb``
+     - final layout, ``--seed 2``
+     - 587
 
 The link was moved to the next database once the running check had copied
 its own, so the input hashes in some of these runs' ``report.json`` belong
@@ -65,8 +71,12 @@ to the next database. The copy that each run keeps in its ``layout`` folder
 was checked against its source by SHA-256, and every one is the database
 named in the table.
 
-The final layout's own figures are those of run r15's whole sign-off run
-(``points.txt`` of 2,134 lines), together with that run's equiv result.
+The final layout's figures in the class table are those of run r15's whole
+sign-off run (``points.txt`` of 2,134 lines), together with that run's
+equiv result. The check alone on the same database with the default seed
+gives the same points line for line. A first try of the two final-layout
+runs was stopped by the kernel for lack of memory while another job's
+detailed route held about 45 GB, and both were run again afterwards.
 
 The netlists were compared with a short Python script in the scratch folder
 (not kept in the repository). It reads each run's exported ``final.v`` and
@@ -116,9 +126,14 @@ Every layout run also notes "compared only with scan_en = 0, scan_mode = 0"
 and that the twelve scan outputs are not compared. The points of
 ``5_3_eco.odb`` are line for line those of the final layout.
 
-Two more runs on ``6_final.odb``, one with the default seed and one with
-``--seed 2``, were stopped by the kernel for lack of memory while another
-job's detailed route held about 45 GB. They gave no result.
+The final layout, default seed and ``--seed 2``::
+
+   6_final           fail registers: 1645 of 15882 ... u_fdec.bus_beat[0], u_fdec.bus_beat[1], u_hsyn.bus_beat[0], ...
+                     fail macros: 50 of 3588 ... u_sq.u_cdf_ram_2.u_mem/addr_in[0], ...
+                     note: 31 registers of the RTL have no partner / 35 of the final netlist
+   6_final --seed 2  fail registers: 434 of 15891 ... u_hsyn.row_load, u_parser.tile_hz, u_parser.tile_wz, ...
+                     fail macros: 26 of 3588 ... u_sq.u_cdf_ram_2.u_mem/clk, ...
+                     note: 27 registers of the RTL have no partner / 31 of the final netlist
 
 Where the new points appear
 ---------------------------
@@ -174,6 +189,12 @@ Where the new points appear
      - coding
      - 1,215 and 24
      - 20
+   * - final, ``--seed 2``
+     - 434
+     - 26
+     - 4 bits
+     - no
+     - 20
 
 Two things change after the stitched placement. From the tree on, the 20
 macro clock pins are unmatched. The cfg_beat class (1,215 registers and 24
@@ -186,7 +207,12 @@ bits, the class is absent. Run r13's final layout had 434 registers, as the
 stitched placement has.
 
 The stages themselves do not make the class: the tree alone (4_1) and the
-detailed route (5_2) are free of it.
+detailed route (5_2) are free of it, and so is the final layout under
+another seed. With ``--seed 2`` the final layout's points are those of the
+tree database but for four bits of ``u_fdec.frequency`` and ``offset``,
+which are undecided in one run and proved in the other. The default seed
+repeats its result on the same database, so the check's draw depends on the
+netlist as well as on the seed.
 
 Classes on the final layout
 ---------------------------
@@ -372,22 +398,18 @@ from a point of the tree. On the final layout every one of these copies
 drives one macro clock pin and no flip-flop, while each of the 891
 ``u_icg_clone_*`` gates of the tree builder drives flip-flops and is paired.
 Traced to their enables and roots, the copies are the same gate as on the
-stitched placement. The check finds no partner for a gate that clocks no
-register (run r11's 17 unpaired clones were likewise the macro feeds), so
-the macro clock pins are unmatched. The equiv check pairs and proves them.
+stitched placement. The check evidently finds no partner for a gate that
+clocks no register (run r11's 17 unpaired clones were likewise the macro
+feeds), so the macro clock pins are unmatched. The equiv check pairs and proves them.
 
 What stays unexplained
 ----------------------
 
-- Why the check guesses a coding for ``u_parser.beat`` on the repaired tree
-  and after the ECO round but not on the tree, the detailed route or the
-  stitched placement. The beat chain and every point of the class are the
-  same on all of them, so the trigger lies elsewhere in the netlist. The
-  points that move between verdicts from one database to the next
-  (``tile_hz`` and ``tile_wz`` between differs and undecided, some
-  ``u_fdec.frequency`` and ``offset`` bits) suggest that the outcome depends
-  on the structure of logic that is proved within a fixed effort, but this
-  was not traced.
+- How the check's draw is taken from the netlist, so that the default seed
+  gives the clashing coding for ``u_parser.beat`` on the repaired tree,
+  after the ECO round and on the final layout, and not on the tree, the
+  detailed route or the stitched placement. The beat chain and every point
+  of the class are the same on all of them. Only one other seed was tried.
 - How the check pairs ``cfg_near_beat`` and ``cfg_beat`` once ``beat`` is a
   coding (above).
 - Whether the check would prove the layout if synthesis kept every
@@ -396,5 +418,6 @@ What stays unexplained
   it needs the flow rebuilt from synthesis.
 
 Not run: the rtl check on ``5_1_global_route.odb``, and a formal proof of
-the whole class against the RTL with tools of the project's own. The result rests on the check's own equiv and rtl
-proofs and on the comparison of the netlists above.
+the whole class against the RTL with tools of the project's own. The result
+rests on the sign-off tool's equiv and rtl proofs, the run with another
+seed, and the comparison of the netlists above.
