@@ -53,10 +53,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set splits [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] eco_split*]
   foreach name $splits { [$block findInst $name] setDoNotTouch 1 }
 
-  # Keep 20 ps of setup for B0's rounds. Hold is repaired to 10 ps over the 8 ps uncertainty, because the whole
-  # block's reroute took the m_lat_ready paths from 5 ps to -8.6 ps at sign-off in run r15.
-  repair_stage 20 10
+  # Keep 20 ps of setup for B0's rounds
+  repair_design
+  repair_timing -setup -setup_margin 20
+
+  # Free the split buffers before hold repair, which stops (RSZ-3009) on a net whose only loads are held.
+  # Hold is repaired to 10 ps over the 8 ps uncertainty, with the HB delay cells freed for it alone, because the
+  # whole block's reroute took the m_lat_ready paths from 5 ps to -8.6 ps at sign-off in run r15.
   foreach name $splits { [$block findInst $name] setDoNotTouch 0 }
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin 10
+  apply_dont_use
   set changed [legalize_changed $before]
   puts "round $round: [llength $changed] cells new or resized"
 
