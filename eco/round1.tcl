@@ -10,6 +10,7 @@ load_round $start
 remove_fillers
 read_start_parasitics $start $::env(ROUND_SIGNOFF) round1
 report_stage "round 1, start"
+set clock_tree [hold_clock_tree]
 set before [instance_states]
 global_route -start_incremental
 
@@ -32,6 +33,8 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 repair_timing -hold -hold_margin 5
 apply_dont_use
 report_stage "round 1, after hold repair"
+
+check_clock_tree $clock_tree
 
 # Legalize the repaired cells in their own rows, and what finds no room there with the detailed placer
 set repaired [repaired_instances $before]

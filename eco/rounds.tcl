@@ -328,3 +328,50 @@ proc touched_since {cells_list} {
   dict set counts removed [expr {[dict size $start] - $seen}]
   return $counts
 }
+
+# Hold every buffer, inverter and clock gate from the clock ports to the clock pins, since B0 freezes the clock
+# tree: repair_timing's Vt swaps took 19 of its buffers to SLVT in round 1's first routed run
+proc hold_clock_tree {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk_core clk_fab} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  set held [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        dict set held [$inst getName] [lrange [instance_state $inst] 0 2]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "clock tree: [dict size $held] cells held"
+  return $held
+}
+
+# Stop if a repair changed a held clock-tree cell's master or place
+proc check_clock_tree {held} {
+  set block [ord::get_db_block]
+  set changed {}
+  dict for {name state} $held {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [lrange [instance_state $inst] 0 2] ne $state} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed]} {
+    error "the repairs changed [llength $changed] clock-tree cells, such as [lindex $changed 0]"
+  }
+  puts "clock tree: all [dict size $held] held cells unchanged"
+}
