@@ -23,9 +23,12 @@ report_stage "round 1, after Vt swaps"
 # its pins (RSZ-0074) unless the estimates and the extraction are read afresh
 reread_start_parasitics
 
-# Size up, swap pins and buffer where the swaps fell short
+# Size up, swap pins and buffer only where the swaps left setup failing. With the clock tree held, the swaps
+# reached +4.0 ps, and the sizing step, repairing toward its 10 ps margin, upsized one cell and ended at -24.6 ps.
 repair_design
-repair_timing -setup -setup_margin 10 -sequence sizeup,swap,buffer,split -skip_gate_cloning -skip_buffer_removal
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 10 -sequence sizeup,swap,buffer,split -skip_gate_cloning -skip_buffer_removal
+}
 report_stage "round 1, after sizing and buffering"
 
 # Repair hold with the HB delay cells freed for it alone, as the tree stage does
