@@ -115,10 +115,11 @@ ROUTE_END_ITER ?= 64
 $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(call stamp,5_2_detail_route_odb,flow/detail_route.tcl)
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(call STAGE_AT,$(ROUTE_THREADS)) -log $(FLOW_BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
 
-# Timing ECO on the routed database (ECO_ROUNDS=N rounds, default 1)
+# Timing ECO on the routed database (ECO_ROUNDS=N rounds, default 1; ECO_FIXES=1 adds the clock and wire fixes)
 ECO_ROUNDS ?= 1
+ECO_FIXES  ?= 0
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(call stamp,5_3_eco_odb,flow/eco.tcl flow/eco_fixes.tcl flow/incremental.tcl flow/reroute.tcl $(TREE_TCL))
-	ECO_ROUNDS=$(ECO_ROUNDS) $(call STAGE_AT,$(ROUTE_THREADS)) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
+	ECO_ROUNDS=$(ECO_ROUNDS) ECO_FIXES=$(ECO_FIXES) $(call STAGE_AT,$(ROUTE_THREADS)) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,6_final_odb,flow/finish.tcl)
 	$(call STAGE_AT,$(ROUTE_THREADS)) -log $(FLOW_BUILD)/logs/6_final.log flow/finish.tcl
