@@ -188,3 +188,25 @@ that the record gives.
      - 105,815 placed (sign-off's count)
      - die 557.28 x 142.56 um (79,446 um2)
      - r15_tap_drivers.rst
+   * - r16
+     - 4d0f8c4, 7ea2840, d1a3cfd (RTL of 5dd985a; ECO_FIXES=1 at c40769c)
+     - ECO stage on run r15's detailed route with clock and wire fixes; stopped in the incremental global route (GRT-0183 after about two hours); no layout
+     - -126.38 (extracted, before repair); -83.11 (after the fixes); -83.42 (after setup repair, estimates)
+     - -17.5; -9.9; -4.2
+     - +1.5 ps after hold repair (estimates; margin 10 ps not reached)
+     - not reached
+     - not reached
+     - 1,367 cells new or resized in the round
+     - die 557.28 x 142.56 um (79,446 um2)
+     - r16_eco_fixes.rst
+   * - B0 round 1
+     - 6bc2258 (on run r15's final layout)
+     - ECO round at 1.0 GHz, routed (whole block on its guides), GDS, SLVT and touched checks, sign-off run without --record: SIGNOFF FAIL (frozen clock_tree, rtl, slack, clocks, electrical, record)
+     - -93.81 (estimate before routing); sign-off -68.96 at 1.0 GHz
+     - -5.2 (estimate); sign-off -3.64
+     - +5.0 ps (estimate, 104 hold buffers); sign-off -0.2 ps at SS (one endpoint)
+     - not reported
+     - router clean after 6 iterations; sign-off drc passes
+     - 905 instances touched (133 added, 759 resized, 13 moved); SLVT 0.525%
+     - die 557.28 x 142.56 um (79,446 um2)
+     - b0_round1.rst

@@ -1,0 +1,172 @@
+B0, round 1 on run r15's layout
+===============================
+
+Revision B0 moves clk_core to 1.0 GHz on A0's frozen netlist. Round 1
+(``eco/round1.tcl``) starts from run r15's final layout and the parasitics of
+run r15's whole sign-off run, repairs with Vt swaps first, then sizing and
+buffering, then hold, legalizes the repaired cells in their own rows and
+routes the block again on its guides. This is the first round that was
+routed, streamed and signed off. It ran from the scripts of commit 6bc2258 at
+14 threads.
+
+Note that run r15's layout is not A0's last word: the ECO stage changed after
+it (commit 4d0f8c4 and the two after it), so ``make b0`` on a later A0 layout
+repeats this round on other figures.
+
+Repair
+------
+
+The round's own timing, on sign-off's extraction of run r15 with placement
+estimates for the nets it changes (before routing; estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at 1.0 GHz (ps)
+     - TNS (ns)
+     - hold (ps)
+   * - start (run r15's final layout)
+     - -135.37
+     - -33.81
+     - -5.16
+   * - 497 Vt swaps
+     - -106.10
+     - -10.35
+     - -64.02
+   * - sizing and buffering (807 resized, 27 buffers; repair_design: 331
+       slew violations, 2 buffers, 5 resized)
+     - -93.81
+     - -5.24
+     - -63.89
+   * - hold repair (104 hold buffers, HB cells freed)
+     - -93.81
+     - -5.24
+     - +5.04
+
+The Vt swaps cost 59 ps of hold, which the hold repair bought back with 104
+delay cells.
+
+Placement and routing
+---------------------
+
+.. code-block:: text
+
+   legalized 544 cells in their rows, 144 of them moved, the farthest by 6.344 um; 4 without room
+   round 1: 548 cells new, resized or reconnected, 4 without room in their row
+   round 1: since A0 133 added, 0 removed, 759 resized, 13 moved, 905 in all
+   round 1: 1594 nets to route again
+
+The four cells without room in their row were legalized by the detailed
+placer with every other cell locked. The detailed route (the whole block on
+its guides) went 42,547, 6,451, 4,988, 174, 7, 1, 0 violations in 54 minutes
+at 14 threads, with a peak of 46.4 GB, close to the machine's 47 GB: it must
+run alone. Wire: 1,231,772 um. The GDS was streamed with the SLVT views.
+
+The project's own checks on the round's layout (``6_final.odb`` here is a copy
+of run r15's final layout):
+
+.. code-block:: text
+
+   SLVT cells: 556 of 105948 standard cells, 0.525% (at most 25%)
+   PASS  SLVT share
+   since 6_final.odb: 133 added, 0 removed, 759 resized, 13 moved
+   touched: 892 instances, 905 as sign-off counts them (at most 2000)
+   PASS  touched instances
+
+Sign-off
+--------
+
+``signoff run signoff/moissanite_hpd_b0.toml -D round=round1 -j 10`` (signoff
+1.6d, 4,583 s, without --record), with the [frozen] start pointing at run
+r15's final layout:
+
+.. code-block:: text
+
+   FAIL  frozen       8 of 9 items passed
+           fail clock_tree: 19 changes: clkbuf_0_clktop_l3_347_w_net (was BUFx12f_ASAP7_75t_R ..., is BUFx12f_ASAP7_75t_SL ...) ... and 14 more
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 434 of 15891 registers' next states differ from the RTL
+           fail macros: 26 of 3588 macro inputs differ from the RTL
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 671 pins over; worst u_pmap/_2218_/B2 0.6552 ns (at most 0.32)
+   FAIL  slack        38 of 42 items passed
+           fail setup/func/SS: -0.068958 ns, u_fdec/buffer_count[1]$_SDFF_PP0_/QN to u_gate_parser/u_icg_clone_5/ENA; 182 of 36199 endpoints miss, by 3.64 ns in all
+           fail output_setup/func/SS: -0.000903 ns, u_rst_core/sync$_DFF_PN0_/QN to m_lat_valid
+           fail hold/func/SS: -0.000232 ns, u_parser/init_states[97]$_DFFE_PP_/QN to u_ldec/hold_states[97]$_DFFE_PP_/D; 1 of 36194 endpoints
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/clk_core: 0.066857 ns (at most 0.05), u_ldec/u_egress/queue_data[1][52]$_DFFE_PP_/CLK at 0.5101, mean 0.577; 151 of 263 port registers over
+           fail slew/func/TT: 66.857 ps (at most 60), u_ldec/u_egress/m_lat_data[62]$_SDFFCE_PP0P_/CLK; 70 of 15896 pins over
+   SIGNOFF FAIL moissanite_hpd_b0 (not signed off): 23 passed; failed: rtl, frozen, slack, clocks, electrical, record
+
+The 23 passing checks include equiv, lvs, drc, gatesim, grid, crossings and
+power. ``record`` fails because this run was not made with --record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run r15 (A0, 960 MHz)
+     - round 1 (B0, 1.0 GHz)
+   * - setup at SS
+     - -93.7 ps, 322 endpoints, TNS 11.2 ns
+     - -69.0 ps, 182 endpoints, TNS 3.64 ns
+   * - hold
+     - -8.6 ps at worst (16 endpoints)
+     - -0.2 ps at SS (1 endpoint)
+   * - port skew at SS
+     - 72.2 ps, 9 over 52.1 ps
+     - 66.9 ps, 151 over 50 ps
+   * - slew violations at SS
+     - 711
+     - 671
+   * - touched instances
+     - n/a
+     - 905 of 2,000
+   * - SLVT share
+     - 0%
+     - 0.525%
+
+The round failed the frozen check, which alone makes the layout unusable for
+B0: repair_timing's Vt swaps took 19 buffers of the clock trunk and tap trees
+to SLVT. That is the likely reason why clk_core's mean arrival moved (577 ps
+at SS against 682 ps in run r15) and 151 of the 263 port registers fell
+outside B0's 50 ps window; it was not traced further. The slew violations are A0's, which the round did not attempt.
+
+Fix and dry run
+---------------
+
+Commit cc41c32 holds every buffer, inverter and clock gate from the clock
+ports to the clock pins (dont_touch, 1,167 cells) before the repairs, and
+stops the round before routing if any of them changed master or place.
+Commit 4a0c5e8 sizes and buffers only when the Vt swaps leave setup failing:
+in the first dry run with the tree held, the swaps reached +4.0 ps at
+1.0 GHz, and the sizing step, working toward its 10 ps margin, upsized one
+cell and ended at -24.6 ps. The second dry run of round 1 on run r15's
+layout, with sign-off's extraction and placement estimates (estimates, not
+routed):
+
+.. code-block:: text
+
+   clock tree: 1167 cells held
+   [INFO RSZ-0051] Resized 485 instances: 0 up, 0 up match, 0 down, 485 VT
+   --- round 1, after Vt swaps
+   worst slack max 4.01
+   worst slack min -9.31
+   --- round 1, after hold repair
+   worst slack max 4.01
+   worst slack min 5.01
+   clock tree: all 1167 held cells unchanged
+   round 1: since A0 52 added, 0 removed, 490 resized, 0 moved, 542 in all
+
+The fixed round was not routed and not signed off.
+
+What was not checked
+--------------------
+
+- The round's timing after routing was not measured by the flow; the
+  figures after routing are sign-off's. The estimate before routing
+  (-93.8 ps) was 24.8 ps worse than sign-off's -69.0 ps.
+- The output setup miss (-0.9 ps to m_lat_valid from the core reset
+  synchronizer) and the hold miss were not traced.
+- The fixed round's dry runs ran at 4 threads; the routed round at 14.

@@ -25,6 +25,7 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | sign-off of r15's final layout (registered-enable RTL of 5dd985a, one ECO round): -93.7 ps, 322 endpoints, TNS 11.2 ns, worst from u_pmap's read select, then the parser's receive slice and the factorized decoder's control (r13: -175.2 ps, 784 endpoints; r10: -263.9 ps) (open) | r15, r13 |
+| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | round 1 on r15's final layout, routed: sign-off -69.0 ps, 182 endpoints, TNS 3.64 ns; 905 touched, 0.525% SLVT; frozen clock_tree failed (19 clock buffers swapped to SLVT), since fixed in the round and not yet signed off (open) | B0 round 1 |
 | Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes 114.7 ps, CDF comparators 124.4 ps, thresholds 248.0 ps | r07 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
@@ -70,10 +71,27 @@ routing again in the same session after destroying that net stalled at 7,082 vio
 stage now destroys every signal net's wires after the incremental global route and routes the whole
 block again on its guides, which was clean after 6 iterations in 49 minutes.
 
-B0: the first round's dry run on run r15's final layout (own extraction, placement estimates, before
-routing) goes at 1.0 GHz from -135.4 ps to -93.8 ps with 905 of the 2,000 instances it may touch
-(497 Vt swaps first). The round was not routed, so B0 has no routed layout and no sign-off run; its
-configuration (`signoff/moissanite_hpd_b0.toml`) has not run whole. Release 1.0 is not tagged.
+Run r16 (`runs/r16_eco_fixes.rst`) repeated run r15's ECO stage with three fixes aimed at the
+causes read from r15's sign-off: the nine BUFx2 and BUFx3 ungated-group buffers behind all 70 slow
+clock pins upsized, the scan-chain ends that stood up to 72 ps early (these are the port registers
+over 52.1 ps) delayed by buffers at their clock pins, and 559 nets whose routes detour to 2.3 times
+their bounding box split halfway. Before repair this took setup from -126.4 to -83.1 ps and left 19
+slew violations for repair_design (r15: 423), but the incremental global route then stopped after
+about two hours with GRT-0183 (heap underflow in the maze route) on a parameter-map read-data net. No
+layout came from it. The fixes are kept behind `ECO_FIXES=1`; by default the ECO stage repairs as in
+run r15 (that default has not been run again since the change).
+
+B0: round 1 was routed and signed off for the first time, on run r15's final layout
+(`runs/b0_round1.rst`): 905 of the 2,000 instances it may touch, 0.525% SLVT, detailed route clean.
+Sign-off of `signoff/moissanite_hpd_b0.toml` (without --record) ended **SIGNOFF FAIL**: setup -69.0
+ps at 1.0 GHz (182 endpoints, TNS 3.64 ns), hold -0.2 ps on one endpoint, port skew 66.9 ps at SS
+with 151 of 263 registers over B0's 50 ps, the same clock-pin slew and 671 slew violations as A0,
+rtl 434 registers, and the frozen check's clock_tree item: repair_timing's Vt swaps had taken 19
+clock-tree buffers to SLVT. The round now holds the 1,167 buffers, inverters and clock gates of both
+clock trees and stops if any of them changes, and sizes only where the Vt swaps leave setup failing;
+its dry run on the same layout (sign-off's extraction with placement estimates) reaches +4.0 ps at
+1.0 GHz and +5.0 ps of hold with 542 instances touched. That fixed round is being routed; it has no
+sign-off run. Release 1.0 is not tagged.
 
 The clock gates' enables are registered in the RTL (commit 5dd985a, run r14,
 `runs/r14_registered_enables.rst`): each of five unit gates takes its enable from a flop that
@@ -102,7 +120,9 @@ misses were diagnosed on run r13 (`runs/rtl_check_diagnosis.rst`): no register d
 in function, and the three registers reported as differing outright were
 proved equal to the RTL by the project's own miter; the check proves every
 register up to the placement and fails from scan stitching on, for a reason
-not yet found (run r15's 1,645 were not diagnosed). The size and `MAC_COUNT` rows are settled in the
+not yet found. On run r15's layout 1,211 more registers, all reading `u_parser.cfg_beat`, failed
+only through the check's random draw: alone with `--seed 2` it leaves the same 434
+(`runs/r15_rtl_check.rst`), and the first B0 round's sign-off run also gave 434. The size and `MAC_COUNT` rows are settled in the
 specification (sections Size and Lane count and rate). The two surviving
 control mutants are killed by specified outcomes for two malformed inputs.
 `.ci/run` runs its independent parts side by side (`make -j 6`). On a clean
