@@ -159,7 +159,20 @@ routed):
    clock tree: all 1167 held cells unchanged
    round 1: since A0 52 added, 0 removed, 490 resized, 0 moved, 542 in all
 
-The fixed round was not routed and not signed off.
+The fixed round was then routed (commit 4a0c5e8, 14 threads): 111 cells
+new, resized or reconnected, 695 nets to route again, detailed route 42,537,
+6,446, 4,652, 229, 12, 1, 1, 0 violations in 47 minutes (peak 45.9 GB), GDS
+streamed. On that layout:
+
+.. code-block:: text
+
+   SLVT cells: 485 of 105867 standard cells, 0.458% (at most 25%)
+   touched: 542 instances, 542 as sign-off counts them (at most 2000)
+   PASS  frozen       9 of 9 items passed, 247 s
+   SIGNOFF PARTIAL moissanite_hpd_b0 (not signed off): 1 passed; not run: ...
+
+Only the frozen check was run on it (``--only frozen``); the whole sign-off
+run, and with it the routed setup and hold, is still to come.
 
 What was not checked
 --------------------

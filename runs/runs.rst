@@ -210,3 +210,14 @@ that the record gives.
      - 905 instances touched (133 added, 759 resized, 13 moved); SLVT 0.525%
      - die 557.28 x 142.56 um (79,446 um2)
      - b0_round1.rst
+   * - B0 round 1, clock tree held
+     - 4a0c5e8 (on run r15's final layout)
+     - ECO round at 1.0 GHz with the clock tree held, routed, GDS, SLVT and touched checks, sign-off's frozen check alone (passes); no whole sign-off run
+     - +4.01 (estimate before routing)
+     - 0.0 (estimate)
+     - +5.0 ps (estimate, 41 hold buffers)
+     - not reported
+     - router clean after 8 iterations
+     - 542 instances touched (52 added, 490 resized); SLVT 0.458%
+     - die 557.28 x 142.56 um (79,446 um2)
+     - b0_round1.rst

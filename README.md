@@ -25,7 +25,7 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | sign-off of r15's final layout (registered-enable RTL of 5dd985a, one ECO round): -93.7 ps, 322 endpoints, TNS 11.2 ns, worst from u_pmap's read select, then the parser's receive slice and the factorized decoder's control (r13: -175.2 ps, 784 endpoints; r10: -263.9 ps) (open) | r15, r13 |
-| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | round 1 on r15's final layout, routed: sign-off -69.0 ps, 182 endpoints, TNS 3.64 ns; 905 touched, 0.525% SLVT; frozen clock_tree failed (19 clock buffers swapped to SLVT), since fixed in the round and not yet signed off (open) | B0 round 1 |
+| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | round 1 on r15's final layout, routed: sign-off -69.0 ps, 182 endpoints, TNS 3.64 ns; 905 touched, 0.525% SLVT; frozen clock_tree failed (19 clock buffers swapped to SLVT), since fixed: the fixed round, routed, passes the frozen check alone, 542 touched; its whole sign-off run is still to come (open) | B0 round 1 |
 | Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes 114.7 ps, CDF comparators 124.4 ps, thresholds 248.0 ps | r07 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
@@ -90,8 +90,9 @@ rtl 434 registers, and the frozen check's clock_tree item: repair_timing's Vt sw
 clock-tree buffers to SLVT. The round now holds the 1,167 buffers, inverters and clock gates of both
 clock trees and stops if any of them changes, and sizes only where the Vt swaps leave setup failing;
 its dry run on the same layout (sign-off's extraction with placement estimates) reaches +4.0 ps at
-1.0 GHz and +5.0 ps of hold with 542 instances touched. That fixed round is being routed; it has no
-sign-off run. Release 1.0 is not tagged.
+1.0 GHz and +5.0 ps of hold with 542 instances touched. The fixed round was routed clean (542 touched,
+0.458% SLVT) and passes sign-off's frozen check alone (`--only frozen`); its whole sign-off run has not
+been made. Release 1.0 is not tagged.
 
 The clock gates' enables are registered in the RTL (commit 5dd985a, run r14,
 `runs/r14_registered_enables.rst`): each of five unit gates takes its enable from a flop that
