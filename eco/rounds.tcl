@@ -3,12 +3,13 @@
 source flow/load_tree.tcl
 source flow/incremental.tcl
 source flow/reroute.tcl
+source flow/slvt.tcl
 
 set b0_build build/b0
 file mkdir $b0_build/reports
 
 # Open a round's start at both corners as the tree stages do, with B0's functional constraints, and add the
-# SLVT cells, which A0 does not use
+# SLVT views (A0 holds SLVT cells only where its ECO stage swapped them)
 proc load_round {odb} {
   global platform
 
@@ -21,16 +22,7 @@ proc load_round {odb} {
   rename read_sdc {}
   rename read_sdc_file read_sdc
 
-  # Read the SLVT LEF before its Liberty: cells read without a master are barred for the session (ORD-2056)
-  if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
-    read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-  }
-  foreach {corner tag} {slow SS fast FF} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_SLVT_${tag}_nldm_*.lib*]] {
-      if {[string match *_250407.* $lib]} continue
-      read_liberty -corner $corner $lib
-    }
-  }
+  read_slvt_views {slow SS fast FF}
   apply_dont_use
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
@@ -327,51 +319,4 @@ proc touched_since {cells_list} {
   }
   dict set counts removed [expr {[dict size $start] - $seen}]
   return $counts
-}
-
-# Hold every buffer, inverter and clock gate from the clock ports to the clock pins, since B0 freezes the clock
-# tree: repair_timing's Vt swaps took 19 of its buffers to SLVT in round 1's first routed run
-proc hold_clock_tree {} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach port {clk_core clk_fab} {
-    lappend nets [[$block findBTerm $port] getNet]
-  }
-  set held [dict create]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
-        $inst setDoNotTouch 1
-        dict set held [$inst getName] [lrange [instance_state $inst] 0 2]
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  puts "clock tree: [dict size $held] cells held"
-  return $held
-}
-
-# Stop if a repair changed a held clock-tree cell's master or place
-proc check_clock_tree {held} {
-  set block [ord::get_db_block]
-  set changed {}
-  dict for {name state} $held {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [lrange [instance_state $inst] 0 2] ne $state} {
-      lappend changed $name
-    }
-  }
-  if {[llength $changed]} {
-    error "the repairs changed [llength $changed] clock-tree cells, such as [lindex $changed 0]"
-  }
-  puts "clock tree: all [dict size $held] held cells unchanged"
 }

@@ -3,6 +3,10 @@
 
 source flow/load_tree.tcl
 load_tree_stage $build/5_2_detail_route.odb 1
+# The repairs may swap cells to SLVT (at most 20% of the cells in A0)
+source flow/slvt.tcl
+read_slvt_views {slow SS fast FF}
+apply_dont_use
 source flow/replicated.tcl
 apply_replicated_targets
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -10,7 +14,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 if {![grt::have_routes]} { error "the routed database holds no global route guides" }
 set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
-set fixes [expr {[info exists ::env(ECO_FIXES)] && $::env(ECO_FIXES)}]
+set splits [expr {[info exists ::env(ECO_SPLITS)] && $::env(ECO_SPLITS)}]
 
 # The routed wires' parasitics of a saved database, extracted with the kit's rules in a session of its own
 # (flow/extract.tcl; OpenRCX drops the router's patches from the database it reads) and read for both corners
@@ -41,37 +45,72 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set before [cell_masters]
   global_route -start_incremental
 
-  # The clock and wire fixes (ECO_FIXES=1) stopped in run r16's incremental global route with GRT-0183 (heap
-  # underflow in the 3D maze route) on a parameter-map read-data net, so the stage repairs as in run r15 unless
-  # they are asked for
-  if {$fixes} {
-    # Mend the clock edges and the detoured wires on the extraction, ahead of the timing repair: slow clock pins
-    # (80 ps at SS is about 52 ps at TT), chain ends more than 30 ps early, and nets within 15% of the slew limit
-    upsize_slow_clock_buffers 80 6
-    # Read the parasitics again, since the timer stops on the swapped masters otherwise (EST-0104)
-    read_routed eco_$round
-    delay_early_chain_ends 30 BUFx2_ASAP7_75t_R
+  # Mend the clock edges on the extraction, ahead of the timing repair: slow clock pins (80 ps at SS is about
+  # 52 ps at TT) and chain ends more than 30 ps early. Read the parasitics again after the swaps, since the timer
+  # stops on the swapped masters otherwise (EST-0104).
+  upsize_slow_clock_buffers 80 6
+  read_routed eco_$round
+  delay_early_chain_ends 30 BUFx2_ASAP7_75t_R
+  report_stage "round $round, after the clock fixes"
+
+  # The clock tree stays as the clock fixes leave it: the slew fix and the Vt swaps below would take its buffers
+  # to SLVT
+  set clock_tree [hold_clock_tree]
+
+  # Slew: a stronger driver on each net whose extracted slew is within 15% of the 320 ps limit. Run r15's
+  # repair_design left 423 of them, since it buffers on its own Steiner estimate, where the router took these
+  # nets around the macro rows at 2.3 times their bounding box. Splitting them instead (ECO_SPLITS=1) took the
+  # count to 19 in run r16, whose incremental global route then stopped with GRT-0183.
+  if {$splits} {
     split_slow_nets 272 BUFx4_ASAP7_75t_R
-    report_stage "round $round, after the clock and wire fixes"
-
-    # Hold the split buffers through the timing repair, whose buffer removal judges them on Steiner wires
-    set splits [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] eco_split*]
-    foreach name $splits { [$block findInst $name] setDoNotTouch 1 }
-
-    # Keep 20 ps of setup for B0's rounds
-    repair_design
-    repair_timing -setup -setup_margin 20
-
-    # Free the split buffers before hold repair, which stops (RSZ-3009) on a net whose only loads are held.
-    # Hold is repaired to 10 ps over the 8 ps uncertainty, with the HB delay cells freed for it alone, because the
-    # whole block's reroute took the m_lat_ready paths from 5 ps to -8.6 ps at sign-off in run r15.
-    foreach name $splits { [$block findInst $name] setDoNotTouch 0 }
-    unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-    repair_timing -hold -hold_margin 10
-    apply_dont_use
   } else {
-    # Keep 20 ps of setup for B0's rounds, and hold 5 ps over the 8 ps uncertainty
-    repair_stage 20 5
+    strengthen_slow_drivers 272
+  }
+  read_routed eco_$round
+  report_stage "round $round, after the slew fixes"
+
+  # Setup by Vt swaps first (footprint, place and wires stay), SLVT included, to a 20 ps margin kept for B0's
+  # rounds. Run r15's sizing and buffering alone, on RVT and LVT, reached -83.4 ps on its estimate. The repair
+  # judges each swap with placement estimates on the swapped cells' nets, which the router took around the macro
+  # rows: in this stage's dry run one pass claimed +20.0 ps where the extraction, read again, gave -80.0 ps. So the
+  # swaps go in passes, each judged again on the extraction, until the margin holds or a pass swaps nothing.
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set masters [cell_masters]
+    repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
+      -skip_buffering -skip_buffer_removal -skip_last_gasp
+    set swapped [llength [changed_since $masters]]
+    read_routed eco_$round
+    report_stage "round $round, Vt swap pass $pass ($swapped swapped), on the extraction"
+    if {$swapped == 0 || [sta::worst_slack_cmd max] >= 20e-12} break
+  }
+
+  # The extraction has been read again after the swaps, as B0's rounds do, since repair_design stops otherwise on
+  # a net whose global route reaches only one of its pins (RSZ-0074). Size and buffer only where the swaps leave
+  # setup failing.
+  # repair_design buffers ahead of the clock gates' enable pins, which the held gates refuse (RSZ-3006 on
+  # u_sq's enable root in this stage's dry run): the tree is freed for it and checked unchanged after it.
+  release_clock_tree $clock_tree
+  repair_design
+  check_clock_tree $clock_tree
+  set clock_tree [hold_clock_tree]
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 20 -sequence sizeup,swap,buffer,split -skip_gate_cloning \
+      -skip_buffer_removal
+  }
+  report_stage "round $round, after sizing and buffering"
+
+  # Hold to 10 ps over the 8 ps uncertainty, with the HB delay cells freed for it alone, since the whole block's
+  # reroute took the m_lat_ready paths from +5 ps to -8.6 ps at sign-off in run r15. The split buffers, if any,
+  # are free by now: hold repair stops (RSZ-3009) on a net whose only loads are held.
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin 10
+  apply_dont_use
+  report_stage "round $round, after hold repair"
+  check_clock_tree $clock_tree
+  release_clock_tree $clock_tree
+  if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+    puts "round $round: dry run, stopping before legalization and routing"
+    exit
   }
   set changed [legalize_changed $before]
   puts "round $round: [llength $changed] cells new or resized"

@@ -1,4 +1,4 @@
-# Clock and wire fixes of the A0 timing ECO
+# Clock, wire and repair helpers of the A0 timing ECO
 
 # Port of the clock that reaches a net, up through buffers and clock gates
 proc clock_port_of {net} {
@@ -160,21 +160,7 @@ proc delay_early_chain_ends {window_ps buffer} {
 # length, which repair_design does not see, since it buffers on its own Steiner estimate. Clock nets, ports and the
 # hold cells' nets are left to repair_design.
 proc split_slow_nets {limit_ps buffer} {
-  set nets [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ni {CORE BLOCK}} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq "NULL"} continue
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > $limit_ps} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
+  set nets [slow_nets $limit_ps]
 
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
@@ -206,4 +192,73 @@ proc split_slow_nets {limit_ps buffer} {
     incr count
   }
   puts "split $count nets whose slew exceeds $limit_ps ps"
+}
+
+# Nets whose extracted slew at a load exceeds limit_ps at the slow corner, clock nets and ports aside, by name
+proc slow_nets {limit_ps} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE BLOCK}} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit_ps} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Give each net whose extracted slew at a load exceeds limit_ps at the slow corner a stronger driver: a buffer
+# becomes a BUFx6f, an inverter an INVx4 (where it is weaker), and any other cell its SLVT twin, which keeps the
+# footprint. Held cells, hold cells, ties and macros are left to repair_design.
+proc strengthen_slow_drivers {limit_ps} {
+  set counts [dict create buffer 0 inverter 0 slvt 0 left 0]
+  set done [dict create]
+  dict for {name net} [slow_nets $limit_ps] {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[dict exists $done [$inst getName]]} continue
+    dict set done [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [regexp {^(HB|TIE)} $master] || [[$inst getMaster] getType] ne "CORE"
+        || ![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} $master - base vt]} {
+      dict incr counts left
+      continue
+    }
+    if {[regexp {^BUFx(\d+)f?$} $base - strength] && $strength < 6} {
+      set to BUFx6f_ASAP7_75t_$vt
+      dict incr counts buffer
+    } elseif {[regexp {^INVx(\d+)$} $base - strength] && $strength < 4} {
+      set to INVx4_ASAP7_75t_$vt
+      dict incr counts inverter
+    } elseif {$vt ne "SL" && [sta::find_liberty_cell ${base}_ASAP7_75t_SL] ne "NULL"} {
+      set to ${base}_ASAP7_75t_SL
+      dict incr counts slvt
+    } else {
+      dict incr counts left
+      continue
+    }
+    replace_cell [$inst getName] $to
+  }
+  puts "stronger drivers on nets over $limit_ps ps: [dict get $counts buffer] buffers upsized, [dict get $counts\
+    inverter] inverters upsized, [dict get $counts slvt] cells to SLVT, [dict get $counts left] left as they are"
+}
+
+# Cells whose master changed since a list of cell_masters (flow/incremental.tcl), and new cells
+proc changed_since {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
 }

@@ -115,19 +115,24 @@ ROUTE_END_ITER ?= 64
 $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb $(call stamp,5_2_detail_route_odb,flow/detail_route.tcl)
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(call STAGE_AT,$(ROUTE_THREADS)) -log $(FLOW_BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
 
-# Timing ECO on the routed database (ECO_ROUNDS=N rounds, default 1; ECO_FIXES=1 adds the clock and wire fixes)
+# Timing ECO on the routed database (ECO_ROUNDS=N rounds, default 1; ECO_SPLITS=1 splits the slow nets instead
+# of strengthening their drivers). The variables are part of the stage's stamp.
 ECO_ROUNDS ?= 1
-ECO_FIXES  ?= 0
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(call stamp,5_3_eco_odb,flow/eco.tcl flow/eco_fixes.tcl flow/incremental.tcl flow/reroute.tcl $(TREE_TCL))
-	ECO_ROUNDS=$(ECO_ROUNDS) ECO_FIXES=$(ECO_FIXES) $(call STAGE_AT,$(ROUTE_THREADS)) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
+ECO_SPLITS ?= 0
+ECO_SETTINGS := $(FLOW_BUILD)/stamps/eco_settings.txt
+$(shell mkdir -p $(FLOW_BUILD)/stamps; echo "ECO_ROUNDS=$(ECO_ROUNDS) ECO_SPLITS=$(ECO_SPLITS)" > $(ECO_SETTINGS).new; \
+  cmp -s $(ECO_SETTINGS).new $(ECO_SETTINGS) || mv $(ECO_SETTINGS).new $(ECO_SETTINGS); rm -f $(ECO_SETTINGS).new)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(call stamp,5_3_eco_odb,flow/eco.tcl flow/eco_fixes.tcl flow/slvt.tcl flow/incremental.tcl flow/reroute.tcl $(TREE_TCL) $(ECO_SETTINGS))
+	ECO_ROUNDS=$(ECO_ROUNDS) ECO_SPLITS=$(ECO_SPLITS) $(call STAGE_AT,$(ROUTE_THREADS)) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,6_final_odb,flow/finish.tcl)
 	$(call STAGE_AT,$(ROUTE_THREADS)) -log $(FLOW_BUILD)/logs/6_final.log flow/finish.tcl
 
-# Stream the GDS from the final DEF with the flow scripts' KLayout merge
+# Stream the GDS from the final DEF with the flow scripts' KLayout merge, with the SLVT views that the ECO stage's
+# Vt swaps need
 $(SYNTH_DIR)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	mkdir -p $(FLOW_BUILD)/logs/asap7/moissanite_hpd/base
-	$(ORFS) do-gds
+	$(ORFS) 'ASAP7_USE_VT=RVT LVT SLVT' do-gds
 
 route: $(FLOW_BUILD)/5_2_detail_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb

@@ -13,8 +13,8 @@ set corner [expr {$mode eq "" ? $::env(VIEW_CORNER) : "SS"}]
 if {$corner ni {SS TT FF}} { error "VIEW_CORNER is SS, TT or FF, not $corner" }
 file mkdir $views/work
 
-# Read the corner's RVT and LVT cells and the macros' typical views
-foreach vt {R L} {
+# Read the corner's RVT, LVT and SLVT cells (the ECO stage swaps some to SLVT) and the macros' typical views
+foreach vt {R L SL} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]] {
     # The platform's corner lists name the 211120 SIMPLE library; the 250407 file beside it is not used
     if {[string match *_250407.* $lib]} continue

@@ -22,7 +22,7 @@ set clock_slew_limit 60.0
 
 set macro_names {fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
 set tag [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {R L} {
+foreach vt {R L SL} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib*]] {
     # The platform's corner lists name the 211120 SIMPLE library; the 250407 file beside it is not used
     if {[string match *_250407.* $lib]} continue
