@@ -171,15 +171,93 @@ streamed. On that layout:
    PASS  frozen       9 of 9 items passed, 247 s
    SIGNOFF PARTIAL moissanite_hpd_b0 (not signed off): 1 passed; not run: ...
 
-Only the frozen check was run on it (``--only frozen``); the whole sign-off
-run, and with it the routed setup and hold, is still to come.
+Sign-off of the fixed round
+---------------------------
+
+``signoff run signoff/moissanite_hpd_b0.toml -D round=round1 --record -j 8``
+(signoff 1.6d, 4,958 s, from a checkout of commit 4b59e4b with the round's
+layout and run r15's final layout as [frozen] start):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 678 pins over; worst u_pmap/_2218_/B2 0.675 ns (at most 0.32)
+           fail slew/func/TT: 419 pins over; worst u_pmap/_2218_/B2 0.6608 ns (at most 0.32)
+           fail slew/func/FF: 332 pins over; worst u_pmap/_2218_/B2 0.659 ns (at most 0.32)
+   OPEN  slack        36 of 42 items passed
+           fail hold/func/SS: -0.01501 ns (at least 0), m_lat_ready to u_ldec/u_egress/queue_first[0]$_DFF_P_/D; 9 of 36194 endpoints miss, by 0.06285 ns in all
+           fail hold/func/TT: -0.014179 ns (at least 0), m_lat_ready to u_ldec/u_egress/queue_first[0]$_DFF_P_/D; 12 of 36194 endpoints miss, by 0.09413 ns in all
+           fail hold/func/FF: -0.007642 ns (at least 0), m_lat_ready to u_ldec/u_egress/queue_first[0]$_DFF_P_/D; 12 of 36194 endpoints miss, by 0.04972 ns in all
+   OPEN  rtl          4 of 6 items passed
+           fail registers: 1645 of 15882 registers' next states differ from the RTL: u_fdec.bus_beat[0], ...
+           fail macros: 50 of 3588 macro inputs differ from the RTL: u_sq.u_cdf_ram_2.u_mem/addr_in[0], ...
+   OPEN  clocks       12 of 16 items passed
+           fail port_skew/func/SS/clk_core: 0.070831 ns (at most 0.05), u_ingress/read_bin[2]$_SDFFE_PP0P_/CLK at 0.6126, mean 0.6834; 11 of 263 port registers over
+           fail slew/func/TT: 67.126 ps (at most 60), u_ldec/u_egress/m_lat_data[62]$_SDFFCE_PP0P_/CLK; 70 of 15896 pins over
+           fail port_skew/func/TT/clk_core: 0.053051 ns (at most 0.05), u_ingress/read_bin[2]$_SDFFE_PP0P_/CLK at 0.4713, mean 0.5243; 5 of 263 port registers over
+   SIGNOFF OPEN moissanite_hpd_b0 (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The shift mode repeats the same hold and slew items. Setup passes at every
+corner: ``setup/func/SS: 0.004734 ns, u_parser/u_rx_slice/out_data[62]
+to u_parser/u_lat_near/skid_data[62]`` (+4.7 ps at 1.0 GHz), output setup
++59.4 ps; TT +201.6 ps, FF +296.2 ps. The dry run's estimate was +4.0 ps.
+The frozen check passes (9 of 9), as do equiv, lvs, drc, gatesim, grid, ir,
+power and routing. The checks lock and record were not applicable in this
+run: it ran from a separate checkout, beside which sign-off finds no locked
+limits, so it judged no lock and took the --record run as not recordable;
+its figures were still written to ``runs/signoff.csv`` (rows
+``moissanite_hpd_b0``). The rtl check's count (1,645 registers) is the one
+that its default draw gives on run r15's layout (``runs/r15_rtl_check.rst``).
+
+Cause of the hold miss, from the run's hold report at SS: the input's
+external delay counts from 626.3 ps, while the capturing register
+``queue_first[0]`` is clocked at 744.2 ps behind ``clkfree_24``, a BUFx2 with
+17 loads and 102 ps of slew (93.9 ps of delay), one of the nine ungated-group
+buffers behind A0's slow clock pins (``runs/r16_eco_fixes.rst``). The clock
+tree is frozen for B0, so the fix is A0's: the ECO stage now upsizes those
+buffers (run r17). The port skew and clock-pin slew items are the same
+class: A0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run r15 (A0, 960 MHz)
+     - round 1, first (B0)
+     - round 1, tree held (B0)
+   * - setup at SS
+     - -93.7 ps, 322 endpoints
+     - -69.0 ps, 182 endpoints
+     - +4.7 ps
+   * - hold
+     - -8.6 ps at worst
+     - -0.2 ps at SS
+     - -15.0 ps at SS, 9 to 12 endpoints
+   * - port skew at SS
+     - 72.2 ps, 9 over 52.1 ps
+     - 66.9 ps, 151 over 50 ps
+     - 70.8 ps, 11 over 50 ps
+   * - slew violations at SS
+     - 711
+     - 671
+     - 678
+   * - touched instances
+     - n/a
+     - 905
+     - 542
+   * - SLVT share
+     - 0%
+     - 0.525%
+     - 0.458%
 
 What was not checked
 --------------------
 
 - The round's timing after routing was not measured by the flow; the
-  figures after routing are sign-off's. The estimate before routing
-  (-93.8 ps) was 24.8 ps worse than sign-off's -69.0 ps.
-- The output setup miss (-0.9 ps to m_lat_valid from the core reset
-  synchronizer) and the hold miss were not traced.
+  figures after routing are sign-off's. The first round's estimate before
+  routing (-93.8 ps) was 24.8 ps worse than sign-off's -69.0 ps; the held
+  round's (+4.0 ps) was 0.7 ps worse than sign-off's +4.7 ps.
+- The first round's output setup miss (-0.9 ps to m_lat_valid from the core
+  reset synchronizer) was not traced; in the held round that path passes
+  with +59.4 ps.
 - The fixed round's dry runs ran at 4 threads; the routed round at 14.

@@ -212,12 +212,12 @@ that the record gives.
      - b0_round1.rst
    * - B0 round 1, clock tree held
      - 4a0c5e8 (on run r15's final layout)
-     - ECO round at 1.0 GHz with the clock tree held, routed, GDS, SLVT and touched checks, sign-off's frozen check alone (passes); no whole sign-off run
-     - +4.01 (estimate before routing)
-     - 0.0 (estimate)
-     - +5.0 ps (estimate, 41 hold buffers)
+     - ECO round at 1.0 GHz with the clock tree held, routed, GDS, SLVT and touched checks, whole sign-off run with --record (from the checkout of 4b59e4b): SIGNOFF OPEN (rtl, slack, clocks, electrical; frozen passes)
+     - +4.01 (estimate before routing); sign-off +4.73 at 1.0 GHz
+     - 0.0 (estimate); sign-off 0.0
+     - +5.0 ps (estimate, 41 hold buffers); sign-off -15.0 ps at SS (9 endpoints, m_lat_ready to the egress queue)
      - not reported
-     - router clean after 8 iterations
+     - router clean after 8 iterations; sign-off drc passes
      - 542 instances touched (52 added, 490 resized); SLVT 0.458%
      - die 557.28 x 142.56 um (79,446 um2)
      - b0_round1.rst
