@@ -14,26 +14,40 @@ set clock_tree [hold_clock_tree]
 set before [instance_states]
 global_route -start_incremental
 
-# Swap Vt first on the failing paths: footprint, place and wires stay
-repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
-  -skip_buffering -skip_buffer_removal -skip_last_gasp
-report_stage "round 1, after Vt swaps"
-
-# Read the parasitics again: after the swaps repair_design stops on a net whose global route reaches only one of
-# its pins (RSZ-0074) unless the estimates and the extraction are read afresh
-reread_start_parasitics
+# Swap Vt first on the failing paths: footprint, place and wires stay. The repair judges each swap with placement
+# estimates on the swapped cells' nets, so the swaps go in passes, each judged again on the extraction (read
+# afresh, which also keeps repair_design from stopping with RSZ-0074 on a net whose global route reaches only one
+# of its pins), until the margin holds or a pass swaps nothing. On run r15's layout one pass reached +4.0 ps on
+# its estimate and +4.7 ps at sign-off; on A0's routed layout before its ECO stage, one pass claimed +20.0 ps
+# where the extraction gave -80.0 ps, and six passes reached -0.8 ps (run r17 record).
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set masters [instance_states]
+  repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp
+  set swapped [llength [repaired_or_swapped $masters]]
+  reread_start_parasitics
+  report_stage "round 1, Vt swap pass $pass ($swapped swapped), on the extraction"
+  if {$swapped == 0 || [sta::worst_slack_cmd max] >= 10e-12} break
+}
 
 # Size up, swap pins and buffer only where the swaps left setup failing. With the clock tree held, the swaps
-# reached +4.0 ps, and the sizing step, repairing toward its 10 ps margin, upsized one cell and ended at -24.6 ps.
+# reached +4.0 ps on run r15's layout, and the sizing step, repairing toward its 10 ps margin, upsized one cell
+# and ended at -24.6 ps.
+# repair_design may buffer ahead of the clock gates' enable pins, which held gates refuse (RSZ-3006, seen in A0's
+# ECO stage): the tree is freed for it and checked unchanged after it
+release_clock_tree $clock_tree
 repair_design
+check_clock_tree $clock_tree
+set clock_tree [hold_clock_tree]
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 10 -sequence sizeup,swap,buffer,split -skip_gate_cloning -skip_buffer_removal
 }
 report_stage "round 1, after sizing and buffering"
 
-# Repair hold with the HB delay cells freed for it alone, as the tree stage does
+# Repair hold with the HB delay cells freed for it alone, as the tree stage does, to 10 ps over the uncertainty:
+# with 5 ps, round 1 on run r15's layout missed hold by 15.0 ps at sign-off on the m_lat_ready paths
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 apply_dont_use
 report_stage "round 1, after hold repair"
 

@@ -103,6 +103,18 @@ proc repaired_instances {before} {
   return $repaired
 }
 
+# Instances whose master changed since instance_states' list, and new ones
+proc repaired_or_swapped {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
 # Free stretches of a row segment between the occupied intervals, as {from to} pairs
 proc free_stretches {x0 x1 occupied} {
   set free {}
