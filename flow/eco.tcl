@@ -43,37 +43,31 @@ for {set round 1} {$round <= $rounds} {incr round} {
   report_stage "round $round, before repair"
 
   set before [cell_masters]
-  global_route -start_incremental
 
-  # Mend the clock edges on the extraction, ahead of the timing repair: slow clock pins (80 ps at SS is about
-  # 52 ps at TT) and chain ends more than 30 ps early. Read the parasitics again after the swaps, since the timer
-  # stops on the swapped masters otherwise (EST-0104).
-  upsize_slow_clock_buffers 80 6
-  read_routed eco_$round
-  delay_early_chain_ends 30 BUFx2_ASAP7_75t_R
-  report_stage "round $round, after the clock fixes"
-
-  # The clock tree stays as the clock fixes leave it: the slew fix and the Vt swaps below would take its buffers
-  # to SLVT
+  # Setup first by swaps of Vt, which keep each cell's footprint, place and pins, so that its nets keep their
+  # wires and guides. They run before the incremental global route starts, which would otherwise route every net
+  # of a swapped cell again: in run r17, 3,548 nets were given new guides through the crowded parameter-map rows,
+  # one of them 583.5 um long over a 78 um bounding box, and setup fell from -0.8 ps on the extraction before
+  # routing to -464.7 ps after it. The clock tree is held through the swaps, so that no clock cell changes Vt.
   set clock_tree [hold_clock_tree]
 
-  # Slew: a stronger driver on each net whose extracted slew is within 15% of the 320 ps limit. Run r15's
-  # repair_design left 423 of them, since it buffers on its own Steiner estimate, where the router took these
-  # nets around the macro rows at 2.3 times their bounding box. Splitting them instead (ECO_SPLITS=1) took the
-  # count to 19 in run r16, whose incremental global route then stopped with GRT-0183.
-  if {$splits} {
-    split_slow_nets 272 BUFx4_ASAP7_75t_R
-  } else {
+  # Slew: a stronger driver of the same footprint (its SLVT twin) on each net whose extracted slew is within 15%
+  # of the 320 ps limit. Run r15's repair_design left 423 of them, since it buffers on its own Steiner estimate,
+  # where the router took these nets around the macro rows at 2.3 times their bounding box. Splitting them
+  # instead (ECO_SPLITS=1, inside the incremental route below) took the count to 19 in run r16, whose incremental
+  # global route then stopped with GRT-0183; upsizing buffers and inverters (run r17) moved them and gave their
+  # nets new guides, and the new routes were longer still.
+  if {!$splits} {
     strengthen_slow_drivers 272
+    read_routed eco_$round
+    report_stage "round $round, after the slew fixes"
   }
-  read_routed eco_$round
-  report_stage "round $round, after the slew fixes"
 
-  # Setup by Vt swaps first (footprint, place and wires stay), SLVT included, to a 20 ps margin kept for B0's
-  # rounds. Run r15's sizing and buffering alone, on RVT and LVT, reached -83.4 ps on its estimate. The repair
-  # judges each swap with placement estimates on the swapped cells' nets, which the router took around the macro
-  # rows: in this stage's dry run one pass claimed +20.0 ps where the extraction, read again, gave -80.0 ps. So the
-  # swaps go in passes, each judged again on the extraction, until the margin holds or a pass swaps nothing.
+  # Vt swaps, SLVT included, to a 20 ps margin kept for B0's rounds. Run r15's sizing and buffering alone, on RVT
+  # and LVT, reached -83.4 ps on its estimate. The repair judges each swap with placement estimates on the swapped
+  # cells' nets, which the router took around the macro rows: in this stage's dry run one pass claimed +20.0 ps
+  # where the extraction, read again, gave -80.0 ps. So the swaps go in passes, each judged again on the
+  # extraction, until the margin holds or a pass swaps nothing.
   for {set pass 1} {$pass <= 6} {incr pass} {
     set masters [cell_masters]
     repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
@@ -83,6 +77,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
     report_stage "round $round, Vt swap pass $pass ($swapped swapped), on the extraction"
     if {$swapped == 0 || [sta::worst_slack_cmd max] >= 20e-12} break
   }
+  check_clock_tree $clock_tree
+  release_clock_tree $clock_tree
+
+  # Changes that need new guides from here on
+  global_route -start_incremental
+
+  # Mend the clock edges on the extraction: slow clock pins (80 ps at SS is about 52 ps at TT) and chain ends
+  # more than 30 ps early. Read the parasitics again after the swaps, since the timer stops on the swapped
+  # masters otherwise (EST-0104).
+  upsize_slow_clock_buffers 80 6
+  read_routed eco_$round
+  delay_early_chain_ends 30 BUFx2_ASAP7_75t_R
+  report_stage "round $round, after the clock fixes"
+  if {$splits} {
+    split_slow_nets 272 BUFx4_ASAP7_75t_R
+    read_routed eco_$round
+    report_stage "round $round, after the slew fixes"
+  }
+
+  # The clock tree stays as the clock fixes leave it
+  set clock_tree [hold_clock_tree]
 
   # The extraction has been read again after the swaps, as B0's rounds do, since repair_design stops otherwise on
   # a net whose global route reaches only one of its pins (RSZ-0074). Size and buffer only where the swaps leave
@@ -103,7 +118,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # reroute took the m_lat_ready paths from +5 ps to -8.6 ps at sign-off in run r15. The split buffers, if any,
   # are free by now: hold repair stops (RSZ-3009) on a net whose only loads are held.
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-  repair_timing -hold -hold_margin 10
+  # It keeps 10 ps of setup: in run r17, with no setup margin, it took setup from +20.0 to +0.3 ps.
+  repair_timing -hold -hold_margin 10 -setup_margin 10
   apply_dont_use
   report_stage "round $round, after hold repair"
   check_clock_tree $clock_tree
@@ -112,13 +128,32 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "round $round: dry run, stopping before legalization and routing"
     exit
   }
+  # Vt swaps keep their footprint and so their legal place: lock them while the placer legalizes the rest, which
+  # would otherwise move them for the placement padding (run r17 moved cells 858 um in all)
+  set places [cell_places]
+  set held_swaps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[pure_vt_swap $inst $before $places] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held_swaps $inst
+    }
+  }
   set changed [legalize_changed $before]
-  puts "round $round: [llength $changed] cells new or resized"
-
-  # Route again every net on a new or resized cell: destroy its wires, so that the incremental global route
-  # gives it guides and the detailed router routes it
-  set nets [dict create]
+  foreach inst $held_swaps { $inst setPlacementStatus PLACED }
+  set rerouted {}
   foreach inst $changed {
+    if {![pure_vt_swap $inst $before $places]} { lappend rerouted $inst }
+  }
+  puts "round $round: [llength $changed] cells new or resized, [expr {[llength $changed] - [llength $rerouted]}]\
+    of them Vt swaps in place"
+
+  # Route again every net on a new, resized or moved cell: destroy its wires, so that the incremental global route
+  # gives it guides and the detailed router routes it. A Vt swap in place keeps its nets' guides, since its pins
+  # are where they were: in run r17, which gave every swapped cell's nets new guides, the incremental global route
+  # took 3,548 nets through the crowded parameter-map rows, one of them 583.5 um long over a 78 um bounding box,
+  # and setup fell from -0.8 ps on the extraction before routing to -464.7 ps after it.
+  set nets [dict create]
+  foreach inst $rerouted {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue

@@ -214,11 +214,11 @@ proc slow_nets {limit_ps} {
   return $nets
 }
 
-# Give each net whose extracted slew at a load exceeds limit_ps at the slow corner a stronger driver: a buffer
-# becomes a BUFx6f, an inverter an INVx4 (where it is weaker), and any other cell its SLVT twin, which keeps the
-# footprint. Held cells, hold cells, ties and macros are left to repair_design.
+# Give each net whose extracted slew at a load exceeds limit_ps at the slow corner a stronger driver of the same
+# footprint: its SLVT twin, so that the cell keeps its place and the net its wires. Held cells, hold cells, ties
+# and macros are left to repair_design.
 proc strengthen_slow_drivers {limit_ps} {
-  set counts [dict create buffer 0 inverter 0 slvt 0 left 0]
+  set counts [dict create slvt 0 left 0]
   set done [dict create]
   dict for {name net} [slow_nets $limit_ps] {
     set driver [driver_iterm $net]
@@ -228,27 +228,38 @@ proc strengthen_slow_drivers {limit_ps} {
     dict set done [$inst getName] 1
     set master [[$inst getMaster] getName]
     if {[$inst isDoNotTouch] || [regexp {^(HB|TIE)} $master] || [[$inst getMaster] getType] ne "CORE"
-        || ![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} $master - base vt]} {
+        || ![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} $master - base vt] || $vt eq "SL"
+        || [sta::find_liberty_cell ${base}_ASAP7_75t_SL] eq "NULL"} {
       dict incr counts left
       continue
     }
-    if {[regexp {^BUFx(\d+)f?$} $base - strength] && $strength < 6} {
-      set to BUFx6f_ASAP7_75t_$vt
-      dict incr counts buffer
-    } elseif {[regexp {^INVx(\d+)$} $base - strength] && $strength < 4} {
-      set to INVx4_ASAP7_75t_$vt
-      dict incr counts inverter
-    } elseif {$vt ne "SL" && [sta::find_liberty_cell ${base}_ASAP7_75t_SL] ne "NULL"} {
-      set to ${base}_ASAP7_75t_SL
-      dict incr counts slvt
-    } else {
-      dict incr counts left
-      continue
-    }
-    replace_cell [$inst getName] $to
+    replace_cell [$inst getName] ${base}_ASAP7_75t_SL
+    dict incr counts slvt
   }
-  puts "stronger drivers on nets over $limit_ps ps: [dict get $counts buffer] buffers upsized, [dict get $counts\
-    inverter] inverters upsized, [dict get $counts slvt] cells to SLVT, [dict get $counts left] left as they are"
+  puts "stronger drivers on nets over $limit_ps ps: [dict get $counts slvt] cells to SLVT,\
+    [dict get $counts left] left as they are"
+}
+
+# Place and orientation of every cell, by name
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] "[$inst getLocation] [$inst getOrient]"
+  }
+  return $places
+}
+
+# A cell that stood before a repair (masters and places by name) and whose master changed only in its Vt suffix,
+# in the same place: its footprint and pins are the same, so its nets keep their wires
+proc pure_vt_swap {inst masters places} {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || ![dict exists $places $name]} { return 0 }
+  set was [dict get $masters $name]
+  set is [[$inst getMaster] getName]
+  regsub {_[A-Z]+$} $was {} was_base
+  regsub {_[A-Z]+$} $is {} is_base
+  return [expr {$was ne $is && $was_base eq $is_base
+    && [dict get $places $name] eq "[$inst getLocation] [$inst getOrient]"}]
 }
 
 # Cells whose master changed since a list of cell_masters (flow/incremental.tcl), and new cells
