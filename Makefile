@@ -47,7 +47,7 @@ placed-checks: check-scan
 ci: model-test bench mutants hsyn-rate place early placed-checks
 
 # Whole sign-off runs on A0's routed layout and streamed GDS, with the project's own checks, and on B0's
-signoff: gds pictures views own-checks selftest signoff-run b0-signoff-run
+signoff: gds pictures views own-checks selftest signoff-run b0-signoff-run b0-views
 
 signoff-run: gds
 	signoff run $(CONFIG) --record --out build/signoff/moissanite_hpd

@@ -43,11 +43,19 @@ It takes the start's parasitics from the sign-off run on that start, or, where
 no finished run is newer than the database, extracts them with
 ``flow/extract.tcl``. The repairs then run in this order:
 
-#. Vt swaps on the failing setup paths. A swap keeps the footprint, the place
-   and the wires of the cell.
-#. Slew and capacitance repair, then upsizing, pin swaps and buffering on the
-   setup paths that remain.
-#. Hold repair, with the HB delay cells allowed.
+Every buffer, inverter and clock gate from the clock ports to the clock pins is
+held (dont_touch) through the repairs, and the round stops before routing if
+any of them changed master or place, since B0 keeps A0's clock tree.
+
+#. Vt swaps on the failing setup paths, SLVT included, to a 10 ps margin. A
+   swap keeps the footprint, the place and the wires of the cell. The repair
+   judges a swap with placement estimates on the swapped cell's nets, which
+   can be far shorter than the routed ones, so the swaps go in passes of
+   their own, up to six, each judged again on the extraction.
+#. Slew and capacitance repair (with the clock tree freed for it alone and
+   checked unchanged after it), then, only where setup still fails, upsizing,
+   pin swaps and buffering.
+#. Hold repair to a 10 ps margin, with the HB delay cells allowed.
 
 The new and resized cells are legalized in their own rows. Each goes to the
 free sites of its row that are nearest to where the repair left it, and no

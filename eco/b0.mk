@@ -80,6 +80,12 @@ b0-checks: $(B0_BUILD)/6_final.odb
 b0-early: $(FLOW_BUILD)/3_3_place.odb
 	signoff run $(B0_CONFIG) --early $(FLOW_BUILD)/3_3_place.odb --out $(B0_SIGNOFF).early
 
+# B0's hand-off views, as A0's, from B0's final layout and functional constraints (shift is unchanged)
+.PHONY: b0-views
+b0-views: $(B0_BUILD)/6_final.odb
+	$(MAKE) views VIEWS_LEVEL=B0 VIEWS_ODB=$(B0_BUILD)/6_final.odb VIEWS_GDS=$(B0_BUILD)/6_final.gds \
+	  VIEWS_FUNC_SDC=constraints/func_b0.sdc
+
 b0-signoff-run: b0 b0-checks
 	signoff run $(B0_CONFIG) --record --out $(B0_SIGNOFF)
 

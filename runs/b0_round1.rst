@@ -250,6 +250,28 @@ class: A0's.
      - 0.525%
      - 0.458%
 
+Views
+-----
+
+B0's hand-off views were written from the held round's layout with the
+sessions of ``make b0-views`` (one session a corner, then one a mode; run by
+hand into ``build/views/B0_round1`` while A0's flow was running, from the
+scripts of commit 4357da5, which read the SLVT Liberty), and read back by
+``scripts/check_views.py``:
+
+.. code-block:: text
+
+   PASS  netlist: 166 pins, names and directions as the ports
+   PASS  LEF: 166 pins, names and directions as the ports
+   LEF: size as the die, blockages on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M7 M8 M9, supplies VDD (POWER), VSS (GROUND)
+   PASS  Liberty SS: 166 pins, names and directions as the ports
+   PASS  Liberty TT: 166 pins, names and directions as the ports
+   PASS  Liberty FF: 166 pins, names and directions as the ports
+   check_views: every view present, pins as the ports
+
+clk_core's mean arrival at the registers in the SS view's clock file:
+667.6 ps (clk_fab 104.1 ps).
+
 What was not checked
 --------------------
 

@@ -25,7 +25,7 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | sign-off of r15's final layout (registered-enable RTL of 5dd985a, one ECO round): -93.7 ps, 322 endpoints, TNS 11.2 ns, worst from u_pmap's read select, then the parser's receive slice and the factorized decoder's control (r13: -175.2 ps, 784 endpoints; r10: -263.9 ps) (open) | r15, r13 |
-| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | round 1 on r15's final layout, routed: sign-off -69.0 ps, 182 endpoints, TNS 3.64 ns; 905 touched, 0.525% SLVT; frozen clock_tree failed (19 clock buffers swapped to SLVT), since fixed: the fixed round, routed, passes the frozen check alone, 542 touched; its whole sign-off run is still to come (open) | B0 round 1 |
+| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | round 1 on r15's final layout with the clock tree held, routed: sign-off **+4.7 ps** at 1.0 GHz (setup passes at every corner), 542 touched, 0.458% SLVT, frozen check passes; SIGNOFF OPEN on hold (-15.0 ps, m_lat_ready to the egress queue behind A0's slow clock buffer clkfree_24), port skew, clock-pin slew, slew and the rtl check's draw (open; the first round, with 19 clock buffers swapped, had -69.0 ps) | B0 round 1 |
 | Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes 114.7 ps, CDF comparators 124.4 ps, thresholds 248.0 ps | r07 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
@@ -241,13 +241,14 @@ NumPy. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make check-scan` | traces the chains and shifts a pattern through each in Icarus |
 | `make placed-checks` | shift through every chain and the four-state reset check on the stitched placement |
 | `make route` | clock tree, its repair, global and detailed routing (`ROUTE_END_ITER=N` ends the router's iterations early; default 64) |
-| `make eco` | timing ECO on the routed database (`ECO_ROUNDS=N`, default 1; 0 extracts and reports only) |
+| `make eco` | timing ECO on the routed database (`ECO_ROUNDS=N`, default 1; 0 extracts and reports only; `ECO_SPLITS=1` splits slow nets instead of swapping their drivers to SLVT) |
 | `make gds` | the ECO, fill, final database and the streamed GDS |
 | `make signoff` | GDS, pictures, timing views, the project's own checks, their self-test and the whole `signoff run` with `--record` |
 | `make own-checks` | floorplan and layer check on the final layout, shift and reset checks on the final netlist, clock reports at both corners |
 | `make selftest` | shows each own check failing on a bad input |
 | `make views` | hand-off views of A0: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist and each mode's SDC, read back against the ports |
 | `make b0` | B0 from A0's final database by the ECO rounds under `eco/` |
+| `make b0-views` | B0's hand-off views, as `make views` writes A0's, from B0's final layout and constraints |
 | `make hsyn-lanes` | cycles per bank derived for 24 and 28 lanes |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
