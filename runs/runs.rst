@@ -199,6 +199,28 @@ that the record gives.
      - 1,367 cells new or resized in the round
      - die 557.28 x 142.56 um (79,446 um2)
      - r16_eco_fixes.rst
+   * - r17
+     - cb588c1 (RTL of 5dd985a)
+     - ECO stage with SLVT Vt-swap passes, upsized slow-net drivers and the clock fixes, routed (whole block on its guides), final, GDS; sign-off run stopped after 13 minutes
+     - -126.38 (extracted, before repair); -0.81 after six Vt passes (extracted); -464.68 after routing (the stage's extraction)
+     - -17.5; 0.0; -20.2
+     - -8.99 ps (estimate, RSZ-0064); -5.99 ps after routing (extracted)
+     - not reported
+     - router clean after 8 iterations
+     - 1,596 cells new or resized, 3,548 nets given new guides; SLVT 0.59%
+     - die 557.28 x 142.56 um (79,446 um2)
+     - r17_slvt_swaps.rst
+   * - r18
+     - 4357da5 (RTL of 5dd985a)
+     - ECO stage with the swaps before the incremental global route, routed (whole block on its guides), final, GDS, whole sign-off run
+     - -126.38 (extracted, before repair); +20.30 after four Vt passes (extracted); -4.26 after routing (the stage's extraction)
+     - -17.5; 0.0; -0.008
+     - -9.22 ps (estimate, RSZ-0064); -5.69 ps after routing (extracted)
+     - not reported
+     - router clean after 9 iterations
+     - 1,628 cells new or resized (1,076 Vt swaps in place), 1,063 nets given new guides
+     - die 557.28 x 142.56 um (79,446 um2)
+     - r18_swaps_before_route.rst
    * - B0 round 1
      - 6bc2258 (on run r15's final layout)
      - ECO round at 1.0 GHz, routed (whole block on its guides), GDS, SLVT and touched checks, sign-off run without --record: SIGNOFF FAIL (frozen clock_tree, rtl, slack, clocks, electrical, record)

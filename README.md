@@ -11,14 +11,13 @@ valid/ready port to the synthesis-transform engine on its south edge, one
 latent per `clk_core` cycle. Revision A0 runs at 960 MHz; revision B0 is to
 reach 1.0 GHz by timing ECO rounds on A0's routed database.
 
-![Final layout](runs/r15_final.png)
+![Final layout](runs/r18_final.png)
 
-The picture shows run r15's final layout (RTL of 5dd985a, commit 150f946): weight macros along the
-north edge in mirrored pairs, parameter-map macros on the south edge with
-30 um shared pin channels, the MAC array in the middle channel, pin channels
-(soft blockages) orange. The congestion map of its global route is
-`runs/r15_congestion.png`; run r09's routed pictures are
-`runs/r09_global_route.png` and `runs/r09_final.png`.
+The picture shows run r18's final layout (RTL of 5dd985a, ECO stage of commit 4357da5): weight macros
+along the north edge in mirrored pairs, parameter-map macros on the south edge with 30 um shared pin
+channels, the MAC array in the middle channel, pin channels (soft blockages) orange. The congestion
+map of its global route, which run r15 made and r18 shares, is `runs/r15_congestion.png`; run r15's
+final layout is `runs/r15_final.png`.
 
 ## Targets and results
 
@@ -34,7 +33,7 @@ north edge in mirrored pairs, parameter-map macros on the south edge with
 | Utilization (cells + macros over core) | 52% | 51.60% placed (r10); 53.9% on r15's final layout (sign-off) | r10, r15 |
 | Outline | 4:1 strip | core 552.96 x 138.24 um, die 557.28 x 142.56 um (79,446 um2), declared at RTL freeze | r10 |
 | Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes (parameter-map pairs share a 30 um channel, see Status); pins at least 1 um apart, the south pins on M7 in bit order (commit e30fc07; r11 had them packed into 6.5 um) | r10, r12 |
-| SLVT share | <= 20% (A0), <= 25% | 0% (RVT and LVT only) | r07 |
+| SLVT share | <= 20% (A0), <= 25% (B0) | A0: 1.04% (1,103 of 106,073 cells, `scripts/check_eco.py slvt` on run r18's final layout; the ECO stage's Vt swaps); B0 round 1 on r15's layout: 0.458% | r18, B0 round 1 |
 | Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes, in CI (`make placed-checks`) | r10 |
 | Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps, builder below the taps only). On r15's final layout, the project's clock report with its extraction read back, at SS (TT, FF): mean insertion 740.4 ps (566.3, 461.7), all clock pins within 320.9 ps, gate outputs over 291.0 ps (open), port-path registers within 36.7 ps of the report's mean (met), worst clock-pin slew 66.5 ps at TT (open). Sign-off on the same layout: port skew 72.2 ps at SS with 9 of 263 over 52.1 ps (open), 66.5 ps of clock-pin slew at TT on 70 pins (open) | r15 |
 | Macro clocks (R10) | about 40 ps ahead of their registers | 4 of 20 within 20 to 60 ps ahead at SS, 10 at TT, 12 at FF, extracted wires (open) | r15 |
@@ -71,28 +70,29 @@ routing again in the same session after destroying that net stalled at 7,082 vio
 stage now destroys every signal net's wires after the incremental global route and routes the whole
 block again on its guides, which was clean after 6 iterations in 49 minutes.
 
-Run r16 (`runs/r16_eco_fixes.rst`) repeated run r15's ECO stage with three fixes aimed at the
-causes read from r15's sign-off: the nine BUFx2 and BUFx3 ungated-group buffers behind all 70 slow
-clock pins upsized, the scan-chain ends that stood up to 72 ps early (these are the port registers
-over 52.1 ps) delayed by buffers at their clock pins, and 559 nets whose routes detour to 2.3 times
-their bounding box split halfway. Before repair this took setup from -126.4 to -83.1 ps and left 19
-slew violations for repair_design (r15: 423), but the incremental global route then stopped after
-about two hours with GRT-0183 (heap underflow in the maze route) on a parameter-map read-data net. No
-layout came from it. The fixes are kept behind `ECO_FIXES=1`; by default the ECO stage repairs as in
-run r15 (that default has not been run again since the change).
+Run r16 (`runs/r16_eco_fixes.rst`) repeated run r15's ECO stage with fixes aimed at the causes read
+from r15's sign-off (slow ungated-group clock buffers upsized, early scan-chain ends delayed, 559
+detoured nets split); its incremental global route stopped with GRT-0183 and no layout came from it.
 
-B0: round 1 was routed and signed off for the first time, on run r15's final layout
-(`runs/b0_round1.rst`): 905 of the 2,000 instances it may touch, 0.525% SLVT, detailed route clean.
-Sign-off of `signoff/moissanite_hpd_b0.toml` (without --record) ended **SIGNOFF FAIL**: setup -69.0
-ps at 1.0 GHz (182 endpoints, TNS 3.64 ns), hold -0.2 ps on one endpoint, port skew 66.9 ps at SS
-with 151 of 263 registers over B0's 50 ps, the same clock-pin slew and 671 slew violations as A0,
-rtl 434 registers, and the frozen check's clock_tree item: repair_timing's Vt swaps had taken 19
-clock-tree buffers to SLVT. The round now holds the 1,167 buffers, inverters and clock gates of both
-clock trees and stops if any of them changes, and sizes only where the Vt swaps leave setup failing;
-its dry run on the same layout (sign-off's extraction with placement estimates) reaches +4.0 ps at
-1.0 GHz and +5.0 ps of hold with 542 instances touched. The fixed round was routed clean (542 touched,
-0.458% SLVT) and passes sign-off's frozen check alone (`--only frozen`); its whole sign-off run has not
-been made. Release 1.0 is not tagged.
+Runs r17 and r18 changed the ECO stage to swap Vt first, SLVT included (A0 may hold 20%), with the
+clock tree held, in passes each judged again on the extraction: in a dry run one pass claimed +20.0 ps
+on its placement estimates where the extraction read -80.0 ps. Run r17 (`runs/r17_slvt_swaps.rst`)
+reached -0.8 ps before routing and -464.7 ps after it: its slew fix had upsized 419 buffers, which
+legalization moved, and the incremental global route gave 3,548 nets new guides, one of them routed
+583.5 um over a 78 um bounding box. Its sign-off run was stopped. Run r18
+(`runs/r18_swaps_before_route.rst`, commit 4357da5) makes the swaps before the incremental global
+route starts, so that swapped cells keep their guides, swaps slow nets' drivers to SLVT instead of
+upsizing them, then applies the clock fixes and repairs hold keeping 10 ps of setup: +20.3 ps after
+four Vt passes on the extraction, and **-4.3 ps setup, -5.7 ps hold and TNS -7.7 ps** on the stage's
+own extraction after the whole block's reroute (detailed route clean after 9 iterations). R18_SIGNOFF
+
+B0: round 1 with the clock tree held was routed and signed off whole on run r15's final layout
+(`runs/b0_round1.rst`): setup **passes at 1.0 GHz (+4.7 ps at SS)** with 542 of the 2,000 instances
+it may touch and 0.458% SLVT, and the frozen check passes; it ends **SIGNOFF OPEN** on hold (-15.0 ps,
+the m_lat_ready paths behind A0's slow clock buffer `clkfree_24`, which B0 may not change and r18
+upsizes), port skew 70.8 ps, clock-pin slew 67.1 ps, 678 slew pins and the rtl check's draw. B0's views
+were written and read back on that layout (`make b0-views`). B0 has not been run on run r18's layout;
+its round now swaps Vt in passes as A0's stage does (commit 18a5f2f). Release 1.0 is not tagged.
 
 The clock gates' enables are registered in the RTL (commit 5dd985a, run r14,
 `runs/r14_registered_enables.rst`): each of five unit gates takes its enable from a flop that
