@@ -138,3 +138,68 @@ which holds every line of the stage's log, was copied in its place.
 
 SLVT share on the final layout (``scripts/check_eco.py slvt``): 1,103 of
 106,073 standard cells, 1.040% (A0 allows 20%).
+
+Sign-off
+--------
+
+``signoff run signoff/moissanite_hpd.toml --record -j 14`` (signoff 1.6d,
+3,738 s, on run r18's final layout and GDS, from the working tree of commit
+b5abc76, whose uncommitted edits were this record and the README only):
+
+.. code-block:: text
+
+   OPEN  rtl          4 of 6 items passed
+           fail registers: 433 of 15891 registers' next states differ from the RTL: u_hsyn.row_load, u_parser.tile_wz, ...
+           fail macros: 26 of 3588 macro inputs differ from the RTL: u_sq.u_cdf_ram_2.u_mem/clk, ...
+   OPEN  electrical   1 of 13 items passed
+           fail slew/func/SS: 477 pins over; worst u_pmap/_2218_/B2 0.6367 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst u_pmap/hold22594/Y 24.48 fF (at most 23.04)
+           fail slew/func/TT: 373 pins over; worst u_pmap/_2218_/B2 0.6223 ns (at most 0.32)
+           fail slew/func/FF: 327 pins over; worst u_pmap/_2218_/B2 0.6199 ns (at most 0.32)
+   OPEN  slack        36 of 42 items passed
+           fail hold/func/SS: -0.027126 ns (at least 0), scan_in[10] to u_fdec/cdf_low[13]$_DFF_P_/SI; 1 of 36194 endpoints miss, by 0.02713 ns in all
+           fail hold/func/TT: -0.018068 ns (at least 0), scan_in[10] to u_fdec/cdf_low[13]$_DFF_P_/SI; 1 of 36194 endpoints miss, by 0.01807 ns in all
+           fail hold/func/FF: -0.013699 ns (at least 0), scan_in[10] to u_fdec/cdf_low[13]$_DFF_P_/SI; 10 of 36194 endpoints miss, by 0.03392 ns in all
+   OPEN  clocks       14 of 16 items passed
+           fail port_skew/func/SS/clk_core: 0.071193 ns (at most 0.052085), u_ingress/read_bin[2]$_SDFFE_PP0P_/CLK at 0.6146, mean 0.6858; 6 of 263 port registers over
+           fail port_skew/func/TT/clk_core: 0.053268 ns (at most 0.052085), u_ingress/read_bin[2]$_SDFFE_PP0P_/CLK at 0.4731, mean 0.5264; 3 of 263 port registers over
+   SIGNOFF OPEN moissanite_hpd (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The shift mode repeats the hold, slew and capacitance items. Passing items
+of note: ``setup/func/SS: 0.006118 ns, u_fdec/buffer_head[7] to
+u_fdec/token_word[1]`` (+6.1 ps at 960 MHz; TT +215.0 ps, FF +311.7 ps;
+output setup +84.5 ps), clock-pin slew 49.9 ps at TT (0 of 15,896 pins
+over), pulse width, drc, lvs, equiv, gatesim, grid, ir (2.89%, 20.2 mV),
+power (122.2 mW at TT, an estimate: the macros have typical-only views) and
+routing. 1,235,036 um of wire. The figures were written to
+``runs/signoff.csv``.
+
+Causes of what is open, read from the run's reports:
+
+- Hold: the worst path ends at ``u_fdec/cdf_low[13]``'s scan input from
+  ``scan_in[10]``. That register is a chain end, and the stage put a delay
+  buffer (``eco_clock_delay22304``, 37.2 ps) at its clock pin for port skew;
+  the scan input's path was not given the matching delay. This is the
+  stage's own doing and the next fix: repair hold after the clock fixes on
+  the scan inputs too, or delay those chain ends less.
+- Port skew: ``u_ingress/read_bin[2]`` stands 71.2 ps ahead of clk_core's
+  mean and is not among the chain ends that ``chain_end_registers`` finds,
+  so the stage did not delay it.
+- Slew: the SLVT drivers left 477 pins at SS (run r15: 711), on detoured
+  two-pin nets in u_pmap and on the requantizers' many-load nets.
+- rtl: 433 registers with the check's default draw, the classes diagnosed on
+  runs r13 and r15.
+
+Against run r15's sign-off: setup -93.7 to +6.1 ps, clock-pin slew 66.5 to
+49.9 ps (passes), port skew 72.2 ps with 9 over to 71.2 ps with 6 over,
+slew 711 to 477 pins at SS, hold -8.6 ps (16 endpoints) to -27.1 ps (1
+endpoint at SS, 10 at FF).
+
+What was not run
+----------------
+
+The project's own checks (clock reports, scan and reset simulations,
+views) were not run on run r18's layout; those of run r17's layout were
+stopped after the floorplan and layer check (SLVT share 0.59%, passes), the
+shift through the 12 chains (passes) and the clock report at SS. B0 has not
+been run on this layout.

@@ -212,12 +212,12 @@ that the record gives.
      - r17_slvt_swaps.rst
    * - r18
      - 4357da5 (RTL of 5dd985a)
-     - ECO stage with the swaps before the incremental global route, routed (whole block on its guides), final, GDS, whole sign-off run
-     - -126.38 (extracted, before repair); +20.30 after four Vt passes (extracted); -4.26 after routing (the stage's extraction)
-     - -17.5; 0.0; -0.008
-     - -9.22 ps (estimate, RSZ-0064); -5.69 ps after routing (extracted)
+     - ECO stage with the swaps before the incremental global route, routed (whole block on its guides), final, GDS, whole sign-off run with --record: SIGNOFF OPEN (rtl, slack on hold, clocks on port skew, electrical); setup passes
+     - -126.38 (extracted, before repair); +20.30 after four Vt passes (extracted); -4.26 after routing (the stage's extraction); sign-off +6.12
+     - -17.5; 0.0; -0.008; sign-off 0.0
+     - -9.22 ps (estimate, RSZ-0064); -5.69 ps after routing (extracted); sign-off -27.1 ps at SS (scan_in[10] to a delayed chain end)
      - not reported
-     - router clean after 9 iterations
+     - router clean after 9 iterations; sign-off drc passes
      - 1,628 cells new or resized (1,076 Vt swaps in place), 1,063 nets given new guides
      - die 557.28 x 142.56 um (79,446 um2)
      - r18_swaps_before_route.rst

@@ -23,7 +23,7 @@ final layout is `runs/r15_final.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | sign-off of r15's final layout (registered-enable RTL of 5dd985a, one ECO round): -93.7 ps, 322 endpoints, TNS 11.2 ns, worst from u_pmap's read select, then the parser's receive slice and the factorized decoder's control (r13: -175.2 ps, 784 endpoints; r10: -263.9 ps) (open) | r15, r13 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | sign-off of r18's final layout (ECO stage with Vt swaps to SLVT before the incremental global route): **+6.1 ps** (passes; TT +215.0, FF +311.7 ps); the 20 ps margin kept for B0 is not reached (r15: -93.7 ps, 322 endpoints; r13: -175.2 ps; r10: -263.9 ps) | r18, r15 |
 | clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | round 1 on r15's final layout with the clock tree held, routed: sign-off **+4.7 ps** at 1.0 GHz (setup passes at every corner), 542 touched, 0.458% SLVT, frozen check passes; SIGNOFF OPEN on hold (-15.0 ps, m_lat_ready to the egress queue behind A0's slow clock buffer clkfree_24), port skew, clock-pin slew, slew and the rtl check's draw (open; the first round, with 19 clock buffers swapped, had -69.0 ps) | B0 round 1 |
 | Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes 114.7 ps, CDF comparators 124.4 ps, thresholds 248.0 ps | r07 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
@@ -35,31 +35,32 @@ final layout is `runs/r15_final.png`.
 | Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes (parameter-map pairs share a 30 um channel, see Status); pins at least 1 um apart, the south pins on M7 in bit order (commit e30fc07; r11 had them packed into 6.5 um) | r10, r12 |
 | SLVT share | <= 20% (A0), <= 25% (B0) | A0: 1.04% (1,103 of 106,073 cells, `scripts/check_eco.py slvt` on run r18's final layout; the ECO stage's Vt swaps); B0 round 1 on r15's layout: 0.458% | r18, B0 round 1 |
 | Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes, in CI (`make placed-checks`) | r10 |
-| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps, builder below the taps only). On r15's final layout, the project's clock report with its extraction read back, at SS (TT, FF): mean insertion 740.4 ps (566.3, 461.7), all clock pins within 320.9 ps, gate outputs over 291.0 ps (open), port-path registers within 36.7 ps of the report's mean (met), worst clock-pin slew 66.5 ps at TT (open). Sign-off on the same layout: port skew 72.2 ps at SS with 9 of 263 over 52.1 ps (open), 66.5 ps of clock-pin slew at TT on 70 pins (open) | r15 |
+| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps, builder below the taps only). On r15's final layout, the project's clock report with its extraction read back, at SS (TT, FF): mean insertion 740.4 ps (566.3, 461.7), all clock pins within 320.9 ps, gate outputs over 291.0 ps (open), port-path registers within 36.7 ps of the report's mean (met), worst clock-pin slew 66.5 ps at TT (open). Sign-off on the same layout: port skew 72.2 ps at SS with 9 of 263 over 52.1 ps, 66.5 ps of clock-pin slew at TT on 70 pins. Sign-off on r18's layout, whose ECO stage upsized the nine slow ungated-group buffers and delayed early chain ends: clock-pin slew 49.9 ps at TT (passes), port skew 71.2 ps at SS with 6 over (open); the project's clock report was not run on it | r15, r18 |
 | Macro clocks (R10) | about 40 ps ahead of their registers | 4 of 20 within 20 to 60 ps ahead at SS, 10 at TT, 12 at FF, extracted wires (open) | r15 |
-| Hold, both corners, both modes | >= 0 | sign-off of r15: -7.5, -8.6 and -6.0 ps at SS, TT and FF on 6 to 16 endpoints, all from the m_lat_ready input to the egress queue, in func and shift (r13: -4.0 ps on one endpoint; r10: -314.2 ps func, -80.6 ps shift); 37 hold buffers at the tree stage and 74 in the ECO round (r15) | r15 |
+| Hold, both corners, both modes | >= 0 | sign-off of r18: -27.1, -18.1 and -13.7 ps at SS, TT and FF (1, 1 and 10 endpoints), from scan_in[10] to a chain end whose clock the ECO stage delayed, in func and shift (r15: -8.6 ps on up to 16 endpoints from m_lat_ready; r10: -314.2 ps func, -80.6 ps shift) (open) | r18, r15 |
 | Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r10 (placement) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw; survivors: the FIFO write enable held high and a constant in the parser's `state != PAD`, see the specification, section Known limits) | signoff mutants on cec4304, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
-| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | r15: 5 overflows in the first global route, detailed route clean after 8 iterations, one ECO round routed clean (the whole block routed again on its guides), GDS streamed; whole sign-off run: SIGNOFF OPEN, 24 checks pass (drc, lvs, ir at 2.89% among them), rtl, slack, clocks and electrical open (see Status) | r15 |
+| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | r18: the first global route and detailed route of r15 (5 overflows in the first global route, detailed route clean), one ECO round routed clean after 9 iterations (the whole block routed again on its guides), GDS streamed; whole sign-off run: SIGNOFF OPEN, 24 checks pass (drc, lvs, ir at 2.89% among them), rtl, slack (hold), clocks (port skew) and electrical open (see Status) | r18 |
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 
 ## Status
 
-The block is **not signed off**. The latest whole `signoff run signoff/moissanite_hpd.toml --record`
-(`make signoff-run`), on run r15's final layout (flow of commit ef50c7e, ECO routing of commit 150f946,
+The block is **not signed off**. The latest whole `signoff run signoff/moissanite_hpd.toml --record`,
+on run r18's final layout (flow of commit ef50c7e to detailed routing, ECO stage of commit 4357da5,
 registered-enable RTL of 5dd985a; in both modes at every corner), ended **SIGNOFF OPEN**: 24 checks
 pass (lock, size, design, structure, bench, coverage, mutants, equiv, grid, gatesim, drc, lvs,
 crossings, power, parasitics, corners, placement, ir, macros, constrained, sdc, exceptions, routing,
 goals), and rtl, slack, clocks and electrical stay open, each on a row of `signoff/pending` with its
-figure and cause. The main figures: func setup -93.7 ps at SS (322 endpoints, TNS 11.2 ns; TT and
-FF pass), hold -8.6 ps at worst on up to 16 endpoints from the `m_lat_ready` input to the egress
-queue, port skew 72.2 ps at SS (9 of 263 registers over 52.1 ps), 66.5 ps of clock-pin slew at TT
-on 70 pins, 711 slew violations at SS, 1,645 registers not proved by the rtl check, 121.97 mW at
-TT (an estimate: the macros have typical-only views), a static drop of 2.89% (20.2 mV) and
-1,231,689 um of wire (`runs/signoff.csv`, `runs/r15_tap_drivers.rst`). Run r13's sign-off had -175.2
-ps setup on 784 endpoints.
+figure and cause. **Setup passes at every corner** (+6.1 ps at SS at 960 MHz; run r15: -93.7 ps) and
+clock-pin slew passes (49.9 ps at TT). Open: hold -27.1 ps at SS (one endpoint; 10 at FF, 33.9 ps in
+all), from `scan_in[10]` to a scan-chain end whose clock the ECO stage delayed for port skew; port
+skew 71.2 ps at SS (6 of 263 registers over 52.1 ps, `u_ingress/read_bin[2]`, which the stage's
+chain-end walk does not reach); 477 slew violations and one capacitance violation at SS; 433
+registers not proved by the rtl check. 122.2 mW at TT (an estimate: the macros have typical-only
+views), a static drop of 2.89% (20.2 mV), 1,235,036 um of wire, 1.04% SLVT (`runs/signoff.csv`,
+`runs/r18_swaps_before_route.rst`).
 
 Run r15 took the registered-enable RTL through the whole flow with the clock tree's tap drivers
 held where the top tree places them: placement -2.75 ps, the tree's repair -8.51 ps, the global
@@ -84,7 +85,8 @@ legalization moved, and the incremental global route gave 3,548 nets new guides,
 route starts, so that swapped cells keep their guides, swaps slow nets' drivers to SLVT instead of
 upsizing them, then applies the clock fixes and repairs hold keeping 10 ps of setup: +20.3 ps after
 four Vt passes on the extraction, and **-4.3 ps setup, -5.7 ps hold and TNS -7.7 ps** on the stage's
-own extraction after the whole block's reroute (detailed route clean after 9 iterations). R18_SIGNOFF
+own extraction after the whole block's reroute (detailed route clean after 9 iterations).
+Its sign-off is above.
 
 B0: round 1 with the clock tree held was routed and signed off whole on run r15's final layout
 (`runs/b0_round1.rst`): setup **passes at 1.0 GHz (+4.7 ps at SS)** with 542 of the 2,000 instances
@@ -177,14 +179,17 @@ What stands today:
 - Written and judged at global route (runs r11 and r12): repair on the
   global route's parasitics, two rounds, before detailed routing; the
   designed clk_core distribution (r12).
-- Run on run r15's final layout: the timing ECO stage (`flow/eco.tcl`: repair
-  on the extracted wires, legalization of new and resized cells only, the
-  whole block routed again on its guides; one round), the hand-off views
-  and their check (`make views`, one session a corner), the project's own
-  checks and their self-test.
-- Written, run on run r15's final layout up to its routing (dry run): B0's
-  first ECO round (`eco/round1.tcl`); B0's sign-off configuration
-  (`signoff/moissanite_hpd_b0.toml`) has not run whole.
+- Run on run r18's layout: the timing ECO stage (`flow/eco.tcl`: Vt swaps to
+  SLVT in passes on the extracted wires before the incremental global route,
+  then the clock fixes and repair, legalization of new and resized cells only,
+  the whole block routed again on its guides; one round) and a whole sign-off
+  run. Run on run r15's layout, not yet on r18's: the hand-off views and
+  their check (`make views`, one session a corner), the project's own checks
+  and their self-test.
+- Run on run r15's final layout: B0's round 1 (`eco/round1.tcl`), routed
+  and signed off whole with B0's configuration (`signoff/moissanite_hpd_b0.toml`,
+  setup passes at 1.0 GHz), and B0's views (`make b0-views`). Since then the
+  round swaps Vt in passes (not yet run).
 - Open, each listed in `signoff/pending`: setup and hold after the tree and
   on routed parasitics; the clock tree's balance, insertion delay,
   port-register skew and macro clock schedule (findings R8 and R10); and
