@@ -195,11 +195,34 @@ Against run r15's sign-off: setup -93.7 to +6.1 ps, clock-pin slew 66.5 to
 slew 711 to 477 pins at SS, hold -8.6 ps (16 endpoints) to -27.1 ps (1
 endpoint at SS, 10 at FF).
 
+The project's own checks
+------------------------
+
+``make -k -j 3 own-checks`` on run r18's final layout (commit 873e54d; exit 2,
+from the clock reports):
+
+.. code-block:: text
+
+   PASS  SLVT share: 1.04% (1103 of 106073 cells, at most 20%)
+   PASS  chain  0: 1324 flops, pattern out after 1324 cycles   (and chains 1 to 11)
+   reset check passed
+   clk_core: 15675 register clock pins, insertion delay mean 744.6 ps, min 619.4, max 938.6, skew 319.2 ps   (SS)
+   FAIL  clk_core unit gate outputs: 912 gates within 289.5 ps (at most 20)                                 (SS)
+   PASS  port-path registers: 327 registers, worst -35.6 ps from the mean ... (within 50); 0 outside       (SS)
+   clk_core: 15675 register clock pins, insertion delay mean 569.7 ps, min 475.5, max 725.2, skew 249.7 ps   (TT)
+   FAIL  clk_core clock-pin slew: worst 66.3 ps at u_sq/u_cdf_ram_2/u_mem/clk (at most 60)                  (TT)
+   clk_core: 15675 register clock pins, insertion delay mean 464.6 ps, min 387.5, max 600.0, skew 212.5 ps   (FF)
+   check_views: every view present, pins as the ports   (netlist, LEF, Liberty at SS, TT and FF)
+
+The own clock report's slew item also counts the macros' clock pins, where
+sign-off's counts the registers' (49.9 ps): its worst is a parameter-table
+macro's clock pin. The macro clock schedule misses the 20 to 60 ps window on
+most macros at SS (from 51.2 ps late to 172.0 ps early), as in run r15.
+The views of A0 were written from this layout (``build/views/A0``) and read
+back.
+
 What was not run
 ----------------
 
-The project's own checks (clock reports, scan and reset simulations,
-views) were not run on run r18's layout; those of run r17's layout were
-stopped after the floorplan and layer check (SLVT share 0.59%, passes), the
-shift through the 12 chains (passes) and the clock report at SS. B0 has not
-been run on this layout.
+B0 has not been run on this layout. The self-test of the own checks was not
+run on it.

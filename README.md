@@ -183,9 +183,9 @@ What stands today:
   SLVT in passes on the extracted wires before the incremental global route,
   then the clock fixes and repair, legalization of new and resized cells only,
   the whole block routed again on its guides; one round) and a whole sign-off
-  run. Run on run r15's layout, not yet on r18's: the hand-off views and
-  their check (`make views`, one session a corner), the project's own checks
-  and their self-test.
+  run, the hand-off views and their check (`make views`, one session a
+  corner) and the project's own checks (their self-test last ran on run
+  r15's layout).
 - Run on run r15's final layout: B0's round 1 (`eco/round1.tcl`), routed
   and signed off whole with B0's configuration (`signoff/moissanite_hpd_b0.toml`,
   setup passes at 1.0 GHz), and B0's views (`make b0-views`). Since then the
