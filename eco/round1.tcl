@@ -21,10 +21,10 @@ global_route -start_incremental
 # its estimate and +4.7 ps at sign-off; on A0's routed layout before its ECO stage, one pass claimed +20.0 ps
 # where the extraction gave -80.0 ps, and six passes reached -0.8 ps (run r17 record).
 for {set pass 1} {$pass <= 6} {incr pass} {
-  set masters [instance_states]
+  set masters [cell_masters]
   repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
     -skip_buffering -skip_buffer_removal -skip_last_gasp
-  set swapped [llength [repaired_or_swapped $masters]]
+  set swapped [llength [changed_since $masters]]
   reread_start_parasitics
   report_stage "round 1, Vt swap pass $pass ($swapped swapped), on the extraction"
   if {$swapped == 0 || [sta::worst_slack_cmd max] >= 10e-12} break

@@ -4,6 +4,8 @@ source flow/load_tree.tcl
 source flow/incremental.tcl
 source flow/reroute.tcl
 source flow/slvt.tcl
+# changed_since, shared with A0's ECO stage
+source flow/eco_fixes.tcl
 
 set b0_build build/b0
 file mkdir $b0_build/reports
@@ -101,18 +103,6 @@ proc repaired_instances {before} {
     }
   }
   return $repaired
-}
-
-# Instances whose master changed since instance_states' list, and new ones
-proc repaired_or_swapped {before} {
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    }
-  }
-  return $changed
 }
 
 # Free stretches of a row segment between the occupied intervals, as {from to} pairs

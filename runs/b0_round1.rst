@@ -283,3 +283,24 @@ What was not checked
   reset synchronizer) was not traced; in the held round that path passes
   with +59.4 ps.
 - The fixed round's dry runs ran at 4 threads; the routed round at 14.
+
+Dry run on run r18's layout
+---------------------------
+
+``make b0-dry-run-round1`` with the round's script of the commit after
+817f380 (Vt swaps in passes, counted by ``changed_since``), on run r18's final
+layout and the parasitics of run r18's sign-off run (estimates before routing,
+at 1.0 GHz, not routed):
+
+.. code-block:: text
+
+   parasitics: sign-off's extraction in build/signoff/moissanite_hpd
+   --- round 1, start                                   worst slack max -26.18, min -66.12
+   --- round 1, Vt swap pass 1 (130 swapped), on the extraction   worst slack max 10.22
+   [INFO RSZ-0032] Inserted 33 hold buffers.
+   --- round 1, after hold repair                       worst slack max -0.00, min 10.00
+   round 1: since A0 73 added, 0 removed, 137 resized, 0 moved, 210 in all
+
+The round's hold repair, unlike A0's stage, keeps no setup margin, and took
+setup from +10.2 ps to 0.0 ps. The round has not been routed or signed off on
+this layout.
