@@ -93,8 +93,9 @@ B0: round 1 with the clock tree held was routed and signed off whole on run r15'
 it may touch and 0.458% SLVT, and the frozen check passes; it ends **SIGNOFF OPEN** on hold (-15.0 ps,
 the m_lat_ready paths behind A0's slow clock buffer `clkfree_24`, which B0 may not change and r18
 upsizes), port skew 70.8 ps, clock-pin slew 67.1 ps, 678 slew pins and the rtl check's draw. B0's views
-were written and read back on that layout (`make b0-views`). B0 has not been run on run r18's layout;
-its round now swaps Vt in passes as A0's stage does (commit 18a5f2f). Release 1.0 is not tagged.
+were written and read back on that layout (`make b0-views`). On run r18's layout the round, which now swaps Vt in
+passes as A0's stage does, has only had a dry run (estimates at 1.0 GHz, commit 27265e2): -26.2 ps at
+the start, +10.2 ps after 130 swaps, 0.0 ps after 33 hold buffers, 210 touched (`runs/b0_round1.rst`). Release 1.0 is not tagged.
 
 The clock gates' enables are registered in the RTL (commit 5dd985a, run r14,
 `runs/r14_registered_enables.rst`): each of five unit gates takes its enable from a flop that
