@@ -9,6 +9,8 @@ load_round $start
 # since the repair stops on an inconsistent parasitics state (EST-0104) when cells go after the read.
 remove_fillers
 read_start_parasitics $start $::env(ROUND_SIGNOFF) round1
+# Port budgets from reference pins chosen on the extraction, as sign-off chooses them (flow/eco_fixes.tcl)
+read_func_constraints constraints/func_b0.sdc
 report_stage "round 1, start"
 set clock_tree [hold_clock_tree]
 set before [instance_states]
@@ -46,8 +48,13 @@ report_stage "round 1, after sizing and buffering"
 
 # Repair hold with the HB delay cells freed for it alone, as the tree stage does, to 10 ps over the uncertainty:
 # with 5 ps, round 1 on run r15's layout missed hold by 15.0 ps at sign-off on the m_lat_ready paths
+# It keeps 10 ps of setup, as A0's ECO stage does: the dry run on run r18's layout without it took setup from
+# +10.2 ps to 0.0 ps with 33 hold buffers. What that leaves is repaired to 4 ps with setup allowed down to 0 ps.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 10
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin 4 -setup_margin 0
+}
 apply_dont_use
 report_stage "round 1, after hold repair"
 

@@ -40,6 +40,8 @@ source flow/reroute.tcl
 set current $build/5_2_detail_route.odb
 for {set round 1} {$round <= $rounds} {incr round} {
   extract_routed eco_$round $current
+  # Port budgets from reference pins chosen on the extraction, as sign-off chooses them
+  read_func_constraints
   report_stage "round $round, before repair"
 
   set before [cell_masters]
@@ -83,12 +85,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Changes that need new guides from here on
   global_route -start_incremental
 
-  # Mend the clock edges on the extraction: slow clock pins (80 ps at SS is about 52 ps at TT) and chain ends
+  # Mend the clock edges on the extraction: slow clock pins (80 ps at SS is about 52 ps at TT) and port registers
   # more than 30 ps early. Read the parasitics again after the swaps, since the timer stops on the swapped
-  # masters otherwise (EST-0104).
+  # masters otherwise (EST-0104). The port budgets' reference pins are chosen again on the mended tree, before
+  # the repairs that follow judge the port paths.
   upsize_slow_clock_buffers 80 6
   read_routed eco_$round
-  delay_early_chain_ends 30 BUFx2_ASAP7_75t_R
+  delay_early_port_registers 30 BUFx2_ASAP7_75t_R
+  read_routed eco_$round
+  read_func_constraints
   report_stage "round $round, after the clock fixes"
   if {$splits} {
     split_slow_nets 272 BUFx4_ASAP7_75t_R
@@ -120,6 +125,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   # It keeps 10 ps of setup: in run r17, with no setup margin, it took setup from +20.0 to +0.3 ps.
   repair_timing -hold -hold_margin 10 -setup_margin 10
+  # What that leaves (RSZ-0064: in run r18, -9.2 ps on u_hsyn's accumulators, whose capture and launch taps
+  # stand up to 167 ps apart at FF) is repaired to 4 ps, with setup allowed down to 0 ps on those paths alone
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin 4 -setup_margin 0
+  }
   apply_dont_use
   report_stage "round $round, after hold repair"
   check_clock_tree $clock_tree

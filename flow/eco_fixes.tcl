@@ -88,54 +88,63 @@ proc upsize_slow_clock_buffers {limit_ps drive} {
   puts "upsized $count clock buffers behind clock pins over $limit_ps ps"
 }
 
-# Registers at the ends of the scan chains: the first flop behind each scan_in and the last before each scan_out.
-# Their clock pins count as port registers in the functional mode's port skew.
-proc chain_end_registers {} {
-  set ends [dict create]
+# Registers on the functional mode's port paths: those whose data inputs an input port reaches through logic, and
+# those that reach an output port through logic. The clocks, the resets (bounded as crossings) and the test-mode
+# inputs (held at 0 in that mode) are left out. Sign-off's port skew counts these registers' clock pins; in run r18
+# the scan chains' end registers alone, which the stage delayed, left u_ingress/read_bin[2] 71.2 ps early at SS.
+proc port_registers {} {
+  set found [dict create]
+  set seen [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(clk_core|clk_fab|rst_core_n|rst_fab_n|scan_en|scan_mode)$} [$bterm getName]]} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    if {[string match scan_in* [$bterm getName]]} {
-      set nets [list $net]
-      while {[llength $nets]} {
-        set next {}
-        foreach n $nets {
+    set nets [list $net]
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    while {[llength $nets]} {
+      set next {}
+      foreach n $nets {
+        if {$forward} {
+          set iterms {}
           foreach iterm [$n getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_register $inst]} {
-              dict set ends [$inst getName] $inst
-            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-              lappend next [[output_iterm $inst] getNet]
-            }
+            if {![$iterm isOutputSignal]} { lappend iterms $iterm }
+          }
+        } else {
+          set iterms [driver_iterm $n]
+          if {$iterms eq "NULL"} continue
+        }
+        foreach iterm $iterms {
+          set inst [$iterm getInst]
+          if {[is_register $inst]} {
+            dict set found [$inst getName] $inst
+            continue
+          }
+          # Logic only: macros, clock gates and latches end a path
+          if {[[$inst getMaster] getType] ne "CORE" || [regexp {^(ICG|DLL|DHL)} [[$inst getMaster] getName]]} continue
+          if {[dict exists $seen $forward,[$inst getName]]} continue
+          dict set seen $forward,[$inst getName] 1
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue
+            if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend next $other_net }
           }
         }
-        set nets $next
       }
-    } elseif {[string match scan_out* [$bterm getName]]} {
-      while {$net ne "NULL"} {
-        set driver [driver_iterm $net]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        if {[is_register $inst]} {
-          dict set ends [$inst getName] $inst
-          break
-        }
-        if {![string match BUF* [[$inst getMaster] getName]]} break
-        set net [[$inst findITerm A] getNet]
-      }
+      set nets $next
     }
   }
-  return [dict values $ends]
+  return [dict values $found]
 }
 
-# Delay the clock of each chain-end register that arrives more than window_ps ahead of its clock's mean, with
-# buffers in front of its clock pin, up to three. In run r15 these registers stood up to 72.2 ps early at SS, where
-# sign-off allows 52.1 ps.
-proc delay_early_chain_ends {window_ps buffer} {
+# Delay the clock of each port register (the chain ends among them) that arrives more than window_ps ahead of its
+# clock's mean, with buffers in front of its clock pin, up to three. In run r15 these registers stood up to 72.2 ps
+# early at SS, where sign-off allows 52.1 ps.
+proc delay_early_port_registers {window_ps buffer} {
   set means [mean_clock_arrivals]
+  set registers [port_registers]
+  puts "[llength $registers] port registers"
   set count 0
-  foreach inst [chain_end_registers] {
+  foreach inst $registers {
     set clock [clock_port_of [[$inst findITerm CLK] getNet]]
     if {![dict exists $means $clock]} continue
     set mean [dict get $means $clock]
@@ -149,10 +158,31 @@ proc delay_early_chain_ends {window_ps buffer} {
         -buffer_name eco_clock_delay -net_name eco_clock_delay_net
       incr count
     }
-    set offset [expr {[get_property [clock_pin $inst] arrival_max_rise] - $mean}]
-    puts [format "chain end %s on %s: %.1f ps from the mean after %d buffers" [$inst getName] $clock $offset $step]
+    if {$step > 0} {
+      set offset [expr {[get_property [clock_pin $inst] arrival_max_rise] - $mean}]
+      puts [format "port register %s on %s: %.1f ps from the mean after %d buffers" [$inst getName] $clock $offset $step]
+    }
   }
-  puts "inserted $count clock delay buffers at chain ends"
+  puts "inserted $count clock delay buffers at port registers"
+}
+
+# The functional constraints (A0's, or B0's named) read again, with the flow's scan_en budget (flow/load_tree.tcl, load_tree_stage),
+# so that the port budgets' reference pins are chosen again on the parasitics now read. At load the stage has no
+# parasitics, and its reference pins stand elsewhere in the tree than sign-off's, which picks them on the
+# extraction: in run r18 hold repair passed scan_in[10] to u_fdec/cdf_low[13]/SI, which sign-off read at -27.1 ps
+# at SS against u_hsyn/g_requant[2].u_requant/product[3].
+proc read_func_constraints {{sdc constraints/func.sdc}} {
+  array unset ::clock_arrival::chosen
+  read_sdc $sdc
+  unset_case_analysis [get_ports scan_en]
+  foreach clock {clk_core clk_fab} add {{} -add_delay} {
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_en] {*}$add
+    set_input_delay {*}[at_mean_arrival $clock] -max 0 [get_ports scan_en] -add_delay
+  }
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -hold -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
+  foreach key [lsort [array names ::clock_arrival::chosen]] { puts "port budget reference: $key" }
 }
 
 # Split each net whose extracted slew at a load exceeds limit_ps at the slow corner with a buffer halfway between
