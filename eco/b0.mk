@@ -46,7 +46,7 @@ $(B0_BUILD)/$(1).odb: $(2) $(B0_A0_CELLS) eco/$(1).tcl $(B0_TCL) $(filter $(B0_S
 $(B0_SIGNOFF)_$(1)/report.json: $(B0_BUILD)/$(1).gds $(B0_BUILD)/1_2_yosys.v $(B0_CONFIG) designs/moissanite_hpd_b0.json
 	python3 scripts/check_eco.py slvt --odb $(B0_BUILD)/$(1).odb
 	python3 scripts/check_eco.py touched --start $(FLOW_BUILD)/6_final.odb --odb $(B0_BUILD)/$(1).odb
-	signoff run $(B0_CONFIG) -D round=$(1) --out $(B0_SIGNOFF)_$(1) || test -f $(B0_SIGNOFF)_$(1)/parasitics/SS.spef
+	signoff run $(B0_CONFIG) -D round=$(1) --record --out $(B0_SIGNOFF)_$(1) || test -f $(B0_SIGNOFF)_$(1)/parasitics/SS.spef
 
 .PHONY: b0-$(1) b0-dry-run-$(1)
 b0-$(1): $(B0_SIGNOFF)_$(1)/report.json
@@ -86,8 +86,8 @@ b0-views: $(B0_BUILD)/6_final.odb
 	$(MAKE) views VIEWS_LEVEL=B0 VIEWS_ODB=$(B0_BUILD)/6_final.odb VIEWS_GDS=$(B0_BUILD)/6_final.gds \
 	  VIEWS_FUNC_SDC=constraints/func_b0.sdc
 
+# The last round's whole sign-off run, recorded, is B0's: its layout is B0's final layout
 b0-signoff-run: b0 b0-checks
-	signoff run $(B0_CONFIG) --record --out $(B0_SIGNOFF)
 
 clean-b0:
 	rm -rf $(B0_BUILD) $(B0_SIGNOFF) $(B0_SIGNOFF)_*

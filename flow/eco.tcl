@@ -86,12 +86,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
 
   # Mend the clock edges on the extraction: slow clock pins (80 ps at SS is about 52 ps at TT) and port registers
-  # more than 30 ps early. Read the parasitics again after the swaps, since the timer stops on the swapped
+  # more than 45 ps early (sign-off allows 52.1 ps), keeping 60 ps of setup on the paths that they launch, where
+  # one BUFx2 adds about 37 ps. Read the parasitics again after the swaps, since the timer stops on the swapped
   # masters otherwise (EST-0104). The port budgets' reference pins are chosen again on the mended tree, before
   # the repairs that follow judge the port paths.
   upsize_slow_clock_buffers 80 6
   read_routed eco_$round
-  delay_early_port_registers 30 BUFx2_ASAP7_75t_R
+  delay_early_port_registers 45 60 BUFx2_ASAP7_75t_R
   read_routed eco_$round
   read_func_constraints
   report_stage "round $round, after the clock fixes"

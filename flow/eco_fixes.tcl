@@ -137,9 +137,11 @@ proc port_registers {} {
 }
 
 # Delay the clock of each port register (the chain ends among them) that arrives more than window_ps ahead of its
-# clock's mean, with buffers in front of its clock pin, up to three. In run r15 these registers stood up to 72.2 ps
-# early at SS, where sign-off allows 52.1 ps.
-proc delay_early_port_registers {window_ps buffer} {
+# clock's mean, with buffers in front of its clock pin, up to three, as long as the paths that it launches keep
+# reserve_ps of setup slack before each buffer. In run r15 these registers stood up to 72.2 ps early at SS, where
+# sign-off allows 52.1 ps. With a window of 30 ps and no reserve, this stage's first try of run r19 delayed 128
+# registers and took setup from +20.3 ps to +1.3 ps.
+proc delay_early_port_registers {window_ps reserve_ps buffer} {
   set means [mean_clock_arrivals]
   set registers [port_registers]
   puts "[llength $registers] port registers"
@@ -148,9 +150,16 @@ proc delay_early_port_registers {window_ps buffer} {
     set clock [clock_port_of [[$inst findITerm CLK] getNet]]
     if {![dict exists $means $clock]} continue
     set mean [dict get $means $clock]
+    set output [sta::find_pin [$inst getName]/[[[output_iterm $inst] getMTerm] getName]]
     for {set step 0} {$step < 3} {incr step} {
       set offset [expr {[get_property [clock_pin $inst] arrival_max_rise] - $mean}]
       if {$offset >= -$window_ps} break
+      set launch_slack [get_property $output slack_max]
+      if {$launch_slack < $reserve_ps} {
+        puts [format "port register %s: %.1f ps early, left as it is, %.1f ps of setup on the paths it launches"\
+          [$inst getName] [expr {-$offset}] $launch_slack]
+        break
+      }
       lassign [[$inst findITerm CLK] getAvgXY] - x y
       set micron [[ord::get_db_block] getDbUnitsPerMicron]
       insert_buffer -buffer_cell $buffer -load_pins [clock_pin $inst] \
