@@ -106,15 +106,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set clock_tree [hold_clock_tree]
 
   # The extraction has been read again after the swaps, as B0's rounds do, since repair_design stops otherwise on
-  # a net whose global route reaches only one of its pins (RSZ-0074). Size and buffer only where the swaps leave
-  # setup failing.
+  # a net whose global route reaches only one of its pins (RSZ-0074). Size and buffer only where the swaps and the
+  # clock fixes leave setup under the 20 ps margin.
   # repair_design buffers ahead of the clock gates' enable pins, which the held gates refuse (RSZ-3006 on
   # u_sq's enable root in this stage's dry run): the tree is freed for it and checked unchanged after it.
   release_clock_tree $clock_tree
   repair_design
   check_clock_tree $clock_tree
   set clock_tree [hold_clock_tree]
-  if {[sta::worst_slack_cmd max] < 0} {
+  # Run r18's clock fixes took setup from +20.3 ps to -5.6 ps, and this step took it back to +20.3 ps; the second
+  # try of run r19 came out of them at +1.3 ps, which a condition on negative slack left unrepaired
+  if {[sta::worst_slack_cmd max] < 20e-12} {
     repair_timing -setup -setup_margin 20 -sequence sizeup,swap,buffer,split -skip_gate_cloning \
       -skip_buffer_removal
   }
