@@ -133,6 +133,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin 4 -setup_margin 0
   }
+  # and what is left after that, with delay cells away from the endpoints (flow/eco_fixes.tcl)
+  for {set step 0} {$step < 3 && [sta::worst_slack_cmd min] < 0} {incr step} {
+    repair_hold_upstream 4 HB1xp67_ASAP7_75t_R 60
+  }
   apply_dont_use
   report_stage "round $round, after hold repair"
   check_clock_tree $clock_tree

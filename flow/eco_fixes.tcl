@@ -194,6 +194,50 @@ proc read_func_constraints {{sdc constraints/func.sdc}} {
   foreach key [lsort [array names ::clock_arrival::chosen]] { puts "port budget reference: $key" }
 }
 
+# Hold misses that repair_timing leaves (RSZ-0064), mended where the hold path has room for setup. repair_timing
+# puts its hold cells in front of the endpoint, whose setup slack is the worst of every path into it; in run r19
+# it stopped at -5.8 ps on u_hsyn/g_accumulator[1].u_accumulator/sum_c[19], whose launch and capture taps stand
+# up to 167 ps apart at FF, since the endpoint's setup paths had no room. Here, for each endpoint under
+# margin_ps, one delay cell goes in front of the first load pin back along its fastest path whose setup slack
+# exceeds reserve_ps: a pin there carries the short path and not the endpoint's critical ones. reserve_ps allows
+# for the cell's delay at the slow corner, about three times the hold it adds at the fast corner.
+proc repair_hold_upstream {margin_ps cell reserve_ps} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  # The endpoints first: a path found before an edit is stale after it
+  set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 200 \
+    -endpoint_path_count 1] { get_property $path endpoint }]
+  foreach endpoint $endpoints {
+    set end_name [get_full_name $endpoint]
+    set slack [get_property $endpoint slack_min]
+    if {$slack >= $margin_ps} continue
+    set path [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1] 0]
+    set pins [lmap point [get_property $path points] { get_property $point pin }]
+    set chosen ""
+    # Back from the endpoint, load pins only, the endpoint itself and the start's pins left out
+    for {set i [expr {[llength $pins] - 2}]} {$i > 0} {incr i -1} {
+      set pin [lindex $pins $i]
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
+      if {[get_property $pin slack_max] >= $reserve_ps} {
+        set chosen $pin
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "hold at %s: %.1f ps, no pin on its fastest path with %.0f ps of setup" $end_name $slack $reserve_ps]
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $chosen] getAvgXY] - x y
+    insert_buffer -buffer_cell $cell -load_pins $chosen \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name eco_hold -net_name eco_hold_net
+    incr count
+    puts [format "hold at %s: %.1f ps, %s in front of %s, now %.1f ps (setup there %.1f ps)" $end_name $slack $cell \
+      [get_full_name $chosen] [get_property $endpoint slack_min] [get_property $chosen slack_max]]
+  }
+  puts "inserted $count delay cells on hold paths away from their endpoints"
+}
+
 # Split each net whose extracted slew at a load exceeds limit_ps at the slow corner with a buffer halfway between
 # its driver and its loads. The router takes such nets around the macro rows at two to three times their Steiner
 # length, which repair_design does not see, since it buffers on its own Steiner estimate. Clock nets, ports and the
