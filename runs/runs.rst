@@ -221,6 +221,17 @@ that the record gives.
      - 1,628 cells new or resized (1,076 Vt swaps in place), 1,063 nets given new guides
      - die 557.28 x 142.56 um (79,446 um2)
      - r18_swaps_before_route.rst
+   * - r19
+     - cbc3c8f, 6b37739, 3301ffb (RTL of 5dd985a)
+     - ECO stage with every port register and reference pins chosen on the extraction, three tries, each stopped before its detailed route ended; no layout
+     - -126.38 (extracted, before repair); +20.30 after four Vt passes; +1.29 after the clock fixes; +20.30 after sizing (try c); +10.45 after hold repair (estimates)
+     - -17.5; 0.0
+     - -5.83 ps after hold repair (estimate, RSZ-0064)
+     - n/a
+     - n/a
+     - 1,587 cells new or resized (1,066 Vt swaps in place), 995 nets given new guides (try c)
+     - die 557.28 x 142.56 um (79,446 um2)
+     - r19_port_registers.rst
    * - B0 round 1
      - 6bc2258 (on run r15's final layout)
      - ECO round at 1.0 GHz, routed (whole block on its guides), GDS, SLVT and touched checks, sign-off run without --record: SIGNOFF FAIL (frozen clock_tree, rtl, slack, clocks, electrical, record)
