@@ -232,6 +232,17 @@ that the record gives.
      - 1,587 cells new or resized (1,066 Vt swaps in place), 995 nets given new guides (try c)
      - die 557.28 x 142.56 um (79,446 um2)
      - r19_port_registers.rst
+   * - r20
+     - e302982 (RTL of 5dd985a)
+     - ECO stage with every early port register delayed, reference pins chosen on the extraction and hold mended away from the endpoints, routed (whole block on its guides), final, GDS, whole sign-off run with --record: SIGNOFF FAIL (clocks only for its stale pending row; rtl, slack on hold at FF, electrical open); setup passes, port skew passes
+     - -126.38 (extracted, before repair); +20.30 after Vt passes and sizing; +10.45 after hold repair; -0.07 after routing (the stage's extraction); sign-off +1.85
+     - -17.5; 0.0; -0.00007; sign-off 0.0
+     - +4.62 ps (estimate); -3.98 ps after routing (extracted); sign-off -6.9 ps at FF (7 endpoints, accumulators), SS and TT pass
+     - not reported
+     - router clean after 5 iterations; sign-off drc passes
+     - 1,588 cells new or resized (1,066 Vt swaps in place), 997 nets given new guides
+     - die 557.28 x 142.56 um (79,446 um2)
+     - r20_hold_upstream.rst
    * - B0 round 1
      - 6bc2258 (on run r15's final layout)
      - ECO round at 1.0 GHz, routed (whole block on its guides), GDS, SLVT and touched checks, sign-off run without --record: SIGNOFF FAIL (frozen clock_tree, rtl, slack, clocks, electrical, record)

@@ -1,16 +1,16 @@
 name,figure,value
 moissanite_hpd,bench_cycles,212344
 moissanite_hpd,bench_latents_per_cycle,1
-moissanite_hpd,cell_area_um2,16206.5
+moissanite_hpd,cell_area_um2,16203.8
 moissanite_hpd,core_area_um2,76441.2
 moissanite_hpd,die_area_um2,79445.8
 moissanite_hpd,excepted_endpoints,17100
 moissanite_hpd,exceptions,23
-moissanite_hpd,hold_slack_ns,-0.027126
+moissanite_hpd,hold_slack_ns,-0.006874
 moissanite_hpd,max_delays_ns,6.0417
 moissanite_hpd,period_ns,1.0417
-moissanite_hpd,power_mw,122.173
-moissanite_hpd,setup_slack_ns,0.006118
+moissanite_hpd,power_mw,122.186
+moissanite_hpd,setup_slack_ns,0.001849
 moissanite_hpd,synth_cells,97974
 moissanite_hpd,timed_endpoints,89435
 moissanite_hpd,wire_length_um,1.23504e+06

@@ -11,19 +11,19 @@ valid/ready port to the synthesis-transform engine on its south edge, one
 latent per `clk_core` cycle. Revision A0 runs at 960 MHz; revision B0 is to
 reach 1.0 GHz by timing ECO rounds on A0's routed database.
 
-![Final layout](runs/r18_final.png)
+![Final layout](runs/r20_final.png)
 
-The picture shows run r18's final layout (RTL of 5dd985a, ECO stage of commit 4357da5): weight macros
+The picture shows run r20's final layout (RTL of 5dd985a, ECO stage of commit e302982): weight macros
 along the north edge in mirrored pairs, parameter-map macros on the south edge with 30 um shared pin
 channels, the MAC array in the middle channel, pin channels (soft blockages) orange. The congestion
-map of its global route, which run r15 made and r18 shares, is `runs/r15_congestion.png`; run r15's
-final layout is `runs/r15_final.png`.
+map of its global route, which run r15 made and runs r18 and r20 share, is `runs/r15_congestion.png`;
+runs r15's and r18's final layouts are `runs/r15_final.png` and `runs/r18_final.png`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | sign-off of r18's final layout (ECO stage with Vt swaps to SLVT before the incremental global route): **+6.1 ps** (passes; TT +215.0, FF +311.7 ps); the 20 ps margin kept for B0 is not reached (r15: -93.7 ps, 322 endpoints; r13: -175.2 ps; r10: -263.9 ps) | r18, r15 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= -52 ps at trial placement, >= 0 at sign-off | sign-off of r20's final layout (ECO stage with Vt swaps to SLVT before the incremental global route, port registers delayed, hold mended away from the endpoints): **+1.8 ps** (passes; TT +211.0, FF +310.7 ps); the 20 ps margin kept for B0 is not reached (r18: +6.1 ps; r15: -93.7 ps, 322 endpoints; r13: -175.2 ps; r10: -263.9 ps) | r20, r18, r15 |
 | clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | round 1 on r15's final layout with the clock tree held, routed: sign-off **+4.7 ps** at 1.0 GHz (setup passes at every corner), 542 touched, 0.458% SLVT, frozen check passes; SIGNOFF OPEN on hold (-15.0 ps, m_lat_ready to the egress queue behind A0's slow clock buffer clkfree_24), port skew, clock-pin slew, slew and the rtl check's draw (open; the first round, with 19 clock buffers swapped, had -69.0 ps) | B0 round 1 |
 | Replicated structures at 1.0 GHz after placement (R9) | >= 100 ps each | MAC lanes 114.7 ps, CDF comparators 124.4 ps, thresholds 248.0 ps | r07 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000 | bench, workload run |
@@ -33,34 +33,45 @@ final layout is `runs/r15_final.png`.
 | Utilization (cells + macros over core) | 52% | 51.60% placed (r10); 53.9% on r15's final layout (sign-off) | r10, r15 |
 | Outline | 4:1 strip | core 552.96 x 138.24 um, die 557.28 x 142.56 um (79,446 um2), declared at RTL freeze | r10 |
 | Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes (parameter-map pairs share a 30 um channel, see Status); pins at least 1 um apart, the south pins on M7 in bit order (commit e30fc07; r11 had them packed into 6.5 um) | r10, r12 |
-| SLVT share | <= 20% (A0), <= 25% (B0) | A0: 1.04% (1,103 of 106,073 cells, `scripts/check_eco.py slvt` on run r18's final layout; the ECO stage's Vt swaps); B0 round 1 on r15's layout: 0.458% | r18, B0 round 1 |
+| SLVT share | <= 20% (A0), <= 25% (B0) | A0: 1.03% (1,088 of 106,051 cells, the final layout's floorplan check on run r20; the ECO stage's Vt swaps; r18: 1.04%); B0 round 1 on r15's layout: 0.458% | r20, B0 round 1 |
 | Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes, in CI (`make placed-checks`) | r10 |
-| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps, builder below the taps only). On r15's final layout, the project's clock report with its extraction read back, at SS (TT, FF): mean insertion 740.4 ps (566.3, 461.7), all clock pins within 320.9 ps, gate outputs over 291.0 ps (open), port-path registers within 36.7 ps of the report's mean (met), worst clock-pin slew 66.5 ps at TT (open). Sign-off on the same layout: port skew 72.2 ps at SS with 9 of 263 over 52.1 ps, 66.5 ps of clock-pin slew at TT on 70 pins. Sign-off on r18's layout, whose ECO stage upsized the nine slow ungated-group buffers and delayed early chain ends: clock-pin slew 49.9 ps at TT (passes), port skew 71.2 ps at SS with 6 over (open); the project's clock report was not run on it | r15, r18 |
-| Macro clocks (R10) | about 40 ps ahead of their registers | 4 of 20 within 20 to 60 ps ahead at SS, 10 at TT, 12 at FF, extracted wires (open) | r15 |
-| Hold, both corners, both modes | >= 0 | sign-off of r18: -27.1, -18.1 and -13.7 ps at SS, TT and FF (1, 1 and 10 endpoints), from scan_in[10] to a chain end whose clock the ECO stage delayed, in func and shift (r15: -8.6 ps on up to 16 endpoints from m_lat_ready; r10: -314.2 ps func, -80.6 ps shift) (open) | r18, r15 |
+| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps, builder below the taps only). On r15's final layout, the project's clock report with its extraction read back, at SS (TT, FF): mean insertion 740.4 ps (566.3, 461.7), all clock pins within 320.9 ps, gate outputs over 291.0 ps (open), port-path registers within 36.7 ps of the report's mean (met), worst clock-pin slew 66.5 ps at TT (open). Sign-off on the same layout: port skew 72.2 ps at SS with 9 of 263 over 52.1 ps, 66.5 ps of clock-pin slew at TT on 70 pins. Sign-off on r18's layout, whose ECO stage upsized the nine slow ungated-group buffers and delayed early chain ends: clock-pin slew 49.9 ps at TT (passes), port skew 71.2 ps at SS with 6 over. Sign-off on r20's layout, whose ECO stage delays every port register more than 45 ps early: **port skew 41.8 ps at SS** (0 of 263 over, passes), clock-pin slew 48.8 ps at TT (passes); the project's clock report on it: insertion 737.0 ps at SS (563.4, 458.9), gate outputs over 292.0 ps (open), port-path registers within 37.0 ps (met), a macro clock pin at 66.3 ps of slew at TT (open) | r15, r18, r20 |
+| Macro clocks (R10) | about 40 ps ahead of their registers | 4 of 20 within 20 to 60 ps ahead at SS, 10 at TT, 12 at FF, extracted wires, on r15's and r20's final layouts (open) | r15, r20 |
+| Hold, both corners, both modes | >= 0 | sign-off of r20: **passes at SS and TT**; -6.9 ps at FF on 7 endpoints in two of u_hsyn's accumulators, in func and shift (open; r18: -27.1 ps at SS from scan_in[10], which r20 mends; r15: -8.6 ps from m_lat_ready; r10: -314.2 ps func, -80.6 ps shift) | r20, r18, r15 |
 | Four-state reset check | no control output unknown after reset | all five known from cycle 24, no listed miss | r10 (placement) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw; survivors: the FIFO write enable held high and a constant in the parser's `state != PAD`, see the specification, section Known limits) | signoff mutants on cec4304, CI |
 | Coverage | 90% of lines and branches | passes, in CI | signoff coverage, CI |
-| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | r18: the first global route and detailed route of r15 (5 overflows in the first global route, detailed route clean), one ECO round routed clean after 9 iterations (the whole block routed again on its guides), GDS streamed; whole sign-off run: SIGNOFF OPEN, 24 checks pass (drc, lvs, ir at 2.89% among them), rtl, slack (hold), clocks (port skew) and electrical open (see Status) | r18 |
+| Global and detailed routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | r20: the first global route and detailed route of r15 (5 overflows in the first global route, detailed route clean), one ECO round routed clean after 5 iterations (the whole block routed again on its guides), GDS streamed; whole sign-off run: SIGNOFF FAIL, 24 checks pass (drc, lvs, ir at 2.89% among them), clocks fails only on its stale pending row (every clock item passes; the row is now removed), rtl, slack (hold at FF) and electrical open (see Status) | r20 |
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 
 ## Status
 
 The block is **not signed off**. The latest whole `signoff run signoff/moissanite_hpd.toml --record`,
-on run r18's final layout (flow of commit ef50c7e to detailed routing, ECO stage of commit 4357da5,
-registered-enable RTL of 5dd985a; in both modes at every corner), ended **SIGNOFF OPEN**: 24 checks
+on run r20's final layout (flow of commit ef50c7e to detailed routing, ECO stage of commit e302982,
+registered-enable RTL of 5dd985a; in both modes at every corner), ended **SIGNOFF FAIL**: 24 checks
 pass (lock, size, design, structure, bench, coverage, mutants, equiv, grid, gatesim, drc, lvs,
 crossings, power, parasitics, corners, placement, ir, macros, constrained, sdc, exceptions, routing,
-goals), and rtl, slack, clocks and electrical stay open, each on a row of `signoff/pending` with its
-figure and cause. **Setup passes at every corner** (+6.1 ps at SS at 960 MHz; run r15: -93.7 ps) and
-clock-pin slew passes (49.9 ps at TT). Open: hold -27.1 ps at SS (one endpoint; 10 at FF, 33.9 ps in
-all), from `scan_in[10]` to a scan-chain end whose clock the ECO stage delayed for port skew; port
-skew 71.2 ps at SS (6 of 263 registers over 52.1 ps, `u_ingress/read_bin[2]`, which the stage's
-chain-end walk does not reach); 477 slew violations and one capacitance violation at SS; 433
-registers not proved by the rtl check. 122.2 mW at TT (an estimate: the macros have typical-only
-views), a static drop of 2.89% (20.2 mV), 1,235,036 um of wire, 1.04% SLVT (`runs/signoff.csv`,
-`runs/r18_swaps_before_route.rst`).
+goals); clocks failed only because its pending row had nothing left under it (every clock item
+passes: port skew 41.8 ps at SS with none of 263 registers over 52.1 ps, clock-pin slew 48.8 ps at
+TT), and that row is removed; rtl, slack and electrical stay open, each on a row of
+`signoff/pending` with its figure and cause. **Setup passes at every corner** (+1.8 ps at SS at
+960 MHz) and **hold passes at SS and TT**; hold misses at FF by 6.9 ps on 7 endpoints in two of
+`u_hsyn`'s accumulators, whose launch and capture taps stand far apart at FF. Also open: 486 slew
+violations and one capacitance violation at SS; 433 registers not proved by the rtl check. 122.2 mW
+at TT (an estimate: the macros have typical-only views), a static drop of 2.89% (20.2 mV),
+1,235,040 um of wire, 1.03% SLVT (`runs/signoff.csv`, `runs/r20_hold_upstream.rst`).
+
+Run r20's ECO stage answers run r18's sign-off: it delays every port register (341, found by a walk
+through logic from the ports) that is more than 45 ps early, where r18 delayed only the scan chains'
+ends; it reads the functional constraints again on the extraction, so that the port budgets'
+reference pins are chosen as sign-off chooses them (r18's hold repair, with the references chosen at
+load, missed `scan_in[10]` to `u_fdec/cdf_low[13]`); it sizes below the 20 ps margin after the clock
+fixes; and it mends what hold repair leaves with a delay cell in front of the first pin back along
+each path that has 60 ps of setup, away from endpoints whose setup paths leave no room. Run r19
+(`runs/r19_port_registers.rst`) was three tries of these changes, each stopped before its route
+ended. Run r18's sign-off (`runs/r18_swaps_before_route.rst`) was SIGNOFF OPEN with setup at
++6.1 ps, hold at -27.1 ps and port skew at 71.2 ps.
 
 Run r15 took the registered-enable RTL through the whole flow with the clock tree's tap drivers
 held where the top tree places them: placement -2.75 ps, the tree's repair -8.51 ps, the global
@@ -86,7 +97,7 @@ route starts, so that swapped cells keep their guides, swaps slow nets' drivers 
 upsizing them, then applies the clock fixes and repairs hold keeping 10 ps of setup: +20.3 ps after
 four Vt passes on the extraction, and **-4.3 ps setup, -5.7 ps hold and TNS -7.7 ps** on the stage's
 own extraction after the whole block's reroute (detailed route clean after 9 iterations).
-Its sign-off is above.
+Its sign-off is summarized above.
 
 B0: round 1 with the clock tree held was routed and signed off whole on run r15's final layout
 (`runs/b0_round1.rst`): setup **passes at 1.0 GHz (+4.7 ps at SS)** with 542 of the 2,000 instances
@@ -180,11 +191,11 @@ What stands today:
 - Written and judged at global route (runs r11 and r12): repair on the
   global route's parasitics, two rounds, before detailed routing; the
   designed clk_core distribution (r12).
-- Run on run r18's layout: the timing ECO stage (`flow/eco.tcl`: Vt swaps to
+- Run on run r20's layout: the timing ECO stage (`flow/eco.tcl`: Vt swaps to
   SLVT in passes on the extracted wires before the incremental global route,
-  then the clock fixes and repair, legalization of new and resized cells only,
-  the whole block routed again on its guides; one round) and a whole sign-off
-  run, the hand-off views and their check (`make views`, one session a
+  then the clock fixes, repair and hold repair, legalization of new and resized
+  cells only, the whole block routed again on its guides; one round) and a whole
+  sign-off run, the hand-off views and their check (`make views`, one session a
   corner) and the project's own checks (their self-test last ran on run
   r15's layout).
 - Run on run r15's final layout: B0's round 1 (`eco/round1.tcl`), routed
