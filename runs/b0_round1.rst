@@ -304,3 +304,31 @@ at 1.0 GHz, not routed):
 The round's hold repair, unlike A0's stage, keeps no setup margin, and took
 setup from +10.2 ps to 0.0 ps. The round has not been routed or signed off on
 this layout.
+
+Dry run on run r20's layout
+---------------------------
+
+``make b0-dry-run-round1`` with the round's script of commit e302982 (port
+budgets' reference pins chosen on the extraction, hold repair keeping 10 ps of
+setup), on run r20's final layout and the parasitics of run r20's sign-off run
+(estimates before routing, at 1.0 GHz, 8 threads, not routed):
+
+.. code-block:: text
+
+   port budget reference: clk_core,u_fdec/buffer_beat[545]$_DFF_P_/CLK
+   --- round 1, start                                             worst slack max -28.35, min -3.98
+   --- round 1, Vt swap pass 1 (98 swapped), on the extraction   worst slack max 10.07
+   [INFO RSZ-0039] Resized 7 instances.
+   [INFO RSZ-0038] Inserted 2 buffers in 113 nets.
+   [INFO RSZ-0032] Inserted 40 hold buffers.
+   --- round 1, after hold repair                                 worst slack max 10.07, min 10.00
+   round 1: 186 cells new, resized or reconnected, 5 without room in their row
+   round 1: since A0 87 added, 0 removed, 105 resized, 0 moved, 192 in all
+
+With the setup margin, hold repair keeps the +10.07 ps that the swaps reach
+(on run r18's layout it took setup to 0.0 ps). The round's start repeats A0's
+hold miss at FF (-3.98 ps with both corners in one session; sign-off read
+-6.9 ps at FF), which the round's hold repair mends. The round has not been
+routed or signed off on this layout: its detailed route (about 45 minutes at
+the machine's whole memory) and B0's sign-off run (about an hour) did not fit
+in the time left after run r20's sign-off.

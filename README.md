@@ -104,9 +104,12 @@ B0: round 1 with the clock tree held was routed and signed off whole on run r15'
 it may touch and 0.458% SLVT, and the frozen check passes; it ends **SIGNOFF OPEN** on hold (-15.0 ps,
 the m_lat_ready paths behind A0's slow clock buffer `clkfree_24`, which B0 may not change and r18
 upsizes), port skew 70.8 ps, clock-pin slew 67.1 ps, 678 slew pins and the rtl check's draw. B0's views
-were written and read back on that layout (`make b0-views`). On run r18's layout the round, which now swaps Vt in
-passes as A0's stage does, has only had a dry run (estimates at 1.0 GHz, commit 27265e2): -26.2 ps at
-the start, +10.2 ps after 130 swaps, 0.0 ps after 33 hold buffers, 210 touched (`runs/b0_round1.rst`). Release 1.0 is not tagged.
+were written and read back on that layout (`make b0-views`). On run r20's layout the round, which now swaps Vt in
+passes as A0's stage does and keeps 10 ps of setup in hold repair, has only had a dry run (estimates at
+1.0 GHz, commit e302982): -28.4 ps at the start, +10.1 ps after 98 swaps, hold +10.0 ps after 40 hold
+buffers with setup kept at +10.1 ps, 192 touched (`runs/b0_round1.rst`); it has not been routed or
+signed off there. Each round's whole sign-off run is now recorded, and the last round's is B0's
+(`make b0-signoff-run` runs no second one). Release 1.0 is not tagged.
 
 The clock gates' enables are registered in the RTL (commit 5dd985a, run r14,
 `runs/r14_registered_enables.rst`): each of five unit gates takes its enable from a flop that
@@ -201,7 +204,7 @@ What stands today:
 - Run on run r15's final layout: B0's round 1 (`eco/round1.tcl`), routed
   and signed off whole with B0's configuration (`signoff/moissanite_hpd_b0.toml`,
   setup passes at 1.0 GHz), and B0's views (`make b0-views`). Since then the
-  round swaps Vt in passes (not yet run).
+  round swaps Vt in passes; on run r20's layout it has had a dry run only.
 - Open, each listed in `signoff/pending`: setup and hold after the tree and
   on routed parasitics; the clock tree's balance, insertion delay,
   port-register skew and macro clock schedule (findings R8 and R10); and
