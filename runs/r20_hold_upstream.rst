@@ -133,7 +133,14 @@ Own checks on the final layout
   the macro pin ``u_sq/u_cdf_ram_2/u_mem/clk`` (fails; the register pins
   pass in sign-off at 48.8 ps).
 
-The self-test of the own checks was not rerun on this layout.
+``make selftest`` on this layout: every own check failed on its bad input
+(floorplan, layers, scan, reset, listed reset misses, clock, power
+sources). The power-sources check failed by a Tcl error (``invalid command
+name "NULL"``: the database without a grid has no VDD net) rather than by its
+own message; ``scripts/power_sources.tcl`` now stops with "no supply net VDD
+in the database" on that input, and on the final layout it writes the same
+feed points as ``signoff/power_sources.toml``. The whole self-test was not
+run again after that change.
 
 Next
 ----

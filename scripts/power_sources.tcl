@@ -22,6 +22,7 @@ proc straps {net_name} {
   global block dbu
   set boxes {}
   set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "no supply net $net_name in the database" }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue

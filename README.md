@@ -199,8 +199,7 @@ What stands today:
   then the clock fixes, repair and hold repair, legalization of new and resized
   cells only, the whole block routed again on its guides; one round) and a whole
   sign-off run, the hand-off views and their check (`make views`, one session a
-  corner) and the project's own checks (their self-test last ran on run
-  r15's layout).
+  corner) and the project's own checks and their self-test.
 - Run on run r15's final layout: B0's round 1 (`eco/round1.tcl`), routed
   and signed off whole with B0's configuration (`signoff/moissanite_hpd_b0.toml`,
   setup passes at 1.0 GHz), and B0's views (`make b0-views`). Since then the
