@@ -222,7 +222,9 @@ at 53908e0). Run r12 is at commit e30fc07 to scan stitching and at commit
 644f39e for its tree r12d (r12e at fd6256a). Run r13 is at commit 26ff109
 (RTL of 861e2e0, the ECO stage's margin of commit 05c065b), run r14 at
 commit 5dd985a (scripts of 26ff109) and run r15 at commit ef50c7e to
-detailed routing (RTL of 5dd985a), its ECO round routed by commit 150f946.
+detailed routing (RTL of 5dd985a), its ECO round routed by commit 150f946. Runs r18 and r20 are
+run r15's detailed route with the ECO stages of commits 4357da5 and e302982; B0's dry run on run r20's
+layout is at commit e302982.
 
 ## Layout of the repository
 
