@@ -144,9 +144,8 @@ only through the check's random draw: alone with `--seed 2` it leaves the same 4
 specification (sections Size and Lane count and rate). The two surviving
 control mutants are killed by specified outcomes for two malformed inputs.
 `.ci/run` runs its independent parts side by side (`make -j 6`). On a clean
-clone under `env -i` with an empty HOME it passed at commit d0275f1 in 3,230 s, beside the project's
-own checks on run r15; the commits after d0275f1 change run records, documents and comments that CI
-does not run. Under `env -i`, the commits before a324456 stopped at synthesis or the floorplan for
+clone under `env -i` with an empty HOME it passed at commit a42a69d in 3,115 s (and at d0275f1 in
+3,230 s). Under `env -i`, the commits before a324456 stopped at synthesis or the floorplan for
 want of FLOW_HOME, which `flow/flow.mk` now sets and exports, and one run at a324456 stopped on two
 synthesis runs started together under `make -j`, which now runs with one job.
 Its critical path is synthesis (about 7 minutes) and the
