@@ -159,8 +159,10 @@ Status
 ------
 
 ``stat_busy`` rises in the cycle after the parser takes the header of a tile's
-first hyper-latent packet. It falls in the cycle after the last beat of the last
-tile in flight is transferred.
+first hyper-latent packet. It falls at the ``clk_core`` edge that transfers the
+last beat of the last tile in flight. When a fabric reset drops every tile in
+flight, ``stat_busy`` falls within four ``clk_core`` cycles of ``rst_fab_n``
+falling.
 
 ``stat_err`` is sticky. Any of the events below sets it. It is cleared only when
 an ERROR_CLEAR packet is applied and by a core reset. If an error and the clear
@@ -182,9 +184,16 @@ fall in the same cycle, the error wins and ``stat_err`` stays high.
    * - Malformed packet
      - Every case of section Malformed packets
    * - Fabric reset seen by the core side
-     - ``rst_fab_n`` asserted while ``rst_core_n`` is not
+     - ``rst_fab_n`` asserted while ``rst_core_n`` is not. This includes
+       ``rst_fab_n`` released after ``rst_core_n``, which can set ``stat_err``
    * - Packet cut by a core reset
      - Set once the rest of the cut packet has been discarded (section Resets)
+
+An error in a tile's own streams (a final state, a saturation, a read past its
+end mark, or a payload packet that ends short where the decoder reads into it)
+sets ``stat_err`` by the transfer of the tile's last beat. Every other error
+sets it by the first beat of the next tile, unless a rule below gives a bound of
+its own.
 
 Packets
 -------
@@ -801,7 +810,8 @@ is discarded, the parser drops beats up to and including the packet's
      - Whole packet discarded
    * - WEIGHTS, LATENT_CDF or HYPER_CDF ends inside a word, or has no payload
      - Every whole word is written, the partial word is dropped
-   * - WEIGHTS, LATENT_CDF or HYPER_CDF runs past the last address
+   * - WEIGHTS, LATENT_CDF or HYPER_CDF runs past the last address, or
+       WEIGHTS starts past it (``a0`` of 768 to 1023)
      - Words up to the last address are written, the rest are discarded
    * - THRESHOLDS with fewer than 8 payload beats
      - No threshold changes
@@ -815,7 +825,9 @@ is discarded, the parser drops beats up to and including the packet's
        again
    * - Payload packet ends before its word count
      - The words received are the tile's words, all four of every beat
-       received. If bit 9 is set, the last word received is the end mark
+       received. If bit 9 is set, the last word received in the tile's
+       stream, in this packet or an earlier one, is the end mark, and a stream
+       that has received no word reads every word past its end
    * - Payload packet longer than its word count
      - Beats past the count are discarded
    * - HYPER_PAYLOAD without bit 8 while no hyper-latent stream is open, that
@@ -874,7 +886,9 @@ Resets
 Both resets are asserted asynchronously and released through a synchronizer in
 each clock domain (specification, section Clocks and resets). ``s_axis_tready``
 and ``m_lat_valid`` are gated by the synchronizer outputs, so they fall as soon
-as the reset that stops the logic behind them is asserted.
+as the reset that stops the logic behind them is asserted. A reset acts in full
+at any pulse width, because each synchronizer asserts at once and releases two
+edges of its clock after the pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -884,8 +898,8 @@ as the reset that stops the logic behind them is asserted.
      - While asserted
      - Afterwards
    * - Both (power-up)
-     - ``s_axis_tready``, ``m_lat_valid``, ``stat_busy`` and ``stat_err`` are
-       low
+     - ``s_axis_tready`` and ``m_lat_valid`` are low at once, and
+       ``stat_busy`` and ``stat_err`` from the first ``clk_core`` edge
      - FIFO empty, thresholds zero, geometry 4 x 8, no tile in flight. Memory
        contents are unknown
    * - ``rst_fab_n`` alone
@@ -903,8 +917,9 @@ as the reset that stops the logic behind them is asserted.
        stays high until an ERROR_CLEAR is applied. A configuration packet that
        was being applied can leave its memory partly written
    * - ``rst_core_n`` alone
-     - ``s_axis_tready``, ``m_lat_valid``, ``stat_busy`` and ``stat_err`` are
-       low. The fabric side is held in reset too, and the FIFO is emptied. Every
+     - ``s_axis_tready`` and ``m_lat_valid`` are low at once, and
+       ``stat_busy`` and ``stat_err`` from the first ``clk_core`` edge. The
+       fabric side is held in reset too, and the FIFO is emptied. Every
        tile in flight is lost, and the tile at the egress ends without
        ``m_lat_last``
      - Thresholds are zero and geometry is 4 x 8. Memory contents are kept,
@@ -927,6 +942,9 @@ First transfer after a reset
 the fabric side has seen, through a synchronizer, that the core side is out of
 reset. The number of cycles this takes is not specified. A beat you present
 from the first cycle after a reset ends is taken when ``s_axis_tready`` rises.
+A beat that ``s_axis_tready`` has not taken when a reset is asserted may be
+withdrawn. If it is still presented when ``s_axis_tready`` rises, it is taken,
+so it must then be the first beat that you send after the reset.
 
 The first beat taken after a reset is parsed as a header. The one exception is
 a core reset alone that cut a packet. There the beats up to and including the
