@@ -14,9 +14,10 @@ You build B0 with ``make b0``. It starts from ``build/flow/6_final.odb``, so
 it first builds A0 if A0 is out of date, and then applies the rounds
 ``eco/round1.tcl``, ``eco/round2.tcl`` and so on in order. Each round is
 followed by its GDS, the SLVT and touched-instance checks and a whole sign-off
-run in both modes. The last round's layout is copied to ``build/b0/6_final.*``.
-``make b0-signoff-run`` signs that layout off with ``--record``, and
-``make signoff`` does so after A0's run.
+run in both modes, made with ``--record``. A round whose run ends in SIGNOFF
+FAIL still feeds the next round. The last round's layout is copied to
+``build/b0/6_final.*``, and its run is B0's sign-off: ``make b0-signoff-run``,
+and with it ``make signoff``, fails unless that run's verdict is PASS or OPEN.
 
 .. list-table:: Files of a round
    :header-rows: 1

@@ -86,8 +86,13 @@ b0-views: $(B0_BUILD)/6_final.odb
 	$(MAKE) views VIEWS_LEVEL=B0 VIEWS_ODB=$(B0_BUILD)/6_final.odb VIEWS_GDS=$(B0_BUILD)/6_final.gds \
 	  VIEWS_FUNC_SDC=constraints/func_b0.sdc
 
-# The last round's whole sign-off run, recorded, is B0's: its layout is B0's final layout
+# The last round's whole sign-off run, recorded, is B0's: its layout is B0's final layout. Earlier rounds may end
+# in SIGNOFF FAIL and still feed the next round, but B0 fails here unless the last verdict is PASS or OPEN.
+B0_VERDICT = python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+  print("B0 sign-off verdict:", verdict); sys.exit(verdict not in ("PASS", "OPEN"))'
+
 b0-signoff-run: b0 b0-checks
+	$(B0_VERDICT) $(B0_SIGNOFF)_$(B0_LAST)/report.json
 
 clean-b0:
 	rm -rf $(B0_BUILD) $(B0_SIGNOFF) $(B0_SIGNOFF)_*
