@@ -454,18 +454,22 @@ keep two rules for the sustained rate:
   tile ``t``.
 - Spacing. Let ``n_j`` be the number of hyper-latent symbols of tile ``t+1``
   that become decodable once hyper-latent packet ``j`` has arrived, and not
-  before. The latent payload sent between hyper-latent packets ``j`` and
+  before. The latent payload sent between hyper-latent packets ``j+1`` and
   ``j+2`` of tile ``t+1`` must carry enough words to complete at least
   ``4 * n_j`` further latents of tile ``t``. The factorized decoder takes
-  four cycles per symbol, so its two-packet buffer then never holds the parser
-  back while the latent decoder needs words.
+  four cycles per symbol and starts a packet only when it has finished the one
+  before, so packet ``j`` is then decoded before packet ``j+2`` arrives and the
+  two-packet buffer never holds the parser back while the latent decoder needs
+  words.
 
 The tile order (hyper-latent packets of tile ``t+1`` only among or after the
 latent packets of tile ``t``) is needed for progress, and a stream that breaks
 it can stall the block until a reset. The half-point and spacing rules matter
 only for the rate. A stream that breaks them decodes correctly, more slowly.
-The reference encoder obeys both, and the sustained-rate test interleaves its
-hyper-latent packets under them.
+The reference encoder obeys both. It sends hyper-latent packets 0 and 1 of
+tile ``t+1`` right after the first latent packet of tile ``t``, and every later
+one at the exact minimum of the spacing rule. The sustained-rate test uses that
+placement.
 
 Configuration at a drain
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1079,8 +1079,9 @@ checks, in every run:
    * - Run
      - What it checks
    * - ``workload``
-     - Three full 4 x 8 tiles with the hyper-latent packets interleaved under
-       the spacing rule. Reports ``bench_latents_per_cycle``, measured from the
+     - Three full 4 x 8 tiles, the hyper-latent packets of 32 words placed at
+       the spacing rule's exact minimum among latent packets of four to eight
+       words. Reports ``bench_latents_per_cycle``, measured from the
        first beat of the second tile to the last beat of the last tile, and
        fails below 0.99
    * - ``config``
@@ -1213,10 +1214,6 @@ run: a configuration packet with no payload, THRESHOLDS with fewer than eight
 payload beats, ERROR_CLEAR with payload beats, a payload packet longer than
 its word count, a first latent packet that ends after one state beat, and a
 hyper-latent packet without bit 8 before the first tile.
-
-The workload stream keeps the hyper-latent spacing rule with a stricter
-spacing, measured between consecutive packets, so no run sends packets at the
-rule's exact minimum.
 
 Measured results
 ----------------

@@ -242,8 +242,11 @@ def workload_case():
 
     # no GEOMETRY packet, the tiles take the 4 x 8 of reset
     case.builder.geometry = model.DEFAULT_GEOMETRY
+
+    # Full hyper packets among latent packets of four to eight words load the factorized decoder's
+    # buffer as far as the spacing rule allows.
     for _ in range(3):
-        case.add_tile(setup.tile(4, 8), latent_beats=(64, 512))
+        case.add_tile(setup.tile(4, 8), latent_beats=(1, 2), hyper_words=(32, 32))
     return case
 
 

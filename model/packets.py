@@ -142,28 +142,30 @@ def hyper_symbols_completed(packets, needed):
 
 
 def interleaved_sizes(ended, total, counts, rng, low_beats, high_beats):
-    # Latent packet sizes for a tile that carries the next tile's hyper packets, one after each of its
-    # first latent packets. The packet after hyper packet j completes at least 4 * n_j more latents,
-    # and every hyper packet must be placed before the latents past the middle of the tile.
+    # Latent packet sizes for a tile that carries the next tile's hyper packets, and for each hyper
+    # packet the number of latent packets sent ahead of it. Hyper packets 0 and 1 follow the first
+    # latent packet. Packet j+2 follows the first latent word at which the words sent since packet j+1
+    # complete 4 * n_j latents, the least that the spacing rule allows. All of them must come before
+    # the middle of the tile.
     half = len(ended) // 2
-    sizes = []
-    position = 0
+    high = min(4 * high_beats, MAX_LATENT_WORDS)
+    sizes = [4 * int(rng.integers(low_beats, 2 * low_beats + 1))]
+    position = sizes[0]
+    places = []
     mark = 0
     for j in range(len(counts)):
-        size = 4 * int(rng.integers(low_beats, 2 * low_beats + 1))
-        if j > 0:
-            target = mark + 4 * counts[j - 1]
+        if j >= 2:
+            target = mark + 4 * counts[j - 2]
             if target > len(ended):
                 return None
-            size = max(size, ended[target - 1] - position)
-        if position + size >= total or size > MAX_LATENT_WORDS:
-            return None
-        sizes.append(size)
-        position += size
+            if target > 0 and ended[target - 1] > position:
+                sizes += split_sizes(ended[target - 1] - position, rng, 4 * low_beats, high)
+                position = ended[target - 1]
+        places.append(len(sizes))
         mark = bisect.bisect_right(ended, position)
-        if mark > half:
-            return None
-    return sizes + latent_sizes(total - position, rng, low_beats, high_beats)
+    if position >= total or sizes[0] > MAX_LATENT_WORDS or mark > half:
+        return None
+    return sizes + latent_sizes(total - position, rng, low_beats, high_beats), places
 
 
 class StreamBuilder:
@@ -211,21 +213,24 @@ class StreamBuilder:
             head.append(geometry_packet(tile.hz, tile.wz))
             self.geometry = (tile.hz, tile.wz)
 
-        sizes = None
+        placement = None
         if self.pending is not None and interleaved:
             previous, (low, high), previous_damage = self.pending
             counts = hyper_symbols_completed(hyper, tile.hyper.needed)
-            sizes = interleaved_sizes(previous.latent.ended, len(previous.latent.words), counts, self.rng, low, high)
+            stream = previous.latent
+            placement = interleaved_sizes(stream.ended, len(stream.words), counts, self.rng, low, high)
 
-        # hyper packet j right after latent packet j of the previous tile
-        if sizes is not None:
+        # hyper packets among the latent packets of the previous tile
+        if placement is not None:
+            sizes, places = placement
             latent = self.latent_packets(previous, sizes, previous_damage)
             for index, item in enumerate(latent):
                 self.packets.append(item.beats)
                 if index == 0:
                     self.packets.extend(head)
-                if index < len(hyper):
-                    self.packets.append(hyper[index].beats)
+                for following, place in zip(hyper, places):
+                    if place == index + 1:
+                        self.packets.append(following.beats)
             self.pending = None
             self.boundaries.append("interleaved")
         else:
@@ -304,7 +309,7 @@ def check_tile_order(beats, tiles):
         if completed[-1] > half:
             problems.append("tile %d hyper packets past the first half of tile %d" % (t, t - 1))
         for j in range(len(own) - 2):
-            if completed[j + 2] - completed[j] < 4 * counts[j]:
+            if completed[j + 2] - completed[j + 1] < 4 * counts[j]:
                 problems.append("tile %d hyper packet %d spacing" % (t, j))
     return problems
 

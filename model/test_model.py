@@ -216,6 +216,61 @@ def check_order_rules_fail():
     assert any("spacing" in problem for problem in packets.check_tile_order(early_beats, tiles))
 
 
+def kind_of(item):
+    return item[0].data & 0xFF
+
+
+def check_spacing_rule():
+    tiles = [SETUP.tile(2, 2), SETUP.tile(2, 3)]
+    beats = stream_of(tiles, latent_beats=(1, 2), hyper_words=(4, 8))
+    assert not packets.check_tile_order(beats, tiles)
+    first = [k for k, beat in enumerate(beats) if (k == 0 or beats[k - 1].last)]
+    packet_list = [beats[a:b] for a, b in zip(first, first[1:] + [len(beats)])]
+    hyper = [k for k, p in enumerate(packet_list) if kind_of(p) == model.HYPER_PAYLOAD]
+    start = [k for k in hyper if packet_list[k][0].data & model.FIRST_FLAG][1]
+    hyper = [k for k in hyper if k >= start]
+    assert len(hyper) >= 4
+
+    # one latent packet fewer ahead of any hyper packet from packet 2 on breaks the rule
+    moved = 0
+    for j, k in enumerate(hyper[2:]):
+        if kind_of(packet_list[k - 1]) != model.LATENT_PAYLOAD:
+            continue
+        swapped = packet_list[:k - 1] + [packet_list[k], packet_list[k - 1]] + packet_list[k + 1:]
+        problems = packets.check_tile_order([beat for p in swapped for beat in p], tiles)
+        assert "tile 1 hyper packet %d spacing" % j in problems, problems
+        moved += 1
+    assert moved >= 2
+
+    # Place the hyper packets where the words since packet j, not j+1, complete 4 * n_j latents. That
+    # lets packets j+2 and j+3 arrive together, and the rule must reject it.
+    ended = tiles[0].latent.ended
+    needed = tiles[1].hyper.needed
+    hyper_set = set(hyper)
+    rest = [p for k, p in enumerate(packet_list) if k not in hyper_set]
+    hyper_words = np.cumsum([(packet_list[k][0].data >> 16) & 0x3F for k in hyper])
+    symbols = [int(np.searchsorted(needed, words, side="right")) for words in hyper_words]
+    counts = np.diff([0] + symbols)
+    placed = []
+    words = 0
+    marks = []
+    for item in rest:
+        placed.append(item)
+        if kind_of(item) != model.LATENT_PAYLOAD or len(marks) == len(hyper):
+            continue
+        words += (item[0].data >> 16) & 0xFFFF
+        completed = int(np.searchsorted(ended, words, side="right"))
+        while len(marks) < len(hyper):
+            j = len(marks)
+            if j >= 2 and completed - marks[j - 2] < 4 * counts[j - 2]:
+                break
+            placed.append(packet_list[hyper[j]])
+            marks.append(completed)
+    assert len(marks) == len(hyper)
+    problems = packets.check_tile_order([beat for p in placed for beat in p], tiles)
+    assert problems and all("spacing" in problem for problem in problems), problems
+
+
 def check_malformed_rules():
     configuration = SETUP.configuration
 
@@ -389,6 +444,7 @@ CHECKS = [
     check_tile_end_errors,
     check_payload_flag_rules,
     check_interfaces,
+    check_spacing_rule,
     check_case_files,
 ]
 
