@@ -615,8 +615,13 @@ each reset does at the ports is defined in the interface, section Resets.
 Each core unit takes its reset from a register of its own that copies the output
 of the core synchronizer. The core side of the ingress copies the synchronizer
 of its FIFO side instead. Every copy lies one edge behind its synchronizer, so
-all units leave reset in the same cycle. The flush that follows a fabric reset
-seen alone reaches each unit through a copy of the same kind. The top's status
+all units leave reset in the same cycle. A fabric reset seen alone is taken
+from the FIFO synchronizer's output directly: it sets ``stat_err`` for as long
+as it is seen alone, and its flush acts on every unit and on the tile count at
+the first ``clk_core`` edge. Each unit's copy of the flush repeats it one edge
+later, for a unit whose gate the reset met while it was closed. In the flush
+cycle the parser drops a GEOMETRY, ERROR_CLEAR or configuration beat that it
+takes, so nothing held behind the reset is applied. The top's status
 registers reset on the synchronizer output as well as on their copy, so
 ``stat_busy`` and ``stat_err`` are low from the first edge of a core reset.
 ``m_lat_valid`` is masked with the synchronizer output while the core reset is
@@ -1114,9 +1119,24 @@ checks, in every run:
      - The same on the ``malformed`` case
    * - ``fabric_reset``, seed 3
      - ``rst_fab_n`` at beat 3,000 of a full tile under random backpressure and
-       gaps. ``stat_err`` must rise within four cycles, the tile must end at
-       its full count with zero beats after the error, and the resend with
-       ERROR_CLEAR and the whole configuration must decode
+       gaps, then the resend with ERROR_CLEAR and the whole configuration.
+       Then 32 resets on 1 x 1 tiles with ``m_lat_ready`` high, each held for
+       4 to 40 cycles, at ``clk_core`` phases and with a ``clk_fab`` start
+       phase drawn from the seed. Twelve fall between beats 10 and 240 of a
+       tile. Twelve fall in the three cycles before the next tile's first beat
+       is due, half of them while the last beat of the tile before is stalled
+       until the cycle after the fall. Eight fall 3.0 to 6.0 cycles after the
+       last beat of a damaged tile, while the parser holds the ERROR_CLEAR
+       behind it. Their resends carry ERROR_CLEAR and GEOMETRY only, because
+       the configuration is kept. From the first ``clk_core`` edge after
+       ``rst_fab_n`` falls, ``stat_err`` must be high, and every beat first
+       presented until the kept tile ends must be zero. No beat may come from
+       a tile that had shown none before that edge, and with no tile kept
+       ``stat_busy`` must be low by the fourth edge. ``stat_err`` must then
+       stay high until the resend's ERROR_CLEAR is sent, and ``stat_busy``
+       must not rise until its first hyper-latent packet is sent. The fabric
+       resets of ``idle_reset`` and ``bank_reset`` are checked in the same
+       way. Every resend must decode
    * - ``core_reset_packet``
      - ``rst_core_n`` 700 beats into a long latent packet whose next beat looks
        like a hyper-latent header. The rest of the packet must be discarded and

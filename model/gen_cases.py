@@ -474,6 +474,31 @@ def reset_base_case():
     return case
 
 
+def reset_sweep_case():
+    # reset_base, then 1 x 1 tiles on a configuration of their own for the fabric reset sweeps
+    case = reset_base_case()
+    case.name = "reset_sweep"
+    case.resend = 0
+    setup = Setup(71)
+    small = {"latent_beats": (8, 32)}
+    case.builder.add_packets(packets.configuration_packets(setup.configuration))
+    case.add_tile(setup.tile(1, 1), force_geometry=True, **small)
+
+    # a pair whose second tile has its one hyper-latent packet right after the first latent packet of the first
+    case.add_tile(setup.tile(1, 1), force_geometry=True, interleaved=False, **small)
+    case.add_tile(setup.tile(1, 1), **small)
+    assert case.builder.boundaries[-1] == "interleaved"
+
+    # a flipped word, ERROR_CLEAR right behind the last latent packet, then GEOMETRY and a valid tile
+    tile = setup.tile(1, 1)
+    middle = len(tile.latent.words) // 2
+    word = next(w for w in range(middle, len(tile.latent.words)) if not tile.latent.raw[w])
+    case.add_tile(tile, valid=False, damage=flip_word(word, 3), force_geometry=True, interleaved=False, **small)
+    case.builder.add_packet(packets.error_clear_packet())
+    case.add_tile(setup.tile(1, 1), force_geometry=True, **small)
+    return case
+
+
 # output files
 
 def tile_end_meta(decoder):
@@ -535,7 +560,8 @@ def describe(case, decoder, meta):
         print("    event: %s" % reason)
 
 
-CASES = [workload_case, config_geometry_case, escapes_case, smallest_case, malformed_case, reset_base_case]
+CASES = [workload_case, config_geometry_case, escapes_case, smallest_case, malformed_case, reset_base_case,
+         reset_sweep_case]
 
 
 def main(names):

@@ -492,13 +492,14 @@ module hpd_parser (
   end
 
   // Apply geometry at once and latch it per tile
+  // A flush drops a GEOMETRY header taken in the same cycle, since the FIFO behind it is being emptied.
   always_ff @(posedge clk) begin
     if (rst) begin
       geom_hz <= 3'd4;
       geom_wz <= 4'd8;
       tile_hz <= 3'd4;
       tile_wz <= 4'd8;
-    end else begin
+    end else if (!flush) begin
       if (take_geometry) begin
         geom_hz <= head_hz;
         geom_wz <= head_wz;
@@ -656,6 +657,7 @@ module hpd_parser (
   end
 
   // Configuration bus, two stages
+  // A flush drops the configuration beat taken in the same cycle.
   logic        cfg_near_valid;
   logic [2:0]  cfg_near_target;
   logic [9:0]  cfg_near_addr;
@@ -667,7 +669,7 @@ module hpd_parser (
       cfg_near_valid <= 1'b0;
       cfg_valid      <= 1'b0;
     end else begin
-      cfg_near_valid <= cfg_load;
+      cfg_near_valid <= cfg_load & ~flush;
       cfg_valid      <= cfg_near_valid;
     end
   end
@@ -688,13 +690,14 @@ module hpd_parser (
   end
 
   // Error and clear pulses
+  // A flush drops an ERROR_CLEAR taken in the same cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       err       <= 1'b0;
       err_clear <= 1'b0;
     end else begin
       err       <= error_event;
-      err_clear <= clear_load;
+      err_clear <= clear_load & ~flush;
     end
   end
 

@@ -102,36 +102,44 @@ module moissanite_hpd #(
   assign rst_status = rst_core | rst_top;
 
   // Flush on a fabric reset that the core side sees alone
-  logic fifo_reset_seen;
+  // The FIFO synchronizer asserts at once, so its output is used directly: stat_err, the tile count and every
+  // unit act at the first clk_core edge of the reset, and the registered copies repeat the flush one edge later
+  // for the units whose gates the reset met while closed.
+  logic fabric_reset_alone;
   logic flush_armed;
   logic flush_event;
-  logic flush;
 
-  hpd_sync2 #(.WIDTH(1)) u_fifo_reset_sync (
-    .clk (clk_core),
-    .rst (rst_status),
-    .d   (rst_core_fifo),
-    .q   (fifo_reset_seen)
-  );
+  assign fabric_reset_alone = rst_core_fifo & ~rst_core;
 
   // Arm only once the FIFO reset has been seen low, so the end of a core reset never flushes
-  assign flush_event = flush_armed & fifo_reset_seen;
+  assign flush_event = flush_armed & fabric_reset_alone;
 
   always_ff @(posedge clk_core) begin
     if (rst_status) begin
       flush_armed <= 1'b0;
-      flush       <= 1'b0;
-    end else begin
-      if (!fifo_reset_seen) begin
-        flush_armed <= 1'b1;
-      end else if (flush_event) begin
-        flush_armed <= 1'b0;
-      end
-      flush <= flush_event;
+    end else if (!fabric_reset_alone) begin
+      flush_armed <= 1'b1;
+    end else if (flush_event) begin
+      flush_armed <= 1'b0;
     end
   end
 
-  // Copy the flush pulse once per unit, in step with the top's own
+  // Copy the flush pulse once per unit
+  logic flush_parser_q;
+  logic flush_fdec_q;
+  logic flush_hsyn_q;
+  logic flush_pmap_q;
+  logic flush_sq_q;
+  logic flush_ldec_q;
+
+  (* keep *) always_ff @(posedge clk_core) flush_parser_q <= flush_event;
+  (* keep *) always_ff @(posedge clk_core) flush_fdec_q   <= flush_event;
+  (* keep *) always_ff @(posedge clk_core) flush_hsyn_q   <= flush_event;
+  (* keep *) always_ff @(posedge clk_core) flush_pmap_q   <= flush_event;
+  (* keep *) always_ff @(posedge clk_core) flush_sq_q     <= flush_event;
+  (* keep *) always_ff @(posedge clk_core) flush_ldec_q   <= flush_event;
+
+  // Flush each unit at the event and again at its copy
   logic flush_parser;
   logic flush_fdec;
   logic flush_hsyn;
@@ -139,12 +147,12 @@ module moissanite_hpd #(
   logic flush_sq;
   logic flush_ldec;
 
-  (* keep *) always_ff @(posedge clk_core) flush_parser <= flush_event;
-  (* keep *) always_ff @(posedge clk_core) flush_fdec   <= flush_event;
-  (* keep *) always_ff @(posedge clk_core) flush_hsyn   <= flush_event;
-  (* keep *) always_ff @(posedge clk_core) flush_pmap   <= flush_event;
-  (* keep *) always_ff @(posedge clk_core) flush_sq     <= flush_event;
-  (* keep *) always_ff @(posedge clk_core) flush_ldec   <= flush_event;
+  assign flush_parser = flush_event | flush_parser_q;
+  assign flush_fdec   = flush_event | flush_fdec_q;
+  assign flush_hsyn   = flush_event | flush_hsyn_q;
+  assign flush_pmap   = flush_event | flush_pmap_q;
+  assign flush_sq     = flush_event | flush_sq_q;
+  assign flush_ldec   = flush_event | flush_ldec_q;
 
   // Unit clock gates
   logic clk_ingress_fab;
@@ -642,7 +650,7 @@ module moissanite_hpd #(
   // Sticky error flag; a new error wins over a clear in the same cycle
   logic error_any;
 
-  assign error_any = parser_err | fdec_err | hsyn_err | pmap_err | sq_err | ldec_err | flush_event;
+  assign error_any = parser_err | fdec_err | hsyn_err | pmap_err | sq_err | ldec_err | fabric_reset_alone;
 
   always_ff @(posedge clk_core) begin
     if (rst_status) begin
@@ -660,7 +668,7 @@ module moissanite_hpd #(
   logic       egress_open;
 
   always_comb begin
-    if (flush) begin
+    if (flush_event || flush_ldec_q) begin
       tiles_next = {2'd0, (egress_open | egress_valid) & ~lat_tile_done};
     end else begin
       tiles_next = tiles + {2'd0, tile_start} - {2'd0, lat_tile_done};

@@ -17,7 +17,7 @@ module moissanite_hpd_tb;
   localparam int SettleCycles = 400;
   localparam int ResetCycles = 24;
   localparam int ReadyRiseLimit = 64;
-  localparam int ErrorRiseLimit = 4;
+  localparam int BusyFallLimit = 4;
   localparam int BankWaitCycles = 6000;
   localparam int CutDepth = 700;
   localparam int FabricCutBeat = 3000;
@@ -32,6 +32,23 @@ module moissanite_hpd_tb;
   localparam int ReadyHigh = 0;
   localparam int ReadyRandom = 1;
   localparam int ReadyLow = 2;
+  localparam int NoPosition = 1 << 30;
+  localparam real EdgeGuard = 0.01;
+
+  // Fabric reset sweeps over the small tiles of the reset_sweep case
+  localparam int SweepTile = 3;
+  localparam int PairTile = 4;
+  localparam int DamagedTile = 6;
+  localparam int SmallBeats = 256;
+  localparam int SweepPoints = 12;
+  localparam int PairPoints = 12;
+  localparam int DamagedPoints = 8;
+  localparam int FirstSweepBeat = 10;
+  localparam int LastSweepBeat = 240;
+  localparam int PairBeat = SmallBeats - 2;
+  localparam real ClearFirst = 3.0;
+  localparam real ClearLast = 6.0;
+  localparam real ClearMargin = 0.04;
 
   // Design ports
   logic        clk_core = 1'b0;
@@ -143,9 +160,16 @@ module moissanite_hpd_tb;
   int  core_trigger = -1;
   bit  core_trigger_hit = 1'b0;
   bit  cut_active = 1'b0;
-  int  cut_data_beats = 0;
   int  cut_zero_beats = 0;
   int  cut_tile = -1;
+  real fabric_reset_time = 0.0;
+  bit  fabric_edge_due = 1'b0;
+  bit  fabric_hold_err = 1'b0;
+  bit  fabric_hold_tiles = 1'b0;
+  int  resend_clear_position = NoPosition;
+  int  resend_tile_position = NoPosition;
+  int  busy_check_cycle = -1;
+  int  fabric_resets = 0;
   bit  watch_first_access = 1'b0;
   int  release_fabric_cycle = 0;
   real core_reset_time = 0.0;
@@ -166,10 +190,12 @@ module moissanite_hpd_tb;
   bit  previous_valid = 1'b0;
   bit  previous_ready = 1'b0;
   bit  previous_err = 1'b0;
+  bit  previous_busy = 1'b0;
   bit  previous_last = 1'b0;
   logic [63:0] previous_data = '0;
-  bit  beat_err_at_first = 1'b0;
-  bit  beat_err_before_first = 1'b0;
+  bit  beat_zero_due = 1'b0;
+  bit  beat_stray = 1'b0;
+  bit  stray_tile = 1'b0;
   int  low_checks_due = 0;
   int  low_checks_done = 0;
 
@@ -443,7 +469,15 @@ module moissanite_hpd_tb;
   end
 
   initial begin
-    #(FabricPhase);
+    string name;
+    int    draw;
+    real   phase;
+
+    // Start clk_fab at a phase drawn from the seed in the fabric reset run
+    phase = FabricPhase;
+    if ($value$plusargs("test=%s", name) && name == "fabric_reset" && $value$plusargs("seed=%d", draw))
+      phase = FabricPeriod * real'((draw * 7919) % 1000) / 1000.0;
+    #(phase);
     forever begin
       #(FabricPeriod / 2.0);
       clk_fab = ~clk_fab;
@@ -456,7 +490,7 @@ module moissanite_hpd_tb;
     int index;
     logic [63:0] want;
     bit want_last;
-    bit data_ok;
+    if (beat_stray) return;
     if (expected_tiles.size() == 0) begin
       fail($sformatf("unexpected beat %016h last %0d after all expected tiles", data, last));
       return;
@@ -465,35 +499,14 @@ module moissanite_hpd_tb;
     index = tile_first_beat[tile] + beat_in_tile;
     want = output_beats[index][63:0];
     want_last = output_beats[index][64];
-    if (cut_active && tile == cut_tile) begin
-      if (!beat_err_at_first) data_ok = data == want;
-      else if (beat_err_before_first) data_ok = data == '0;
-      else data_ok = data == want || data == '0;
-    end else begin
-      data_ok = data == want;
-    end
-    if (!data_ok || last != want_last) begin
-      string note;
-      note = "";
-      if (cut_active && tile == cut_tile) begin
-        if (beat_err_before_first) begin
-          note = " (presented after stat_err rose in a tile cut by the fabric reset)";
-          want = '0;
-        end else if (beat_err_at_first) begin
-          note = " (zero also accepted, tile cut by the fabric reset)";
-        end else begin
-          note = " (presented before stat_err rose)";
-        end
-      end
+    if (beat_zero_due) want = '0;
+    if (data != want || last != want_last)
       fail($sformatf("tile %0d beat %0d (case output beat %0d): expected %016h last %0d, got %016h last %0d%s",
-                     tile, beat_in_tile, index, want, want_last, data, last, note));
-    end
+                     tile, beat_in_tile, index, want, want_last, data, last,
+                     beat_zero_due ? " (first presented after rst_fab_n fell)" : ""));
     if (index == int'(meta[4]) && tile > 0) rate_first_cycle = core_cycle;
     if (index == output_count - 1) rate_last_cycle = core_cycle;
-    if (cut_active && tile == cut_tile) begin
-      if (beat_err_at_first && data == '0) cut_zero_beats++;
-      else cut_data_beats++;
-    end
+    if (beat_zero_due) cut_zero_beats++;
     received_total++;
     beat_in_tile++;
     if (beat_in_tile == tile_beats[tile]) begin
@@ -505,8 +518,9 @@ module moissanite_hpd_tb;
       $display("tile %0d: %0d beats checked at core cycle %0d", tile, tile_beats[tile], core_cycle);
       if (cut_active && tile == cut_tile) begin
         cut_active = 1'b0;
-        $display("tile %0d was cut by the fabric reset: %0d beats of data, then %0d zero beats", tile, cut_data_beats,
-                 cut_zero_beats);
+        if (fabric_hold_tiles) busy_must_fall = 1'b1;
+        $display("tile %0d was cut by the fabric reset: %0d beats of data, then %0d zero beats", tile,
+                 tile_beats[tile] - cut_zero_beats, cut_zero_beats);
       end
     end
     if (core_trigger >= 0 && received_total == core_trigger) core_trigger_hit = 1'b1;
@@ -608,6 +622,38 @@ module moissanite_hpd_tb;
         end
       end
 
+      // Hold stat_err high and the egress quiet after a fabric reset until the resend gets in
+      if (fabric_hold_err && sent_total > resend_clear_position) fabric_hold_err = 1'b0;
+      if (fabric_hold_tiles && sent_total > resend_tile_position) fabric_hold_tiles = 1'b0;
+      if (checks_enabled) begin
+        if (fabric_hold_err && previous_err && !stat_err)
+          fail("stat_err fell after rst_fab_n fell, before the ERROR_CLEAR of the resend was sent");
+        if (fabric_hold_tiles && stat_busy && !previous_busy)
+          fail("stat_busy rose after rst_fab_n fell, before the resend's first hyper-latent packet was sent");
+        if (core_cycle == busy_check_cycle && stat_busy)
+          fail($sformatf("stat_busy still high %0d clk_core cycles after rst_fab_n fell, with every tile dropped",
+                         BusyFallLimit));
+      end
+
+      // Settle a fabric reset at the first clk_core edge after rst_fab_n fell. Only a tile that has shown a
+      // beat before that edge is kept, and its later beats must be zero.
+      if (fabric_edge_due && last_core_edge > fabric_reset_time) begin
+        bit keep;
+        fabric_edge_due = 1'b0;
+        fabric_hold_err = 1'b1;
+        fabric_hold_tiles = 1'b1;
+        if (checks_enabled && !stat_err) fail("stat_err low at the first clk_core edge after rst_fab_n fell");
+        keep = expected_tiles.size() > 0 && (beat_in_tile > 0 || (previous_valid && !previous_ready));
+        while (expected_tiles.size() > (keep ? 1 : 0)) void'(expected_tiles.pop_back());
+        cut_active = keep;
+        cut_tile = keep ? expected_tiles[0] : -1;
+        cut_zero_beats = 0;
+        busy_check_cycle = keep ? -1 : core_cycle + BusyFallLimit - 1;
+        if (keep) $display("fabric reset seen at core cycle %0d, tile %0d kept after %0d beats", core_cycle, cut_tile,
+                           beat_in_tile);
+        else $display("fabric reset seen at core cycle %0d, no tile kept", core_cycle);
+      end
+
       if (stat_err && checks_enabled) err_seen = 1'b1;
 
       // Resume the input once the decoder has run out of words
@@ -624,9 +670,20 @@ module moissanite_hpd_tb;
 
       // Track when each beat was first presented
       if (m_lat_valid && !(previous_valid && !previous_ready)) begin
-        beat_err_at_first = stat_err;
-        beat_err_before_first = previous_err;
-        if (!in_reset) check_err_low(stat_err);
+        beat_zero_due = cut_active;
+        beat_stray = 1'b0;
+        if (!in_reset) begin
+          check_err_low(stat_err);
+
+          // Report the first beat of a tile that should have been dropped, and set aside the rest of it
+          if (stray_tile || (fabric_hold_tiles && !cut_active)) begin
+            beat_stray = 1'b1;
+            if (!stray_tile)
+              fail($sformatf("beat %016h last %0d presented after rst_fab_n fell, from a tile that had shown no beat",
+                             m_lat_data, m_lat_last));
+            stray_tile = !m_lat_last;
+          end
+        end
       end
 
       busy_must_fall = 1'b0;
@@ -640,6 +697,7 @@ module moissanite_hpd_tb;
       previous_data = m_lat_data;
       previous_last = m_lat_last;
       previous_err = stat_err;
+      previous_busy = stat_busy;
 
       // Stop a run that makes no progress
       if (watchdog_paused) last_progress = core_cycle;
@@ -740,8 +798,8 @@ module moissanite_hpd_tb;
              which, core_cycle, sent_total, received_total);
   endtask
 
-  task automatic release_reset();
-    repeat (ResetCycles) @(posedge clk_fab);
+  task automatic release_reset(input int fabric_cycles = ResetCycles);
+    repeat (fabric_cycles) @(posedge clk_fab);
     #(ResetDelay);
     rst_core_n = 1'b1;
     rst_fab_n = 1'b1;
@@ -792,12 +850,80 @@ module moissanite_hpd_tb;
     if (sample_busy) fail("stat_busy high with no tile in flight");
   endtask
 
-  // Check stat_err a few cycles after an event that must set it
-  task automatic expect_err_rise(input string event_name);
-    repeat (ErrorRiseLimit) @(posedge clk_core);
-    #(core_period * 0.5);
-    if (!sample_err) fail({"stat_err not set within 4 clk_core cycles of ", event_name});
+  // Assert rst_fab_n alone after a delay, or 0.2 ns after the next clk_fab edge for a negative delay. The
+  // monitor settles the reset at the next clk_core edge.
+  task automatic start_fabric_reset(input real delay);
+    real phase;
+    if (delay < 0.0) begin
+      @(posedge clk_fab);
+      #(ResetDelay);
+    end else begin
+      #(delay);
+    end
+
+    // Step off a clk_core edge, where the order of the two events would decide the outcome
+    phase = $realtime - last_core_edge;
+    if (phase < EdgeGuard || phase > core_period - EdgeGuard) #(2.0 * EdgeGuard);
+    rst_fab_n = 1'b0;
+    fabric_reset_time = $realtime;
+    fabric_edge_due = 1'b1;
+    fabric_resets++;
+    err_must_stay_low = 1'b0;
+    resend_clear_position = NoPosition;
+    resend_tile_position = NoPosition;
+    send_queue.delete();
+    $display("fabric reset asserted %0.3f ns after a clk_core edge at core cycle %0d, %0d beats sent, %0d received",
+             $realtime - last_core_edge, core_cycle, sent_total, received_total);
   endtask
+
+  // Queue a resend behind an ERROR_CLEAR and note where it ends the holds of the fabric reset
+  function automatic void queue_resend(input int first, input int last, input int config_from);
+    int index;
+    index = queued_position.size();
+    queue_tiles(first, last, config_from, 1'b1, 1'b0);
+    resend_clear_position = queued_position[index];
+    for (int q = queued_type.size() - 1; q > index; q--)
+      if (queued_type[q] == 7) resend_tile_position = queued_position[q];
+  endfunction
+
+  // Wait until a beat of the last queued copy of a tile has been taken
+  task automatic wait_tile_beat(input int tile, input int beat);
+    int ahead;
+    int total;
+    ahead = -1;
+    total = -beat_in_tile;
+    foreach (expected_tiles[i]) begin
+      if (expected_tiles[i] == tile) ahead = total;
+      total += tile_beats[expected_tiles[i]];
+    end
+    if (ahead < 0) begin
+      fail($sformatf("tile %0d is not queued", tile));
+      $finish;
+    end
+    core_trigger_hit = 1'b0;
+    core_trigger = received_total + ahead + beat + 1;
+    wait (core_trigger_hit);
+    core_trigger = -1;
+  endtask
+
+  // Find the GEOMETRY packet just ahead of a tile's first hyper-latent packet
+  function automatic int geometry_before(input int tile);
+    int p;
+    p = tile_first_hyper[tile] - 1;
+    if (p < 0 || packet_type[p] != 5) begin
+      fail($sformatf("case %s has no GEOMETRY packet ahead of tile %0d", case_name, tile));
+      $finish;
+    end
+    return p;
+  endfunction
+
+  // Spread sweep points over the clk_core cycle, clear of its edges
+  function automatic real sweep_phase(input int point);
+    real position;
+    position = real'(point + seed) * 0.6180339887;
+    position -= $floor(position);
+    return 0.04 + 0.92 * position;
+  endfunction
 
   // Pick the smallest tile with at least three hyper-latent positions
   function automatic int bank_wait_tile();
@@ -891,18 +1017,115 @@ module moissanite_hpd_tb;
     core_trigger = beats_before(cut) + FabricCutBeat;
     release_reset();
     wait (core_trigger_hit);
-    cut_active = 1'b1;
-    cut_tile = cut;
 
     // Reset the fabric side and queue the resend
-    assert_reset(1'b0, 1'b1);
-    err_must_stay_low = 1'b0;
-    while (expected_tiles.size() > 1) void'(expected_tiles.pop_back());
-    send_queue.delete();
-    queue_tiles(cut, last, 0, 1'b1, 1'b0);
-    expect_err_rise("rst_fab_n");
+    start_fabric_reset(-1.0);
+    wait (!fabric_edge_due);
+    queue_resend(cut, last, 0);
     release_reset();
     wait_idle();
+  endtask
+
+  // Hold rst_fab_n low for some clk_core cycles, then release it with the resend queued
+  task automatic finish_fabric_reset(input int first, input int last, input int config_from, input int low_cycles);
+    wait (!fabric_edge_due);
+    queue_resend(first, last, config_from);
+    repeat (low_cycles - 1) @(posedge clk_core);
+    release_reset(1);
+  endtask
+
+  // Fabric resets swept over the small tiles that follow, with m_lat_ready high and no input gaps
+  task automatic run_fabric_sweep();
+    int pair_gap;
+    int start;
+    int joint;
+    int clear_cycles;
+    real after;
+    real fall;
+
+    if (tile_count < DamagedTile + 2) begin
+      fail($sformatf("case %s has no tiles for the fabric reset sweeps", case_name));
+      return;
+    end
+    for (int t = SweepTile; t < DamagedTile + 2; t++)
+      if (tile_beats[t] != SmallBeats) fail($sformatf("tile %0d of case %s is not a 1 x 1 tile", t, case_name));
+    joint = tile_first_hyper[PairTile + 1] - 1;
+    if (packet_type[joint] != 8 || packet_tile[joint] != PairTile)
+      fail($sformatf("tile %0d of case %s does not start right after a latent packet of tile %0d", PairTile + 1,
+                     case_name, PairTile));
+    if (packet_type[geometry_before(DamagedTile + 1) - 1] != 6)
+      fail($sformatf("case %s has no ERROR_CLEAR behind tile %0d", case_name, DamagedTile));
+    ready_mode = ReadyHigh;
+    gap_mode = 0;
+
+    // Cut one tile at beats 10 to 240, each resend being the next point's tile
+    $display("sweep: tile %0d cut at beats %0d to %0d", SweepTile, FirstSweepBeat, LastSweepBeat);
+    queue_tiles(SweepTile, SweepTile, config_next, 1'b0, 1'b0);
+    for (int k = 0; k < SweepPoints; k++) begin
+      wait_tile_beat(SweepTile, FirstSweepBeat + k * (LastSweepBeat - FirstSweepBeat) / (SweepPoints - 1));
+      fall = last_core_edge + (1.0 + real'(k % 8) + sweep_phase(k)) * core_period;
+      start_fabric_reset(fall - $realtime);
+      finish_fabric_reset(SweepTile, SweepTile, geometry_before(SweepTile), 4 + (k * 13) % 37);
+    end
+    wait_done();
+
+    // Measure how long after beat 254 of the first tile of the pair the second tile's first beat comes
+    queue_tiles(PairTile, PairTile + 1, geometry_before(PairTile), 1'b0, 1'b0);
+    wait_tile_beat(PairTile, PairBeat);
+    start = core_cycle;
+    wait_tile_beat(PairTile + 1, 0);
+    pair_gap = core_cycle - start;
+    $display("sweep: tile %0d starts %0d clk_core cycles after beat %0d of tile %0d", PairTile + 1, pair_gap, PairBeat,
+             PairTile);
+    wait_done();
+
+    // Reset just before the second tile's first beat, and with the first tile's last beat stalled until the
+    // cycle after the reset
+    queue_tiles(PairTile, PairTile + 1, geometry_before(PairTile), 1'b0, 1'b0);
+    for (int k = 0; k < PairPoints; k++) begin
+      bit stall;
+      stall = k >= PairPoints / 2;
+      wait_tile_beat(PairTile, PairBeat);
+      fall = last_core_edge + (real'(pair_gap - 3 + k % 3) + sweep_phase(k)) * core_period;
+      if (stall) ready_mode = ReadyLow;
+      start_fabric_reset(fall - $realtime);
+      if (stall) begin
+        @(posedge clk_core);
+        ready_mode = ReadyHigh;
+      end
+      finish_fabric_reset(PairTile, PairTile + 1, geometry_before(PairTile), 4 + (k * 17) % 37);
+    end
+    wait_done();
+
+    // Measure when the ERROR_CLEAR behind the damaged tile applies
+    queue_tiles(DamagedTile, DamagedTile + 1, geometry_before(DamagedTile), 1'b1, 1'b0);
+    wait_tile_beat(DamagedTile, SmallBeats - 1);
+    if (!sample_err) fail($sformatf("stat_err low at the last beat of tile %0d, which has a damaged stream",
+                                    DamagedTile));
+    @(posedge clk_core);
+    clear_cycles = 0;
+    while (sample_err && clear_cycles < WatchdogCycles) begin
+      @(posedge clk_core);
+      #(core_period * 0.5);
+      clear_cycles++;
+    end
+    $display("sweep: ERROR_CLEAR applied %0d clk_core cycles after the last beat of tile %0d", clear_cycles,
+             DamagedTile);
+    wait_done();
+
+    // Reset 3.0 to 6.0 cycles after the damaged tile's last beat, with the ERROR_CLEAR held
+    queue_tiles(DamagedTile, DamagedTile + 1, geometry_before(DamagedTile), 1'b1, 1'b0);
+    for (int k = 0; k < DamagedPoints; k++) begin
+      wait_tile_beat(DamagedTile, SmallBeats - 1);
+      after = ClearFirst + ClearMargin +
+              (ClearLast - ClearFirst - 2.0 * ClearMargin) * real'(k) / real'(DamagedPoints - 1);
+      $display("sweep: reset %0.2f clk_core cycles after the last beat of tile %0d", after, DamagedTile);
+      fall = last_core_edge + (1.0 + after) * core_period;
+      start_fabric_reset(fall - $realtime);
+      finish_fabric_reset(DamagedTile, DamagedTile + 1, geometry_before(DamagedTile), 4 + (k * 23) % 37);
+    end
+    wait_idle();
+    $display("sweep: %0d fabric resets", fabric_resets);
   endtask
 
   // Core reset in mid-packet or at a packet boundary
@@ -973,15 +1196,10 @@ module moissanite_hpd_tb;
       ready_mode = ReadyLow;
       queue_tiles(next, next, config_next, 1'b0, 1'b0);
       hold_for_banks();
-      cut_active = 1'b1;
-      cut_tile = next;
     end
-    assert_reset(1'b0, 1'b1);
-    err_must_stay_low = 1'b0;
-    if (bank_wait) while (expected_tiles.size() > 1) void'(expected_tiles.pop_back());
-    send_queue.delete();
-    queue_tiles(after, after, bank_wait ? 0 : config_next, 1'b1, 1'b0);
-    expect_err_rise("rst_fab_n");
+    start_fabric_reset(-1.0);
+    wait (!fabric_edge_due);
+    queue_resend(after, after, bank_wait ? 0 : config_next);
     release_reset();
     ready_mode = ReadyRandom;
     wait_idle();
@@ -1023,7 +1241,7 @@ module moissanite_hpd_tb;
       "smallest": default_case = "smallest";
       "stalls": default_case = "config_geometry";
       "malformed": default_case = "malformed";
-      "fabric_reset": default_case = "reset_base";
+      "fabric_reset": default_case = "reset_sweep";
       "core_reset_packet": default_case = "reset_base";
       "core_reset_boundary": default_case = "reset_base";
       "idle_reset": default_case = "smallest";
@@ -1065,6 +1283,7 @@ module moissanite_hpd_tb;
         gap_mode = 1;
         expected_err = 0;
         run_fabric_reset();
+        run_fabric_sweep();
       end
       "core_reset_packet": begin
         expected_err = 0;
