@@ -13,11 +13,12 @@ Building B0
 You build B0 with ``make b0``. It starts from ``build/flow/6_final.odb``, so
 it first builds A0 if A0 is out of date, and then applies the rounds
 ``eco/round1.tcl``, ``eco/round2.tcl`` and so on in order. Each round is
-followed by its GDS, the SLVT and touched-instance checks and a whole sign-off
-run in both modes, made with ``--record``. A round whose run ends in SIGNOFF
-FAIL still feeds the next round. The last round's layout is copied to
-``build/b0/6_final.*``, and its run is B0's sign-off: ``make b0-signoff-run``,
-and with it ``make signoff``, fails unless that run's verdict is PASS or OPEN.
+followed by its GDS, the SLVT, touched-instance and clock-wire checks and a
+whole sign-off run in both modes, made with ``--record``. A round whose run
+ends in SIGNOFF FAIL still feeds the next round. The last round's layout is
+copied to ``build/b0/6_final.*``, and its run is B0's sign-off:
+``make b0-signoff-run``, and with it ``make signoff``, fails unless that run's
+verdict is PASS or OPEN.
 
 .. list-table:: Files of a round
    :header-rows: 1
@@ -61,9 +62,24 @@ any of them changed master or place, since B0 keeps A0's clock tree.
 The new and resized cells are legalized in their own rows. Each goes to the
 free sites of its row that are nearest to where the repair left it, and no
 other cell moves. A cell that finds no room within 10 um is left to the
-detailed placer with every other cell locked. Only the nets on new, resized,
-reconnected or moved cells are routed again. The round then fills the rows and
-writes its database.
+detailed placer with every other cell locked. The nets on new, resized,
+reconnected or moved cells lose their wires and get new guides from the
+incremental global route, and every other net keeps the guides it had.
+
+The detailed router then routes every signal net again on its guides, except
+the clock nets, which keep A0's wires. The clock nets are all nets of type
+CLOCK, from the clock ports through the clock gates and clock buffers to the
+register clock pins. The other signal nets are all routed again because routing
+only the changed nets stopped on A0 with a pin without an access point
+(DRT-1231) on a net that the change had not touched. The round then fills the
+rows and writes its database.
+
+A clock net can still change in two ways. A repaired cell that sits on a clock
+net, such as a register that was resized, moved or reconnected, loses the wires
+of all its nets, its clock net included, and the router routes that clock net
+again. The router can also rip up a kept clock wire and route it again while it
+repairs violations next to it. In either case the clock-wire check fails after
+the round.
 
 A round stops before routing when the rounds together would touch more than
 2,000 instances, counted against A0's final layout as sign-off counts them.
@@ -79,7 +95,9 @@ table compares the layout with A0's final database.
 ``make b0-early`` holds B0's constraints to the limits on A0's placed database,
 as the early run does for A0.
 
-Two targets are measured by ``scripts/check_eco.py`` after every round:
+Three checks run after every round, ahead of its sign-off run. When one of
+them fails, ``make`` stops there, and neither that sign-off run nor a later
+round is made.
 
 .. list-table::
    :header-rows: 1
@@ -93,3 +111,15 @@ Two targets are measured by ``scripts/check_eco.py`` after every round:
    * - Instances touched since A0
      - ``python3 scripts/check_eco.py touched --odb build/b0/roundN.odb``
      - 2,000
+   * - Clock nets that differ from A0's
+     - ``CLOCK_WIRES_ODB=build/b0/roundN.odb openroad -no_init -exit scripts/check_clock_wires.tcl``
+     - 0
+
+The clock-wire check reads A0's final database (``CLOCK_WIRES_START``, by
+default ``build/flow/6_final.odb``) and the round's database. For every net of
+type CLOCK in A0 it compares the net of the same name in the round: its
+instance and port pins, and the layer and rectangle of every wire segment, via
+and patch. It prints a PASS or FAIL line for each kind of difference and lists
+the first five nets that differ. It also fails when a clock net is missing or
+added, when a net with two or more pins has no wire in either database, and
+when A0 holds no clock nets at all.

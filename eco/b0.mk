@@ -34,9 +34,9 @@ $(B0_BUILD)/%.gds: $(B0_BUILD)/%.odb
 	cp $(B0_RESULTS)/6_final.gds $@
 
 # One round (1: name; 2: start database; 3: the sign-off run on the start, whose parasitics the round reads):
-# the round's script, its GDS, the SLVT and touched checks, and a whole sign-off run. Sign-off's verdict on a
-# round does not stop the next round; a run that leaves no parasitics does. b0-dry-run-NAME stops the round's
-# script before routing, to show what it would touch.
+# the round's script, its GDS, the SLVT, touched and clock-wire checks, and a whole sign-off run. Sign-off's
+# verdict on a round does not stop the next round; a run that leaves no parasitics does. b0-dry-run-NAME stops the
+# round's script before routing, to show what it would touch.
 define b0_round
 $(B0_BUILD)/$(1).odb: $(2) $(B0_A0_CELLS) eco/$(1).tcl $(B0_TCL) $(filter $(B0_SIGNOFF)_%,$(3)/report.json)
 	mkdir -p $(B0_BUILD)/logs
@@ -46,6 +46,8 @@ $(B0_BUILD)/$(1).odb: $(2) $(B0_A0_CELLS) eco/$(1).tcl $(B0_TCL) $(filter $(B0_S
 $(B0_SIGNOFF)_$(1)/report.json: $(B0_BUILD)/$(1).gds $(B0_BUILD)/1_2_yosys.v $(B0_CONFIG) designs/moissanite_hpd_b0.json
 	python3 scripts/check_eco.py slvt --odb $(B0_BUILD)/$(1).odb
 	python3 scripts/check_eco.py touched --start $(FLOW_BUILD)/6_final.odb --odb $(B0_BUILD)/$(1).odb
+	CLOCK_WIRES_START=$(FLOW_BUILD)/6_final.odb CLOCK_WIRES_ODB=$(B0_BUILD)/$(1).odb \
+	  openroad -no_init -exit -threads 2 scripts/check_clock_wires.tcl
 	signoff run $(B0_CONFIG) -D round=$(1) --record --out $(B0_SIGNOFF)_$(1) || test -f $(B0_SIGNOFF)_$(1)/parasitics/SS.spef
 
 .PHONY: b0-$(1) b0-dry-run-$(1)

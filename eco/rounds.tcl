@@ -252,8 +252,25 @@ proc legalize_rest {cells max_um} {
   }
 }
 
+# Whether every pin of a clock net sits where it sat before the round: each cell on it is old, unmoved and of the
+# same footprint (a Vt swap keeps it)
+proc clock_pins_in_place {net before} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $before $name]} { return 0 }
+    lassign [dict get $before $name] master location orient
+    regsub {_[A-Z]+$} $master {} was_base
+    regsub {_[A-Z]+$} [[$inst getMaster] getName] {} is_base
+    if {$was_base ne $is_base || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} { return 0 }
+  }
+  return 1
+}
+
 # Destroy the wires of every net on a repaired cell and of the nets that removed cells left, so that the
-# incremental global route gives them guides and the detailed router routes them again. Returns their count.
+# incremental global route gives them guides and the detailed router routes them again. A clock net keeps A0's
+# wires while its pins stay where they were: a register reconnected on its data side would otherwise have its
+# clock net routed again. Returns the count of nets unrouted.
 proc unroute_repaired {cells before} {
   set block [ord::get_db_block]
   set names [dict create]
@@ -275,15 +292,21 @@ proc unroute_repaired {cells before} {
     }
   }
   set count 0
+  set kept 0
   foreach name [dict keys $names] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK" && [clock_pins_in_place $net $before]} {
+      incr kept
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     incr count
   }
+  puts "unrouted $count nets; $kept clock nets on repaired cells keep their wires"
   return $count
 }
 
