@@ -74,12 +74,14 @@ only the changed nets stopped on A0 with a pin without an access point
 (DRT-1231) on a net that the change had not touched. The round then fills the
 rows and writes its database.
 
-A clock net can still change in two ways. A repaired cell that sits on a clock
-net, such as a register that was resized, moved or reconnected, loses the wires
-of all its nets, its clock net included, and the router routes that clock net
-again. The router can also rip up a kept clock wire and route it again while it
-repairs violations next to it. In either case the clock-wire check fails after
-the round.
+A clock net keeps its wires while every cell on it stays where it was with the
+same footprint, so a register that is only reconnected on its data side or
+swapped to another Vt keeps its clock route. A clock net can still change in two
+ways. A register on it that was resized to another footprint or moved loses the
+wires of all its nets, and the router routes that clock net again. The router
+can also rip up a kept clock wire and route it again while it repairs
+violations next to it, which it did to two of the six clock nets of a small
+test block. In either case the clock-wire check fails after the round.
 
 A round stops before routing when the rounds together would touch more than
 2,000 instances, counted against A0's final layout as sign-off counts them.
