@@ -5,13 +5,17 @@ FLOW_THREADS := 8
 SYNTH_DIR    := $(FLOW_BUILD)/results/asap7/moissanite_hpd/base
 SYNTH_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FLOW_TCL     := flow/load.tcl constraints/func.sdc
-RTL_FILES    := $(wildcard rtl/*.sv) $(wildcard design.json)
+RTL_FILES    := $(wildcard rtl/*.sv) $(FLOW_BUILD)/stamps/design_files.txt
 
 # A stamp's date changes only when the content of its inputs changes, so a build kept from an
 # earlier checkout is reused where nothing changed
 STAMPS := $(FLOW_BUILD)/stamps
 stamp = $(shell mkdir -p $(STAMPS); f=$(STAMPS)/$(1).sha; h=$$(cat $(2) | sha256sum | cut -c1-64); \
   [ -f $$f ] && [ "$$(cat $$f)" = "$$h" ] || echo $$h > $$f; echo $$f)
+
+# Synthesis reads only design.json's file list, so the list alone, not the bench's settings, joins its stamp
+$(shell mkdir -p $(FLOW_BUILD)/stamps; python3 -c "import json; print(json.load(open('design.json'))['files'])" \
+  > $(FLOW_BUILD)/stamps/design_files.txt)
 
 # The flow scripts' installation, where the environment does not name it; the stage scripts and the scan and
 # reset checks read it from the environment
