@@ -129,13 +129,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # It keeps 10 ps of setup: in run r17, with no setup margin, it took setup from +20.0 to +0.3 ps.
   repair_timing -hold -hold_margin 10 -setup_margin 10
   # What that leaves (RSZ-0064: in run r18, -9.2 ps on u_hsyn's accumulators, whose capture and launch taps
-  # stand up to 167 ps apart at FF) is repaired to 4 ps, with setup allowed down to 0 ps on those paths alone
+  # stand up to 167 ps apart at FF) is repaired to 4 ps, with setup allowed down to 0 ps wherever it repairs
   if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin 4 -setup_margin 0
   }
-  # and what is left after that, with delay cells away from the endpoints (flow/eco_fixes.tcl)
-  for {set step 0} {$step < 3 && [sta::worst_slack_cmd min] < 0} {incr step} {
-    repair_hold_upstream 4 HB1xp67_ASAP7_75t_R 60
+  # Every endpoint still under 9 ps, just below the first repair's margin, then gets a delay cell away from the
+  # endpoint (flow/eco_fixes.tcl). Run r20 took only endpoints under 0 ps: hold left this step at +4.6 ps, and its
+  # accumulators then read -4.0 ps on this stage's extraction after routing and -6.9 ps at sign-off's FF corner.
+  for {set step 0} {$step < 3 && [sta::worst_slack_cmd min] < 9e-12} {incr step} {
+    repair_hold_upstream 9 HB1xp67_ASAP7_75t_R 60
   }
   apply_dont_use
   report_stage "round $round, after hold repair"

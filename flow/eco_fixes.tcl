@@ -200,7 +200,7 @@ proc read_func_constraints {{sdc constraints/func.sdc}} {
 # up to 167 ps apart at FF, since the endpoint's setup paths had no room. Here, for each endpoint under
 # margin_ps, one delay cell goes in front of the first load pin back along its fastest path whose setup slack
 # exceeds reserve_ps: a pin there carries the short path and not the endpoint's critical ones. reserve_ps allows
-# for the cell's delay at the slow corner, about three times the hold it adds at the fast corner.
+# for the cell's delay at the slow corner, which exceeds the hold it adds at the fast corner.
 proc repair_hold_upstream {margin_ps cell reserve_ps} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
