@@ -1126,8 +1126,9 @@ checks, in every run:
        tile. Twelve fall in the three cycles before the next tile's first beat
        is due, half of them while the last beat of the tile before is stalled
        until the cycle after the fall. Eight fall 3.0 to 6.0 cycles after the
-       last beat of a damaged tile, while the parser holds the ERROR_CLEAR
-       behind it. Their resends carry ERROR_CLEAR and GEOMETRY only, because
+       last beat of a damaged tile, around the cycle in which the ERROR_CLEAR
+       behind it applies without a reset (5 cycles), so the early ones meet
+       the clear still held by the parser. Their resends carry ERROR_CLEAR and GEOMETRY only, because
        the configuration is kept. From the first ``clk_core`` edge after
        ``rst_fab_n`` falls, ``stat_err`` must be high, and every beat first
        presented until the kept tile ends must be zero. No beat may come from
