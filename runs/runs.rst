@@ -243,6 +243,17 @@ that the record gives.
      - 1,588 cells new or resized (1,066 Vt swaps in place), 997 nets given new guides
      - die 557.28 x 142.56 um (79,446 um2)
      - r20_hold_upstream.rst
+   * - r21
+     - ccdc5cd (RTL of ff9155f)
+     - synthesis to a clean detailed route of the first-edge fabric reset RTL, then the ECO stage as a dry run (stops before legalization and routing); no final layout, GDS or sign-off
+     - +20.12 (placement); +0.35 (tree); -140.64 (global route after repair); -147.49 (extracted); +16.81 after the ECO stage's repairs (estimate)
+     - -17.7 (global route); -21.1 (extracted); 0.0 after the repairs (estimate)
+     - +9.60 ps (tree); -20.69 ps (extracted); +10.00 ps after 232 hold buffers (estimate)
+     - none in the global route
+     - router clean after 4 iterations (1 h 44 min)
+     - not counted on a final layout
+     - die 557.28 x 142.56 um (79,446 um2)
+     - r21_first_edge_reset.rst
    * - B0 round 1
      - 6bc2258 (on run r15's final layout)
      - ECO round at 1.0 GHz, routed (whole block on its guides), GDS, SLVT and touched checks, sign-off run without --record: SIGNOFF FAIL (frozen clock_tree, rtl, slack, clocks, electrical, record)

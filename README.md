@@ -27,13 +27,16 @@ The RTL changed at commit ff9155f: a fabric reset now acts at the first
 rose at the third edge and a decoded beat, a next tile or a held ERROR_CLEAR
 could still come through). That changed the frozen netlist, so the routed
 layouts made before it (run r20 and earlier, RTL of 5dd985a) are no longer
-layouts of this RTL. Run r21 takes the current RTL through the flow of commit
-ccdc5cd: synthesis, floorplan, placement (+20.1 ps after repair), scan
-stitching, the clock tree and its repair (+0.35 ps setup, +9.6 ps hold) and the
-global route with no overflow (-140.6 ps setup after two repair rounds,
-placement-wire estimates on the repaired nets). Its detailed route, ECO stage
-and sign-off had not finished at this commit. Until they have, the routed
-figures below are run r20's.
+layouts of this RTL. Run r21 (`runs/r21_first_edge_reset.rst`) takes the
+current RTL through the flow of commit ccdc5cd: placement +20.1 ps after
+repair, the clock tree's repair +0.35 ps setup and +9.6 ps hold, the global
+route with no overflow (-140.6 ps after two repair rounds, estimates), and a
+detailed route clean after 4 iterations, -147.5 ps and -20.7 ps hold on the
+flow's own extraction. The ECO stage, run as a dry run on it, reaches +16.8 ps
+setup and +10.0 ps hold before legalization and routing (estimates). The ECO
+stage's route, the final layout, the GDS, the project's own checks on it and
+the whole sign-off run have not been made on this RTL, so the routed sign-off
+figures below are still run r20's.
 
 Closed on the current RTL: the specification, interface and review table; the
 reference model and its test streams; the twelve-run testbench (all pass,
@@ -64,8 +67,8 @@ current RTL's layout is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= 0 at sign-off | run r21: +20.1 ps after placement repair, -140.6 ps on the global route after repair (estimate); run r20 sign-off **+1.8 ps** (TT +211.0, FF +310.7 ps), short of the 20 ps margin kept for B0 | r21, r20 |
-| Hold, both modes, SS, TT and FF | >= 0 | run r21: +9.6 ps after the tree's repair (estimate); run r20 sign-off passes at SS and TT, -6.9 ps at FF on 7 endpoints in two of `u_hsyn`'s accumulators | r21, r20 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= 0 at sign-off | run r21: -147.5 ps on the detailed route (flow's extraction), +16.8 ps after the ECO stage's repairs before its route (dry run, estimate); run r20 sign-off **+1.8 ps** (TT +211.0, FF +310.7 ps), short of the 20 ps margin kept for B0 | r21, r20 |
+| Hold, both modes, SS, TT and FF | >= 0 | run r21: -20.7 ps on the detailed route, +10.0 ps after the ECO stage's hold repair (dry run, estimate); run r20 sign-off passes at SS and TT, -6.9 ps at FF on 7 endpoints in two of `u_hsyn`'s accumulators | r21, r20 |
 | clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | not run on the current RTL; round 1 on run r15's layout (previous RTL) passed setup at +4.7 ps with 542 touched and 0.458% SLVT, SIGNOFF OPEN on hold, port skew, clock-pin slew, slew and the rtl check's draw | B0 round 1 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000, hyper-latent packets at the spacing rule's exact minimum | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
@@ -81,7 +84,7 @@ current RTL's layout is signed off.
 | Macro clocks (R10) | about 40 ps ahead of their registers | 4 of 20 within 20 to 60 ps ahead at SS on run r20 (open) | r20 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; survivors in the specification, section Known limits | CI |
 | Coverage | 90% of lines and branches | passes | CI |
-| Routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | run r21: global route without overflow; detailed route, ECO and sign-off not finished; run r20: SIGNOFF FAIL with 24 checks passing (drc, lvs, ir at 2.89% among them), rtl, slack (hold at FF) and electrical open | r21, r20 |
+| Routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | run r21: global route without overflow, detailed route clean after 4 iterations; ECO route, GDS and sign-off not made; run r20: SIGNOFF FAIL with 24 checks passing (drc, lvs, ir at 2.89% among them), rtl, slack (hold at FF) and electrical open | r21, r20 |
 
 ## Continuous integration
 
