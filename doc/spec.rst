@@ -1230,6 +1230,14 @@ register is caught by a narrow margin. With it, ``stat_err`` rises only 25 to
 fourth-last beat of the tile three before sees it at exactly that beat, in
 both runs that send the ``malformed`` case.
 
+The fabric reset's flush reaches the units through logic from the FIFO
+synchronizer, whose output asserts at any time. A reset that falls just before
+a ``clk_core`` edge can therefore be taken at that edge by some registers and
+one edge later by others. Each unit's registered copy repeats the flush at the
+next edge, which covers a unit that missed the first, but no run or proof
+covers the registers that see the reset an edge apart, since simulation has no
+setup window.
+
 Six cases of the interface's section Malformed packets are not sent by any
 run: a configuration packet with no payload, THRESHOLDS with fewer than eight
 payload beats, ERROR_CLEAR with payload beats, a payload packet longer than
