@@ -1128,8 +1128,8 @@ checks, in every run:
        until the cycle after the fall. Eight fall 3.0 to 6.0 cycles after the
        last beat of a damaged tile, around the cycle in which the ERROR_CLEAR
        behind it applies without a reset (5 cycles), so the early ones meet
-       the clear still held by the parser. Their resends carry ERROR_CLEAR and GEOMETRY only, because
-       the configuration is kept. From the first ``clk_core`` edge after
+       the clear still held by the parser. Their resends carry ERROR_CLEAR
+       and GEOMETRY only, because the configuration is kept. From the first ``clk_core`` edge after
        ``rst_fab_n`` falls, ``stat_err`` must be high, and every beat first
        presented until the kept tile ends must be zero. No beat may come from
        a tile that had shown none before that edge, and with no tile kept
