@@ -29,6 +29,9 @@ verdict is PASS or OPEN.
      - The round's layout, netlist and stream
    * - ``build/b0/logs/roundN.log``
      - The round's log, with the slack after each repair step
+   * - ``build/b0/reports/roundN_drc.rpt``, ``roundN_drc.clock_checkK.rpt``
+     - The detailed router's violations, and its check for violations
+       against clock nets after the route and after each repair
    * - ``build/signoff/moissanite_hpd_b0_roundN/``
      - The round's sign-off run, whose parasitics the next round reads
 
@@ -74,14 +77,29 @@ only the changed nets stopped on A0 with a pin without an access point
 (DRT-1231) on a net that the change had not touched. The round then fills the
 rows and writes its database.
 
+Leaving a clock net's wires in place does not keep them: the router rips up and
+routes again any ordinary net next to a violation that it repairs, and on a
+small test block it rewrote two of six clock nets so. While the router runs,
+each clock net with wires is therefore held as a special net
+(``eco/clock_wires.tcl``). Its wire is set aside whole, its segments, vias and
+patches stand in as special wires, which the router takes as fixed metal, and
+after the route the same wire is attached again. The router does not apply
+every rule against special wires. On the test block a corner spacing between a
+signal net and a held clock net showed only once the clock net was ordinary
+again. So after the route the router's check runs on the saved database in a
+session of its own, and every net in a violation with a clock net is routed
+again, with the clock nets held and a routing blockage over the violation, for
+up to three passes. The round stops with an error if such a violation is left.
+The router does not see a held net's non-default rule (double spacing on the
+22 root nets of the tree), so a signal wire may come to the minimum spacing of
+a clock trunk.
+
 A clock net keeps its wires while every cell on it stays where it was with the
 same footprint, so a register that is only reconnected on its data side or
-swapped to another Vt keeps its clock route. A clock net can still change in two
-ways. A register on it that was resized to another footprint or moved loses the
-wires of all its nets, and the router routes that clock net again. The router
-can also rip up a kept clock wire and route it again while it repairs
-violations next to it, which it did to two of the six clock nets of a small
-test block. In either case the clock-wire check fails after the round.
+swapped to another Vt keeps its clock route. A register on a clock net that was
+resized to another footprint or moved loses the wires of all its nets, and the
+router routes that clock net again as an ordinary net. The clock-wire check
+then fails after the round.
 
 A round stops before routing when the rounds together would touch more than
 2,000 instances, counted against A0's final layout as sign-off counts them.

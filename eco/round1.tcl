@@ -82,12 +82,12 @@ if {[info exists ::env(ROUND_DRY_RUN)]} {
 }
 
 # Give the nets of the repaired cells new guides, then route every net but the clock nets again on its guides.
-# The clock nets keep A0's wires because B0 freezes the tree, and scripts/check_clock_wires.tcl compares them
-# with A0's after the round.
+# The clock nets are held as special nets meanwhile and keep A0's wires, because B0 freezes the tree
+# (eco/clock_wires.tcl); scripts/check_clock_wires.tcl compares them with A0's after the round.
 puts "round 1: [unroute_repaired $repaired $before] nets to route again"
 global_route -end_incremental
 global_connect
-reroute_on_guides $b0_build/reports/round1_drc.rpt CLOCK
+reroute_clock_held $b0_build/reports/round1_drc.rpt
 
 # Fill, with SLVT fillers for rows that hold SLVT cells, and connect the supplies
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \

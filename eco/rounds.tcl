@@ -3,6 +3,7 @@
 source flow/load_tree.tcl
 source flow/incremental.tcl
 source flow/reroute.tcl
+source eco/clock_wires.tcl
 source flow/slvt.tcl
 # changed_since, shared with A0's ECO stage
 source flow/eco_fixes.tcl

@@ -42,52 +42,20 @@ proc connected_pins {net} {
   return [lsort $pins]
 }
 
-# Name a shape by its layer or via and its box
-proc shape_key {shape} {
-  if {[$shape isVia]} {
-    set via [$shape getTechVia]
-    if {$via eq "NULL"} {
-      set via [$shape getVia]
-    }
-    set name "via [$via getName]"
-  } else {
-    set name [[$shape getTechLayer] getName]
-  }
-  return "$name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-}
-
-# Reuse one path iterator and decoder for every wire
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set decoder [odb::dbWireDecoder]
-
-# Segments and vias come from the path iterator. The router's patches are RECT entries of the encoding that the
-# iterator skips, so they are decoded here as four offsets from the last point, on the current layer.
+# Shapes of a wire, named by layer or via and box (the via's origin is left out: its box places it)
+source [file join [file dirname [info script]] .. eco clock_wires.tcl]
 proc wire_shapes {wire} {
-  global paths path path_shape decoder
-  set shapes {}
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      lappend shapes [shape_key [$path_shape cget -shape]]
+  set keys {}
+  foreach shape [wire_shape_list $wire] {
+    lassign $shape kind name x1 y1 x2 y2
+    switch $kind {
+      layer { lappend keys "$name $x1 $y1 $x2 $y2" }
+      via { lappend keys "via $name $x1 $y1 $x2 $y2" }
+      patch { lappend keys "patch $name $x1 $y1 $x2 $y2" }
+      default { error "unknown shape kind $kind" }
     }
   }
-
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode != $odb::dbWireDecoder_RECT} continue
-    set index [$decoder getJunctionId]
-    lassign [$decoder getPoint] x y
-    lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx1 dy1 dx2 dy2
-    set x1 [expr {$x + $dx1}]
-    set x2 [expr {$x + $dx2}]
-    set y1 [expr {$y + $dy1}]
-    set y2 [expr {$y + $dy2}]
-    lappend shapes "patch [[$decoder getLayer] getName] [expr {min($x1, $x2)}] [expr {min($y1, $y2)}]\
-      [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]"
-  }
-  return [lsort $shapes]
+  return [lsort $keys]
 }
 
 # Entries of one sorted list that the other lacks, as many times as they are missing

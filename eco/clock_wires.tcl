@@ -1,0 +1,232 @@
+# Clock-net wires in B0's rounds: the shapes of a routed wire, read by the round's route (below) and by the
+# clock-wire check (scripts/check_clock_wires.tcl), and the route of a round with every clock net's wire held
+
+# Returns one entry a shape:
+#   layer NAME XMIN YMIN XMAX YMAX          a segment, with its end extensions
+#   via NAME XMIN YMIN XMAX YMAX X Y        a via, its box and its origin
+#   patch LAYER XMIN YMIN XMAX YMAX         a rectangle that the router adds beside a pin or a via
+# Segments and vias come from odb's path iterator. The router's patches are RECT entries of the wire's encoding,
+# which the iterator skips, so they are decoded here as four offsets from the last point, on the current layer.
+proc wire_shape_list {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set origin [$path_shape cget -point]
+        lappend shapes [list via [$via getName] {*}$box [$origin x] [$origin y]]
+      } else {
+        lappend shapes [list layer [[$shape getTechLayer] getName] {*}$box]
+      }
+    }
+  }
+
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $odb::dbWireDecoder_RECT} continue
+    set index [$decoder getJunctionId]
+    lassign [$decoder getPoint] x y
+    lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx1 dy1 dx2 dy2
+    set x1 [expr {$x + $dx1}]
+    set x2 [expr {$x + $dx2}]
+    set y1 [expr {$y + $dy1}]
+    set y2 [expr {$y + $dy2}]
+    lappend shapes [list patch [[$decoder getLayer] getName] [expr {min($x1, $x2)}] [expr {min($y1, $y2)}]\
+      [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+  }
+  return $shapes
+}
+
+# B0's rounds route every signal net again on its guides (flow/reroute.tcl) while each clock net keeps its wire.
+# Leaving a clock net's wire in place is not enough: the router rips up and routes again any ordinary net next to
+# a violation that it repairs (on ORFS's gcd block it rewrote 2 of 6 clock nets kept so). Each clock net with a
+# wire is therefore held as a special net while the router runs: its wire is detached whole, its segments, vias
+# and patches stand in as special wires, which the router takes as fixed metal of that net, and its guides are
+# cleared. After the route the special wires go and the same wire is attached again.
+# A clock net without a wire (unroute_repaired leaves one whose register moved or changed footprint) is routed as
+# any other net. The router does not see a held net's non-default rule, so signal wires may come to the minimum
+# spacing of a held clock trunk.
+
+# The router's check in a session of its own (eco/check_drc.tcl)
+set clock_check_script [file join [file dirname [file normalize [info script]]] check_drc.tcl]
+
+# Hold every clock net that has a wire; returns the held nets and their detached wires
+proc hold_clock_wires {} {
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  set held {}
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shape_list $wire] {
+      lassign $shape kind name x1 y1 x2 y2 x y
+      if {$kind eq "via"} {
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} {
+          set via [$block findVia $name]
+        }
+        if {$via eq "NULL"} {
+          error "clock hold: no via $name for [$net getName]"
+        }
+        set sbox [odb::dbSBox_create $swire $via $x $y NONE]
+        # The via's special copy must cover the box that the wire's via covers
+        if {[list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] ne [list $x1 $y1 $x2 $y2]} {
+          error "clock hold: via $name of [$net getName] at $x $y covers [$sbox xMin] [$sbox yMin] [$sbox xMax]\
+            [$sbox yMax], the wire's via $x1 $y1 $x2 $y2"
+        }
+      } else {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+          error "clock hold: no layer $name for [$net getName]"
+        }
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      }
+      incr count
+    }
+    $wire detach
+    $net setSpecial
+    $net clearGuides
+    lappend held $net $wire
+  }
+  if {[llength $held] == 0} {
+    error "clock hold: no clock net with a wire"
+  }
+  # The pin access that the database keeps from the last route is cleared, and the router computes it again:
+  # with it kept, the router stopped in its database update (a crash in dbITerm::setAccessPoint) on the gcd
+  # block once nets were special
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          for {set index [expr {[llength [$mpin getPinAccess]] - 1}]} {$index >= 0} {incr index -1} {
+            $mpin clearPinAccess $index
+          }
+        }
+      }
+    }
+  }
+  puts "clock hold: [expr {[llength $held] / 2}] clock nets held as special nets with $count shapes"
+  return $held
+}
+
+# Give the held nets their wires back
+proc release_clock_wires {held} {
+  foreach {net wire} $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+  puts "clock hold: the wires of [expr {[llength $held] / 2}] clock nets attached again"
+}
+
+# Violations in the router's own check between a clock net and other nets, as {layer x1 y1 x2 y2 nets...} in
+# database units. The router does not check every rule against special wires: on the gcd block a corner spacing
+# between a held clock net and a signal net passed while the clock net was special and showed once it was not.
+proc clock_violations {report} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set found {}
+  set nets {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^violation type:} $line]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line\
+        -> x1 y1 x2 y2 layer]} {
+      set clock 0
+      set others {}
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "clock hold: the check names net $name, which the block does not hold"
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+          set clock 1
+        } else {
+          lappend others $name
+        }
+      }
+      if {$clock && [llength $others]} {
+        lappend found [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}] {*}$others]
+      }
+    } elseif {[string trim $line] ne ""} {
+      error "clock hold: unread line in $report: $line"
+    }
+  }
+  close $handle
+  return $found
+}
+
+# The route of a round: every signal net routed again with the clock nets held, then the router's check with the
+# clock nets released, on the saved database in a session of its own. Each violation between a clock net and other nets is repaired by routing those other nets
+# again, with the clock nets held and a routing blockage over the violation's box on its layer, for up to three
+# passes. Stops with an error if a violation against a clock net is left.
+proc reroute_clock_held {drc_report} {
+  set held [hold_clock_wires]
+  reroute_on_guides $drc_report
+  release_clock_wires $held
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  for {set pass 1} {1} {incr pass} {
+    set check [file rootname $drc_report].clock_check$pass.rpt
+    set saved [file rootname $drc_report].clock_check$pass.odb
+    write_db $saved
+    set threads [expr {[info exists ::env(ROUND_THREADS)] ? $::env(ROUND_THREADS) : 2}]
+    exec env CHECK_DRC_ODB=$saved CHECK_DRC_REPORT=$check openroad -no_init -exit -threads $threads \
+      $::clock_check_script >@ stdout 2>@ stderr
+    file delete $saved
+    set violations [clock_violations $check]
+    puts "clock hold: check $pass, [llength $violations] violations between clock nets and other nets"
+    if {[llength $violations] == 0} break
+    if {$pass > 3} {
+      error "clock hold: [llength $violations] violations between clock nets and other nets after 3 repairs\
+        (first: [lindex $violations 0])"
+    }
+    set names [dict create]
+    foreach violation $violations {
+      foreach name [lrange $violation 5 end] {
+        dict set names $name 1
+      }
+    }
+    foreach name [dict keys $names] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set held [hold_clock_wires]
+    set blockages {}
+    foreach violation $violations {
+      lassign $violation layer_name x1 y1 x2 y2
+      lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] $x1 $y1 $x2 $y2]
+    }
+    puts "clock hold: repair $pass, [dict size $names] nets routed again beside [llength $blockages] blockages"
+    detailed_route -output_drc [file rootname $drc_report].clock_repair$pass.rpt -verbose 1
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
+    release_clock_wires $held
+  }
+}
