@@ -29,9 +29,8 @@ verdict is PASS or OPEN.
      - The round's layout, netlist and stream
    * - ``build/b0/logs/roundN.log``
      - The round's log, with the slack after each repair step
-   * - ``build/b0/reports/roundN_drc.rpt``, ``roundN_drc.clock_checkK.rpt``
-     - The detailed router's violations, and its check for violations
-       against clock nets after the route and after each repair
+   * - ``build/b0/reports/roundN_drc.rpt``
+     - The detailed router's violations
    * - ``build/signoff/moissanite_hpd_b0_roundN/``
      - The round's sign-off run, whose parasitics the next round reads
 
@@ -84,15 +83,16 @@ each clock net with wires is therefore held as a special net
 (``eco/clock_wires.tcl``). Its wire is set aside whole, its segments, vias and
 patches stand in as special wires, which the router takes as fixed metal, and
 after the route the same wire is attached again. The router does not apply
-every rule against special wires. On the test block a corner spacing between a
-signal net and a held clock net showed only once the clock net was ordinary
-again. So after the route the router's check runs on the saved database in a
-session of its own, and every net in a violation with a clock net is routed
-again, with the clock nets held and a routing blockage over the violation, for
-up to three passes. The round stops with an error if such a violation is left.
-The router does not see a held net's non-default rule (double spacing on the
-22 root nets of the tree), so a signal wire may come to the minimum spacing of
-a clock trunk.
+every rule against special wires. On the test block, after a repair of 38
+cells, the router's check in a session of its own found one corner spacing
+between a signal net and a held clock net that the route had not reported.
+Routing the nets of such violations again, with the clock nets held and a
+blockage over each violation, was tried there in fresh sessions and did not
+converge (1, then 6 and 6 violations against clock nets), so the round makes no
+such repair and sign-off's DRC judges its layout.
+The router does not see a held net's non-default rule (double spacing, on 22 of
+run r21's 1,173 clock nets after its detailed route), so a signal wire may come
+to the minimum spacing of a clock trunk.
 
 A clock net keeps its wires while every cell on it stays where it was with the
 same footprint, so a register that is only reconnected on its data side or

@@ -6,7 +6,7 @@ B0_RESULTS  := $(B0_BUILD)/results/asap7/moissanite_hpd/base
 B0_ROUNDS   := $(basename $(notdir $(shell ls eco/round[0-9]*.tcl | sort -V)))
 B0_LAST     := $(lastword $(B0_ROUNDS))
 B0_A0_CELLS := $(B0_BUILD)/checks/flow_6_final.cells.tsv
-B0_TCL      := eco/rounds.tcl eco/clock_wires.tcl eco/check_drc.tcl flow/slvt.tcl flow/eco_fixes.tcl constraints/func_b0.sdc flow/extract.tcl flow/incremental.tcl flow/reroute.tcl $(TREE_TCL)
+B0_TCL      := eco/rounds.tcl eco/clock_wires.tcl flow/slvt.tcl flow/eco_fixes.tcl constraints/func_b0.sdc flow/extract.tcl flow/incremental.tcl flow/reroute.tcl $(TREE_TCL)
 B0_SIGNOFF  := build/signoff/moissanite_hpd_b0
 B0_STAGE    := openroad -no_init -exit -threads $(FLOW_THREADS)
 

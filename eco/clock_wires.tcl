@@ -55,10 +55,9 @@ proc wire_shape_list {wire} {
 # cleared. After the route the special wires go and the same wire is attached again.
 # A clock net without a wire (unroute_repaired leaves one whose register moved or changed footprint) is routed as
 # any other net. The router does not see a held net's non-default rule, so signal wires may come to the minimum
-# spacing of a held clock trunk.
-
-# The router's check in a session of its own (eco/check_drc.tcl)
-set clock_check_script [file join [file dirname [file normalize [info script]]] check_drc.tcl]
+# spacing of a held clock trunk. Nor does it check every rule against special wires: on the gcd block, after a
+# round-like repair of 38 cells, its check in a fresh session found one corner spacing between a signal net and a
+# held clock net that the route had not reported. Sign-off's DRC judges the round's layout.
 
 # Hold every clock net that has a wire; returns the held nets and their detached wires
 proc hold_clock_wires {} {
@@ -139,94 +138,9 @@ proc release_clock_wires {held} {
   puts "clock hold: the wires of [expr {[llength $held] / 2}] clock nets attached again"
 }
 
-# Violations in the router's own check between a clock net and other nets, as {layer x1 y1 x2 y2 nets...} in
-# database units. The router does not check every rule against special wires: on the gcd block a corner spacing
-# between a held clock net and a signal net passed while the clock net was special and showed once it was not.
-proc clock_violations {report} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set found {}
-  set nets {}
-  set handle [open $report]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^violation type:} $line]} {
-      set nets {}
-    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
-    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line\
-        -> x1 y1 x2 y2 layer]} {
-      set clock 0
-      set others {}
-      foreach name $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          error "clock hold: the check names net $name, which the block does not hold"
-        }
-        if {[$net getSigType] eq "CLOCK"} {
-          set clock 1
-        } else {
-          lappend others $name
-        }
-      }
-      if {$clock && [llength $others]} {
-        lappend found [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}] {*}$others]
-      }
-    } elseif {[string trim $line] ne ""} {
-      error "clock hold: unread line in $report: $line"
-    }
-  }
-  close $handle
-  return $found
-}
-
-# The route of a round: every signal net routed again with the clock nets held, then the router's check with the
-# clock nets released, on the saved database in a session of its own. Each violation between a clock net and other nets is repaired by routing those other nets
-# again, with the clock nets held and a routing blockage over the violation's box on its layer, for up to three
-# passes. Stops with an error if a violation against a clock net is left.
+# The route of a round: every signal net routed again on its guides with the clock nets held
 proc reroute_clock_held {drc_report} {
   set held [hold_clock_wires]
   reroute_on_guides $drc_report
   release_clock_wires $held
-  set block [ord::get_db_block]
-  set tech [$block getTech]
-  for {set pass 1} {1} {incr pass} {
-    set check [file rootname $drc_report].clock_check$pass.rpt
-    set saved [file rootname $drc_report].clock_check$pass.odb
-    write_db $saved
-    set threads [expr {[info exists ::env(ROUND_THREADS)] ? $::env(ROUND_THREADS) : 2}]
-    exec env CHECK_DRC_ODB=$saved CHECK_DRC_REPORT=$check openroad -no_init -exit -threads $threads \
-      $::clock_check_script >@ stdout 2>@ stderr
-    file delete $saved
-    set violations [clock_violations $check]
-    puts "clock hold: check $pass, [llength $violations] violations between clock nets and other nets"
-    if {[llength $violations] == 0} break
-    if {$pass > 3} {
-      error "clock hold: [llength $violations] violations between clock nets and other nets after 3 repairs\
-        (first: [lindex $violations 0])"
-    }
-    set names [dict create]
-    foreach violation $violations {
-      foreach name [lrange $violation 5 end] {
-        dict set names $name 1
-      }
-    }
-    foreach name [dict keys $names] {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    set held [hold_clock_wires]
-    set blockages {}
-    foreach violation $violations {
-      lassign $violation layer_name x1 y1 x2 y2
-      lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] $x1 $y1 $x2 $y2]
-    }
-    puts "clock hold: repair $pass, [dict size $names] nets routed again beside [llength $blockages] blockages"
-    detailed_route -output_drc [file rootname $drc_report].clock_repair$pass.rpt -verbose 1
-    foreach blockage $blockages {
-      odb::dbObstruction_destroy $blockage
-    }
-    release_clock_wires $held
-  }
 }
