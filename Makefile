@@ -3,6 +3,10 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 CONFIG      := signoff/moissanite_hpd.toml
+# Cores for each whole sign-off run (signoff's own default when empty), so that A0's and B0's runs can share the
+# machine
+SIGNOFF_JOBS ?=
+SIGNOFF_J    = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 .PHONY: all model-test cases bench mutants early ci signoff signoff-run clean hsyn-rate hsyn-lanes placed-checks
 all: place
@@ -50,7 +54,7 @@ ci: model-test bench mutants hsyn-rate place early placed-checks
 signoff: gds pictures views own-checks selftest signoff-run b0-signoff-run b0-views
 
 signoff-run: gds
-	signoff run $(CONFIG) --record --out build/signoff/moissanite_hpd
+	signoff run $(CONFIG) $(SIGNOFF_J) --record --out build/signoff/moissanite_hpd
 
 clean:
 	rm -rf build/flow build/signoff

@@ -48,7 +48,7 @@ $(B0_SIGNOFF)_$(1)/report.json: $(B0_BUILD)/$(1).gds $(B0_BUILD)/1_2_yosys.v $(B
 	python3 scripts/check_eco.py touched --start $(FLOW_BUILD)/6_final.odb --odb $(B0_BUILD)/$(1).odb
 	CLOCK_WIRES_START=$(FLOW_BUILD)/6_final.odb CLOCK_WIRES_ODB=$(B0_BUILD)/$(1).odb \
 	  openroad -no_init -exit -threads 2 scripts/check_clock_wires.tcl
-	signoff run $(B0_CONFIG) -D round=$(1) --record --out $(B0_SIGNOFF)_$(1) || test -f $(B0_SIGNOFF)_$(1)/parasitics/SS.spef
+	signoff run $(B0_CONFIG) $(SIGNOFF_J) -D round=$(1) --record --out $(B0_SIGNOFF)_$(1) || test -f $(B0_SIGNOFF)_$(1)/parasitics/SS.spef
 
 .PHONY: b0-$(1) b0-dry-run-$(1)
 b0-$(1): $(B0_SIGNOFF)_$(1)/report.json
