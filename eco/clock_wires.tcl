@@ -144,3 +144,58 @@ proc reroute_clock_held {drc_report} {
   reroute_on_guides $drc_report
   release_clock_wires $held
 }
+
+# The route of a round that touches few cells: the nets that unroute_repaired left without wires, and the signal
+# nets of every cell within margin_um of a repaired cell, are routed with the clock nets held, and every other net
+# keeps its wires. The neighbours' nets go too because a new or moved cell can take the access point at which an
+# untouched neighbour's wire meets its pin: routing only the touched nets stopped so on run r15's layout
+# (DRT-1231, a pin without an access point, on an untouched net).
+proc route_touched_clock_held {cells drc_report margin_um} {
+  set block [ord::get_db_block]
+  set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set neighbours 0
+  set unrouted 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    set near 0
+    foreach area $boxes {
+      lassign $area ax1 ay1 ax2 ay2
+      if {$x1 < $ax2 && $x2 > $ax1 && $y1 < $ay2 && $y2 > $ay1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+      }
+    }
+  }
+  set bare 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr bare
+    }
+  }
+  puts "detailed route: $neighbours cells within $margin_um um of [llength $cells] repaired cells, the wires of\
+    $unrouted more nets destroyed, $bare nets to route, every other net keeps its wires"
+  set held [hold_clock_wires]
+  detailed_route -output_drc $drc_report -verbose 1
+  release_clock_wires $held
+}

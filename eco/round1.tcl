@@ -81,13 +81,13 @@ if {[info exists ::env(ROUND_DRY_RUN)]} {
   exit
 }
 
-# Give the nets of the repaired cells new guides, then route every net but the clock nets again on its guides.
-# The clock nets are held as special nets meanwhile and keep A0's wires, because B0 freezes the tree
-# (eco/clock_wires.tcl); scripts/check_clock_wires.tcl compares them with A0's after the round.
+# Give the nets of the repaired cells new guides, then route them and the nets of the cells next to them; every
+# other net keeps its wires. The clock nets are held as special nets meanwhile and keep A0's wires, because B0
+# freezes the tree (eco/clock_wires.tcl); scripts/check_clock_wires.tcl compares them with A0's after the round.
 puts "round 1: [unroute_repaired $repaired $before] nets to route again"
 global_route -end_incremental
 global_connect
-reroute_clock_held $b0_build/reports/round1_drc.rpt
+route_touched_clock_held $repaired $b0_build/reports/round1_drc.rpt 1.0
 
 # Fill, with SLVT fillers for rows that hold SLVT cells, and connect the supplies
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
