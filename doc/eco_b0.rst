@@ -68,13 +68,15 @@ detailed placer with every other cell locked. The nets on new, resized,
 reconnected or moved cells lose their wires and get new guides from the
 incremental global route, and every other net keeps the guides it had.
 
-The detailed router then routes every signal net again on its guides, except
-the clock nets, which keep A0's wires. The clock nets are all nets of type
-CLOCK, from the clock ports through the clock gates and clock buffers to the
-register clock pins. The other signal nets are all routed again because routing
-only the changed nets stopped on A0 with a pin without an access point
-(DRT-1231) on a net that the change had not touched. The round then fills the
-rows and writes its database.
+The detailed router then routes the nets that lost their wires, and the signal
+nets of every cell within 1 um of a repaired cell, which lose theirs too. Every
+other net keeps its wires. The neighbours' nets go because a new or moved cell
+can take the access point at which an untouched neighbour's wire meets its
+pin: routing only the changed nets stopped so on run r15's layout, with a pin
+without an access point (DRT-1231) on a net that the change had not touched.
+The round then fills the rows and writes its database. The clock nets, all
+nets of type CLOCK from the clock ports through the clock gates and clock
+buffers to the register clock pins, keep A0's wires.
 
 Leaving a clock net's wires in place does not keep them: the router rips up and
 routes again any ordinary net next to a violation that it repairs, and on a
