@@ -245,13 +245,13 @@ that the record gives.
      - r20_hold_upstream.rst
    * - r21
      - ccdc5cd (RTL of ff9155f)
-     - synthesis to a clean detailed route of the first-edge fabric reset RTL, then the ECO stage as a dry run (stops before legalization and routing); no final layout, GDS or sign-off
-     - +20.12 (placement); +0.35 (tree); -140.64 (global route after repair); -147.49 (extracted); +16.81 after the ECO stage's repairs (estimate)
-     - -17.7 (global route); -21.1 (extracted); 0.0 after the repairs (estimate)
-     - +9.60 ps (tree); -20.69 ps (extracted); +10.00 ps after 232 hold buffers (estimate)
+     - the first-edge fabric reset RTL from synthesis to a clean detailed route, the ECO stage as a dry run and then in full (routed, whole block on its guides), final, GDS, whole sign-off run with --record: SIGNOFF FAIL (slack and electrical only for their stale pending rows; clocks on clock-pin slew at TT; rtl open)
+     - +20.12 (placement); +0.35 (tree); -140.64 (global route after repair); -147.49 (extracted); +16.81 after the ECO stage's repairs (estimate); +3.70 after its route (the stage's extraction); sign-off +8.52
+     - -17.7 (global route); -21.1 (extracted); 0.0 after the repairs; sign-off 0.0
+     - +9.60 ps (tree); -20.69 ps (extracted); +10.00 ps after 232 hold buffers (estimate); +4.53 ps after the route; sign-off passes at every corner, +4.5 ps at FF
      - none in the global route
-     - router clean after 4 iterations (1 h 44 min)
-     - not counted on a final layout
+     - router clean after 4 iterations (1 h 44 min), the ECO stage's route clean after 4 (1 h 49 min, peak 46.6 GB); sign-off drc passes
+     - 1,943 cells new or resized (1,527 Vt swaps in place), 752 nets given new guides; SLVT 1.46%
      - die 557.28 x 142.56 um (79,446 um2)
      - r21_first_edge_reset.rst
    * - B0 round 1

@@ -11,32 +11,34 @@ valid/ready port to the synthesis-transform engine on its south edge, one
 latent per `clk_core` cycle. Revision A0 runs at 960 MHz; revision B0 is to
 reach 1.0 GHz by timing ECO rounds on A0's routed database.
 
-![Run r20's final layout](runs/r20_final.png)
+![Run r21's final layout](runs/r21_final.png)
 
-The picture shows run r20's final layout, the last routed layout, made from the RTL before the
-fabric-reset mend: weight macros along the north edge in mirrored pairs, parameter-map macros on the
-south edge with 30 um shared pin channels, the MAC array in the middle channel, pin channels (soft
-blockages) orange.
+The picture shows run r21's final layout, made from the current RTL: weight macros along the north edge
+in mirrored pairs, parameter-map macros on the south edge with 30 um shared pin channels, the MAC array
+in the middle channel, pin channels (soft blockages) orange.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not tagged.
+The block is **not signed off**, and release 1.0 is not tagged. Figures in
+this file come from run r21 (RTL of ff9155f, flow of ccdc5cd) unless a row
+names another run.
 
-The RTL changed at commit ff9155f: a fabric reset now acts at the first
-`clk_core` edge, as the interface's section Resets requires (before, `stat_err`
-rose at the third edge and a decoded beat, a next tile or a held ERROR_CLEAR
-could still come through). That changed the frozen netlist, so the routed
-layouts made before it (run r20 and earlier, RTL of 5dd985a) are no longer
-layouts of this RTL. Run r21 (`runs/r21_first_edge_reset.rst`) takes the
-current RTL through the flow of commit ccdc5cd: placement +20.1 ps after
-repair, the clock tree's repair +0.35 ps setup and +9.6 ps hold, the global
-route with no overflow (-140.6 ps after two repair rounds, estimates), and a
-detailed route clean after 4 iterations, -147.5 ps and -20.7 ps hold on the
-flow's own extraction. The ECO stage, run as a dry run on it, reaches +16.8 ps
-setup and +10.0 ps hold before legalization and routing (estimates). The ECO
-stage's route, the final layout, the GDS, the project's own checks on it and
-the whole sign-off run have not been made on this RTL, so the routed sign-off
-figures below are still run r20's.
+Run r21 (`runs/r21_first_edge_reset.rst`) takes the current RTL (commit
+ff9155f, whose fabric reset acts at the first `clk_core` edge) through the
+whole flow of commit ccdc5cd to a final layout and GDS, and the whole sign-off
+run with `--record` judged it: SIGNOFF FAIL, with 24 checks passing. Setup and
+hold pass at every corner in both modes (+8.5 ps setup at SS, +4.5 ps hold at
+FF), and drc, lvs, ir, routing, power, crossings and the gate-level simulation
+pass. The run failed on two pending rows that had nothing left under them
+(hold at FF and capacitance, both missed on run r20), which are now removed,
+and on clock-pin slew at TT on 3 pins behind one clock gate (66.0 ps against
+60), which had no row and now has one. No sign-off run has been made with the
+rows as they stand now. Open on this layout, each on a row of
+`signoff/pending`: that clock-pin slew, slew on 211 pins at SS (detoured
+nets), and the rtl check's draw (434 registers and 26 macro inputs unproved).
+The project's clock reports also keep the tree's insertion delay, gate-output
+spread and macro schedule open (findings R8 and R10), and the 20 ps setup
+margin for B0 is not reached.
 
 Closed on the current RTL: the specification, interface and review table; the
 reference model and its test streams; the twelve-run testbench (all pass,
@@ -45,31 +47,31 @@ exact minimum, fabric resets held to the first-edge bound); mutants (28 of 30,
 20 of 20 in control) and coverage; the hyper-synthesis rate; the flow through
 synthesis, floorplan, power grid, placement and 12 scan chains with
 `signoff --early`, the floorplan check, the shift simulation and the four-state
-reset check passing (run r21, also in CI).
+reset check passing (run r21, also in CI); on the final layout, the floorplan
+and layer check, shift through every chain, the reset check and A0's views.
 
-Open, each on a row of `signoff/pending` with its figure and cause: the whole
-sign-off of the current RTL's layout; hold at FF, slew and one capacitance pin
-and the rtl check's draw as run r20 left them; the clock tree's insertion delay,
-gate-output spread and macro schedule (findings R8 and R10); the 20 ps setup
-margin for B0; and B0 itself on the current layout. B0's rounds now keep A0's
-clock-net wires where the router leaves them, and a check of the project's own
-(`scripts/check_clock_wires.tcl`) compares them with A0's after each round; on
-a small test block the router still rewrote two of six kept clock nets, and the
-check has not yet run on a B0 round of this block, so the clock-wire freeze is
-open (row `b0_clock_wires`).
+B0 is open. Its rounds now hold every clock net as a special net while the
+detailed router runs and attach the same wire again after it
+(`eco/clock_wires.tcl`), and route only the nets of the repaired cells and
+their neighbours; `scripts/check_clock_wires.tcl` compares the clock nets
+with A0's after each round. That was shown on a small test block only. On
+run r21's layout the round's dry run reaches +10.7 ps at 1.0 GHz with 51
+touched instances (estimates), but the round itself was killed twice for want
+of memory while it ran beside the sign-off run, so B0 has no layout, check
+or sign-off on the current RTL (row `b0_clock_wires` and B0's rows).
 
 ## Targets and results
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
-Each figure names its run (`runs/runs.rst`); run r20 is the last routed
-layout of the previous RTL (5dd985a), whose sign-off stands until the
-current RTL's layout is signed off.
+Each figure names its run (`runs/runs.rst`); run r21 is the routed layout of
+the current RTL, and run r20 that of the previous RTL (5dd985a), named only
+for comparison.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= 0 at sign-off | run r21: -147.5 ps on the detailed route (flow's extraction), +16.8 ps after the ECO stage's repairs before its route (dry run, estimate); run r20 sign-off **+1.8 ps** (TT +211.0, FF +310.7 ps), short of the 20 ps margin kept for B0 | r21, r20 |
-| Hold, both modes, SS, TT and FF | >= 0 | run r21: -20.7 ps on the detailed route, +10.0 ps after the ECO stage's hold repair (dry run, estimate); run r20 sign-off passes at SS and TT, -6.9 ps at FF on 7 endpoints in two of `u_hsyn`'s accumulators | r21, r20 |
-| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | not run on the current RTL; round 1 on run r15's layout (previous RTL) passed setup at +4.7 ps with 542 touched and 0.458% SLVT, SIGNOFF OPEN on hold, port skew, clock-pin slew, slew and the rtl check's draw | B0 round 1 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= 0 at sign-off | run r21 sign-off **+8.5 ps** (TT +206.1, FF +279.3 ps), short of the 20 ps margin kept for B0 (run r20, previous RTL: +1.8 ps) | r21 |
+| Hold, both modes, SS, TT and FF | >= 0 | run r21 sign-off passes at every corner in both modes: +19.0 ps at SS, +15.3 ps at TT, **+4.5 ps at FF** (run r20, previous RTL: -6.9 ps at FF) | r21 |
+| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | no layout on the current RTL: round 1's dry run on run r21's layout reaches +10.7 ps with 51 touched instances (flow's extraction, before routing: estimates); round 1 on run r15's layout (previous RTL) passed setup at +4.7 ps with 542 touched and 0.458% SLVT, SIGNOFF OPEN on hold, port skew, clock-pin slew, slew and the rtl check's draw | r21, B0 round 1 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000, hyper-latent packets at the spacing rule's exact minimum | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
 | Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | about twice the statement of work's estimate, mostly registers and the selection in front of them; planned by unit in the specification's section Size; 97,974 at synthesis on run r14 | r14 |
@@ -77,14 +79,14 @@ current RTL's layout is signed off.
 | Utilization (cells + macros over core) | 52% | 51.49% at the floorplan (run r21) | r21 |
 | Outline | 4:1 strip | core 552.96 x 138.24 um, die 557.28 x 142.56 um (79,446 um2) | r10 |
 | Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes | r21 |
-| SLVT share | <= 20% (A0), <= 25% (B0) | run r21 not yet measured on a final layout; run r20: 1.03% | r21, r20 |
-| Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes | r21, CI |
-| Four-state reset check | no control output unknown after reset | all five known from cycle 24 | r21, CI |
-| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps). Run r20, extracted: insertion 737.0 ps at SS (open), gate outputs over 292.0 ps (open), port skew 41.8 ps at SS at sign-off (passes), clock-pin slew 48.8 ps at TT (passes) | r20 |
-| Macro clocks (R10) | about 40 ps ahead of their registers | 4 of 20 within 20 to 60 ps ahead at SS on run r20 (open) | r20 |
+| SLVT share | <= 20% (A0), <= 25% (B0) | 1.46% (1,550 of 106,205 cells) | r21 |
+| Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes on the placement and on the final layout | r21, CI |
+| Four-state reset check | no control output unknown after reset | all five known from cycle 24, on the placement and on the final layout | r21, CI |
+| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps). Run r21, extracted: insertion 665.9 ps at SS (open), gate outputs over 277.4 ps (open), port skew passes at sign-off, clock-pin slew 66.0 ps at TT on 3 pins behind one clock gate (open, limit 60) | r21 |
+| Macro clocks (R10) | about 40 ps ahead of their registers | 8 of 20 within 20 to 60 ps ahead at SS (open) | r21 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; survivors in the specification, section Known limits | CI |
 | Coverage | 90% of lines and branches | passes | CI |
-| Routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | run r21: global route without overflow, detailed route clean after 4 iterations; ECO route, GDS and sign-off not made; run r20: SIGNOFF FAIL with 24 checks passing (drc, lvs, ir at 2.89% among them), rtl, slack (hold at FF) and electrical open | r21, r20 |
+| Routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | run r21: global route without overflow, detailed route and the ECO stage's route clean, GDS streamed; SIGNOFF FAIL with 24 checks passing (drc, lvs, ir, routing among them): slack and electrical only for two stale pending rows, clocks on clock-pin slew at TT, rtl open | r21 |
 
 ## Continuous integration
 
@@ -92,10 +94,11 @@ current RTL's layout is signed off.
 command: the model self-test, `signoff run --only lock,design,bench`, mutants
 and coverage, the hyper-synthesis rate, the flow through placement,
 `signoff --early` on the placed database, and the floorplan, scan and reset
-checks. Its independent parts run side by side (`make -j 6`). On a clean clone
-under `env -i` with an empty HOME it passed at commit a42a69d in 3,115 s; it
-does not reach the 20 minutes aimed at, because synthesis and the timing-driven
-global placement take most of that time on one core.
+checks. Its independent parts run side by side (`make -j 6`). It passed on
+commit c249dde in 3,638 s, and on a clean clone under `env -i` with an empty
+HOME at commit a42a69d in 3,115 s; it does not reach the 20 minutes aimed at,
+because synthesis and the timing-driven global placement take most of that
+time on one core.
 
 ## Layout of the repository
 
