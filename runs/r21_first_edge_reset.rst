@@ -1,5 +1,5 @@
-Run r21: the first-edge fabric reset RTL to a signed-off layout
-===============================================================
+Run r21: the first-edge fabric reset RTL through the sign-off run
+=================================================================
 
 Run r21 takes the RTL of commit ff9155f, whose fabric reset acts at the first
 ``clk_core`` edge, from synthesis to a clean detailed route with the flow of
