@@ -47,12 +47,12 @@ proc wire_shape_list {wire} {
   return $shapes
 }
 
-# B0's rounds route every signal net again on its guides (flow/reroute.tcl) while each clock net keeps its wire.
-# Leaving a clock net's wire in place is not enough: the router rips up and routes again any ordinary net next to
-# a violation that it repairs (on ORFS's gcd block it rewrote 2 of 6 clock nets kept so). Each clock net with a
-# wire is therefore held as a special net while the router runs: its wire is detached whole, its segments, vias
-# and patches stand in as special wires, which the router takes as fixed metal of that net, and its guides are
-# cleared. After the route the special wires go and the same wire is attached again.
+# B0's rounds route the nets of their repaired cells while each clock net keeps its wire. Leaving a clock net's
+# wire in place is not enough: the router rips up and routes again any ordinary net next to a violation that it
+# repairs (on ORFS's gcd block it rewrote 2 of 6 clock nets kept so). Each clock net with a wire is therefore
+# held as a special net while the router runs: its wire is detached whole, its segments, vias and patches stand
+# in as special wires, which the router takes as fixed metal of that net, and its guides are cleared. After the
+# route the special wires go and the same wire is attached again.
 # A clock net without a wire (unroute_repaired leaves one whose register moved or changed footprint) is routed as
 # any other net. The router does not see a held net's non-default rule, so signal wires may come to the minimum
 # spacing of a held clock trunk. Nor does it check every rule against special wires: on the gcd block, after a
@@ -138,12 +138,6 @@ proc release_clock_wires {held} {
   puts "clock hold: the wires of [expr {[llength $held] / 2}] clock nets attached again"
 }
 
-# The route of a round: every signal net routed again on its guides with the clock nets held
-proc reroute_clock_held {drc_report} {
-  set held [hold_clock_wires]
-  reroute_on_guides $drc_report
-  release_clock_wires $held
-}
 
 # The route of a round that touches few cells: the nets that unroute_repaired left without wires, and the signal
 # nets of every cell within margin_um of a repaired cell, are routed with the clock nets held, and every other net
