@@ -231,15 +231,22 @@ flow's own extraction (no finished sign-off run existed yet), at 1.0 GHz:
    round 1: since A0 27 added, 0 removed, 24 resized, 0 moved, 51 in all
 
 These are estimates before legalization and routing. The round itself
-(``make build/b0/round1.odb``, commit f080eb1) was started twice
-beside the sign-off run and was killed both times by the kernel for want of
-memory as its detailed router read the block (35.6 and 35.7 GB, with the
-sign-off run holding about 13 GB): the round must run alone. B0 has no
-layout on this RTL, so the clock-wire check has not run at this size.
+(``make build/b0/round1.odb``, commit f080eb1) was started twice beside the
+sign-off run and was killed both times by the kernel for want of memory as
+its detailed router read the block (35.6 and 35.7 GB, with the sign-off run
+holding about 13 GB): the round must run alone. A third start, alone at 14
+threads with sign-off's extraction, repeated the dry run's figures, held
+1,243 clock nets as special nets (112,292 shapes) and gave 2,266 nets to the
+router (636 unrouted by the repair, 1,558 more of 974 neighbouring cells).
+The router's first pass, which visits the whole block, stood at 50% after
+11 minutes with 4,540 violations and 39.9 GB; it was stopped there to land
+this work, before any layout was written. B0 has no layout on this RTL, and
+the clock-wire check has not run at this size.
 
 What was not run
 ----------------
 
 A second sign-off run with the pending rows brought up to date (the verdict
-above fails on the two rows that had nothing left under them), ``make
-selftest``, B0's round, its GDS, checks and sign-off run, and B0's views.
+above fails on the two rows that had nothing left under them, and on the
+clock-pin slew that had no row), ``make selftest``, B0's round to its end,
+its GDS, checks and sign-off run, and B0's views.

@@ -56,9 +56,11 @@ detailed router runs and attach the same wire again after it
 their neighbours; `scripts/check_clock_wires.tcl` compares the clock nets
 with A0's after each round. That was shown on a small test block only. On
 run r21's layout the round's dry run reaches +10.7 ps at 1.0 GHz with 51
-touched instances (estimates), but the round itself was killed twice for want
-of memory while it ran beside the sign-off run, so B0 has no layout, check
-or sign-off on the current RTL (row `b0_clock_wires` and B0's rows).
+touched instances (estimates). The round itself was killed twice for want of
+memory while it ran beside the sign-off run, and a third start, alone, was
+stopped in its detailed route's first pass (4,540 violations at 50%) to land
+this work, so B0 has no layout, check or sign-off on the current RTL (row
+`b0_clock_wires` and B0's rows).
 
 ## Targets and results
 
