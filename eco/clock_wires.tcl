@@ -138,7 +138,6 @@ proc release_clock_wires {held} {
   puts "clock hold: the wires of [expr {[llength $held] / 2}] clock nets attached again"
 }
 
-
 # The route of a round that touches few cells: the nets that unroute_repaired left without wires, and the signal
 # nets of every cell within margin_um of a repaired cell, are routed with the clock nets held, and every other net
 # keeps its wires. The neighbours' nets go too because a new or moved cell can take the access point at which an
