@@ -47,9 +47,11 @@ module moissanite_hpd #(
     .rst_n_out (rst_core_sync_n)
   );
 
+  // Take rst_fab_n alone here and add the core reset after it, so that both sides of a core reset come from
+  // one synchronizer
   hpd_reset_sync u_rst_core_fifo (
     .clk       (clk_core),
-    .arst_n    (rst_core_n & rst_fab_n),
+    .arst_n    (rst_fab_n),
     .scan_mode (scan_mode),
     .rst_n_out (rst_core_fifo_sync_n)
   );
@@ -69,7 +71,7 @@ module moissanite_hpd #(
   );
 
   assign rst_core      = ~rst_core_sync_n;
-  assign rst_core_fifo = ~rst_core_fifo_sync_n;
+  assign rst_core_fifo = rst_core | ~rst_core_fifo_sync_n;
   assign rst_fab_fifo  = ~rst_fab_fifo_sync_n;
   assign rst_fab_flag  = ~rst_fab_flag_sync_n;
 
@@ -102,14 +104,14 @@ module moissanite_hpd #(
   assign rst_status = rst_core | rst_top;
 
   // Flush on a fabric reset that the core side sees alone
-  // The FIFO synchronizer asserts at once, so its output is used directly: stat_err, the tile count and every
-  // unit act at the first clk_core edge of the reset, and the registered copies repeat the flush one edge later
-  // for the units whose gates the reset met while closed.
+  // The ingress copy is the only register that takes the FIFO reset, which asserts at any time. The flush comes
+  // from a second stage behind it, so stat_err, the tile count and every unit take it at the same edge, the third
+  // after rst_fab_n falls.
   logic fabric_reset_alone;
   logic flush_armed;
   logic flush_event;
 
-  assign fabric_reset_alone = rst_core_fifo & ~rst_core;
+  always_ff @(posedge clk_core) fabric_reset_alone <= rst_ingress & ~rst_top;
 
   // Arm only once the FIFO reset has been seen low, so the end of a core reset never flushes
   assign flush_event = flush_armed & fabric_reset_alone;

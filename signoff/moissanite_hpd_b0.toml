@@ -97,7 +97,7 @@ reason = "asynchronous assertion, release through the reset synchronizers of eac
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_rst_core.meta", "u_rst_core.sync", "u_rst_core_fifo.meta", "u_rst_core_fifo.sync", "u_rst_fab_fifo.meta", "u_rst_fab_fifo.sync"]
+to = ["u_rst_core.meta", "u_rst_core.sync", "u_rst_fab_fifo.meta", "u_rst_fab_fifo.sync"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the reset synchronizers of each domain"
 
