@@ -907,16 +907,19 @@ edges of its clock after the pin rises.
      - FIFO empty, thresholds zero, geometry 4 x 8, no tile in flight. Memory
        contents are unknown
    * - ``rst_fab_n`` alone
-     - ``s_axis_tready`` is low. The FIFO is emptied and the packet in progress
-       is dropped, including configuration packets waiting in the FIFO or held
-       by the parser. Every tile in flight is dropped except the one already
-       started at the egress, meaning ``m_lat_valid`` has been high for one of
-       its beats. That tile is completed to its full count with zero latents and
-       ``m_lat_last``, reading no stream words. A beat already presented keeps
-       its data, and every later beat of the tile is all zero.
-       ``stat_err`` rises in the first ``clk_core`` cycle in which the core side
-       sees the reset, before any zero-filled beat is presented. Backpressure
-       still applies during the fill
+     - ``s_axis_tready`` is low. The core side acts on the reset at the third
+       ``clk_core`` edge after ``rst_fab_n`` falls, counted as the
+       specification gives in section Clocks and resets. From that edge the
+       FIFO is empty and the packet in progress is dropped, including
+       configuration packets waiting in the FIFO or held by the parser. Every
+       tile in flight is dropped except the one already started at the egress,
+       meaning ``m_lat_valid`` has been high for one of its beats before that
+       edge.
+       That tile is completed to its full count with zero latents and
+       ``m_lat_last``, reading no stream words. A beat first presented before
+       that edge keeps its data, and every later beat of the tile is all zero.
+       ``stat_err`` rises at that edge, before any zero-filled beat is
+       presented. Backpressure still applies during the fill
      - Memory contents and configuration registers are kept. ``stat_err``
        stays high until an ERROR_CLEAR is applied. A configuration packet that
        was being applied can leave its memory partly written

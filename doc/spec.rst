@@ -599,7 +599,7 @@ scan flops have no asynchronous reset. There are four synchronizers:
      - ``rst_core_n``
    * - Core side of the FIFO
      - ``clk_core``
-     - ``rst_core_n & rst_fab_n``
+     - ``rst_fab_n``, with the core synchronizer's output added after it
    * - Fabric side of the FIFO
      - ``clk_fab``
      - ``rst_fab_n & rst_core_n``
@@ -607,19 +607,27 @@ scan flops have no asynchronous reset. There are four synchronizers:
      - ``clk_fab``
      - ``rst_fab_n``
 
-The core side sees a fabric reset alone when its FIFO synchronizer asserts while
-the core synchronizer does not. The in-packet flag survives a core reset, so
-after a core reset the fabric side can discard the rest of a cut packet. What
-each reset does at the ports is defined in the interface, section Resets.
+The core side sees a fabric reset alone at the third ``clk_core`` edge after
+``rst_fab_n`` falls, when its FIFO synchronizer has asserted while the core
+synchronizer has not. If ``rst_fab_n`` falls within the reset path's delay
+(at most one ``clk_core`` period) before an edge, that edge is not counted. The core reset is added after the FIFO synchronizer, not at its
+input, because two synchronizers that took the rise of ``rst_core_n`` could
+release an edge apart and show a fabric reset alone for one cycle at the end of
+a core reset. The in-packet flag survives a core reset, so after a core reset
+the fabric side can discard the rest of a cut packet. What each reset does at
+the ports is defined in the interface, section Resets.
 
 Each core unit takes its reset from a register of its own that copies the output
 of the core synchronizer. The core side of the ingress copies the synchronizer
 of its FIFO side instead. Every copy lies one edge behind its synchronizer, so
-all units leave reset in the same cycle. A fabric reset seen alone is taken
-from the FIFO synchronizer's output directly: it sets ``stat_err`` for as long
-as it is seen alone, and its flush acts on every unit and on the tile count at
-the first ``clk_core`` edge. Each unit's copy of the flush repeats it one edge
-later, for a unit whose gate the reset met while it was closed. In the flush
+all units leave reset in the same cycle. The ingress copy is the only register
+that takes the FIFO synchronizer's output, which asserts at any time. A fabric
+reset seen alone is registered once more behind that copy and the top's copy of
+the core reset, and everything that acts on it follows from that register by
+timed paths. Its flush therefore reaches every unit and the tile count, and
+sets ``stat_err``, at the edge at which the core side sees the reset.
+``stat_err`` is set for as long as the reset is seen alone. Each unit also takes
+a registered copy of the flush, which repeats it at the next edge. In the flush
 cycle the parser drops a GEOMETRY, ERROR_CLEAR or configuration beat that it
 takes, so nothing held behind the reset is applied. The top's status
 registers reset on the synchronizer output as well as on their copy, so
@@ -1229,14 +1237,6 @@ register is caught by a narrow margin. With it, ``stat_err`` rises only 25 to
 33 cycles, three to four beats, before it does in the RTL, and the check at the
 fourth-last beat of the tile three before sees it at exactly that beat, in
 both runs that send the ``malformed`` case.
-
-The fabric reset's flush reaches the units through logic from the FIFO
-synchronizer, whose output asserts at any time. A reset that falls just before
-a ``clk_core`` edge can therefore be taken at that edge by some registers and
-one edge later by others. Each unit's registered copy repeats the flush at the
-next edge, which covers a unit that missed the first, but no run or proof
-covers the registers that see the reset an edge apart, since simulation has no
-setup window.
 
 Six cases of the interface's section Malformed packets are not sent by any
 run: a configuration packet with no payload, THRESHOLDS with fewer than eight
