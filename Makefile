@@ -8,7 +8,7 @@ CONFIG      := signoff/moissanite_hpd.toml
 SIGNOFF_JOBS ?=
 SIGNOFF_J    = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
-.PHONY: all model-test cases bench mutants early ci signoff signoff-run clean hsyn-rate hsyn-lanes placed-checks
+.PHONY: all model-test cases bench mutants reset-skew early ci signoff signoff-run clean hsyn-rate hsyn-lanes placed-checks
 all: place
 
 include flow/flow.mk
@@ -36,6 +36,11 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants,coverage --out build/signoff/mutants
 
+# Fabric resets with modelled reset path delays, outside the sign-off bench, which takes no model bound inside the
+# design
+reset-skew:
+	scripts/reset_skew.sh --build build/reset_skew
+
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_3_place.odb --out build/signoff/early
@@ -46,9 +51,9 @@ placed-checks: check-scan
 	python3 scripts/check_reset_x.py --odb $(FLOW_BUILD)/3_4_scan.odb --work $(FLOW_BUILD)/reset_check_place \
 	  --threads $(FLOW_THREADS) $(RESET_LISTED_MISSES)
 
-# Continuous integration: model, bench, mutants and coverage, flow through placement, early sign-off, floorplan,
-# scan and reset checks. The parts share no output, so make -j runs them side by side.
-ci: model-test bench mutants hsyn-rate place early placed-checks
+# Continuous integration: model, bench, mutants and coverage, reset path delays, flow through placement, early
+# sign-off, floorplan, scan and reset checks. The parts share no output, so make -j runs them side by side.
+ci: model-test bench mutants reset-skew hsyn-rate place early placed-checks
 
 # Whole sign-off runs on A0's routed layout and streamed GDS, with the project's own checks, and on B0's
 signoff: gds pictures views own-checks selftest signoff-run b0-signoff-run b0-views

@@ -161,8 +161,8 @@ Status
 ``stat_busy`` rises in the cycle after the parser takes the header of a tile's
 first hyper-latent packet. It falls at the ``clk_core`` edge that transfers the
 last beat of the last tile in flight. When a fabric reset drops every tile in
-flight, ``stat_busy`` falls within four ``clk_core`` cycles of ``rst_fab_n``
-falling.
+flight, ``stat_busy`` falls at the ``clk_core`` edge at which the core side acts
+on the reset (section Resets).
 
 ``stat_err`` is sticky. Any of the events below sets it. It is cleared only when
 an ERROR_CLEAR packet is applied and by a core reset. If an error and the clear

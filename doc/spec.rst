@@ -1131,21 +1131,22 @@ checks, in every run:
        Then 32 resets on 1 x 1 tiles with ``m_lat_ready`` high, each held for
        4 to 40 cycles, at ``clk_core`` phases and with a ``clk_fab`` start
        phase drawn from the seed. Twelve fall between beats 10 and 240 of a
-       tile. Twelve fall in the three cycles before the next tile's first beat
-       is due, half of them while the last beat of the tile before is stalled
-       until the cycle after the fall. Eight fall 3.0 to 6.0 cycles after the
-       last beat of a damaged tile, around the cycle in which the ERROR_CLEAR
+       tile. Twelve fall two to five cycles before the next tile's first beat
+       is due, so that they settle in the cycles just before it, half of them
+       while the last beat of the tile before is stalled until the cycle after
+       the third edge. Eight fall 1.0 to 4.0 cycles after the last beat of a
+       damaged tile and settle around the cycle in which the ERROR_CLEAR
        behind it applies without a reset (5 cycles), so the early ones meet
-       the clear still held by the parser. Their resends carry ERROR_CLEAR
-       and GEOMETRY only, because the configuration is kept. From the first ``clk_core`` edge after
-       ``rst_fab_n`` falls, ``stat_err`` must be high, and every beat first
-       presented until the kept tile ends must be zero. No beat may come from
-       a tile that had shown none before that edge, and with no tile kept
-       ``stat_busy`` must be low by the fourth edge. ``stat_err`` must then
-       stay high until the resend's ERROR_CLEAR is sent, and ``stat_busy``
-       must not rise until its first hyper-latent packet is sent. The fabric
-       resets of ``idle_reset`` and ``bank_reset`` are checked in the same
-       way. Every resend must decode
+       the clear still held by the parser. Their resends carry ERROR_CLEAR and
+       GEOMETRY only, because the configuration is kept. From the third
+       ``clk_core`` edge after ``rst_fab_n`` falls, ``stat_err`` must be high,
+       and every beat first presented until the kept tile ends must be zero.
+       No beat may come from a tile that had shown none before that edge, and
+       with no tile kept ``stat_busy`` must be low at it. ``stat_err`` must
+       then stay high until the resend's ERROR_CLEAR is sent, and
+       ``stat_busy`` must not rise until its first hyper-latent packet is
+       sent. The fabric resets of ``idle_reset`` and ``bank_reset`` are
+       checked in the same way. Every resend must decode
    * - ``core_reset_packet``
      - ``rst_core_n`` 700 beats into a long latent packet whose next beat looks
        like a hyper-latent header. The rest of the packet must be discarded and
@@ -1159,6 +1160,23 @@ checks, in every run:
    * - ``bank_reset``, seed 4
      - Each reset alone while ``m_lat_ready`` is held low and the
        hyper-synthesis waits for a free bank with its clock gate closed
+   * - ``reset_skew``, seed 5
+     - Runs outside the sign-off bench, through ``scripts/reset_skew.sh``,
+       which builds the testbench with the path-delay model of
+       ``tb/reset_paths.sv`` bound into the ingress. Without the model the run
+       fails. 48 fabric resets on 1 x 1 tiles with ``m_lat_ready`` high, at
+       ``clk_core`` phases and with a ``clk_fab`` start phase drawn from the
+       seed. Each reset draws seven path delays of 0 to 0.9 ``clk_core``
+       periods in whole picoseconds: the FIFO reset into the ingress copy, and
+       the flush into each of the six units (parser, fdec, hsyn, pmap, sq,
+       ldec) and its copy. The reset's arrival at the ingress copy is kept
+       10 ps off a ``clk_core`` edge. Sixteen fall between beats 88 and 104 of
+       a tile, sixteen before the next tile's first beat as in
+       ``fabric_reset``, and sixteen 0.0 to 3.0 cycles after the last beat of
+       a damaged tile. The reset settles at the third ``clk_core`` edge,
+       counted from the first edge that it reaches at the ingress copy. Every
+       unit must have taken the flush by that edge, all at the same edge, and
+       the checks of ``fabric_reset`` apply from it. Every resend must decode
 
 Test cases
 ~~~~~~~~~~

@@ -17,7 +17,6 @@ module moissanite_hpd_tb;
   localparam int SettleCycles = 400;
   localparam int ResetCycles = 24;
   localparam int ReadyRiseLimit = 64;
-  localparam int BusyFallLimit = 4;
   localparam int BankWaitCycles = 6000;
   localparam int CutDepth = 700;
   localparam int FabricCutBeat = 3000;
@@ -34,6 +33,7 @@ module moissanite_hpd_tb;
   localparam int ReadyLow = 2;
   localparam int NoPosition = 1 << 30;
   localparam real EdgeGuard = 0.01;
+  localparam int FabricSettleEdge = 3;
 
   // Fabric reset sweeps over the small tiles of the reset_sweep case
   localparam int SweepTile = 3;
@@ -49,6 +49,14 @@ module moissanite_hpd_tb;
   localparam real ClearFirst = 3.0;
   localparam real ClearLast = 6.0;
   localparam real ClearMargin = 0.04;
+
+  // Fabric resets with modelled reset path delays
+  localparam int PathCount = 7;
+  localparam int SkewPoints = 16;
+  localparam int SkewFirstBeat = 88;
+  localparam int SkewLastBeat = 104;
+  localparam int SkewLead = FabricSettleEdge - 1;
+  localparam real SkewDelayMax = 0.9;
 
   // Design ports
   logic        clk_core = 1'b0;
@@ -163,12 +171,13 @@ module moissanite_hpd_tb;
   int  cut_zero_beats = 0;
   int  cut_tile = -1;
   real fabric_reset_time = 0.0;
+  real fabric_seen_time = 0.0;
+  int  fabric_edges = 0;
   bit  fabric_edge_due = 1'b0;
   bit  fabric_hold_err = 1'b0;
   bit  fabric_hold_tiles = 1'b0;
   int  resend_clear_position = NoPosition;
   int  resend_tile_position = NoPosition;
-  int  busy_check_cycle = -1;
   int  fabric_resets = 0;
   bit  watch_first_access = 1'b0;
   int  release_fabric_cycle = 0;
@@ -202,6 +211,22 @@ module moissanite_hpd_tb;
   // Rate measurement
   int  rate_first_cycle = -1;
   int  rate_last_cycle = -1;
+
+  // Path-delay model state
+  // The model of tb/reset_paths.sv, bound into the design's ingress, sets path_model_bound and writes the edge at
+  // which each unit first takes the flush into flush_edge. Path 0 is the FIFO reset into the ingress copy, and
+  // paths 1 to 6 carry the flush to the units.
+  bit  path_model_bound = 1'b0;
+  bit  path_model_on = 1'b0;
+  real path_delay [PathCount] = '{default: 0.0};
+  real flush_edge [PathCount] = '{default: -1.0};
+  string path_names [PathCount] = '{"ingress", "parser", "fdec", "hsyn", "pmap", "sq", "ldec"};
+  int unsigned skew_random = 32'h1;
+  int  skew_late = 0;
+  real skew_phase_low = 1.0;
+  real skew_phase_high = 0.0;
+  real skew_delay_low = 1.0;
+  real skew_delay_high = 0.0;
 
   function automatic void fail(input string message);
     error_count++;
@@ -473,9 +498,10 @@ module moissanite_hpd_tb;
     int    draw;
     real   phase;
 
-    // Start clk_fab at a phase drawn from the seed in the fabric reset run
+    // Start clk_fab at a phase drawn from the seed in the fabric reset runs
     phase = FabricPhase;
-    if ($value$plusargs("test=%s", name) && name == "fabric_reset" && $value$plusargs("seed=%d", draw))
+    if ($value$plusargs("test=%s", name) && (name == "fabric_reset" || name == "reset_skew") &&
+        $value$plusargs("seed=%d", draw))
       phase = FabricPeriod * real'((draw * 7919) % 1000) / 1000.0;
     #(phase);
     forever begin
@@ -630,28 +656,29 @@ module moissanite_hpd_tb;
           fail("stat_err fell after rst_fab_n fell, before the ERROR_CLEAR of the resend was sent");
         if (fabric_hold_tiles && stat_busy && !previous_busy)
           fail("stat_busy rose after rst_fab_n fell, before the resend's first hyper-latent packet was sent");
-        if (core_cycle == busy_check_cycle && stat_busy)
-          fail($sformatf("stat_busy still high %0d clk_core cycles after rst_fab_n fell, with every tile dropped",
-                         BusyFallLimit));
       end
 
-      // Settle a fabric reset at the first clk_core edge after rst_fab_n fell. Only a tile that has shown a
-      // beat before that edge is kept, and its later beats must be zero.
-      if (fabric_edge_due && last_core_edge > fabric_reset_time) begin
+      // Settle a fabric reset at the third clk_core edge after rst_fab_n fell, counting from the first edge
+      // that its path to the ingress copy reaches. Only a tile that has shown a beat before that edge is kept,
+      // and its later beats must be zero.
+      if (fabric_edge_due && last_core_edge > fabric_seen_time) fabric_edges++;
+      if (fabric_edge_due && fabric_edges == FabricSettleEdge) begin
         bit keep;
         fabric_edge_due = 1'b0;
         fabric_hold_err = 1'b1;
         fabric_hold_tiles = 1'b1;
-        if (checks_enabled && !stat_err) fail("stat_err low at the first clk_core edge after rst_fab_n fell");
+        if (checks_enabled && !stat_err) fail("stat_err low at the third clk_core edge after rst_fab_n fell");
+        if (path_model_on) check_flush_edges();
         keep = expected_tiles.size() > 0 && (beat_in_tile > 0 || (previous_valid && !previous_ready));
         while (expected_tiles.size() > (keep ? 1 : 0)) void'(expected_tiles.pop_back());
         cut_active = keep;
         cut_tile = keep ? expected_tiles[0] : -1;
         cut_zero_beats = 0;
-        busy_check_cycle = keep ? -1 : core_cycle + BusyFallLimit - 1;
-        if (keep) $display("fabric reset seen at core cycle %0d, tile %0d kept after %0d beats", core_cycle, cut_tile,
-                           beat_in_tile);
-        else $display("fabric reset seen at core cycle %0d, no tile kept", core_cycle);
+        if (checks_enabled && !keep && stat_busy)
+          fail("stat_busy high at the third clk_core edge after rst_fab_n fell, with every tile dropped");
+        if (keep) $display("fabric reset settled at core cycle %0d, tile %0d kept after %0d beats", core_cycle,
+                           cut_tile, beat_in_tile);
+        else $display("fabric reset settled at core cycle %0d, no tile kept", core_cycle);
       end
 
       if (stat_err && checks_enabled) err_seen = 1'b1;
@@ -851,7 +878,7 @@ module moissanite_hpd_tb;
   endtask
 
   // Assert rst_fab_n alone after a delay, or 0.2 ns after the next clk_fab edge for a negative delay. The
-  // monitor settles the reset at the next clk_core edge.
+  // monitor settles the reset at the third clk_core edge.
   task automatic start_fabric_reset(input real delay);
     real phase;
     if (delay < 0.0) begin
@@ -863,18 +890,74 @@ module moissanite_hpd_tb;
 
     // Step off a clk_core edge, where the order of the two events would decide the outcome
     phase = $realtime - last_core_edge;
-    if (phase < EdgeGuard || phase > core_period - EdgeGuard) #(2.0 * EdgeGuard);
+    if (phase < EdgeGuard || phase > core_period - EdgeGuard) begin
+      #(2.0 * EdgeGuard);
+      phase = $realtime - last_core_edge;
+    end
+    if (path_model_on) draw_path_delays(phase);
+
     rst_fab_n = 1'b0;
     fabric_reset_time = $realtime;
+    fabric_seen_time = $realtime + path_delay[0];
+    fabric_edges = 0;
+    foreach (flush_edge[i]) flush_edge[i] = -1.0;
     fabric_edge_due = 1'b1;
     fabric_resets++;
     err_must_stay_low = 1'b0;
     resend_clear_position = NoPosition;
     resend_tile_position = NoPosition;
     send_queue.delete();
-    $display("fabric reset asserted %0.3f ns after a clk_core edge at core cycle %0d, %0d beats sent, %0d received",
-             $realtime - last_core_edge, core_cycle, sent_total, received_total);
+    if (path_model_on)
+      $display("fabric reset %0d at phase %0.3f of clk_core cycle %0d, path delays %s, %0d beats sent, %0d received",
+               fabric_resets, phase / core_period, core_cycle, delay_list(), sent_total, received_total);
+    else
+      $display("fabric reset asserted %0.3f ns after a clk_core edge at core cycle %0d, %0d beats sent, %0d received",
+               phase, core_cycle, sent_total, received_total);
   endtask
+
+  // Draw the path delays of one fabric reset, keeping the reset's arrival at the ingress copy off the clk_core
+  // edges. Delays are whole picoseconds, so that none rounds to a zero delay that would race the clock.
+  function automatic void draw_path_delays(input real phase);
+    real arrival;
+    foreach (path_delay[i])
+      path_delay[i] = real'($rtoi(SkewDelayMax * core_period * real'(next_random(skew_random) % 1000))) / 1000.0;
+    arrival = phase + path_delay[0];
+    if (arrival >= core_period) arrival -= core_period;
+    if (arrival < EdgeGuard || arrival > core_period - EdgeGuard) path_delay[0] += 2.0 * EdgeGuard;
+
+    // Note the spread of the sweep
+    if (phase + path_delay[0] > core_period) skew_late++;
+    if (phase / core_period < skew_phase_low) skew_phase_low = phase / core_period;
+    if (phase / core_period > skew_phase_high) skew_phase_high = phase / core_period;
+    foreach (path_delay[i]) begin
+      if (path_delay[i] / core_period < skew_delay_low) skew_delay_low = path_delay[i] / core_period;
+      if (path_delay[i] / core_period > skew_delay_high) skew_delay_high = path_delay[i] / core_period;
+    end
+  endfunction
+
+  function automatic string delay_list();
+    string text;
+    text = "";
+    foreach (path_delay[i])
+      text = {text, i > 0 ? " " : "", $sformatf("%s %0.2f", path_names[i], path_delay[i] / core_period)};
+    return text;
+  endfunction
+
+  // Check that every unit took the flush by the edge that settled the fabric reset, all at one edge
+  function automatic void check_flush_edges();
+    int first;
+    first = 0;
+    for (int i = 1; i < PathCount; i++) begin
+      if (flush_edge[i] < 0.0) begin
+        fail($sformatf("%s not flushed by the third clk_core edge after rst_fab_n fell (path delay %0.2f)",
+                       path_names[i], path_delay[i] / core_period));
+      end else if (first == 0) begin
+        first = i;
+      end else if (flush_edge[i] != flush_edge[first]) begin
+        fail($sformatf("%s and %s took the flush at different clk_core edges", path_names[first], path_names[i]));
+      end
+    end
+  endfunction
 
   // Queue a resend behind an ERROR_CLEAR and note where it ends the holds of the fabric reset
   function automatic void queue_resend(input int first, input int last, input int config_from);
@@ -1034,18 +1117,12 @@ module moissanite_hpd_tb;
     release_reset(1);
   endtask
 
-  // Fabric resets swept over the small tiles that follow, with m_lat_ready high and no input gaps
-  task automatic run_fabric_sweep();
-    int pair_gap;
-    int start;
+  // Check that the case holds the small tiles of the fabric reset sweeps
+  function automatic bit sweep_case_fits();
     int joint;
-    int clear_cycles;
-    real after;
-    real fall;
-
     if (tile_count < DamagedTile + 2) begin
       fail($sformatf("case %s has no tiles for the fabric reset sweeps", case_name));
-      return;
+      return 1'b0;
     end
     for (int t = SweepTile; t < DamagedTile + 2; t++)
       if (tile_beats[t] != SmallBeats) fail($sformatf("tile %0d of case %s is not a 1 x 1 tile", t, case_name));
@@ -1055,19 +1132,29 @@ module moissanite_hpd_tb;
                      case_name, PairTile));
     if (packet_type[geometry_before(DamagedTile + 1) - 1] != 6)
       fail($sformatf("case %s has no ERROR_CLEAR behind tile %0d", case_name, DamagedTile));
-    ready_mode = ReadyHigh;
-    gap_mode = 0;
+    return 1'b1;
+  endfunction
 
-    // Cut one tile at beats 10 to 240, each resend being the next point's tile
-    $display("sweep: tile %0d cut at beats %0d to %0d", SweepTile, FirstSweepBeat, LastSweepBeat);
+  // Cut one tile at beats first to last, each resend being the next point's tile
+  task automatic sweep_mid_tile(input int points, input int first, input int last);
+    real fall;
+    $display("sweep: tile %0d cut at beats %0d to %0d", SweepTile, first, last);
     queue_tiles(SweepTile, SweepTile, config_next, 1'b0, 1'b0);
-    for (int k = 0; k < SweepPoints; k++) begin
-      wait_tile_beat(SweepTile, FirstSweepBeat + k * (LastSweepBeat - FirstSweepBeat) / (SweepPoints - 1));
+    for (int k = 0; k < points; k++) begin
+      wait_tile_beat(SweepTile, first + k * (last - first) / (points - 1));
       fall = last_core_edge + (1.0 + real'(k % 8) + sweep_phase(k)) * core_period;
       start_fabric_reset(fall - $realtime);
       finish_fabric_reset(SweepTile, SweepTile, geometry_before(SweepTile), 4 + (k * 13) % 37);
     end
     wait_done();
+  endtask
+
+  // Reset in the cycles before a tile's first beat, and with the last beat of the tile before stalled over the
+  // edge that settles the reset. A lead moves every fall that many clk_core cycles earlier.
+  task automatic sweep_tile_start(input int points, input int lead);
+    int pair_gap;
+    int start;
+    real fall;
 
     // Measure how long after beat 254 of the first tile of the pair the second tile's first beat comes
     queue_tiles(PairTile, PairTile + 1, geometry_before(PairTile), 1'b0, 1'b0);
@@ -1079,23 +1166,29 @@ module moissanite_hpd_tb;
              PairTile);
     wait_done();
 
-    // Reset just before the second tile's first beat, and with the first tile's last beat stalled until the
-    // cycle after the reset
     queue_tiles(PairTile, PairTile + 1, geometry_before(PairTile), 1'b0, 1'b0);
-    for (int k = 0; k < PairPoints; k++) begin
+    for (int k = 0; k < points; k++) begin
       bit stall;
-      stall = k >= PairPoints / 2;
+      stall = k >= points / 2;
       wait_tile_beat(PairTile, PairBeat);
-      fall = last_core_edge + (real'(pair_gap - 3 + k % 3) + sweep_phase(k)) * core_period;
+      fall = last_core_edge + (real'(pair_gap - 3 - lead + k % 3) + sweep_phase(k)) * core_period;
       if (stall) ready_mode = ReadyLow;
       start_fabric_reset(fall - $realtime);
       if (stall) begin
-        @(posedge clk_core);
+        repeat (lead + 1) @(posedge clk_core);
         ready_mode = ReadyHigh;
       end
       finish_fabric_reset(PairTile, PairTile + 1, geometry_before(PairTile), 4 + (k * 17) % 37);
     end
     wait_done();
+  endtask
+
+  // Reset 3.0 to 6.0 cycles, less the lead, after the last beat of the damaged tile, with the ERROR_CLEAR
+  // behind it held
+  task automatic sweep_held_clear(input int points, input int lead);
+    int clear_cycles;
+    real after;
+    real fall;
 
     // Measure when the ERROR_CLEAR behind the damaged tile applies
     queue_tiles(DamagedTile, DamagedTile + 1, geometry_before(DamagedTile), 1'b1, 1'b0);
@@ -1113,19 +1206,60 @@ module moissanite_hpd_tb;
              DamagedTile);
     wait_done();
 
-    // Reset 3.0 to 6.0 cycles after the damaged tile's last beat, with the ERROR_CLEAR held
     queue_tiles(DamagedTile, DamagedTile + 1, geometry_before(DamagedTile), 1'b1, 1'b0);
-    for (int k = 0; k < DamagedPoints; k++) begin
+    for (int k = 0; k < points; k++) begin
       wait_tile_beat(DamagedTile, SmallBeats - 1);
-      after = ClearFirst + ClearMargin +
-              (ClearLast - ClearFirst - 2.0 * ClearMargin) * real'(k) / real'(DamagedPoints - 1);
+      after = ClearFirst + ClearMargin - real'(lead) +
+              (ClearLast - ClearFirst - 2.0 * ClearMargin) * real'(k) / real'(points - 1);
       $display("sweep: reset %0.2f clk_core cycles after the last beat of tile %0d", after, DamagedTile);
       fall = last_core_edge + (1.0 + after) * core_period;
       start_fabric_reset(fall - $realtime);
       finish_fabric_reset(DamagedTile, DamagedTile + 1, geometry_before(DamagedTile), 4 + (k * 23) % 37);
     end
     wait_idle();
+  endtask
+
+  // Fabric resets swept over the small tiles that follow, with m_lat_ready high and no input gaps
+  task automatic run_fabric_sweep();
+    if (!sweep_case_fits()) return;
+    ready_mode = ReadyHigh;
+    gap_mode = 0;
+    sweep_mid_tile(SweepPoints, FirstSweepBeat, LastSweepBeat);
+
+    // Start the falls before a tile start and around the held clear two cycles early, so that the third edge,
+    // where the reset settles, still meets the stalled beat and the held ERROR_CLEAR
+    sweep_tile_start(PairPoints, FabricSettleEdge - 1);
+    sweep_held_clear(DamagedPoints, FabricSettleEdge - 1);
     $display("sweep: %0d fabric resets", fabric_resets);
+  endtask
+
+  // Fabric resets with path delays drawn per reset, each settling two edges after the first that the reset
+  // reaches through the ingress copy's path
+  task automatic run_reset_skew();
+    if (!path_model_bound) begin
+      fail("reset_skew needs the path-delay model of tb/reset_paths.sv, which is not bound in this build");
+      return;
+    end
+    if (!sweep_case_fits()) return;
+    path_model_on = 1'b1;
+    skew_random = 32'hC2B2_AE35 ^ (seed * 32'd7919);
+    if (skew_random == 0) skew_random = 1;
+    ready_mode = ReadyHigh;
+    gap_mode = 0;
+
+    // Load the configuration with one whole tile
+    queue_tiles(SweepTile, SweepTile, 0, 1'b0, 1'b0);
+    release_reset();
+    wait_done();
+
+    sweep_mid_tile(SkewPoints, SkewFirstBeat, SkewLastBeat);
+    sweep_tile_start(SkewPoints, SkewLead);
+
+    // Start the resets around the clear one cycle earlier still, since the ingress path moves about a third of
+    // them an edge later
+    sweep_held_clear(SkewPoints, SkewLead + 1);
+    $display("reset_skew: %0d fabric resets at phases %0.3f to %0.3f, path delays %0.2f to %0.2f, %0d seen an edge later",
+             fabric_resets, skew_phase_low, skew_phase_high, skew_delay_low, skew_delay_high, skew_late);
   endtask
 
   // Core reset in mid-packet or at a packet boundary
@@ -1246,6 +1380,7 @@ module moissanite_hpd_tb;
       "core_reset_boundary": default_case = "reset_base";
       "idle_reset": default_case = "smallest";
       "bank_reset": default_case = "config_geometry";
+      "reset_skew": default_case = "reset_sweep";
       default: default_case = "";
     endcase
     if (!$value$plusargs("case=%s", case_name)) case_name = default_case;
@@ -1300,6 +1435,10 @@ module moissanite_hpd_tb;
       "bank_reset": begin
         expected_err = 0;
         run_idle_reset(1'b1);
+      end
+      "reset_skew": begin
+        expected_err = 0;
+        run_reset_skew();
       end
       default: fail({"unknown test ", test_name});
     endcase

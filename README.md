@@ -130,8 +130,9 @@ NumPy. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test: model self-test, bench, coverage and mutants, hyper-synthesis rate, flow through placement, `signoff --early`, floorplan check, scan chains and the four-state reset check on the placed netlist |
+| `make ci` | the continuous-integration test: model self-test, bench, coverage and mutants, fabric resets with modelled reset path delays, hyper-synthesis rate, flow through placement, `signoff --early`, floorplan check, scan chains and the four-state reset check on the placed netlist |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make reset-skew` | the testbench's `reset_skew` run, with the path-delay model of `tb/reset_paths.sv` bound into the design, outside the sign-off bench |
 | `make place` | synthesis, floorplan, power grid, scan flops, placement, report and picture |
 | `make whatif_1ghz` | what-if timing of the placed netlist at 1.0 GHz |
 | `make hsyn-rate` | hyper-synthesis unit test: every parameter-map word and the cycles per bank |
