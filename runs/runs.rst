@@ -254,6 +254,17 @@ that the record gives.
      - 1,943 cells new or resized (1,527 Vt swaps in place), 752 nets given new guides; SLVT 1.46%
      - die 557.28 x 142.56 um (79,446 um2)
      - r21_first_edge_reset.rst
+   * - r22
+     - 29c231c
+     - the RTL whose fabric-reset flush follows one synchronizing register, from synthesis through the global route and its repair (detailed route started; ECO stage, GDS and sign-off not yet run)
+     - -0.55 (placement); -18.08 (tree); -68.49 (global route after repair)
+     - -2.4 (global route after repair)
+     - +9.94 ps (tree); +7.81 ps (global route after repair)
+     - none in the global route
+     - n/a
+     - 98,729 at synthesis
+     - die 557.28 x 142.56 um (79,446 um2)
+     - r22_flush_second_stage.rst
    * - B0 round 1
      - 6bc2258 (on run r15's final layout)
      - ECO round at 1.0 GHz, routed (whole block on its guides), GDS, SLVT and touched checks, sign-off run without --record: SIGNOFF FAIL (frozen clock_tree, rtl, slack, clocks, electrical, record)

@@ -11,84 +11,80 @@ valid/ready port to the synthesis-transform engine on its south edge, one
 latent per `clk_core` cycle. Revision A0 runs at 960 MHz; revision B0 is to
 reach 1.0 GHz by timing ECO rounds on A0's routed database.
 
-![Run r21's final layout](runs/r21_final.png)
+![Run r22's placement](runs/r22_place.png)
 
-The picture shows run r21's final layout, made from the current RTL: weight macros along the north edge
-in mirrored pairs, parameter-map macros on the south edge with 30 um shared pin channels, the MAC array
-in the middle channel, pin channels (soft blockages) orange.
+The picture shows run r22's placement of the current RTL: weight macros along the north edge in mirrored
+pairs, parameter-map macros on the south edge with 30 um shared pin channels, the MAC array in the middle
+channel, pin channels (soft blockages) orange. Run r21's final layout of the previous RTL is
+`runs/r21_final.png`.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not tagged. Figures in
-this file come from run r21 (RTL of ff9155f, flow of ccdc5cd) unless a row
-names another run.
-
-Run r21 (`runs/r21_first_edge_reset.rst`) takes the current RTL (commit
-ff9155f, whose fabric reset acts at the first `clk_core` edge) through the
-whole flow of commit ccdc5cd to a final layout and GDS, and the whole sign-off
-run with `--record` judged it: SIGNOFF FAIL, with 24 checks passing. Setup and
-hold pass at every corner in both modes (+8.5 ps setup at SS, +4.5 ps hold at
-FF), and drc, lvs, ir, routing, power, crossings and the gate-level simulation
-pass. The run failed on two pending rows that had nothing left under them
-(hold at FF and capacitance, both missed on run r20), which are now removed,
-and on clock-pin slew at TT on 3 pins behind one clock gate (66.0 ps against
-60), which had no row and now has one. No sign-off run has been made with the
-rows as they stand now. Open on this layout, each on a row of
-`signoff/pending`: that clock-pin slew, slew on 211 pins at SS (detoured
-nets), and the rtl check's draw (434 registers and 26 macro inputs unproved).
-The project's clock reports also keep the tree's insertion delay, gate-output
-spread and macro schedule open (findings R8 and R10), and the 20 ps setup
-margin for B0 is not reached.
+The block is **not signed off**, and release 1.0 is not tagged. The current
+RTL is that of commit 29c231c. A fabric reset alone is taken by one
+synchronizing register, the ingress copy of the FIFO reset, and the flush,
+`stat_err` and the tile count follow from a register behind it, so every unit
+acts on it at the third `clk_core` edge after `rst_fab_n` falls. The RTL of
+ff9155f before it took the synchronizer's output directly in many registers,
+and a unit whose path was longer could miss the one-cycle flush and hang the
+block (run r22 record).
 
 Closed on the current RTL: the specification, interface and review table; the
 reference model and its test streams; the twelve-run testbench (all pass,
 1.0000 latents per cycle with the hyper-latent packets at the spacing rule's
-exact minimum, fabric resets held to the first-edge bound); mutants (28 of 30,
-20 of 20 in control) and coverage; the hyper-synthesis rate; the flow through
-synthesis, floorplan, power grid, placement and 12 scan chains with
-`signoff --early`, the floorplan check, the shift simulation and the four-state
-reset check passing (run r21, also in CI); on the final layout, the floorplan
-and layer check, shift through every chain, the reset check and A0's views.
+exact minimum, fabric resets held to the third-edge bound); the `reset_skew`
+run with modelled reset path delays, which fails on the RTL of ff9155f and
+passes on the current RTL; mutants (28 of 30, 20 of 20 in control) and
+coverage; the hyper-synthesis rate; the flow through synthesis, floorplan,
+power grid, placement and 12 scan chains with `signoff --early`, the
+floorplan check, the shift simulation and the four-state reset check passing
+(run r22, also in CI).
 
-B0 is open. Its rounds now hold every clock net as a special net while the
-detailed router runs and attach the same wire again after it
-(`eco/clock_wires.tcl`), and route only the nets of the repaired cells and
-their neighbours; `scripts/check_clock_wires.tcl` compares the clock nets
-with A0's after each round. That was shown on a small test block only. On
-run r21's layout the round's dry run reaches +10.7 ps at 1.0 GHz with 51
-touched instances (estimates). The round itself was killed twice for want of
-memory while it ran beside the sign-off run, and a third start, alone, was
-stopped in its detailed route's first pass (4,540 violations at 50%) to land
-this work, so B0 has no layout, check or sign-off on the current RTL (row
-`b0_clock_wires` and B0's rows).
+Open: run r22 has reached the global route without overflow (-68.5 ps setup
+and +7.8 ps hold at SS after its repair, estimates); its detailed route, the
+ECO stage, the final layout and GDS, the whole sign-off run, the project's own
+checks on the final layout, A0's views, and B0 on the new layout are not yet
+run. The rows of `signoff/pending` still describe run r21's layout of the
+previous RTL.
+
+Run r21 (`runs/r21_first_edge_reset.rst`, RTL of ff9155f) is the last layout
+taken through sign-off, and its figures below are named only for comparison.
+Its whole sign-off run gave SIGNOFF FAIL with 24 checks passing: setup and
+hold passed at every corner (+8.5 ps setup at SS, +4.5 ps hold at FF), and
+it failed on two pending rows with nothing left under them, on clock-pin slew
+at TT on 3 pins, on slew on 211 pins at SS and on the rtl check's draw. B0's
+clock-wire freeze (`eco/clock_wires.tcl`, checked by
+`scripts/check_clock_wires.tcl`) was shown on a small test block only, and
+B0 has no layout on either RTL.
 
 ## Targets and results
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
-Each figure names its run (`runs/runs.rst`); run r21 is the routed layout of
-the current RTL, and run r20 that of the previous RTL (5dd985a), named only
-for comparison.
+Each figure names its run (`runs/runs.rst`). Run r22 lays out the current RTL
+and has reached the global route; run r21 is the routed and signed-off layout
+of the previous RTL (ff9155f), and run r20 that of the RTL before it (5dd985a),
+both named only for comparison.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= 0 at sign-off | run r21 sign-off **+8.5 ps** (TT +206.1, FF +279.3 ps), short of the 20 ps margin kept for B0 (run r20, previous RTL: +1.8 ps) | r21 |
-| Hold, both modes, SS, TT and FF | >= 0 | run r21 sign-off passes at every corner in both modes: +19.0 ps at SS, +15.3 ps at TT, **+4.5 ps at FF** (run r20, previous RTL: -6.9 ps at FF) | r21 |
-| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | no layout on the current RTL: round 1's dry run on run r21's layout reaches +10.7 ps with 51 touched instances (flow's extraction, before routing: estimates); round 1 on run r15's layout (previous RTL) passed setup at +4.7 ps with 542 touched and 0.458% SLVT, SIGNOFF OPEN on hold, port skew, clock-pin slew, slew and the rtl check's draw | r21, B0 round 1 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= 0 at sign-off | run r22: -68.5 ps after the global route's repair (estimate), no sign-off yet. Previous RTL, run r21 sign-off +8.5 ps (TT +206.1, FF +279.3 ps), short of the 20 ps margin kept for B0 | r22, r21 |
+| Hold, both modes, SS, TT and FF | >= 0 | run r22: +7.8 ps at SS after the global route's repair (estimate), no sign-off yet. Previous RTL, run r21 sign-off: passes at every corner in both modes, +19.0 ps at SS, +15.3 ps at TT, +4.5 ps at FF | r22, r21 |
+| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | no layout on the current RTL. Previous RTLs: round 1's dry run on run r21's layout reaches +10.7 ps with 51 touched instances (flow's extraction, before routing: estimates); round 1 on run r15's layout passed setup at +4.7 ps with 542 touched and 0.458% SLVT, SIGNOFF OPEN on hold, port skew, clock-pin slew, slew and the rtl check's draw | r21, B0 round 1 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000, hyper-latent packets at the spacing rule's exact minimum | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
 | Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | about twice the statement of work's estimate, mostly registers and the selection in front of them; planned by unit in the specification's section Size; 97,974 at synthesis on run r14 | r14 |
 | MAC_COUNT | 32 planned, 24 to 40 by the cell-count rule | 32; the worst bank would take 2,103 cycles at 28 lanes and 2,300 at 24 against 2,048 | make hsyn-lanes |
-| Utilization (cells + macros over core) | 52% | 51.49% at the floorplan (run r21) | r21 |
+| Utilization (cells + macros over core) | 52% | 51.49% at the floorplan | r22 |
 | Outline | 4:1 strip | core 552.96 x 138.24 um, die 557.28 x 142.56 um (79,446 um2) | r10 |
-| Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes | r21 |
-| SLVT share | <= 20% (A0), <= 25% (B0) | 1.46% (1,550 of 106,205 cells) | r21 |
-| Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes on the placement and on the final layout | r21, CI |
-| Four-state reset check | no control output unknown after reset | all five known from cycle 24, on the placement and on the final layout | r21, CI |
-| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps). Run r21, extracted: insertion 665.9 ps at SS (open), gate outputs over 277.4 ps (open), port skew passes at sign-off, clock-pin slew 66.0 ps at TT on 3 pins behind one clock gate (open, limit 60) | r21 |
-| Macro clocks (R10) | about 40 ps ahead of their registers | 8 of 20 within 20 to 60 ps ahead at SS (open) | r21 |
+| Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes on the placement | r22 |
+| SLVT share | <= 20% (A0), <= 25% (B0) | previous RTL: 1.46% (1,550 of 106,205 cells) | r21 |
+| Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes on the placement (run r21, previous RTL: also on the final layout) | r22, CI |
+| Four-state reset check | no control output unknown after reset | all five known from cycle 24 on the placement (run r21, previous RTL: also on the final layout) | r22, CI |
+| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps); run r22's taps 631 to 649 ps at SS with placement wires. Previous RTL, run r21, extracted: insertion 665.9 ps at SS (open), gate outputs over 277.4 ps (open), port skew passes at sign-off, clock-pin slew 66.0 ps at TT on 3 pins behind one clock gate (open, limit 60) | r22, r21 |
+| Macro clocks (R10) | about 40 ps ahead of their registers | previous RTL: 8 of 20 within 20 to 60 ps ahead at SS (open) | r21 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; survivors in the specification, section Known limits | CI |
 | Coverage | 90% of lines and branches | passes | CI |
-| Routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | run r21: global route without overflow, detailed route and the ECO stage's route clean, GDS streamed; SIGNOFF FAIL with 24 checks passing (drc, lvs, ir, routing among them): slack and electrical only for two stale pending rows, clocks on clock-pin slew at TT, rtl open | r21 |
+| Routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | run r22: global route without overflow, detailed route not finished. Previous RTL, run r21: global route without overflow, detailed route and the ECO stage's route clean, GDS streamed; SIGNOFF FAIL with 24 checks passing (drc, lvs, ir, routing among them): slack and electrical only for two stale pending rows, clocks on clock-pin slew at TT, rtl open | r22, r21 |
 
 ## Continuous integration
 
