@@ -4,7 +4,8 @@ Run r22: the fabric reset's flush from a second stage
 Run r22 takes the RTL of commit 29c231c, whose fabric-reset flush follows one
 synchronizing register, through the flow of commit 29c231c (unchanged from
 run r21's flow of ccdc5cd) at the thread counts fixed in ``flow/flow.mk``
-(``make route``). The netlist is new, so nothing of run r21 is reused.
+(``make route``), and the ECO stage as a dry run. The netlist is new, so
+nothing of run r21 is reused.
 
 Cause
 -----
@@ -104,10 +105,71 @@ Synthesis gave 98,729 standard cells (15,922 sequential, 13,427.9 um2) and
 through each of the 12 chains and the four-state reset check pass on the
 stitched placement (``make placed-checks``), and ``signoff --early`` passes
 (lock, placement, constrained, sdc, exceptions). The picture of the
-placement is ``runs/r22_place.png``.
+placement is ``runs/r22_place.png``, and the global route's congestion map
+``runs/r22_congestion.png`` (538 of 196,660 global-routing cells over their
+capacity, highest 1.68, in the channel between the south macros).
+
+The detailed route was clean after iteration 6 (38,085, 5,389, 3,557, 35, 5,
+5 and 0 violations) in 1 h 31 min at fourteen threads, peak 40.8 GB,
+1,181,217 um of wire. Run r21's took 1 h 44 min over 4 iterations.
+
+ECO stage, dry run
+------------------
+
+``ECO_DRY_RUN=1`` with the stage's settings (one round, no splits, fourteen
+threads), which stops before legalization and routing:
+
+.. code-block:: text
+
+   port budget reference: clk_core,u_ldec/s2_below[3]$_DFF_P_/CLK
+   stronger drivers on nets over 272 ps: 433 cells to SLVT, 1 left as they are
+   [INFO RSZ-0051] Resized 152 / 15 / 5 / 3 / 2 / 3 instances ... VT      (six Vt passes)
+   upsized 2 clock buffers behind clock pins over 80 ps
+   341 port registers
+   inserted 25 clock delay buffers at port registers
+   [INFO RSZ-0038] Inserted 35 buffers in 238 nets.
+   [INFO RSZ-0032] Inserted 174 hold buffers.
+   clock tree: all 1187 held cells unchanged
+   round 1: dry run, stopping before legalization and routing
+
+.. list-table:: The ECO stage's steps at SS on its own extraction (estimates on changed nets), run r22 against run r21
+   :header-rows: 1
+
+   * - step
+     - setup r22 (ps)
+     - hold r22 (ps)
+     - setup r21 (ps)
+   * - before repair (detailed route, extracted)
+     - -109.96
+     - -17.77
+     - -147.49
+   * - after the slew fixes (drivers to SLVT)
+     - -109.96
+     - -17.77
+     - -141.26
+   * - after six Vt passes (180 swaps)
+     - +7.16
+     - -17.77
+     - -28.92
+   * - after the clock fixes
+     - +7.16
+     - -17.77
+     - -28.92
+   * - after sizing and buffering
+     - +20.05
+     - -17.77
+     - +20.14
+   * - after hold repair (174 hold buffers)
+     - +12.89
+     - +10.02
+     - +16.81
+
+These are estimates before legalization and the whole block's reroute, which
+took run r21 from +16.81 ps to +3.70 ps on the stage's own extraction. The dry
+run took 55 minutes and wrote no database.
 
 What was not run
 ----------------
 
-The detailed route, the ECO stage, the final layout, the GDS, the sign-off
+The ECO stage in full (its legalization and route), the final layout, the GDS, the sign-off
 run, the project's own checks on a final layout, B0's rounds and the views.

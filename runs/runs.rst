@@ -256,12 +256,12 @@ that the record gives.
      - r21_first_edge_reset.rst
    * - r22
      - 29c231c
-     - the RTL whose fabric-reset flush follows one synchronizing register, from synthesis through the global route and its repair (detailed route started; ECO stage, GDS and sign-off not yet run)
-     - -0.55 (placement); -18.08 (tree); -68.49 (global route after repair)
+     - the RTL whose fabric-reset flush follows one synchronizing register, from synthesis to a clean detailed route, and the ECO stage as a dry run (ECO stage in full, GDS and sign-off not yet run)
+     - -0.55 (placement); -18.08 (tree); -68.49 (global route after repair); -109.96 (extracted); +12.89 after the ECO stage's repairs (estimate)
      - -2.4 (global route after repair)
-     - +9.94 ps (tree); +7.81 ps (global route after repair)
+     - +9.94 ps (tree); +7.81 ps (global route after repair); -17.77 ps (extracted); +10.02 ps after 174 hold buffers (estimate)
      - none in the global route
-     - n/a
+     - router clean after 6 iterations (1 h 31 min, peak 40.8 GB)
      - 98,729 at synthesis
      - die 557.28 x 142.56 um (79,446 um2)
      - r22_flush_second_stage.rst

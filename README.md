@@ -40,11 +40,12 @@ power grid, placement and 12 scan chains with `signoff --early`, the
 floorplan check, the shift simulation and the four-state reset check passing
 (run r22, also in CI).
 
-Open: run r22 has reached the global route without overflow (-68.5 ps setup
-and +7.8 ps hold at SS after its repair, estimates); its detailed route, the
-ECO stage, the final layout and GDS, the whole sign-off run, the project's own
-checks on the final layout, A0's views, and B0 on the new layout are not yet
-run. The rows of `signoff/pending` still describe run r21's layout of the
+Open: run r22 has a clean detailed route (-110.0 ps setup and -17.8 ps hold
+at SS on the flow's extraction), and the ECO stage's dry run on it reaches
++12.9 ps setup and +10.0 ps hold before legalization and routing (estimates).
+The ECO stage in full, the final layout and GDS, the whole sign-off run, the
+project's own checks on the final layout, A0's views, and B0 on the new
+layout are not yet run. The rows of `signoff/pending` still describe run r21's layout of the
 previous RTL.
 
 Run r21 (`runs/r21_first_edge_reset.rst`, RTL of ff9155f) is the last layout
@@ -61,14 +62,14 @@ B0 has no layout on either RTL.
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
 Each figure names its run (`runs/runs.rst`). Run r22 lays out the current RTL
-and has reached the global route; run r21 is the routed and signed-off layout
+and has reached the detailed route; run r21 is the routed and signed-off layout
 of the previous RTL (ff9155f), and run r20 that of the RTL before it (5dd985a),
 both named only for comparison.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= 0 at sign-off | run r22: -68.5 ps after the global route's repair (estimate), no sign-off yet. Previous RTL, run r21 sign-off +8.5 ps (TT +206.1, FF +279.3 ps), short of the 20 ps margin kept for B0 | r22, r21 |
-| Hold, both modes, SS, TT and FF | >= 0 | run r22: +7.8 ps at SS after the global route's repair (estimate), no sign-off yet. Previous RTL, run r21 sign-off: passes at every corner in both modes, +19.0 ps at SS, +15.3 ps at TT, +4.5 ps at FF | r22, r21 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= 0 at sign-off | run r22: -110.0 ps on the detailed route's extraction, +12.9 ps after the ECO stage's repairs in its dry run (estimate before routing), no sign-off yet. Previous RTL, run r21 sign-off +8.5 ps (TT +206.1, FF +279.3 ps), short of the 20 ps margin kept for B0 | r22, r21 |
+| Hold, both modes, SS, TT and FF | >= 0 | run r22: -17.8 ps at SS on the detailed route's extraction, +10.0 ps after the ECO dry run's hold repair (estimate before routing), no sign-off yet. Previous RTL, run r21 sign-off: passes at every corner in both modes, +19.0 ps at SS, +15.3 ps at TT, +4.5 ps at FF | r22, r21 |
 | clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | no layout on the current RTL. Previous RTLs: round 1's dry run on run r21's layout reaches +10.7 ps with 51 touched instances (flow's extraction, before routing: estimates); round 1 on run r15's layout passed setup at +4.7 ps with 542 touched and 0.458% SLVT, SIGNOFF OPEN on hold, port skew, clock-pin slew, slew and the rtl check's draw | r21, B0 round 1 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000, hyper-latent packets at the spacing rule's exact minimum | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
@@ -84,7 +85,7 @@ both named only for comparison.
 | Macro clocks (R10) | about 40 ps ahead of their registers | previous RTL: 8 of 20 within 20 to 60 ps ahead at SS (open) | r21 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; survivors in the specification, section Known limits | CI |
 | Coverage | 90% of lines and branches | passes | CI |
-| Routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | run r22: global route without overflow, detailed route not finished. Previous RTL, run r21: global route without overflow, detailed route and the ECO stage's route clean, GDS streamed; SIGNOFF FAIL with 24 checks passing (drc, lvs, ir, routing among them): slack and electrical only for two stale pending rows, clocks on clock-pin slew at TT, rtl open | r22, r21 |
+| Routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | run r22: global route without overflow, detailed route clean after 6 iterations, ECO stage not yet routed. Previous RTL, run r21: global route without overflow, detailed route and the ECO stage's route clean, GDS streamed; SIGNOFF FAIL with 24 checks passing (drc, lvs, ir, routing among them): slack and electrical only for two stale pending rows, clocks on clock-pin slew at TT, rtl open | r22, r21 |
 
 ## Continuous integration
 
