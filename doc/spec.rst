@@ -610,10 +610,10 @@ scan flops have no asynchronous reset. There are four synchronizers:
 The core side sees a fabric reset alone at the third ``clk_core`` edge after
 ``rst_fab_n`` falls, when its FIFO synchronizer has asserted while the core
 synchronizer has not. If ``rst_fab_n`` falls within the reset path's delay
-(at most one ``clk_core`` period) before an edge, that edge is not counted. The core reset is added after the FIFO synchronizer, not at its
-input, because two synchronizers that took the rise of ``rst_core_n`` could
-release an edge apart and show a fabric reset alone for one cycle at the end of
-a core reset. The in-packet flag survives a core reset, so after a core reset
+(at most one ``clk_core`` period) before an edge, that edge is not counted.
+The core reset is added after the FIFO synchronizer, not at its input, because
+two synchronizers that took the rise of ``rst_core_n`` could release an edge
+apart and show a fabric reset alone for one cycle at the end of a core reset. The in-packet flag survives a core reset, so after a core reset
 the fabric side can discard the rest of a cut packet. What each reset does at
 the ports is defined in the interface, section Resets.
 

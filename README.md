@@ -24,10 +24,7 @@ The block is **not signed off**, and release 1.0 is not tagged. The current
 RTL is that of commit 29c231c. A fabric reset alone is taken by one
 synchronizing register, the ingress copy of the FIFO reset, and the flush,
 `stat_err` and the tile count follow from a register behind it, so every unit
-acts on it at the third `clk_core` edge after `rst_fab_n` falls. The RTL of
-ff9155f before it took the synchronizer's output directly in many registers,
-and a unit whose path was longer could miss the one-cycle flush and hang the
-block (run r22 record).
+acts on it at the third `clk_core` edge after `rst_fab_n` falls.
 
 Closed on the current RTL: the specification, interface and review table; the
 reference model and its test streams; the twelve-run testbench (all pass,
@@ -45,8 +42,8 @@ at SS on the flow's extraction), and the ECO stage's dry run on it reaches
 +12.9 ps setup and +10.0 ps hold before legalization and routing (estimates).
 The ECO stage in full, the final layout and GDS, the whole sign-off run, the
 project's own checks on the final layout, A0's views, and B0 on the new
-layout are not yet run. The rows of `signoff/pending` still describe run r21's layout of the
-previous RTL.
+layout are not yet run. The rows of `signoff/pending` still describe run
+r21's layout of the previous RTL.
 
 Run r21 (`runs/r21_first_edge_reset.rst`, RTL of ff9155f) is the last layout
 taken through sign-off, and its figures below are named only for comparison.
