@@ -88,13 +88,13 @@ both named only for comparison.
 
 `.ci/run` installs what it needs and runs `make ci`, the project's test
 command: the model self-test, `signoff run --only lock,design,bench`, mutants
-and coverage, the hyper-synthesis rate, the flow through placement,
-`signoff --early` on the placed database, and the floorplan, scan and reset
-checks. Its independent parts run side by side (`make -j 6`). It passed on
-commit c249dde in 3,638 s, and on a clean clone under `env -i` with an empty
-HOME at commit a42a69d in 3,115 s; it does not reach the 20 minutes aimed at,
-because synthesis and the timing-driven global placement take most of that
-time on one core.
+and coverage, the `reset_skew` run with its path-delay model, the
+hyper-synthesis rate, the flow through placement, `signoff --early` on the
+placed database, and the floorplan, scan and reset checks. Its independent
+parts run side by side (`make -j 6`). It passed on a clean clone of commit
+5b12699 under `env -i` with an empty HOME in 3,289 s. It does not reach the
+20 minutes aimed at, because synthesis and the timing-driven global placement
+take most of that time on one core.
 
 ## Layout of the repository
 
