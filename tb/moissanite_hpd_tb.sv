@@ -34,6 +34,7 @@ module moissanite_hpd_tb;
   localparam int NoPosition = 1 << 30;
   localparam real EdgeGuard = 0.01;
   localparam int FabricSettleEdge = 3;
+  localparam int SettleLead = FabricSettleEdge - 1;
 
   // Fabric reset sweeps over the small tiles of the reset_sweep case
   localparam int SweepTile = 3;
@@ -55,7 +56,6 @@ module moissanite_hpd_tb;
   localparam int SkewPoints = 16;
   localparam int SkewFirstBeat = 88;
   localparam int SkewLastBeat = 104;
-  localparam int SkewLead = FabricSettleEdge - 1;
   localparam real SkewDelayMax = 0.9;
 
   // Design ports
@@ -170,7 +170,6 @@ module moissanite_hpd_tb;
   bit  cut_active = 1'b0;
   int  cut_zero_beats = 0;
   int  cut_tile = -1;
-  real fabric_reset_time = 0.0;
   real fabric_seen_time = 0.0;
   int  fabric_edges = 0;
   bit  fabric_edge_due = 1'b0;
@@ -897,7 +896,6 @@ module moissanite_hpd_tb;
     if (path_model_on) draw_path_delays(phase);
 
     rst_fab_n = 1'b0;
-    fabric_reset_time = $realtime;
     fabric_seen_time = $realtime + path_delay[0];
     fabric_edges = 0;
     foreach (flush_edge[i]) flush_edge[i] = -1.0;
@@ -1228,8 +1226,8 @@ module moissanite_hpd_tb;
 
     // Start the falls before a tile start and around the held clear two cycles early, so that the third edge,
     // where the reset settles, still meets the stalled beat and the held ERROR_CLEAR
-    sweep_tile_start(PairPoints, FabricSettleEdge - 1);
-    sweep_held_clear(DamagedPoints, FabricSettleEdge - 1);
+    sweep_tile_start(PairPoints, SettleLead);
+    sweep_held_clear(DamagedPoints, SettleLead);
     $display("sweep: %0d fabric resets", fabric_resets);
   endtask
 
@@ -1253,11 +1251,11 @@ module moissanite_hpd_tb;
     wait_done();
 
     sweep_mid_tile(SkewPoints, SkewFirstBeat, SkewLastBeat);
-    sweep_tile_start(SkewPoints, SkewLead);
+    sweep_tile_start(SkewPoints, SettleLead);
 
     // Start the resets around the clear one cycle earlier still, since the ingress path moves about a third of
     // them an edge later
-    sweep_held_clear(SkewPoints, SkewLead + 1);
+    sweep_held_clear(SkewPoints, SettleLead + 1);
     $display("reset_skew: %0d fabric resets at phases %0.3f to %0.3f, path delays %0.2f to %0.2f, %0d seen an edge later",
              fabric_resets, skew_phase_low, skew_phase_high, skew_delay_low, skew_delay_high, skew_late);
   endtask
