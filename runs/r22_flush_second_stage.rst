@@ -4,8 +4,8 @@ Run r22: the fabric reset's flush from a second stage
 Run r22 takes the RTL of commit 29c231c, whose fabric-reset flush follows one
 synchronizing register, through the flow of commit 29c231c (unchanged from
 run r21's flow of ccdc5cd) at the thread counts fixed in ``flow/flow.mk``
-(``make route``), and the ECO stage as a dry run. The netlist is new, so
-nothing of run r21 is reused.
+(``make route``), then through the ECO stage, the final stage, the GDS and
+a whole sign-off run. The netlist is new, so nothing of run r21 is reused.
 
 Cause
 -----
@@ -168,8 +168,105 @@ These are estimates before legalization and the whole block's reroute, which
 took run r21 from +16.81 ps to +3.70 ps on the stage's own extraction. The dry
 run took 55 minutes and wrote no database.
 
+ECO stage
+---------
+
+``make gds`` (the stage in full, then the final stage and the GDS), alone on
+the machine at fourteen threads. The stage repeated the dry run's steps to the
+same figures (433 drivers to SLVT, 180 Vt swaps in six passes, 2 clock buffers
+upsized, 25 clock delay buffers at port registers, 35 buffers, 174 hold
+buffers: +12.89 ps setup, +10.02 ps hold before legalization). It then
+legalized the cells and routed the whole block on its guides:
+
+.. code-block:: text
+
+   round 1: 889 cells new or resized, 607 of them Vt swaps in place
+   round 1: 540 nets to route again
+   detailed route: the wires of 107626 nets destroyed, every net to be routed again on its guides
+   [INFO DRT-0199]   Number of violations = 37658.   (then 5330, 3732, 139, 6, 2, 1, 1, 0)
+   worst slack max 10.36
+   worst slack min 5.67
+
+The detailed route was clean after nine iterations (five optimization
+iterations, three on guide tiles and one on stubborn tiles) in 1 h 43 min,
+with a peak of 47.0 GB in the second iteration, at the machine's limit; the
+first two took 38 and 35 minutes.
+1,179,894 um of wire. The stage took 2 h 34 min in all. Its own extraction
+read +10.36 ps setup and +5.67 ps hold at SS after the route (run r21:
++3.70 ps and +4.53 ps). The final stage placed 1,031,273 fillers, and the GDS
+was streamed with the SLVT views.
+
+The picture of the final layout is ``runs/r22_final.png``.
+
+Sign-off
+--------
+
+``make signoff-run SIGNOFF_JOBS=12`` (1 h 56 min, beside the own checks and
+their self-test):
+
+.. code-block:: text
+
+   SIGNOFF FAIL moissanite_hpd (not signed off): 25 passed; failed: clocks; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail pending/slew/*/TT: nothing fails under the pending row moissanite_hpd:clocks:slew/*/TT: remove the row
+   fail slew/func/SS: 197 pins over; worst u_pmap/place12991/A 0.5665 ns (at most 0.32) [open]
+   fail registers: 434 of 15890 registers' next states differ from the RTL [open]
+   fail macros: 26 of 3588 macro inputs differ from the RTL [open]
+
+- slack: setup and hold pass at every corner in both modes. Setup +10.4 ps
+  at SS (``u_fdec/token_word[1]`` to ``u_fdec/below[22]``), +143.6 ps at TT,
+  +199.2 ps at FF (the output ``m_lat_valid`` from ``u_rst_core/sync`` binds
+  at TT and FF); hold +13.4 ps at SS, +16.2 ps at TT and +5.7 ps at FF
+  (``u_hsyn/hold_shift`` to ``u_hsyn/hold[13][21]``). Run r21: +8.5 ps setup
+  at SS, +4.5 ps hold at FF. Paths through the macros are estimates.
+- clocks: 16 of 17 items pass. Clock-pin slew at TT is 49.5 ps (limit 60),
+  so the pending row ``moissanite_hpd:clocks:slew/*/TT`` of run r21 has
+  nothing under it and fails the check; the row is removed. Port skew at SS
+  is 48.5 ps on ``clk_core`` against 52.1 ps, ``u_rst_core/sync`` the
+  earliest port register (57.3 ps early on the ECO stage's extraction, which
+  left it because the paths it launches had 57.7 ps of setup, under the
+  stage's 60 ps reserve for a delay buffer); 38.9 ps at TT and 32.5 ps at FF.
+- electrical: 197 slew pins at SS, 127 at TT and 113 at FF in each mode
+  (worst 0.567 ns at SS at ``u_pmap/place12991/A``; run r21: 211, 130, 103),
+  open under their row; no capacitance pin over its limit. The worst nets of
+  this run were not read for their routes.
+- rtl: 434 of 15,890 registers and 26 of 3,588 macro inputs unproved with
+  the check's default draw, as on runs r18, r20 and r21, open under their
+  rows.
+- lvs, drc, ir (VDD 1.56%, VSS 2.99% against 3%), power, crossings,
+  gatesim, equiv, placement, macros, grid, sdc, constrained, exceptions,
+  routing and the rest pass. Other figures (``runs/signoff.csv``): 121.7 mW
+  at TT (an estimate: the macros have typical-only views), 1,179,894 um of
+  wire, cell area 16,097 um2, 98,729 cells at synthesis, 105,663 placed.
+
+The only failing item is the stale row, which is removed from
+``signoff/pending``; the run was not repeated with the new rows, so no
+verdict on them exists yet.
+
+Own checks on the final layout
+------------------------------
+
+``make -k -j 2 own-checks pictures FLOW_THREADS=2`` and ``make selftest``,
+beside the sign-off run:
+
+- floorplan and layer check of the final layout passes; SLVT share 0.58%
+  (613 of 105,663 cells, at most 20%); 108,603 routed signal nets;
+- shift through each of the 12 chains passes; the four-state reset check
+  passes (all five control outputs known from cycle 24);
+- A0's views written (one session a corner) and read back: every view
+  present, pins as the ports;
+- clock reports (extraction read back, SS / TT / FF): clk_core insertion
+  mean 689.2 / 521.4 / 422.0 ps (run r21: 665.9 / 513.4 / 424.3); port-path
+  registers within 50 ps of the mean at TT and FF, and at SS one outside,
+  ``u_rst_core/sync`` at -54.2 ps (the report's limit is 50 ps, sign-off's
+  52.1 ps on its own extraction, where it reads 48.5 ps); 907 gate outputs
+  over 207.3 / 162.6 / 137.4 ps (fails, at most 20); 12 / 13 / 12 of 20
+  macro clock pins within 20 to 60 ps ahead of their registers (fails);
+  clock-pin slew at TT 62.9 ps at the macro pin ``u_sq/u_cdf_ram_2/u_mem/clk``
+  (fails; sign-off's item, over register clock pins, reads 49.5 ps);
+- ``make selftest``: every own check failed on its bad input.
+
 What was not run
 ----------------
 
-The ECO stage in full (its legalization and route), the final layout, the GDS, the sign-off
-run, the project's own checks on a final layout, B0's rounds and the views.
+A sign-off run with the pending rows brought up to date, B0's rounds on this
+layout, B0's views, and a look at the worst slew nets' routes.

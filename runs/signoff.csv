@@ -1,19 +1,19 @@
 name,figure,value
 moissanite_hpd,bench_cycles,212344
 moissanite_hpd,bench_latents_per_cycle,1
-moissanite_hpd,cell_area_um2,16151
+moissanite_hpd,cell_area_um2,16097.4
 moissanite_hpd,core_area_um2,76441.2
 moissanite_hpd,die_area_um2,79445.8
-moissanite_hpd,excepted_endpoints,20040
+moissanite_hpd,excepted_endpoints,17083
 moissanite_hpd,exceptions,23
-moissanite_hpd,hold_slack_ns,0.004529
+moissanite_hpd,hold_slack_ns,0.005671
 moissanite_hpd,max_delays_ns,6.0417
 moissanite_hpd,period_ns,1.0417
-moissanite_hpd,power_mw,122.053
-moissanite_hpd,setup_slack_ns,0.008524
-moissanite_hpd,synth_cells,98700
-moissanite_hpd,timed_endpoints,89387
-moissanite_hpd,wire_length_um,1.18758e+06
+moissanite_hpd,power_mw,121.662
+moissanite_hpd,setup_slack_ns,0.010357
+moissanite_hpd,synth_cells,98729
+moissanite_hpd,timed_endpoints,89398
+moissanite_hpd,wire_length_um,1.17989e+06
 moissanite_hpd_b0,bench_cycles,212542
 moissanite_hpd_b0,bench_latents_per_cycle,1
 moissanite_hpd_b0,cell_area_um2,16193.4
