@@ -11,12 +11,12 @@ valid/ready port to the synthesis-transform engine on its south edge, one
 latent per `clk_core` cycle. Revision A0 runs at 960 MHz; revision B0 is to
 reach 1.0 GHz by timing ECO rounds on A0's routed database.
 
-![Run r22's placement](runs/r22_place.png)
+![Run r22's final layout](runs/r22_final.png)
 
-The picture shows run r22's placement of the current RTL: weight macros along the north edge in mirrored
-pairs, parameter-map macros on the south edge with 30 um shared pin channels, the MAC array in the middle
-channel, pin channels (soft blockages) orange. Run r21's final layout of the previous RTL is
-`runs/r21_final.png`.
+The picture shows run r22's final layout of the current RTL, from its GDS: weight macros along the north
+edge in mirrored pairs, parameter-map macros on the south edge with 30 um shared pin channels, the MAC
+array in the middle channel. Its placement, with the pin channels (soft blockages) in orange, is
+`runs/r22_place.png`.
 
 ## Status
 
@@ -24,7 +24,9 @@ The block is **not signed off**, and release 1.0 is not tagged. The current
 RTL is that of commit 29c231c. A fabric reset alone is taken by one
 synchronizing register, the ingress copy of the FIFO reset, and the flush,
 `stat_err` and the tile count follow from a register behind it, so every unit
-acts on it at the third `clk_core` edge after `rst_fab_n` falls.
+acts on it at the third `clk_core` edge after `rst_fab_n` falls. The layout
+figures below are run r22's (RTL and flow of commit 29c231c, record
+`runs/r22_flush_second_stage.rst`).
 
 Closed on the current RTL: the specification, interface and review table; the
 reference model and its test streams; the twelve-run testbench (all pass,
@@ -35,54 +37,57 @@ passes on the current RTL; mutants (28 of 30, 20 of 20 in control) and
 coverage; the hyper-synthesis rate; the flow through synthesis, floorplan,
 power grid, placement and 12 scan chains with `signoff --early`, the
 floorplan check, the shift simulation and the four-state reset check passing
-(run r22, also in CI).
+(also in CI); A0's layout of run r22 (`runs/r22_flush_second_stage.rst`)
+through the ECO stage, routed clean, to GDS, with shift, the reset check,
+the floorplan check and the views passing on it.
 
-Open: run r22 has a clean detailed route (-110.0 ps setup and -17.8 ps hold
-at SS on the flow's extraction), and the ECO stage's dry run on it reaches
-+12.9 ps setup and +10.0 ps hold before legalization and routing (estimates).
-The ECO stage in full, the final layout and GDS, the whole sign-off run, the
-project's own checks on the final layout, A0's views, and B0 on the new
-layout are not yet run. The rows of `signoff/pending` still describe run
-r21's layout of the previous RTL.
+Run r22's whole sign-off run gave SIGNOFF FAIL with 25 checks passing. Setup
+and hold pass at every corner in both modes (+10.4 ps setup at SS against
+the 20 ps margin kept for B0, +5.7 ps hold at FF); drc, lvs, ir, routing,
+crossings, gatesim and equiv pass (ir with 2.99% of static drop on VSS
+against 3%, which leaves the top almost none of the budget; see the
+integration notes); port skew and clock-pin slew pass. The
+one failure is the pending row of run r21's clock-pin slew at TT, which has
+nothing left under it and is now removed; the run was not repeated with the
+new rows. Open under their rows: slew on 197 pins at SS and the rtl check's
+draw (434 registers, 26 macro inputs). The project's own clock reports still
+miss finding R8's insertion delay, gate-output spread and macro clock
+schedule, and read one port register 54.2 ps early and one macro clock pin
+at 62.9 ps of slew at TT where sign-off's items pass; each is a row of
+`signoff/pending`.
 
-Run r21 (`runs/r21_first_edge_reset.rst`, RTL of ff9155f) is the last layout
-taken through sign-off, and its figures below are named only for comparison.
-Its whole sign-off run gave SIGNOFF FAIL with 24 checks passing: setup and
-hold passed at every corner (+8.5 ps setup at SS, +4.5 ps hold at FF), and
-it failed on two pending rows with nothing left under them, on clock-pin slew
-at TT on 3 pins, on slew on 211 pins at SS and on the rtl check's draw. B0's
-clock-wire freeze (`eco/clock_wires.tcl`, checked by
-`scripts/check_clock_wires.tcl`) was shown on a small test block only, and
-B0 has no layout on either RTL.
+Open: B0 has no layout on the current RTL (its round needs A0's sign-off
+run, which now exists, and must run alone for memory); B0's clock-wire
+freeze (`eco/clock_wires.tcl`, checked by `scripts/check_clock_wires.tcl`)
+was shown on a small test block only.
 
 ## Targets and results
 
 Figures that rest on the macros' typical-only Liberty views are estimates.
-Each figure names its run (`runs/runs.rst`). Run r22 lays out the current RTL
-and has reached the detailed route; run r21 is the routed and signed-off layout
-of the previous RTL (ff9155f), and run r20 that of the RTL before it (5dd985a),
-both named only for comparison.
+Each figure names its run (`runs/runs.rst`). Run r22 is the routed layout of
+the current RTL, taken through a whole sign-off run; run r21 is that of the
+previous RTL (ff9155f), named only for comparison.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= 0 at sign-off | run r22: -110.0 ps on the detailed route's extraction, +12.9 ps after the ECO stage's repairs in its dry run (estimate before routing), no sign-off yet. Previous RTL, run r21 sign-off +8.5 ps (TT +206.1, FF +279.3 ps), short of the 20 ps margin kept for B0 | r22, r21 |
-| Hold, both modes, SS, TT and FF | >= 0 | run r22: -17.8 ps at SS on the detailed route's extraction, +10.0 ps after the ECO dry run's hold repair (estimate before routing), no sign-off yet. Previous RTL, run r21 sign-off: passes at every corner in both modes, +19.0 ps at SS, +15.3 ps at TT, +4.5 ps at FF | r22, r21 |
-| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | no layout on the current RTL. Previous RTLs: round 1's dry run on run r21's layout reaches +10.7 ps with 51 touched instances (flow's extraction, before routing: estimates); round 1 on run r15's layout passed setup at +4.7 ps with 542 touched and 0.458% SLVT, SIGNOFF OPEN on hold, port skew, clock-pin slew, slew and the rtl check's draw | r21, B0 round 1 |
+| clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= 0 at sign-off | +10.4 ps at sign-off (TT +143.6, FF +199.2 ps), short of the 20 ps margin kept for B0 (previous RTL, run r21: +8.5 ps) | r22 |
+| Hold, both modes, SS, TT and FF | >= 0 | passes at every corner in both modes at sign-off, +13.4 ps at SS, +16.2 ps at TT, +5.7 ps at FF | r22 |
+| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | no layout on the current RTL (its round starts from run r22's layout and sign-off run). Previous RTLs: round 1's dry run on run r21's layout reaches +10.7 ps with 51 touched instances (flow's extraction, before routing: estimates); round 1 on run r15's layout passed setup at +4.7 ps with 542 touched and 0.458% SLVT, SIGNOFF OPEN on hold, port skew, clock-pin slew, slew and the rtl check's draw | r21, B0 round 1 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000, hyper-latent packets at the spacing rule's exact minimum | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
 | Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | about twice the statement of work's estimate, mostly registers and the selection in front of them; planned by unit in the specification's section Size; 97,974 at synthesis on run r14 | r14 |
 | MAC_COUNT | 32 planned, 24 to 40 by the cell-count rule | 32; the worst bank would take 2,103 cycles at 28 lanes and 2,300 at 24 against 2,048 | make hsyn-lanes |
-| Utilization (cells + macros over core) | 52% | 51.49% at the floorplan | r22 |
+| Utilization (cells + macros over core) | 52% | 51.49% at the floorplan, 51.8% on the final layout | r22 |
 | Outline | 4:1 strip | core 552.96 x 138.24 um, die 557.28 x 142.56 um (79,446 um2) | r10 |
-| Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes on the placement | r22 |
-| SLVT share | <= 20% (A0), <= 25% (B0) | previous RTL: 1.46% (1,550 of 106,205 cells) | r21 |
-| Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes on the placement (run r21, previous RTL: also on the final layout) | r22, CI |
-| Four-state reset check | no control output unknown after reset | all five known from cycle 24 on the placement (run r21, previous RTL: also on the final layout) | r22, CI |
-| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps); run r22's taps 631 to 649 ps at SS with placement wires. Previous RTL, run r21, extracted: insertion 665.9 ps at SS (open), gate outputs over 277.4 ps (open), port skew passes at sign-off, clock-pin slew 66.0 ps at TT on 3 pins behind one clock gate (open, limit 60) | r22, r21 |
-| Macro clocks (R10) | about 40 ps ahead of their registers | previous RTL: 8 of 20 within 20 to 60 ps ahead at SS (open) | r21 |
+| Pins, macro orientation, keep-outs, layers | west ingress and clocks, south egress; M2 to M7 signals | floorplan check passes on the placement and the final layout | r22 |
+| SLVT share | <= 20% (A0), <= 25% (B0) | 0.58% (613 of 105,663 cells) | r22 |
+| Scan | 12 chains within 5% | 12 chains of 1,323 or 1,324 flops, shift through each passes on the placement and the final layout | r22, CI |
+| Four-state reset check | no control output unknown after reset | all five known from cycle 24 on the placement and the final layout | r22, CI |
+| Clock tree, clk_core (R8) | balanced from the root, gate outputs within 20 ps, port registers within 50 ps, about 300 ps insertion | designed distribution (trunk and equal binary tree to eight taps); taps 631 to 649 ps at SS with placement wires; extracted: insertion 689.2 ps at SS (open), gate outputs over 207.3 ps (open); port skew passes at sign-off (48.5 ps at SS against 52.1), the own report's 50 ps missed by one register at 54.2 ps (open); clock-pin slew passes at sign-off (49.5 ps at TT), the own report reads 62.9 ps at one macro pin (open) | r22 |
+| Macro clocks (R10) | about 40 ps ahead of their registers | 12 of 20 within 20 to 60 ps ahead at SS, 13 at TT, 12 at FF (open) | r22 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; survivors in the specification, section Known limits | CI |
 | Coverage | 90% of lines and branches | passes | CI |
-| Routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | run r22: global route without overflow, detailed route clean after 6 iterations, ECO stage not yet routed. Previous RTL, run r21: global route without overflow, detailed route and the ECO stage's route clean, GDS streamed; SIGNOFF FAIL with 24 checks passing (drc, lvs, ir, routing among them): slack and electrical only for two stale pending rows, clocks on clock-pin slew at TT, rtl open | r22, r21 |
+| Routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | global route without overflow, detailed route and the ECO stage's route clean, GDS streamed; SIGNOFF FAIL with 25 checks passing (drc, lvs, ir, routing, slack among them): clocks only for a stale pending row (now removed), electrical (slew) and rtl open | r22 |
 
 ## Continuous integration
 
@@ -137,7 +142,7 @@ NumPy. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make eco` | timing ECO on the routed database (`ECO_ROUNDS=N`, default 1; 0 extracts and reports only; `ECO_SPLITS=1` splits slow nets instead of swapping their drivers to SLVT) |
 | `make gds` | the ECO, fill, final database and the streamed GDS |
 | `make signoff` | GDS, pictures, timing views, the project's own checks, their self-test and the whole `signoff run` with `--record` |
-| `make own-checks` | floorplan and layer check on the final layout, shift and reset checks on the final netlist, clock reports at both corners |
+| `make own-checks` | floorplan and layer check on the final layout, shift and reset checks on the final netlist, clock reports at SS, TT and FF, and the views read back |
 | `make selftest` | shows each own check failing on a bad input |
 | `make views` | hand-off views of A0: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist and each mode's SDC, read back against the ports |
 | `make b0` | B0 from A0's final database by the ECO rounds under `eco/`, each followed by its GDS, the SLVT, touched-instance and clock-wire checks and a recorded sign-off run |
