@@ -264,8 +264,36 @@ beside the sign-off run:
   (fails; sign-off's item, over register clock pins, reads 49.5 ps);
 - ``make selftest``: every own check failed on its bad input.
 
+B0 on this layout
+-----------------
+
+``make b0-dry-run-round1 FLOW_THREADS=14``, alone after the sign-off run,
+on that run's extraction, at 1.0 GHz:
+
+.. code-block:: text
+
+   parasitics: sign-off's extraction in build/signoff/moissanite_hpd
+   --- round 1, start
+   worst slack max -24.25
+   worst slack min 5.67
+   [INFO RSZ-0051] Resized 98 instances: 0 up, 0 up match, 0 down, 98 VT
+   --- round 1, Vt swap pass 1 (98 swapped), on the extraction
+   worst slack max 10.65
+   [INFO RSZ-0038] Inserted 1 buffers in 100 nets.
+   [INFO RSZ-0032] Inserted 18 hold buffers.
+   --- round 1, after hold repair
+   worst slack max 10.65
+   worst slack min 10.02
+   legalized 104 cells in their rows, 52 of them moved, the farthest by 3.050 um; 1 without room
+   round 1: since A0 52 added, 0 removed, 98 resized, 0 moved, 150 in all
+
+These are estimates before routing, with 150 instances touched of the 2,000
+allowed. One legalized cell found no room in its row. The round itself
+(routing, GDS, checks, sign-off run) was not run: it needs about 36 GB alone
+and more time than was left.
+
 What was not run
 ----------------
 
-A sign-off run with the pending rows brought up to date, B0's rounds on this
-layout, B0's views, and a look at the worst slew nets' routes.
+A sign-off run with the pending rows brought up to date, B0's round on this
+layout beyond its dry run, B0's views, and a look at the worst slew nets' routes.

@@ -56,8 +56,9 @@ schedule, and read one port register 54.2 ps early and one macro clock pin
 at 62.9 ps of slew at TT where sign-off's items pass; each is a row of
 `signoff/pending`.
 
-Open: B0 has no layout on the current RTL (its round needs A0's sign-off
-run, which now exists, and must run alone for memory); B0's clock-wire
+Open: B0 has no layout on the current RTL; round 1's dry run on run r22's
+layout reaches +10.7 ps setup at 1.0 GHz with 150 touched instances
+(estimate before routing), and the round itself must run alone for memory; B0's clock-wire
 freeze (`eco/clock_wires.tcl`, checked by `scripts/check_clock_wires.tcl`)
 was shown on a small test block only.
 
@@ -72,7 +73,7 @@ previous RTL (ff9155f), named only for comparison.
 |---|---|---|---|
 | clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= 0 at sign-off | +10.4 ps at sign-off (TT +143.6, FF +199.2 ps), short of the 20 ps margin kept for B0 (previous RTL, run r21: +8.5 ps) | r22 |
 | Hold, both modes, SS, TT and FF | >= 0 | passes at every corner in both modes at sign-off, +13.4 ps at SS, +16.2 ps at TT, +5.7 ps at FF | r22 |
-| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | no layout on the current RTL (its round starts from run r22's layout and sign-off run). Previous RTLs: round 1's dry run on run r21's layout reaches +10.7 ps with 51 touched instances (flow's extraction, before routing: estimates); round 1 on run r15's layout passed setup at +4.7 ps with 542 touched and 0.458% SLVT, SIGNOFF OPEN on hold, port skew, clock-pin slew, slew and the rtl check's draw | r21, B0 round 1 |
+| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | no layout on the current RTL; round 1's dry run on run r22's layout and sign-off extraction goes from -24.3 ps to +10.7 ps setup and +10.0 ps hold with 150 touched instances (estimates before routing). Previous RTL: round 1 on run r15's layout passed setup at +4.7 ps with 542 touched and 0.458% SLVT, SIGNOFF OPEN on hold, port skew, clock-pin slew, slew and the rtl check's draw | r22, B0 round 1 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000, hyper-latent packets at the spacing rule's exact minimum | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
 | Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | about twice the statement of work's estimate, mostly registers and the selection in front of them; planned by unit in the specification's section Size; 97,974 at synthesis on run r14 | r14 |
