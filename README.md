@@ -73,7 +73,7 @@ previous RTL (ff9155f), named only for comparison.
 |---|---|---|---|
 | clk_core, A0, setup at SS 0.63 V 100 C, 5% derates | 960 MHz; >= 0 at sign-off | +10.4 ps at sign-off (TT +143.6, FF +199.2 ps), short of the 20 ps margin kept for B0 (previous RTL, run r21: +8.5 ps) | r22 |
 | Hold, both modes, SS, TT and FF | >= 0 | passes at every corner in both modes at sign-off, +13.4 ps at SS, +16.2 ps at TT, +5.7 ps at FF | r22 |
-| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | no layout on the current RTL; round 1's dry run on run r22's layout and sign-off extraction goes from -24.3 ps to +10.7 ps setup and +10.0 ps hold with 150 touched instances (estimates before routing). Previous RTL: round 1 on run r15's layout passed setup at +4.7 ps with 542 touched and 0.458% SLVT, SIGNOFF OPEN on hold, port skew, clock-pin slew, slew and the rtl check's draw | r22, B0 round 1 |
+| clk_core, B0, setup at SS, by ECO rounds within 2,000 touched instances | 1.0 GHz, >= 0 at sign-off, SLVT <= 25% | no layout on the current RTL; round 1's dry run on run r22's layout and sign-off extraction goes from -24.3 ps to +10.7 ps setup and +10.0 ps hold with 150 touched instances (estimates before routing). An earlier RTL: round 1 on run r15's layout passed setup at +4.7 ps with 542 touched and 0.458% SLVT, SIGNOFF OPEN on hold, port skew, clock-pin slew, slew and the rtl check's draw | r22, B0 round 1 |
 | Sustained rate, full 4 x 8 tiles | >= 0.99 latents per cycle | 1.0000, hyper-latent packets at the spacing rule's exact minimum | bench, workload run |
 | Hyper-synthesis cycles per bank, full tiles | <= 2,048 | 1,956 max, 1,599 mean | make hsyn-rate |
 | Standard cells | about 48,000 (limit file: 96,000 planned, synthesis up to 1.5 times) | about twice the statement of work's estimate, mostly registers and the selection in front of them; planned by unit in the specification's section Size; 97,974 at synthesis on run r14 | r14 |
