@@ -192,8 +192,8 @@ iterations, three on guide tiles and one on stubborn tiles) in 1 h 43 min,
 with a peak of 47.0 GB in the second iteration, at the machine's limit; the
 first two took 38 and 35 minutes. 1,179,894 um of wire. The stage took
 2 h 34 min in all. Its own extraction read +10.36 ps setup and +5.67 ps hold
-at SS after the route (run r21: +3.70 ps and +4.53 ps). The final stage placed 1,031,273 fillers, and the GDS
-was streamed with the SLVT views.
+at SS after the route (run r21: +3.70 ps and +4.53 ps). The final stage
+placed 1,031,273 fillers, and the GDS was streamed with the SLVT views.
 
 The picture of the final layout is ``runs/r22_final.png``.
 

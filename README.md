@@ -46,10 +46,9 @@ and hold pass at every corner in both modes (+10.4 ps setup at SS against
 the 20 ps margin kept for B0, +5.7 ps hold at FF); drc, lvs, ir, routing,
 crossings, gatesim and equiv pass (ir with 2.99% of static drop on VSS
 against 3%, which leaves the top almost none of the budget; see the
-integration notes); port skew and clock-pin slew pass. The
-one failure is the pending row of run r21's clock-pin slew at TT, which has
-nothing left under it and is now removed; the run was not repeated with the
-new rows. Open under their rows: slew on 197 pins at SS and the rtl check's
+integration notes); port skew and clock-pin slew pass. The one failure is
+the pending row of run r21's clock-pin slew at TT, which has nothing left
+under it and is now removed; the run was not repeated with the new rows. Open under their rows: slew on 197 pins at SS and the rtl check's
 draw (434 registers, 26 macro inputs). The project's own clock reports still
 miss finding R8's insertion delay, gate-output spread and macro clock
 schedule, and read one port register 54.2 ps early and one macro clock pin
@@ -58,9 +57,9 @@ at 62.9 ps of slew at TT where sign-off's items pass; each is a row of
 
 Open: B0 has no layout on the current RTL; round 1's dry run on run r22's
 layout reaches +10.7 ps setup at 1.0 GHz with 150 touched instances
-(estimate before routing), and the round itself must run alone for memory; B0's clock-wire
-freeze (`eco/clock_wires.tcl`, checked by `scripts/check_clock_wires.tcl`)
-was shown on a small test block only.
+(estimate before routing), and the round itself must run alone for memory;
+B0's clock-wire freeze (`eco/clock_wires.tcl`, checked by
+`scripts/check_clock_wires.tcl`) was shown on a small test block only.
 
 ## Targets and results
 
