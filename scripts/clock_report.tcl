@@ -3,10 +3,14 @@
 # Environment: CLOCK_ODB (database, default the final one), CLOCK_CORNER (slow, typical or fast), CLOCK_PARASITICS
 # (placement for a database before routing, rcx for a routed one), CLOCK_REPORT (output file).
 # Measures every register clock pin, flops and macros, across all levels of gating, and checks:
-#   - every clk_core clock gate output that clocks registers within 20 ps of the others
+#   - the outputs of every clk_core clock gate that clocks registers (unit gates, their clones and nested gates)
+#     within 20 ps of one another
 #   - clock-pin slew at most 60 ps at the typical corner
 #   - every register on a port path within 50 ps (5% of B0's 1.0 ns period) of its clock's mean arrival
-#   - every macro clock pin between 20 and 60 ps ahead of the mean of the registers on its own gated clock
+#   - every macro clock pin between 20 and 60 ps ahead of the mean of the registers under its unit's clock gate
+#     and the gate's clones
+# Besides the report, writes each judged item with its figure and limits to the report's name with .items.tsv, for
+# scripts/clock_misses.py, which compares the failing items with the listed misses.
 # Exits 1 on a failed check, 2 when it cannot measure.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -14,6 +18,9 @@ set odb [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "build/flow/
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "rcx"}]
 set output [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "build/flow/reports/clock_$corner.txt"}]
+set items_output [file rootname $output].items.tsv
+# A report or item list left by an earlier run must not be read as this run's
+file delete $output $items_output
 
 set gate_window 20.0
 set port_window 50.0
@@ -73,14 +80,19 @@ if {$parasitics eq "rcx"} {
 set block [ord::get_db_block]
 set failures 0
 set lines {}
+set items {}
 
 proc note {line} {
   lappend ::lines $line
   puts $line
 }
 
-proc verdict {pass item detail} {
-  note "[expr {$pass ? "PASS" : "FAIL"}]  $item: $detail"
+# One judged item: its figure and the limits it must lie within, where it has a figure
+proc verdict {pass item detail {figure -} {low -} {high -}} {
+  set word [expr {$pass ? "PASS" : "FAIL"}]
+  note "$word  $item: $detail"
+  if {$figure ne "-"} { set figure [format %.2f $figure] }
+  lappend ::items [join [list item $word $item $figure $low $high] "\t"]
   if {!$pass} { incr ::failures }
 }
 
@@ -177,7 +189,8 @@ dict for {clock entries} $register_pins {
     }
   }
   if {$corner eq "typical"} {
-    verdict [expr {$worst <= $clock_slew_limit}] "$clock clock-pin slew" [format "worst %.1f ps at %s (at most %.0f)" $worst $worst_pin $clock_slew_limit]
+    verdict [expr {$worst <= $clock_slew_limit}] "$clock clock-pin slew" \
+      [format "worst %.1f ps at %s (at most %.0f)" $worst $worst_pin $clock_slew_limit] $worst 0 $clock_slew_limit
   } else {
     note [format "%s clock-pin slew: worst %.1f ps at %s" $clock $worst $worst_pin]
   }
@@ -200,8 +213,9 @@ set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$valu
 foreach entry [lsort -real -index 1 $gate_arrivals] {
   note [format "  gate %s %.1f ps" {*}$entry]
 }
-verdict [expr {$spread <= $gate_window}] "clk_core unit gate outputs" \
-  [format "%d gates within %.1f ps (at most %.0f)" [llength $gate_arrivals] $spread $gate_window]
+verdict [expr {$spread <= $gate_window}] "clk_core gate outputs" \
+  [format "%d gates that clock registers within %.1f ps (at most %.0f)" [llength $gate_arrivals] $spread $gate_window] \
+  $spread 0 $gate_window
 
 # Registers on port paths
 # The database names of the instances at one end of each path (the timer's names escape brackets differently, so
@@ -256,12 +270,12 @@ foreach entry $port_registers {
 }
 verdict [expr {![llength $far]}] "port-path registers" \
   [format "%d registers, worst %.1f ps from the mean at %s (within %.0f); %d outside %s" [dict size $seen] $worst \
-    $worst_entry $port_window [llength $far] [lrange $far 0 4]]
+    $worst_entry $port_window [llength $far] [lrange $far 0 4]] $worst -$port_window $port_window
 
-# Macro clock pins ahead of the registers on their own gated clock
+# Macro clock pins ahead of the registers of their unit's clock gate
 foreach entry $macro_pins {
   lassign $entry pin arrival net
-  # The tree of the macro's net: walk up to the gate output and down again
+  # The tree of the macro's net: walk up through buffers to the output of the gate copy that feeds it
   set root $net
   while {1} {
     set driver NULL
@@ -271,13 +285,17 @@ foreach entry $macro_pins {
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
     set root [[$driver findITerm A] getNet]
   }
-  # A gate's clones share its registers: start from the gate and every clone of it
+  # The macro's gate copy and the gate's clones share the unit gate's enable and its registers: count the
+  # registers on the buffer trees of the unit gate and of every clone of it (not those behind nested gates). A
+  # macro net that no gate drives is compared with the registers on its own tree.
   set nets [list $root]
+  set registers_of "on [$root getName]"
   foreach iterm [$root getITerms] {
     if {![$iterm isOutputSignal]} continue
     set gate_name [$iterm getInst]
     if {![string match ICG* [[$gate_name getMaster] getName]]} continue
     regsub {_(clone|macro)_[0-9]+$} [$gate_name getName] {} base
+    set registers_of "of $base and its clones"
     set nets {}
     foreach inst [$block getInsts] {
       if {[$inst getName] eq $base || [string match "${base}_clone_*" [$inst getName]]} {
@@ -306,17 +324,26 @@ foreach entry $macro_pins {
     set nets $next
   }
   if {!$count} {
-    verdict 0 "macro clock $pin" "no register shares its gated clock"
+    verdict 0 "macro clock $pin" "no register shares its gate ([$root getName])"
     continue
   }
+  # Positive: the macro's clock arrives before the registers' mean
   set early [expr {$sum / $count - $arrival}]
   lassign $macro_early_range low high
+  set lead [expr {$early >= 0 ? [format "%.1f ps ahead of" $early] : [format "%.1f ps behind" [expr {-$early}]]}]
   verdict [expr {$early >= $low && $early <= $high}] "macro clock $pin" \
-    [format "%.1f ps ahead of the mean of %d registers on %s (%.0f to %.0f)" $early $count [$root getName] $low $high]
+    [format "%s the mean of the %d registers %s (macro clock net %s; %.0f to %.0f ps ahead)" $lead $count \
+      $registers_of [$root getName] $low $high] $early $low $high
 }
 
 set handle [open $output w]
 puts $handle [join $lines "\n"]
+close $handle
+# The item list ends with its count, so that a list cut short is not read as whole
+set handle [open $items_output w]
+puts $handle "corner\t$corner"
+foreach line $items { puts $handle $line }
+puts $handle "end\t[llength $items]"
 close $handle
 if {$failures} {
   puts "clock_report: $failures FAIL"
