@@ -52,8 +52,9 @@ placed-checks: check-scan
 	  --threads $(FLOW_THREADS) $(RESET_LISTED_MISSES)
 
 # Continuous integration: model, bench, mutants and coverage, reset path delays, flow through placement, early
-# sign-off, floorplan, scan and reset checks. The parts share no output, so make -j runs them side by side.
-ci: model-test bench mutants reset-skew hsyn-rate place early placed-checks
+# sign-off, floorplan, scan and reset checks, and the clock report's listed-miss comparison on its cases. The parts
+# share no output, so make -j runs them side by side.
+ci: model-test bench mutants reset-skew hsyn-rate place early placed-checks clock-misses-test
 
 # Whole sign-off runs on A0's routed layout and streamed GDS, with the project's own checks, and on B0's
 signoff: gds pictures views own-checks selftest signoff-run b0-signoff-run b0-views

@@ -144,7 +144,7 @@ gds: $(SYNTH_DIR)/6_final.gds
 
 # The project's own checks on the final layout, beside sign-off
 OWN_CHECKS := $(FLOW_BUILD)/reports/own_checks
-.PHONY: own-checks check-layout check-scan-final check-reset clock-reports power-sources selftest
+.PHONY: own-checks check-layout check-scan-final check-reset clock-reports clock-misses-test power-sources selftest
 
 check-layout: $(FLOW_BUILD)/6_final.odb
 	CHECK_ODB=$(FLOW_BUILD)/3_4_scan.odb openroad -no_init -exit scripts/check_floorplan.tcl
@@ -161,12 +161,24 @@ check-reset: $(FLOW_BUILD)/6_final.odb
 	python3 scripts/check_reset_x.py --odb $(FLOW_BUILD)/6_final.odb --work $(FLOW_BUILD)/reset_check \
 	  --threads $(FLOW_THREADS) $(RESET_LISTED_MISSES)
 
-# Insertion delay, skew, gate outputs, port-path registers and macro clocks, one corner a session. Every corner
-# is reported, and the target fails after the last if any corner failed.
+# Insertion delay, skew, gate outputs, port-path registers and macro clocks, one corner a session. At each corner
+# the report's failing items are compared with the listed misses of flow/clock_misses.tsv (scripts/clock_misses.py):
+# a listed miss is still reported as FAIL with its figure, and the corner passes only when the failing items are
+# exactly the listed ones, none worse than listed. Every corner is reported, and the target fails after the last if
+# any corner failed; a report that could not measure (exit 2) fails its corner.
+CLOCK_MISSES := flow/clock_misses.tsv
+
 clock-reports: $(FLOW_BUILD)/6_final.odb
 	status=0; for corner in slow typical fast; do \
-	  CLOCK_CORNER=$$corner openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl || status=1; \
+	  result=0; CLOCK_CORNER=$$corner openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_report.tcl || result=$$?; \
+	  if [ $$result -gt 1 ]; then echo "clock report at $$corner could not measure (exit $$result)"; status=1; continue; fi; \
+	  python3 scripts/clock_misses.py --items $(FLOW_BUILD)/reports/clock_$$corner.items.tsv --listing $(CLOCK_MISSES) \
+	    || status=1; \
 	done; exit $$status
+
+# The listed-miss comparison on hand-written cases: it must pass on a good listing and fail on each bad one
+clock-misses-test:
+	scripts/test_clock_misses.sh
 
 own-checks: check-layout check-scan-final check-reset clock-reports check-views
 

@@ -75,6 +75,33 @@ expect_fail reset_listed python3 scripts/check_reset_x.py --netlist ${netlist} -
 expect_fail clock env CLOCK_ODB=$build/3_4_scan.odb CLOCK_PARASITICS=placement CLOCK_REPORT=$work/clock.txt \
   openroad -no_init -exit scripts/clock_report.tcl
 
+# Clock report's listed misses, on the item list of the final layout at SS that make clock-reports wrote: the
+# listing with its first miss at SS left out, with the gate outputs' listed spread lowered to 21 ps, and with a
+# passing item listed as a miss must each fail; the listing itself must pass on it, or the three show nothing
+items=$build/reports/clock_slow.items.tsv
+if [ ! -f $items ]; then
+  echo "FAIL  clock listing: no item list at $items (run make clock-reports first)"
+  failures=$((failures + 1))
+elif ! python3 scripts/clock_misses.py --items $items > $work/clock_listing_good.log 2>&1; then
+  echo "FAIL  clock listing: flow/clock_misses.tsv does not pass on $items (log $work/clock_listing_good.log)"
+  failures=$((failures + 1))
+else
+  awk -F'\t' 'BEGIN{OFS=FS} $1=="slow" && !done {done=1; next} {print}' flow/clock_misses.tsv > $work/misses_left_out.tsv
+  awk -F'\t' 'BEGIN{OFS=FS} $1=="slow" && $2=="clk_core gate outputs" {$3="21.0"} {print}' flow/clock_misses.tsv \
+    > $work/misses_lowered.tsv
+  { cat flow/clock_misses.tsv
+    awk -F'\t' 'BEGIN{OFS=FS} $1=="item" && $2=="PASS" && $4!="-" {print "slow", $3, $6 + 1, "clock_gate_outputs"; exit}' $items
+  } > $work/misses_passing.tsv
+  for listing in left_out lowered passing; do
+    if cmp -s flow/clock_misses.tsv $work/misses_$listing.tsv; then
+      echo "FAIL  clock listing $listing: the bad listing could not be made from flow/clock_misses.tsv"
+      failures=$((failures + 1))
+    else
+      expect_fail clock_listing_$listing python3 scripts/clock_misses.py --items $items --listing $work/misses_$listing.tsv
+    fi
+  done
+fi
+
 # Power sources: a database without the power grid
 expect_fail sources env SOURCES_ODB=$build/2_4_tapcell.odb SOURCES_OUT=$work/sources.toml \
   openroad -no_init -exit scripts/power_sources.tcl
