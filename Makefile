@@ -56,8 +56,15 @@ placed-checks: check-scan
 # share no output, so make -j runs them side by side.
 ci: model-test bench mutants reset-skew hsyn-rate place early placed-checks clock-misses-test
 
-# Whole sign-off runs on A0's routed layout and streamed GDS, with the project's own checks, and on B0's
-signoff: gds pictures views own-checks selftest signoff-run b0-signoff-run b0-views
+# Whole sign-off runs on A0's routed layout and streamed GDS and on B0's last round, with the project's own checks,
+# their self-test, the pictures and both levels' views. Every part is made even when another fails (make
+# --keep-going), so that a failing own check does not hold back the sign-off runs; the target fails at the end if
+# any part failed. The parts run one at a time, in this order: B0's first round reads A0's sign-off run, and the
+# two runs and B0's round each need most of the machine's memory.
+SIGNOFF_PARTS := gds pictures views own-checks selftest signoff-run b0-signoff-run b0-views
+
+signoff:
+	$(MAKE) --keep-going -j1 $(SIGNOFF_PARTS)
 
 signoff-run: gds
 	signoff run $(CONFIG) $(SIGNOFF_J) --record --out build/signoff/moissanite_hpd
