@@ -1052,7 +1052,13 @@ The tree stage (``flow/cts.tcl``) builds it as follows.
 The project's clock report (``scripts/clock_report.tcl``, one corner a
 session) measures every register clock pin across all levels of gating, the
 gate outputs, the registers on port paths against the 50 ps window of B0, and
-the macros' schedule. The figures are in the measured results.
+the macros' schedule. The figures are in the measured results. The items
+that the layout of record misses are to be listed, each with its corner, its
+figure and its open item, in ``flow/clock_misses.tsv``. A listed miss is
+still reported as a failure, and a corner passes only when its failing items
+are exactly the listed ones, none worse than its listed figure
+(``scripts/clock_misses.py``). The listing has no entries yet, so every
+failing item fails as not listed.
 
 B0 late change
 --------------

@@ -48,16 +48,25 @@ crossings, gatesim and equiv pass (ir with 2.99% of static drop on VSS
 against 3%, which leaves the top almost none of the budget; see the
 integration notes); port skew and clock-pin slew pass. The one failure is
 the pending row of run r21's clock-pin slew at TT, which has nothing left
-under it and is now removed; the run was not repeated with the new rows. Open under their rows: slew on 197 pins at SS and the rtl check's
-draw (434 registers, 26 macro inputs). The project's own clock reports still
+under it and is now removed; the run was not repeated with the new rows.
+Open under their rows: slew on 197 pins at SS and the rtl check's draw (434
+registers, 26 macro inputs). The project's own clock reports still
 miss finding R8's insertion delay, gate-output spread and macro clock
 schedule, and read one port register 54.2 ps early and one macro clock pin
 at 62.9 ps of slew at TT where sign-off's items pass; each is a row of
-`signoff/pending`.
+`signoff/pending`. `make clock-reports` compares each corner's failing items
+with the listed misses of `flow/clock_misses.tsv` (each with its corner,
+figure and pending row), and that listing has no entries yet: the figures of
+each failing item at each corner of run r22's final layout are not all on
+record, and its build was not kept. Until they are listed, the clock reports
+fail on every failing item as not listed, and so does `make signoff`, which
+now makes both sign-off runs and every other part before it fails.
 
-Open: B0 has no layout on the current RTL; round 1's dry run on run r22's
-layout reaches +10.7 ps setup at 1.0 GHz with 150 touched instances
-(estimate before routing), and the round itself must run alone for memory;
+Open: `make signoff` has not been run through on the current commit. B0 has
+no layout on the current RTL, and B0's pending rows describe round 1 on run
+r15's layout; round 1's dry run on run r22's layout reaches +10.7 ps setup
+at 1.0 GHz with 150 touched instances (estimate before routing), and the
+round itself must run alone for memory;
 B0's clock-wire freeze (`eco/clock_wires.tcl`, checked by
 `scripts/check_clock_wires.tcl`) was shown on a small test block only.
 
@@ -95,7 +104,8 @@ previous RTL (ff9155f), named only for comparison.
 command: the model self-test, `signoff run --only lock,design,bench`, mutants
 and coverage, the `reset_skew` run with its path-delay model, the
 hyper-synthesis rate, the flow through placement, `signoff --early` on the
-placed database, and the floorplan, scan and reset checks. Its independent
+placed database, the floorplan, scan and reset checks, and the clock reports'
+listed-miss comparison on its cases. Its independent
 parts run side by side (`make -j 6`). It passed on a clean clone of commit
 5b12699 under `env -i` with an empty HOME in 3,289 s. It does not reach the
 20 minutes aimed at, because synthesis and the timing-driven global placement
@@ -141,8 +151,9 @@ NumPy. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make route` | clock tree, its repair, global and detailed routing (`ROUTE_END_ITER=N` ends the router's iterations early; default 64) |
 | `make eco` | timing ECO on the routed database (`ECO_ROUNDS=N`, default 1; 0 extracts and reports only; `ECO_SPLITS=1` splits slow nets instead of swapping their drivers to SLVT) |
 | `make gds` | the ECO, fill, final database and the streamed GDS |
-| `make signoff` | GDS, pictures, timing views, the project's own checks, their self-test and the whole `signoff run` with `--record` |
-| `make own-checks` | floorplan and layer check on the final layout, shift and reset checks on the final netlist, clock reports at SS, TT and FF, and the views read back |
+| `make signoff` | GDS, pictures, A0's and B0's timing views, the project's own checks, their self-test, and the whole `signoff run` with `--record` on A0 and on B0's last round; every part is made, one at a time, even when another fails, and the target fails at the end if any did |
+| `make own-checks` | floorplan and layer check on the final layout, shift and reset checks on the final netlist, clock reports at SS, TT and FF against their listed misses (`flow/clock_misses.tsv`), and the views read back |
+| `make clock-misses-test` | the clock reports' listed-miss comparison on its cases in `tests/cases/clock_misses`: passes a good listing, fails each bad one |
 | `make selftest` | shows each own check failing on a bad input |
 | `make views` | hand-off views of A0: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist and each mode's SDC, read back against the ports |
 | `make b0` | B0 from A0's final database by the ECO rounds under `eco/`, each followed by its GDS, the SLVT, touched-instance and clock-wire checks and a recorded sign-off run |
