@@ -292,8 +292,33 @@ allowed. One legalized cell found no room in its row. The round itself
 (routing, GDS, checks, sign-off run) was not run: it needs about 36 GB alone
 and more time than was left.
 
+Rebuild through the detailed route
+----------------------------------
+
+On a machine without the earlier build, ``make gds``, started on commit
+18376b7 (whose stages are those of run r22 and of commit 62348fd), rebuilt
+the stages from synthesis at the fixed thread counts with run r22's
+figures: placement -0.55 ps, tree -18.08 ps setup and +9.94 ps hold, global
+route -68.49 / +7.81 ps after its repair, detailed route clean after
+iteration 6 with the same violation counts (38,085, 5,389, 3,557, 35, 5, 5,
+0) and 1,181,217 um of wire, in 1 h 47 min at fourteen threads, peak 41.3 GB.
+The ECO stage was stopped as it started, because its 2 h 34 min would have
+ended after the time that was left; the final layout was not rebuilt.
+
+The clock report of commit 62348fd, run on this detailed route with its
+extraction read back (one session a corner, beside one another), wrote its
+item lists, and ``scripts/clock_misses.py`` read them: with the listing
+empty, every failing item fails as not listed (10 at SS, 9 at TT, 9 at FF).
+These are the detailed route's figures, before the ECO stage's clock
+buffers and reroute, so none of them is listed; at FF, for one, 909 gate
+outputs spread over 139.7 ps and ``u_pmap/u_pmap_ram_0`` leads its
+registers by 88.2 ps.
+
 What was not run
 ----------------
 
 A sign-off run with the pending rows brought up to date, B0's round on this
 layout beyond its dry run, B0's views, and a look at the worst slew nets' routes.
+The clock reports' failing items at each corner of the final layout, with
+their figures, were not all recorded, so the listing of the clock reports'
+misses has no entries.
