@@ -59,8 +59,10 @@ with the listed misses of `flow/clock_misses.tsv` (each with its corner,
 figure and pending row), and that listing has no entries yet: the figures of
 each failing item at each corner of run r22's final layout are not all on
 record, and its build was not kept. Until they are listed, the clock reports
-fail on every failing item as not listed, and so does `make signoff`, which
-now makes both sign-off runs and every other part before it fails.
+fail on every failing item as not listed; the self-test fails too, since
+its three bad listings are made from a listing that must first pass; and so
+does `make signoff`, which now makes both sign-off runs and every other part
+before it fails.
 
 Open: `make signoff` has not been run through on the current commit. B0 has
 no layout on the current RTL, and B0's pending rows describe round 1 on run
