@@ -138,7 +138,11 @@ def judge(corner, items, listing, rows):
         if listed_side is None:
             print(f"FAIL  {name}: its listed figure {listed_figure:g} lies within {low:g} to {high:g}")
             problems += 1
-        elif side != listed_side[0] or distance > listed_side[1] + ROUNDING:
+        elif side != listed_side[0]:
+            print(f"FAIL  {name}: {figure:.2f} at {corner} is {side} its limits ({low:g} to {high:g}), but its listed "
+                  f"miss at {listed_figure:g} is {listed_side[0]} them")
+            problems += 1
+        elif distance > listed_side[1] + ROUNDING:
             print(f"FAIL  {name}: {figure:.2f} at {corner}, worse than its listed miss at {listed_figure:g} "
                   f"(limits {low:g} to {high:g})")
             problems += 1

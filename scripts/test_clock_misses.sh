@@ -43,7 +43,8 @@ expect_fail() {
 expect_fail fail_unlisted "u_c/u_mem/clk: fails at slow (7.10) and is not a listed miss" items.tsv fail_unlisted.tsv
 expect_fail fail_listed_passes "u_b/u_mem/clk: passes at slow" items.tsv fail_listed_passes.tsv
 expect_fail fail_worse "gate outputs: 207.34 at slow, worse than its listed miss at 150" items.tsv fail_worse.tsv
-expect_fail fail_other_side "u_c/u_mem/clk: 7.10 at slow, worse than its listed miss at 70" items.tsv fail_other_side.tsv
+expect_fail fail_other_side "u_c/u_mem/clk: 7.10 at slow is below its limits (20 to 60), but its listed miss at 70 is above" \
+  items.tsv fail_other_side.tsv
 expect_fail fail_listed_within "u_c/u_mem/clk: its listed figure 30 lies within" items.tsv fail_listed_within.tsv
 expect_fail fail_no_row "row 'port_register_skew', which signoff/pending does not hold" items.tsv fail_no_row.tsv
 expect_fail fail_not_judged "u_d/u_mem/clk: listed as a miss at slow at 10 but not judged" items.tsv fail_not_judged.tsv
