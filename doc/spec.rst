@@ -1053,12 +1053,13 @@ The project's clock report (``scripts/clock_report.tcl``, one corner a
 session) measures every register clock pin across all levels of gating, the
 gate outputs, the registers on port paths against the 50 ps window of B0, and
 the macros' schedule. The figures are in the measured results. The items
-that the layout of record misses are to be listed, each with its corner, its
-figure and its open item, in ``flow/clock_misses.tsv``. A listed miss is
-still reported as a failure, and a corner passes only when its failing items
-are exactly the listed ones, none worse than its listed figure
-(``scripts/clock_misses.py``). The listing has no entries yet, so every
-failing item fails as not listed.
+that the layout of record misses are listed, each with its corner, its
+figure and its open item, in ``flow/clock_misses.tsv``: the gate-output
+spread at every corner, one port-path register at SS, the clock-pin slew at
+TT and the macro clock pins outside their window (8 at SS, 7 at TT, 8 at
+FF). A listed miss is still reported as a failure, and a corner passes only
+when its failing items are exactly the listed ones, none worse than its
+listed figure (``scripts/clock_misses.py``).
 
 B0 late change
 --------------
@@ -1353,18 +1354,28 @@ Each figure names the run that made it, as recorded in the runs table.
    * - Clock insertion delay
      -
      - 300 ps
-     - 783.6 ps mean at SS, 453.0 ps at FF, placement wires
-     - run r08
+     - 689.2 ps mean at SS, 521.4 ps at TT, 422.0 ps at FF, extracted
+       wires of the final layout (open)
+     - run r22
    * - Arrival spread at the clock gate outputs
      -
      - 20 ps
-     - 324.7 ps at SS, 167.6 ps at FF over 728 gates
-     - run r08
+     - 207.3 ps at SS, 162.6 ps at TT, 137.4 ps at FF over 907 gates,
+       extracted wires of the final layout (listed misses, open)
+     - run r22
    * - Port register skew to the mean arrival
      - 5% of the period
      -
-     - 99.4 ps worst at SS, 9 of 325 registers over 50 ps
-     - run r08
+     - sign-off 48.5 ps at SS against 52.1 ps; the project's clock report
+       54.2 ps at SS at ``u_rst_core/sync``, 1 of 326 registers over its
+       50 ps (listed miss, open)
+     - run r22
+   * - Macro clock pins 20 to 60 ps ahead of their registers' mean
+     - all 20
+     - 40 ps ahead
+     - 12 of 20 at SS, 13 at TT, 12 at FF, extracted wires of the final
+       layout (listed misses, open)
+     - run r22
    * - Hold buffers after the clock tree
      -
      - 3,568

@@ -292,8 +292,8 @@ allowed. One legalized cell found no room in its row. The round itself
 (routing, GDS, checks, sign-off run) was not run: it needs about 36 GB alone
 and more time than was left.
 
-Rebuild through the detailed route
-----------------------------------
+Rebuild and listed clock misses
+-------------------------------
 
 On a machine without the earlier build, ``make gds``, started on commit
 18376b7 (whose stages are those of run r22 and of commit 62348fd), rebuilt
@@ -302,17 +302,61 @@ figures: placement -0.55 ps, tree -18.08 ps setup and +9.94 ps hold, global
 route -68.49 / +7.81 ps after its repair, detailed route clean after
 iteration 6 with the same violation counts (38,085, 5,389, 3,557, 35, 5, 5,
 0) and 1,181,217 um of wire, in 1 h 47 min at fourteen threads, peak 41.3 GB.
-The ECO stage was stopped as it started, because its 2 h 34 min would have
-ended after the time that was left; the final layout was not rebuilt.
 
-The clock report of commit 62348fd, run on this detailed route with its
-extraction read back (one session a corner, beside one another), wrote its
-item lists, and ``scripts/clock_misses.py`` read them: with the listing
-empty, every failing item fails as not listed (10 at SS, 9 at TT, 9 at FF).
-These are the detailed route's figures, before the ECO stage's clock
-buffers and reroute, so none of them is listed; at FF, for one, 909 gate
-outputs spread over 139.7 ps and ``u_pmap/u_pmap_ram_0`` leads its
-registers by 88.2 ps.
+``make gds`` on commit 6fc4e2d then ran the ECO stage and the final stage
+from that detailed route, alone. The ECO stage repeated run r22's: the same
+steps to +12.89 ps setup and +10.02 ps hold before legalization, the whole
+block rerouted on its guides with the same violation counts (37,658, then
+5,330, 3,732, 139, 6, 2, 1, 1, 0), clean after nine iterations in 1 h 40 min
+at a peak of 46.4 GB, 1,179,894 um of wire, and the stage's extraction
++10.36 ps setup and +5.67 ps hold; the stage took 2 h 35 min in all. The final stage placed 1,031,273
+fillers; the picture drawn from the rebuilt final layout is byte for byte
+``runs/r22_final.png``.
+
+The clock report on the rebuilt final layout (extraction read back) wrote
+the same item lists at one and at two threads. The failing items, with the
+figures the report prints:
+
+.. code-block:: text
+
+   slow     clk_core gate outputs                         207.3
+   slow     port-path registers (u_rst_core/sync)         -54.2
+   slow     macro clock u_hsyn/u_row_ram_2                  7.1
+   slow     macro clock u_hsyn/u_wgt_ram_0                 66.5
+   slow     macro clock u_hsyn/u_wgt_ram_1                 66.3
+   slow     macro clock u_hsyn/u_wgt_ram_2                 61.9
+   slow     macro clock u_hsyn/u_wgt_ram_5                 12.3
+   slow     macro clock u_pmap/u_pmap_ram_0               139.2
+   slow     macro clock u_pmap/u_pmap_ram_1                83.1
+   slow     macro clock u_sq/u_cdf_ram_2                   92.7
+   typical  clk_core clock-pin slew (u_sq/u_cdf_ram_2)     62.9
+   typical  clk_core gate outputs                         162.6
+   typical  macro clock u_hsyn/u_row_ram_2                 -6.3
+   typical  macro clock u_hsyn/u_wgt_ram_3                  4.1
+   typical  macro clock u_hsyn/u_wgt_ram_5                 -6.2
+   typical  macro clock u_ingress/u_fifo_ram rclk          10.4
+   typical  macro clock u_pmap/u_pmap_ram_0               108.8
+   typical  macro clock u_sq/u_cdf_ram_0                    7.6
+   typical  macro clock u_sq/u_cdf_ram_1                    7.1
+   fast     clk_core gate outputs                         137.4
+   fast     macro clock u_hsyn/u_row_ram_2                -11.5
+   fast     macro clock u_hsyn/u_wgt_ram_3                 -5.5
+   fast     macro clock u_hsyn/u_wgt_ram_5                -15.4
+   fast     macro clock u_ingress/u_fifo_ram wclk          18.7
+   fast     macro clock u_ingress/u_fifo_ram rclk           3.0
+   fast     macro clock u_pmap/u_pmap_ram_0                89.5
+   fast     macro clock u_sq/u_cdf_ram_0                   -2.1
+   fast     macro clock u_sq/u_cdf_ram_1                   -2.6
+
+A macro clock figure is the pin's lead on the mean of its unit gate's
+registers, negative for a lag; the window is 20 to 60 ps ahead. Each is
+listed in ``flow/clock_misses.tsv`` with its pending row
+(``clock_gate_outputs``, ``port_register_clock_ss``,
+``macro_clock_pin_slew``, ``macro_clock_schedule``). ``make clock-reports``
+then reports each as FAIL with its figure and passes at every corner (only
+the 10, 9 and 9 listed misses fail). ``make selftest`` saw every own check
+fail on its bad input, the three bad listings made from this listing among
+them.
 
 What was not run
 ----------------

@@ -55,14 +55,13 @@ miss finding R8's insertion delay, gate-output spread and macro clock
 schedule, and read one port register 54.2 ps early and one macro clock pin
 at 62.9 ps of slew at TT where sign-off's items pass; each is a row of
 `signoff/pending`. `make clock-reports` compares each corner's failing items
-with the listed misses of `flow/clock_misses.tsv` (each with its corner,
-figure and pending row), and that listing has no entries yet: the figures of
-each failing item at each corner of run r22's final layout are not all on
-record, and its build was not kept. Until they are listed, the clock reports
-fail on every failing item as not listed; the self-test fails too, since
-its three bad listings are made from a listing that must first pass; and so
-does `make signoff`, which now makes both sign-off runs and every other part
-before it fails.
+with the listed misses of `flow/clock_misses.tsv`, each with its corner,
+figure and pending row: 10 at SS, 9 at TT and 9 at FF on run r22's final
+layout. Each listed miss is still reported as FAIL with its figure, and the
+clock reports pass only while the failing items are exactly the listed ones,
+none worse than listed; so they pass on run r22's final layout.
+`make signoff` makes both sign-off runs and every other part, one at a time,
+even when a part fails, and fails at the end if any did.
 
 Open: `make signoff` has not been run through on the current commit. B0 has
 no layout on the current RTL, and B0's pending rows describe round 1 on run
