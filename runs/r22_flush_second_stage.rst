@@ -237,9 +237,16 @@ their self-test):
   at TT (an estimate: the macros have typical-only views), 1,179,894 um of
   wire, cell area 16,097 um2, 98,729 cells at synthesis, 105,663 placed.
 
-The only failing item is the stale row, which is removed from
-``signoff/pending``; the run was not repeated with the new rows, so no
-verdict on them exists yet.
+The only failing item was the stale row, which is removed from
+``signoff/pending``. The run repeated on the rebuilt final layout with the
+current rows (section Rebuild and listed clock misses) gives:
+
+.. code-block:: text
+
+   SIGNOFF OPEN moissanite_hpd (not signed off): 26 passed; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same items open under their rows and the same recorded figures
+(``runs/signoff.csv`` unchanged).
 
 Own checks on the final layout
 ------------------------------
@@ -309,7 +316,7 @@ steps to +12.89 ps setup and +10.02 ps hold before legalization, the whole
 block rerouted on its guides with the same violation counts (37,658, then
 5,330, 3,732, 139, 6, 2, 1, 1, 0), clean after nine iterations in 1 h 40 min
 at a peak of 46.4 GB, 1,179,894 um of wire, and the stage's extraction
-+10.36 ps setup and +5.67 ps hold; the stage took 2 h 35 min in all. The final stage placed 1,031,273
++10.36 ps setup and +5.67 ps hold; the stage took 2 h 34 min in all. The final stage placed 1,031,273
 fillers; the picture drawn from the rebuilt final layout is byte for byte
 ``runs/r22_final.png``.
 
@@ -354,15 +361,16 @@ listed in ``flow/clock_misses.tsv`` with its pending row
 (``clock_gate_outputs``, ``port_register_clock_ss``,
 ``macro_clock_pin_slew``, ``macro_clock_schedule``). ``make clock-reports``
 then reports each as FAIL with its figure and passes at every corner (only
-the 10, 9 and 9 listed misses fail). ``make selftest`` saw every own check
-fail on its bad input, the three bad listings made from this listing among
-them.
+the 10, 9 and 9 listed misses fail). On the rebuilt layout the other own
+checks (``make -k check-layout check-scan-final check-reset pictures`` and
+``make check-views``, two threads, beside the sign-off run) pass as in
+section Own checks on the final layout, and ``make selftest`` saw every own
+check fail on its bad input, the three bad listings made from this listing
+among them. ``make signoff-run SIGNOFF_JOBS=12`` took 1 h 41 min.
 
 What was not run
 ----------------
 
-A sign-off run with the pending rows brought up to date, B0's round on this
-layout beyond its dry run, B0's views, and a look at the worst slew nets' routes.
-The clock reports' failing items at each corner of the final layout, with
-their figures, were not all recorded, so the listing of the clock reports'
-misses has no entries.
+B0's round on this layout beyond its dry run, B0's views, ``make signoff``
+as one target (its A0 parts were each made on their own), and a look at the
+worst slew nets' routes.

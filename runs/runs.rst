@@ -256,7 +256,7 @@ that the record gives.
      - r21_first_edge_reset.rst
    * - r22
      - 29c231c
-     - the RTL whose fabric-reset flush follows one synchronizing register, from synthesis to a clean detailed route, the ECO stage as a dry run and then in full (routed, whole block on its guides), final, GDS, whole sign-off run with --record: SIGNOFF FAIL (clocks only for its stale pending row; rtl and electrical open); setup and hold pass at every corner
+     - the RTL whose fabric-reset flush follows one synchronizing register, from synthesis to a clean detailed route, the ECO stage as a dry run and then in full (routed, whole block on its guides), final, GDS, whole sign-off run with --record: SIGNOFF FAIL (clocks only for its stale pending row; rtl and electrical open), and on the layout rebuilt from synthesis with the same figures SIGNOFF OPEN (rtl and electrical open); setup and hold pass at every corner
      - -0.55 (placement); -18.08 (tree); -68.49 (global route after repair); -109.96 (extracted); +12.89 after the ECO stage's repairs (estimate); +10.36 after its route (the stage's extraction); sign-off +10.36
      - -2.4 (global route after repair); sign-off 0.0
      - +9.94 ps (tree); +7.81 ps (global route after repair); -17.77 ps (extracted); +10.02 ps after 174 hold buffers (estimate); +5.67 ps after the route; sign-off passes at every corner, +5.7 ps at FF

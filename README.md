@@ -41,15 +41,15 @@ floorplan check, the shift simulation and the four-state reset check passing
 through the ECO stage, routed clean, to GDS, with shift, the reset check,
 the floorplan check and the views passing on it.
 
-Run r22's whole sign-off run gave SIGNOFF FAIL with 25 checks passing. Setup
-and hold pass at every corner in both modes (+10.4 ps setup at SS against
+Run r22's whole sign-off run, repeated on the rebuilt final layout with the
+current pending rows, gives SIGNOFF OPEN with 26 checks passing and the same
+recorded figures (`runs/signoff.csv` unchanged). Setup and hold pass at
+every corner in both modes (+10.4 ps setup at SS against
 the 20 ps margin kept for B0, +5.7 ps hold at FF); drc, lvs, ir, routing,
 crossings, gatesim and equiv pass (ir with 2.99% of static drop on VSS
 against 3%, which leaves the top almost none of the budget; see the
-integration notes); port skew and clock-pin slew pass. The one failure is
-the pending row of run r21's clock-pin slew at TT, which has nothing left
-under it and is now removed; the run was not repeated with the new rows.
-Open under their rows: slew on 197 pins at SS and the rtl check's draw (434
+integration notes); port skew and clock-pin slew pass. Open under their
+rows: slew on 197 pins at SS (electrical) and the rtl check's draw (434
 registers, 26 macro inputs). The project's own clock reports still
 miss finding R8's insertion delay, gate-output spread and macro clock
 schedule, and read one port register 54.2 ps early and one macro clock pin
@@ -63,13 +63,14 @@ none worse than listed; so they pass on run r22's final layout.
 `make signoff` makes both sign-off runs and every other part, one at a time,
 even when a part fails, and fails at the end if any did.
 
-Open: `make signoff` has not been run through on the current commit. B0 has
-no layout on the current RTL, and B0's pending rows describe round 1 on run
-r15's layout; round 1's dry run on run r22's layout reaches +10.7 ps setup
-at 1.0 GHz with 150 touched instances (estimate before routing), and the
-round itself must run alone for memory;
-B0's clock-wire freeze (`eco/clock_wires.tcl`, checked by
-`scripts/check_clock_wires.tcl`) was shown on a small test block only.
+Open: `make signoff` has not been run through as one target. Its A0 parts
+were each made on their own on the rebuilt layout (GDS, pictures, views, own
+checks, self-test, the sign-off run); its B0 parts were not, since B0 has no
+layout on the current RTL. B0's pending rows describe round 1 on run r15's
+layout; round 1's dry run on run r22's layout reaches +10.7 ps setup at
+1.0 GHz with 150 touched instances (estimate before routing), and the round
+itself must run alone for memory. B0's clock-wire freeze
+(`eco/clock_wires.tcl`, checked by `scripts/check_clock_wires.tcl`) was shown on a small test block only.
 
 ## Targets and results
 
@@ -97,7 +98,7 @@ previous RTL (ff9155f), named only for comparison.
 | Macro clocks (R10) | about 40 ps ahead of their registers | 12 of 20 within 20 to 60 ps ahead at SS, 13 at TT, 12 at FF (open) | r22 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; survivors in the specification, section Known limits | CI |
 | Coverage | 90% of lines and branches | passes | CI |
-| Routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | global route without overflow, detailed route and the ECO stage's route clean, GDS streamed; SIGNOFF FAIL with 25 checks passing (drc, lvs, ir, routing, slack among them): clocks only for a stale pending row (now removed), electrical (slew) and rtl open | r22 |
+| Routing, GDS, sign-off | no overflow; clean DRC; SIGNOFF PASS | global route without overflow, detailed route and the ECO stage's route clean, GDS streamed; SIGNOFF OPEN with 26 checks passing (drc, lvs, ir, routing, slack, clocks among them): electrical (slew) and rtl open | r22 |
 
 ## Continuous integration
 
