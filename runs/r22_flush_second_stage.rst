@@ -311,13 +311,14 @@ iteration 6 with the same violation counts (38,085, 5,389, 3,557, 35, 5, 5,
 0) and 1,181,217 um of wire, in 1 h 47 min at fourteen threads, peak 41.3 GB.
 
 ``make gds`` on commit 6fc4e2d then ran the ECO stage and the final stage
-from that detailed route, alone. The ECO stage repeated run r22's: the same
-steps to +12.89 ps setup and +10.02 ps hold before legalization, the whole
-block rerouted on its guides with the same violation counts (37,658, then
-5,330, 3,732, 139, 6, 2, 1, 1, 0), clean after nine iterations in 1 h 40 min
-at a peak of 46.4 GB, 1,179,894 um of wire, and the stage's extraction
-+10.36 ps setup and +5.67 ps hold; the stage took 2 h 34 min in all. The final stage placed 1,031,273
-fillers; the picture drawn from the rebuilt final layout is byte for byte
+from that detailed route, alone. The ECO stage repeated run r22's figures:
+the same steps to +12.89 ps setup and +10.02 ps hold before legalization,
+the whole block rerouted on its guides with the same violation counts
+(37,658, then 5,330, 3,732, 139, 6, 2, 1, 1, 0), clean after nine iterations
+in 1 h 40 min at a peak of 46.4 GB (run r22: 1 h 43 min, 47.0 GB), 1,179,894
+um of wire, and the stage's extraction +10.36 ps setup and +5.67 ps hold;
+the stage took 2 h 34 min in all. The final stage placed 1,031,273 fillers;
+the picture drawn from the rebuilt final layout is byte for byte
 ``runs/r22_final.png``.
 
 The clock report on the rebuilt final layout (extraction read back) wrote
@@ -363,10 +364,12 @@ listed in ``flow/clock_misses.tsv`` with its pending row
 then reports each as FAIL with its figure and passes at every corner (only
 the 10, 9 and 9 listed misses fail). On the rebuilt layout the other own
 checks (``make -k check-layout check-scan-final check-reset pictures`` and
-``make check-views``, two threads, beside the sign-off run) pass as in
-section Own checks on the final layout, and ``make selftest`` saw every own
-check fail on its bad input, the three bad listings made from this listing
-among them. ``make signoff-run SIGNOFF_JOBS=12`` took 1 h 41 min.
+``make check-views``, two threads, beside the sign-off run) pass: floorplan
+and layers (SLVT 0.58%, 613 of 105,663 cells), shift through the 12 chains,
+the four-state reset check (all five control outputs known from cycle 24)
+and the views read back. ``make selftest`` saw every own check fail on its
+bad input, the three bad listings made from this listing among them.
+``make signoff-run SIGNOFF_JOBS=12`` took 1 h 41 min.
 
 What was not run
 ----------------

@@ -44,8 +44,8 @@ the floorplan check and the views passing on it.
 Run r22's whole sign-off run, repeated on the rebuilt final layout with the
 current pending rows, gives SIGNOFF OPEN with 26 checks passing and the same
 recorded figures (`runs/signoff.csv` unchanged). Setup and hold pass at
-every corner in both modes (+10.4 ps setup at SS against
-the 20 ps margin kept for B0, +5.7 ps hold at FF); drc, lvs, ir, routing,
+every corner in both modes (+10.4 ps setup at SS against the 20 ps margin
+kept for B0, +5.7 ps hold at FF); drc, lvs, ir, routing,
 crossings, gatesim and equiv pass (ir with 2.99% of static drop on VSS
 against 3%, which leaves the top almost none of the budget; see the
 integration notes); port skew and clock-pin slew pass. Open under their
@@ -70,7 +70,8 @@ layout on the current RTL. B0's pending rows describe round 1 on run r15's
 layout; round 1's dry run on run r22's layout reaches +10.7 ps setup at
 1.0 GHz with 150 touched instances (estimate before routing), and the round
 itself must run alone for memory. B0's clock-wire freeze
-(`eco/clock_wires.tcl`, checked by `scripts/check_clock_wires.tcl`) was shown on a small test block only.
+(`eco/clock_wires.tcl`, checked by `scripts/check_clock_wires.tcl`) was
+shown on a small test block only.
 
 ## Targets and results
 
