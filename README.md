@@ -110,9 +110,9 @@ hyper-synthesis rate, the flow through placement, `signoff --early` on the
 placed database, the floorplan, scan and reset checks, and the clock reports'
 listed-miss comparison on its cases. Its independent
 parts run side by side (`make -j 6`). It passed on a clean clone of commit
-224331e under `env -i` with an empty HOME in about 53 minutes. It does not reach the
-20 minutes aimed at, because synthesis and the timing-driven global placement
-take most of that time on one core.
+224331e under `env -i` with an empty HOME in about 53 minutes. It does not
+reach the 20 minutes aimed at, because synthesis and the timing-driven global
+placement take most of that time on one core.
 
 ## Layout of the repository
 
